@@ -1,0 +1,193 @@
+Specification
+=============
+
+hoopoe-cm is the trigger path of the endcap muon trigger ASIC. It takes 640 strip hits per bunch crossing from the
+front-end deserializer, finds clusters in the pivot station, opens one road per cluster in the confirm station and
+tests each road against three momentum thresholds with a 3-of-4 majority. Roads of the eta and phi projections are
+paired into regions of interest, and the two best candidates leave as one 32-bit trigger word per crossing, with a
+64-bit readout record beside it. The block is one flat level, ``hoopoe_cm``, in IHP SG13G2, with one 512x64
+single-port SRAM per slot.
+
+What is seen at the ports and registers is given in :doc:`interface`. This page gives the structure behind it, the
+clocking, the floorplan and the budgets from which the constraints and the layout scripts are written.
+
+Clocks and modes
+----------------
+
+=========  ===========  =============  ========================================
+clock      port         period         source
+=========  ===========  =============  ========================================
+main       ``clk``      8.3167 ns      chip clock generator, 3 x 40.08 MHz
+command    ``cmd_clk``  24.950 ns      link receiver, asynchronous to ``clk``
+=========  ===========  =============  ========================================
+
+======  ==============================================================================================
+mode    conditions
+======  ==============================================================================================
+func    ``scan_en`` and ``test_mode`` low, both clocks at their own periods
+shift   ``scan_en`` and ``test_mode`` high, both clock ports at 40 ns (25 MHz)
+======  ==============================================================================================
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 250 ps of uncertainty, and hold at the slow and fast corners
+with 50 ps. Cells and nets carry 5% derates, early and late. The design is one level, so its timing is flat and no
+budget is shared out between levels.
+
+Both clocks run at an exact ratio of three, but their sources are independent, so the two domains are treated as
+asynchronous. Every path between them is a Gray pointer, a FIFO word qualified by a synchronized pointer, or a reset
+synchronizer. Each is bounded by ``set_max_delay -ignore_clock_latency`` of 8 ns with ``set_false_path -hold``. The
+bound is under one main period, so a Gray pointer bit reaches its synchronizer before the next one can change.
+
+Resets
+------
+
+``rst_n`` is registered once at its pin. The register and ``test_mode`` form the main reset, which clears the main
+domain through a buffered tree timed for recovery and removal. In the command domain the main reset passes a reset
+synchronizer (asserted at once, released after two ``cmd_clk`` edges) and clears the packet assembler, the write side
+of the command FIFO and the dropped-packet counter. ``cmd_rst_n`` passes a two-stage synchronizer whose output is a
+synchronous reset of the packet assembler alone, so a reset arriving near a clock edge can never tear a FIFO push
+apart. ``test_mode`` holds every reset released, so scan shift is never disturbed by a reset.
+
+Pipeline
+--------
+
+The main clock runs at three times the crossing rate, so every stage holds one crossing for three cycles and every
+crossing carries its own context down the pipeline.
+
+=====================  ===================================================================================  =======
+unit                   function                                                                             cycles
+=====================  ===================================================================================  =======
+input framer           pin registers per beat, layer delay, noise mask, frame assembly                      4
+cluster finder (x2)    OR of the pivot layers, cluster edges, half-strip centers, pipelined priority encode 3
+slot allocator (x2)    clusters to free slots, skipping a slot withheld for a mask write                    1
+window crossbar        32 of 96 confirm strips per layer and slot, from ``clamp(floor(3c/4) - 16, 0, 64)``  2
+mask SRAM              address ``{threshold, center}``, one threshold per beat, read data registered        2
+coincidence            AND with the window, OR per layer, 3-of-4 majority                                   3 beats
+declustering           drops the weaker of two close fired roads                                            1
+pairing and sorter     eta-phi pairs, best and second best disjoint pair, count and flags                   3
+output                 trigger word and readout record on a crossing boundary                               1
+=====================  ===================================================================================  =======
+
+The confirm strips of crossing N are held for a second crossing, so the crossbar of crossing N selects from N's
+strips while the framer assembles N+1. The window register loads on the first read-data edge and holds through the
+three thresholds. The design latency is 18 cycles from beat 0 at the pins to the trigger word at the pins, against the
+limit of 24. The six spare cycles are held for transport registers that the floorplan may need between the framer
+region and the far SRAMs. No threshold stage can be added, since each slot reads exactly one threshold per beat.
+
+Configuration path
+------------------
+
+Packets are assembled in the command domain and queued as commands of opcode, 12-bit address and 64-bit data in a
+four-entry asynchronous FIFO with Gray pointers. The main domain executes one command at a time at crossing boundaries.
+A mask write names a projection and one word, and the main domain writes that word into each slot of the projection in
+consecutive crossings, withholding one slot per crossing. Every SRAM takes its write data from one registered bus
+(``A_DIN``), and ``A_BM`` is tied high because writes are whole words.
+
+Sizing
+------
+
+``NUM_SLOTS`` sets the slots per projection (3 to 5, planned 4). One SRAM serves each slot, so the block holds
+``2 x NUM_SLOTS`` SRAMs. The value is chosen from trial synthesis to come nearest 32,000 standard cells, and the
+floorplan follows it.
+
+Floorplan
+---------
+
+The outline is a rectangle of width W and height H = W/1.6 with its north-east quarter (W/2 by H/2) removed for the
+link transmitter and the clock generator. Utilization counts standard cells (fill and decap excluded) and macros over
+the L-shaped core. The base outline is aimed at 43.5 to 43.7% so that the reduced outline stays under 48%.
+
+With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM hold delay cells included) and
+8 x 784.48 x 191.34 um2 = 1.201 mm2 of SRAM, the core at 43.6% is 4.70 mm2. The L covers three quarters of W x H, so
+0.75 W^2 / 1.6 = 4.70 mm2 gives W = 3.17 mm and H = 1.98 mm. These figures are planning estimates. The scripts size the
+outline from the synthesized netlist, and the measured values are in the run records.
+
+Each SRAM blocks Metal1 to Metal4 and has its signal pins on Metal2 along one long edge. Signals cross a macro only
+east-west on Metal5, and north-south traffic passes only between macros or at a row's end. Macros stand in R0 or MX,
+with the pin edge facing their logic.
+
+================  =====================================================================================
+region            contents
+================  =====================================================================================
+row S             three SRAMs along the south edge, MX (pins north), aligned to the east edge
+row N             three SRAMs with their top edges at the top of the south leg, R0 (pins south)
+south channel     between rows S and N, about 0.57 mm high, the logic of the six slots
+north-west pair   two SRAMs stacked against the notch's west edge, R0 above and MX below
+north-west gap    between the pair, the logic of its two slots
+west region       x below about 0.7 mm, full height: framer, cluster finders, window crossbars
+notch side        sorter, configuration path and clock entry, next to the notch pins
+================  =====================================================================================
+
+The west region holds the crossbars so that the 384 confirm bits fan out to them without crossing a macro. Each slot
+receives its window and address and returns only its three threshold bits. Rows of four are not used, because the
+west region would then shrink to about 62 um, some 260 vertical tracks against about 700 wires between the north-west
+leg and the south channel.
+
+Pins follow the data flow.
+
+============================================  =======================================================
+ports                                         edge
+============================================  =======================================================
+``hit_data``, ``hit_mark``                    west, above the reduced south edge
+``clk``, ``cmd_clk``, ``rst_n``, ``cmd_*``,   notch's west edge, level with the north-west channel
+``trig_*``
+``rdo_*``                                     south, west of row S
+``scan_*``, ``test_mode``                     north, west of the north-west pair
+============================================  =======================================================
+
+Reduced outline
+---------------
+
+The south edge moves north by a whole multiple of 30.24 um, which is eight rows of 3.78 um, 72 tracks of 0.42 um and
+63 tracks of 0.48 um, so rows and tracks keep the base origin and every kept pin stays on the routing grid. The smallest
+such move that removes at least 8% of the core is four multiples, 120.96 um: at W = 3.17 mm it removes
+0.383 mm2, or 8.2% of 4.70 mm2. Row S moves north with the edge, and the south channel narrows to about 0.45 mm.
+
+The reduced core is then 4.32 mm2. At 48% it holds 2.07 mm2 of cells and macros, against 2.05 mm2 in the base
+revision at 43.6%. The difference, about 0.022 mm2 or 2.6% of the standard-cell area, is the allowance for the
+re-buffering of the frozen netlist in the narrower channel. At 44.0% the allowance would fall to about 0.5%.
+
+Power
+-----
+
+The grid has Metal1 followpin rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's
+power pins. The chip feeds them from TopMetal2. Over each SRAM, Metal5 straps cross its Metal4 supply pins and leave
+Metal5 tracks between them for east-west signals. The notch has no grid. Static IR drop is at most 2% of the supply on
+each rail (24 mV at 1.2 V). The block is one level, so it takes the whole allowance.
+
+Clock tree
+----------
+
+``clk`` enters at the notch's west edge and is balanced over the L from there, with the SRAM clock pins in the same
+tree. An SRAM clock may arrive earlier than its capture registers, never later, since the SRAM read path leaves the
+least slack. ``cmd_clk`` has a small local tree next to the notch. Clock gates are ``sg13g2_slgcp_1`` cells behind a
+wrapper, with the test enable from ``scan_en`` or ``test_mode``. They serve the frame registers per beat, the window
+registers, the delay-line registers and the configuration registers.
+
+Scan
+----
+
+Scan is full and mux-D. Eight chains are stitched by location after global placement, seven on ``clk`` and one on
+``cmd_clk``, so no chain mixes clocks. No chain ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+The SRAM read binds. Its clock-to-output at the slow corner is 6.42 to 6.73 ns by load and slew in the kit's Liberty.
+With a 5% derate (0.33 ns), 250 ps of uncertainty and about 0.1 ns of setup at the capture register, about 0.9 ns
+remain for the wire, so the read data is registered at the macro pins with no logic in between.
+
+The SRAM's hold requirement is large. At the slow corner ``A_ADDR`` needs 0.85 to 1.38 ns and ``A_DIN`` 1.05 to
+1.22 ns by slew, and about 0.42 ns at the fast corner. Every SRAM input therefore gets two or three delay cells next
+to the macro, about 40,000 um2 in all, which the area estimate above includes.
+
+=====================  ================  ==============================================
+interface              budget outside    inside the block, slow corner
+=====================  ================  ==============================================
+hit bus, marker, reset 3.3 ns input      4.77 ns to the pin register (8.32 - 3.3 - 0.25)
+command stream         10 ns input       14.7 ns to the pin register on ``cmd_clk``
+trigger word           3.7 ns output     4.37 ns from the clock edge to the pin
+readout record         4.5 ns output     3.57 ns from the clock edge to the pin
+=====================  ================  ==============================================
+
+Every input is driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and the readout record 20 fF. In ``shift`` every port
+has 16 ns outside the block.
