@@ -177,7 +177,9 @@ opcode    command        address
 A run whose opcode is not 1 or 2, or whose length is not five words, is dropped and counted. A complete packet becomes
 one command in a four-entry FIFO. A packet that completes while the FIFO holds four commands is dropped and counted.
 Commands execute in order, one at a time, only while the phase is locked. Address bits 11:10 of a mask write are
-ignored.
+ignored. A register write occupies the executor for at most two crossings and a mask write for at most
+``NUM_SLOTS + 5`` crossings, so a sender that leaves that many ``cmd_clk`` cycles between the starts of its packets
+never fills the FIFO once the phase is locked.
 
 Registers
 ---------

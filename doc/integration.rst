@@ -1,0 +1,49 @@
+Integration notes
+=================
+
+hoopoe-cm is delivered as a hard block with its GDS, LEF, Liberty views at the slow, typical and fast corners, the
+routed netlist, SPEF and the SDC of each mode. This page lists what the chip level must provide and respect.
+
+Clocks
+------
+
+``clk`` comes from the chip clock generator at 120.24 MHz, three times the crossing rate, and ``cmd_clk`` from the link
+receiver at 40.08 MHz. The two are asynchronous to each other, and the block needs no phase relation between them.
+Both enter on the notch's west edge. The block's tree starts at the pin, so the chip tree must deliver the clock there
+with the latency that the Liberty view assumes.
+
+Beat alignment
+--------------
+
+The deserializer must mark beat 0 of every crossing with ``hit_mark``. The first marker after ``rst_n`` is released
+locks the crossing phase, which only ``rst_n`` can move again. A deserializer that slips must therefore be followed by a
+main reset.
+
+Resets
+------
+
+``rst_n`` is sampled on ``clk`` at the pin and must meet its 3.3 ns input budget. ``cmd_rst_n`` may change at any time.
+After a main reset the run-enable register is clear, and the configuration must be written again before triggers are
+issued. SRAM contents survive both resets, so the mask tables need not be reloaded.
+
+Configuration
+-------------
+
+The command stream has no back-pressure. The FIFO holds four commands, and commands wait while the crossing phase is
+unlocked. Once it is locked, a register write takes at most two crossings and a mask write at most ``NUM_SLOTS + 5``,
+and a sender paced to these never overflows the FIFO. Dropped packets are counted
+in the readout record.
+
+Power
+-----
+
+The power pins are the vertical TopMetal1 straps of VDD and VSS. The chip grid feeds them from TopMetal2 across the
+block. The notch carries no grid and is free for the link transmitter and clock generator. The block's static IR drop
+limit is 2% of the supply at its own pins. Any drop in the chip grid comes on top, so the chip's budget must allow for
+it.
+
+Reduced outline
+---------------
+
+Both outlines ship. The reduced revision moves the south edge north by 120.96 um. The pins on the west, north and notch
+edges are identical in position and layer in both revisions, and the south pins keep their x positions and order.
