@@ -140,7 +140,8 @@ bits                   field
 =====================  ======================================================================
 
 A withheld slot reads code 0. The dropped-packet count is the number of packets dropped (see `Commands`_) since ``rst_n`` was
-last released. ``cmd_rst_n`` does not clear it. It may lag the drop by up to 12 ``clk`` cycles.
+last released. ``cmd_rst_n`` does not clear it. A drop is counted in every record driven 15 ``clk`` cycles or more
+after the ``cmd_clk`` edge at which the dropped packet completes, and in no record driven before that edge.
 
 Output timing
 -------------
@@ -174,8 +175,10 @@ opcode    command        address
 2         mask write     bit 9 projection (0 eta, 1 phi), bits 8:0 word ``{t, c}``
 ========  =============  ===========================================================
 
-A run whose opcode is not 1 or 2, or whose length is not five words, is dropped and counted. A complete packet becomes
-one command in a four-entry FIFO. A packet that completes while the FIFO holds four commands is dropped and counted.
+A run whose opcode is not 1 or 2, or whose length is not five words, is dropped and counted. A packet completes at the
+``cmd_clk`` edge that samples the idle word after it, and then becomes one command in a four-entry FIFO. A packet that
+completes while the FIFO holds four commands is dropped and counted. The command domain sees a pop two ``cmd_clk``
+edges late, so a packet that completes at the first or second edge after a pop from a full FIFO may be dropped too.
 Commands execute in order, one at a time, only while the phase is locked. Address bits 11:10 of a mask write are
 ignored. A register write occupies the executor for at most two crossings and a mask write for at most
 ``NUM_SLOTS + 5`` crossings, so a sender that leaves that many ``cmd_clk`` cycles between the starts of its packets
@@ -217,7 +220,7 @@ A mask write names a projection and a word. It is executed in ``N`` consecutive 
 crossing ``j0+s`` slot ``s`` of that projection is withheld: it evaluates no cluster, reads code 0, and its SRAM
 writes the word instead of reading. Clusters go to the other free slots as in step 4. So in crossing ``j0+s`` the
 slots below ``s`` use the new word and the slots above it the old one. The mask-update bit of the readout record is
-set in exactly these ``N`` crossings. The next command starts after ``j0+N-1``.
+set in exactly these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``.
 
 Resets
 ------
@@ -232,6 +235,13 @@ packet. The FIFO keeps its complete commands, which still execute, and the main 
 
 No packet is accepted while either reset holds the assembler. After either reset ends, the assembler ignores valid
 words until it has seen an idle cycle, so a packet cut by a reset is neither executed nor counted. A packet whose header
-is the first valid word after that idle cycle is accepted.
+is the first valid word after that idle cycle is accepted. A packet that completes while a reset holds the assembler is
+lost.
+
+Let E1 be the first ``cmd_clk`` edge that samples ``cmd_rst_n`` high after a ``cmd_rst_n`` pulse. A word sampled at E1
+is ignored, the word sampled at E2 is the first that the assembler sees, and a header sampled at E3 after an idle word
+at E2 is accepted. A packet that starts at E1 or E2 is ignored whole. After ``rst_n`` the same holds with E1 at the
+fourth ``cmd_clk`` edge after the first ``clk`` edge that samples ``rst_n`` high, give or take one edge, since the
+clocks are asynchronous.
 
 In ``test_mode`` every reset is held released.
