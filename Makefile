@@ -1,0 +1,89 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := hoopoe_cm
+BUILD := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# design sources, listed once in design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
+export PDK_ROOT ?= /opt/pdk
+PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_LIBS)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# stages follow the content of their inputs, not their dates: a stage's stamp is rewritten only when the hash of
+# its input files and settings changes, and the stage depends on the stamp alone
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# checks of the sources that CI asks of the sign-off command
+CI_FUNCTION_CHECKS := lock,design,bench
+
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/sim.mk
+-include flow/flow.mk
+-include tb/bench.mk
+
+# targets of the layout flow, unless its fragment names others
+PLACE_TARGET ?= place
+PLACED_DEF ?=
+FLOORPLAN_CHECK ?= check-floorplan
+FINAL_TARGETS ?= final
+OWN_CHECKS ?=
+SIGNOFF_CONFIGS ?= $(SIGNOFF_CONFIG)
+
+CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK)
+SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run
+
+.PHONY: ci ci-function ci-early signoff signoff-run clean
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS)
+
+ci-early:
+	test -n "$(PLACED_DEF)" && test -f "$(PLACED_DEF)"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# every step runs even after a failure, so that one run shows all that is broken
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+# one whole run at a time, since each takes most of the machine
+signoff-run:
+	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; exit $$status
+
+# build/ may be a link to a cache folder, which is emptied but kept
+clean:
+	if [ -L $(BUILD) ]; then find $(BUILD)/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +; else rm -rf $(BUILD); fi

@@ -1,0 +1,31 @@
+{
+  "top": "hoopoe_cm",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/synchronizer.v",
+    "rtl/reset_sync.v",
+    "rtl/gray_counter.v",
+    "rtl/packet_assembler.v",
+    "rtl/command_fifo.v",
+    "rtl/drop_counter.v",
+    "rtl/command_executor.v",
+    "rtl/register_file.v",
+    "rtl/config_path.v",
+    "rtl/hoopoe_cm.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.3167, "target_ns": 8.3167},
+    {"port": "cmd_clk", "period_ns": 24.95, "target_ns": 24.95}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "cmd_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

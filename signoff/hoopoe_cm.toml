@@ -1,0 +1,53 @@
+include = "signoff/hoopoe_cm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hoopoe_cm.v"
+def = "build/flow/base/final.def"
+gds = "build/flow/base/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_fifo.u_write_pointer.gray_count", "u_config.u_fifo.u_read_pointer.gray_count"]
+reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_drop_counter.u_count.gray_count"]
+reason = "Gray-coded dropped-packet count, one bit changes per drop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_fifo.gen_entry*.entry_word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the main reset enters the command domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cmd_rst_n"]
+reason = "asynchronous command reset, through a two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
