@@ -32,5 +32,10 @@ synthesize -stages $out_dir/stages
 
 report_results
 report_cell_usage
+puts "== estimate"
+report_estimate -path_count 4
+puts "== worst endpoints"
 report_checks -path_count 20 -digits 3
+puts "== sram reads"
+report_checks -from [get_cells *u_macro*] -path_count 8 -digits 3
 write_netlist $out_dir/hoopoe_cm.v
