@@ -51,7 +51,7 @@ EQ_DIR := $(BUILD)/eq
 
 eq: $(EQ_DIR)/pass
 
-$(EQ_DIR)/pass: $(PLACED_NETLIST) $(EQ_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	test -n "$(PLACED_NETLIST)"
 	$(call run_equivalence,$(EQ_DIR)/run,$(PLACED_NETLIST))
 	touch $@
