@@ -40,12 +40,16 @@ CI_FUNCTION_CHECKS := lock,design,bench
 -include tb/bench.mk
 
 # targets of the layout flow, unless its fragment names others
-PLACE_TARGET ?= place
-PLACED_DEF ?=
+PLACED_DEF ?= $(BUILD)/layout/base/2_global_place.def
+PLACED_NETLIST ?= $(BUILD)/layout/base/2_global_place.v
+PLACE_TARGET ?= $(PLACED_DEF)
 FLOORPLAN_CHECK ?= check-floorplan
-FINAL_TARGETS ?= final
+FINAL_TARGETS ?= $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
 OWN_CHECKS ?=
-SIGNOFF_CONFIGS ?= $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
+
+# the equivalence check takes the placed netlist, which the layout flow builds
+$(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
 CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK)
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run

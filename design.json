@@ -11,21 +11,59 @@
     "rtl/command_executor.v",
     "rtl/register_file.v",
     "rtl/config_path.v",
+    "rtl/input_framer.v",
+    "rtl/cluster_finder.v",
+    "rtl/slot_allocator.v",
+    "rtl/window_crossbar.v",
+    "rtl/mask_sram.v",
+    "rtl/coincidence.v",
+    "rtl/slot_pipeline.v",
+    "rtl/declustering.v",
+    "rtl/roi_sorter.v",
+    "rtl/output_formatter.v",
     "rtl/hoopoe_cm.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "cmd_clk", "period_ns": 24.95, "target_ns": 24.95}
+    {
+      "port": "clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "cmd_clk",
+      "period_ns": 24.95,
+      "target_ns": 24.95
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cmd_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cmd_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "model": "model/hoopoe_cm.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hoopoe_cm.v"
-def = "build/flow/base/final.def"
-gds = "build/flow/base/final.gds"
+def = "build/layout/base/7_final.def"
+gds = "build/layout/base/hoopoe_cm.gds"
 
 [[mode]]
 name = "func"
