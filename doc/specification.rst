@@ -89,6 +89,24 @@ Sizing
 ``2 x NUM_SLOTS`` SRAMs. The value is chosen from trial synthesis to come nearest 32,000 standard cells, and the
 floorplan follows it.
 
+Trial synthesis of the RTL at commit e75d90a, at the slow corner, gave these counts.
+
+=============  ======  ===========  ===========  ====================  ==============
+``NUM_SLOTS``  SRAMs   cells, all   cells, logic  standard cells (um2)  macros (um2)
+=============  ======  ===========  ===========  ====================  ==============
+3              6       22,671       21,206       423,477               900,614
+4              8       26,500       24,810       483,496               1,200,819
+5              10      31,620       29,482       552,141               1,501,024
+=============  ======  ===========  ===========  ====================  ==============
+
+By count alone 5 comes nearest 32,000, but 5 cannot meet the reduced outline. Synthesis area grows by about 30% through
+scan, the clock tree and repair, and the SRAM hold cells add about 5,000 um2 per SRAM, so at 5 the cells and macros
+come to about 2.27 mm2 and the core at 43.6% to 5.21 mm2, with W = 3.33 mm. A strip of four times 30.24 um then
+removes only 7.7% of the core, so the reduced outline needs five (151.2 um, 9.7%), and its utilization becomes
+43.6% / 0.903 = 48.3% before any re-buffering. The four-step strip removes 8% only while W is at most 3.23 mm, which
+bounds the standard cells at 0.93 mm2 with eight SRAMs and at 0.63 mm2 with ten. Ten SRAMs would also need a row of
+four in the south leg. ``NUM_SLOTS`` is therefore 4, the nearest value whose outline meets both utilization limits.
+
 Floorplan
 ---------
 
