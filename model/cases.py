@@ -3,8 +3,8 @@ import os
 import sys
 
 import hoopoe_cm as cm
-from stimulus import ETA, PHI, Run
-from timeline import FLAG_WORKLOAD, ScenarioError
+from stimulus import ETA, PHI, Frame, Run, mask_word, track_position, widths
+from timeline import FLAG_WORKLOAD, ScenarioError, clk_time
 
 
 def overlap_zones(eta_low, eta_high, phi_low, phi_high):
@@ -25,21 +25,462 @@ def workload():
     return run
 
 
-RUNS = [workload]
+def clusters():
+    run = Run("clusters", seed=12, cmd_offset_ns=5.5)
+    palettes = ([0, 1, 3, 49, 63, 79, 107, 123, 125, 126], [0, 1, 3, 21, 40, 63, 106, 123, 125, 126])
+    run.start(palettes, [(cm.ADDRESS_DECLUSTER, 2)])
+    run.settle(run.traffic)
+
+    def single(projection, first, last, layers=(1, 1)):
+        frame = Frame()
+        for index in (0, 1):
+            if layers[index]:
+                frame.pivot(projection, index, first, last)
+        run.add_track(frame, 1 - projection, 63)
+        for index in (0, 1):
+            frame.confirm(projection, index, track_position(first + last))
+        return frame
+
+    for projection in (ETA, PHI):
+        for first, last in [(0, 0), (63, 63), (0, 63), (60, 63), (0, 3), (0, 1), (62, 63)]:
+            for layers in [(1, 1), (1, 0), (0, 1)]:
+                run.crossing(single(projection, first, last, layers).value())
+
+    for projection, first, last in [(ETA, 20, 29), (ETA, 30, 49), (PHI, 20, 20), (PHI, 0, 41), (PHI, 53, 53)]:
+        center = first + last
+        if not run.loaded(projection, center):
+            continue
+        frame = Frame()
+        frame.pivot(projection, 0, first, last)
+        frame.pivot(projection, 1, first + (last - first) // 2, last)
+        run.add_track(frame, 1 - projection, 63)
+        for bend in (-16, -15, 15, 16):
+            frame.confirm(projection, 0, track_position(center) + bend)
+        run.crossing(frame.value())
+
+    for projection in (ETA, PHI):
+        for center in run.palette(projection):
+            start = cm.window_start(center)
+            for strips in [(start, start + 31), (start - 1, start + 32), (start + 31, start), (start, start - 1)]:
+                frame = Frame()
+                run.add_track(frame, projection, center, pivots=(1, 0), confirms=(0, 0))
+                frame.confirm(projection, 0, strips[0])
+                frame.confirm(projection, 1, strips[1])
+                run.add_track(frame, 1 - projection, 63)
+                run.crossing(frame.value())
+
+    for pivots in [(1, 1), (1, 0), (0, 1)]:
+        for confirms in [(1, 1), (1, 0), (0, 1), (0, 0)]:
+            frame = Frame()
+            run.add_track(frame, ETA, 49, width=2, pivots=pivots, confirms=confirms)
+            run.add_track(frame, PHI, 40, width=1, pivots=(1, 1), confirms=(1, 1))
+            run.crossing(frame.value())
+
+    for count in range(run.slots - 1, 33):
+        frame = Frame()
+        strips = sorted(run.random.sample(range(0, 64, 2), count))
+        for projection in (ETA, PHI):
+            centers = [center for center in run.palette(projection) if center % 4 == 2 or center % 4 == 0]
+            for strip in strips:
+                frame.pivot(projection, run.random.randrange(2), strip, strip)
+                frame.confirm(projection, run.random.randrange(2), track_position(2 * strip) + run.random.randrange(-3, 4))
+        if run.fits(frame.value()):
+            run.crossing(frame.value())
+    for _ in range(60):
+        frame = Frame()
+        for projection in (ETA, PHI):
+            centers = run.palette(projection)
+            taken = run.random_clusters(frame, projection, centers, run.slots)
+            last = max((end for _, end in taken), default=-2)
+            for strip in range(last + 2, 64, run.random.choice([2, 3, 5])):
+                frame.pivot(projection, run.random.randrange(2), strip, strip)
+        if run.fits(frame.value()):
+            run.crossing(frame.value())
+    for _ in range(80):
+        run.crossing(run.traffic(busy=0.9))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def muons():
+    run = Run("muons", seed=13, cmd_offset_ns=3.3)
+    palettes = ([20, 24, 30, 34, 60, 100, 104, 126], [0, 16, 20, 24, 50, 90, 94, 120])
+    run.start(palettes)
+
+    def event(tracks):
+        frame = Frame()
+        for projection, center, bend in tracks:
+            run.add_track(frame, projection, center, width=min(widths(center)), bend=bend)
+        return frame.value()
+
+    def probes(count):
+        directed = [
+            [(ETA, 30, 0), (PHI, 90, 0), (ETA, 100, 8), (PHI, 20, 8)],
+            [(ETA, 30, 4), (PHI, 90, 0), (ETA, 100, 0), (PHI, 20, 9)],
+            [(ETA, 30, 0), (PHI, 90, 0), (ETA, 100, 0), (PHI, 20, 0)],
+            [(ETA, 30, 0), (PHI, 90, 4), (ETA, 100, 8), (PHI, 20, 0), (ETA, 60, 1), (PHI, 50, 1)],
+            [(ETA, 20, 0), (ETA, 24, 0), (ETA, 60, 0), (ETA, 104, 0), (PHI, 0, 0), (PHI, 94, 0)],
+            [(ETA, 20, 0), (ETA, 60, 4), (ETA, 100, 8), (PHI, 50, 0)],
+            [(ETA, 30, 0), (PHI, 16, 0), (PHI, 20, 0), (PHI, 24, 0), (PHI, 120, 8)],
+            [(ETA, 20, 1), (ETA, 24, 0), (PHI, 90, 0), (PHI, 94, 1)],
+            [(ETA, 24, 0), (ETA, 30, 0), (ETA, 34, 0), (PHI, 16, 0), (PHI, 20, 0), (PHI, 24, 0)],
+            [(ETA, 126, 0), (PHI, 0, 0), (ETA, 100, 5), (PHI, 120, 5)],
+        ]
+        for index in range(count):
+            if index < len(directed) * 2 and index % 2 == 0:
+                run.crossing(event(directed[(index // 2) % len(directed)]))
+            else:
+                run.crossing(run.traffic(busy=0.9))
+
+    run.settle(run.traffic)
+    probes(40)
+    for distance in (3, 4, 6, 10, 127, 0):
+        run.register(cm.ADDRESS_DECLUSTER, distance)
+        probes(45)
+    for zones in [(31, 99, 21, 89), (30, 100, 20, 90), (0, 126, 127, 0), (127, 0, 0, 126), (24, 24, 50, 50)]:
+        run.register(cm.ADDRESS_OVERLAP, overlap_zones(*zones))
+        probes(45)
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def noise_delay():
+    run = Run("noise_delay", seed=14, cmd_offset_ns=6.8)
+    palettes = ([4, 10, 16, 26, 40, 52, 70, 84, 98, 112, 126], [0, 8, 18, 30, 44, 56, 72, 86, 100, 114, 124])
+    run.start(palettes)
+    run.settle(run.traffic)
+
+    for word in range(cm.NOISE_WORDS):
+        density = 12 if word < 4 else 3
+        value = 0
+        for bit in range(64):
+            if run.random.randrange(density) == 0:
+                value |= 1 << bit
+        run.register(word, value)
+        for _ in range(45):
+            run.crossing(run.traffic(busy=0.9))
+    run.register(1, 0)
+    run.register(2, 0)
+    run.settle()
+
+    for delay in (0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80, 0x33, 0xCC, 0xFF, 0x00):
+        run.crossing(0)
+        run.register(cm.ADDRESS_DELAY, delay)
+        run.settle()
+        run.delayed_traffic(30)
+    for word in range(cm.NOISE_WORDS):
+        run.register(word, 0)
+    run.settle()
+    for _ in range(30):
+        run.crossing(run.traffic(busy=0.9))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def probe_frame(run, projection, center, position, bends):
+    for _ in range(400):
+        frame = Frame()
+        lower = [value for value in run.palette(projection) if value < center - 3]
+        before = sorted(run.random.sample(lower, min(position, len(lower))))
+        for value in before:
+            run.add_track(frame, projection, value, width=min(widths(value)))
+        run.add_track(frame, projection, center, width=min(widths(center)), bend=run.random.choice(bends),
+                      confirms=run.random.choice([(1, 1), (1, 1), (1, 0), (0, 1)]))
+        other = run.palette(1 - projection)
+        run.random_clusters(frame, 1 - projection, other, run.random.randrange(1, 4))
+        if run.fits(frame.value()):
+            return frame.value()
+    raise ScenarioError(f"{run.name}: no probe frame for center {center}")
+
+
+def mask_update():
+    run = Run("mask_update", seed=15, cmd_offset_ns=7.7)
+    palettes = ([6, 18, 30, 42, 54, 66, 78, 90], [8, 20, 32, 44, 56, 68, 80, 92])
+    run.start(palettes)
+    run.settle(run.traffic)
+    for index in range(10):
+        projection = index % 2
+        center = run.random.choice(run.palette(projection)[3:])
+        threshold = index % 3
+        address = threshold << 7 | center
+        old = run.table[(projection, address)]
+        position = track_position(center) - cm.window_start(center)
+        if index == 9:
+            new = old
+        elif index % 3 == 1:
+            new = 0
+        else:
+            toggled = 0
+            for bit in range(position - 6, position + 7):
+                if 0 <= bit < 32 and run.random.random() < 0.6:
+                    toggled |= 1 << bit | 1 << (bit + 32)
+            new = old ^ toggled
+        run.mask(projection, address, new)
+        for _ in range(45):
+            run.crossing(probe_frame(run, projection, center, run.random.randrange(run.slots + 1), range(-7, 8)))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def packets():
+    run = Run("packets", seed=16, cmd_offset_ns=0.9)
+    palettes = ([14, 40, 70, 100], [12, 44, 76, 108])
+
+    def pre_lock():
+        run.register(cm.ADDRESS_OVERLAP, overlap_zones(16, 116, 8, 100))
+        run.register(cm.ADDRESS_DECLUSTER, 40)
+        run.register(1, 0x0000_F000_0000_3F00)
+        run.register(9, 0x5555_AAAA_5555_AAAA)
+        run.register(cm.ADDRESS_DELAY, 0xFF)
+        run.register(cm.ADDRESS_RUN, 1)
+        run.snapshots[-2:] = []
+        run.idle_until_cmd(run.next_cmd + 2)
+
+    run.start(palettes, pre_lock=pre_lock)
+    run.settle(run.traffic)
+    for _ in range(30):
+        run.crossing(run.traffic(busy=0.9))
+
+    malformed = [
+        [0x0011, 0, 0, 0, 0], [0x3011, 0, 0, 0, 0], [0xF012, 0x7F, 0, 0, 0], [0x1011],
+        [0x1011, 0, 0, 0], [0x1011, 0, 0, 0, 0, 0], [0x1013, 0, 0, 0, 0, 0, 0], [0x2000, 0],
+        [0x1011, 0, 0, 0, 0, 0x1012, 5, 0, 0, 0], [0x1010, 0xFF], [0x4011, 0, 0, 0, 0], [0x8010, 0xFF, 0, 0, 0],
+        [0x1011, 0, 0], [0x2C0E, 0, 0, 0, 0, 0], [0x1011, 0, 0, 0, 0, 0, 0, 0], [0x7013, 0, 0, 0, 0],
+    ]
+    for index, words in enumerate(malformed):
+        run.send(words)
+        if index % 4 == 3:
+            run.register(cm.ADDRESS_OVERLAP, overlap_zones(*[run.random.randrange(20, 108) for _ in range(4)]))
+        for _ in range(12):
+            run.crossing(run.traffic(busy=0.9))
+    run.settle(run.traffic)
+
+    for address in (0x00A, 0x00F, 0x014, 0x01F, 0x110, 0x3FF, 0xFFF, 0x810, 0x411, 0x813):
+        run.send(cm.register_packet(address, cm.ones(64)))
+    run.settle(run.traffic)
+
+    run.register(cm.ADDRESS_DELAY, 0xFFFF_FFFF_FFFF_FF00)
+    run.register(cm.ADDRESS_DECLUSTER, 0xFFFF_FFFF_FFFF_FF85)
+    run.register(cm.ADDRESS_OVERLAP, 0xFFFF_FFFF_8000_0000 | overlap_zones(10, 110, 12, 112) | 0x8080_8080)
+    run.settle()
+    for _ in range(30):
+        run.crossing(run.traffic(busy=0.9))
+
+    run.register(cm.ADDRESS_RUN, 0xFFFF_FFFF_FFFF_FFFE)
+    run.settle(run.traffic)
+    for _ in range(10):
+        run.crossing(run.traffic(busy=0.9))
+    run.register(cm.ADDRESS_RUN, 0x8000_0000_0000_0003)
+    run.settle(run.traffic)
+
+    address = 1 << 7 | 40
+    words = cm.mask_packet(ETA, address, 0)
+    words[0] |= 0xC00
+    run.send(words, spacing=run.mask_spacing)
+    run.table[(ETA, address)] = 0
+    for _ in range(45):
+        run.crossing(probe_frame(run, ETA, 40, run.random.randrange(run.slots), range(-3, 4)))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def reset_main():
+    run = Run("reset_main", seed=17, cmd_offset_ns=4.6)
+    palettes = ([16, 36, 64, 92], [18, 40, 70, 96])
+    run.start(palettes, [(cm.ADDRESS_OVERLAP, overlap_zones(8, 120, 10, 118)), (cm.ADDRESS_DECLUSTER, 6)])
+    run.settle(run.traffic)
+    for _ in range(30):
+        run.crossing(run.traffic(busy=0.9))
+    run.send([0x3011, 0, 0, 0, 0])
+    for _ in range(20):
+        run.crossing(run.traffic(busy=0.9))
+
+    cut = run.send(cm.register_packet(0, cm.ones(64)))
+    while run.clk_after(run.cmd_time(cut.start + 1)) > len(run.clk) + 3:
+        run.crossing(run.traffic(busy=0.9))
+    run.partial(run.traffic(busy=0.9), 2)
+    run.reset(14)
+    release = len(run.clk)
+    run.idle(1)
+    run.crossing(run.traffic(busy=0.9))
+    first = run.cmd_after(clk_time(release))
+    if first <= cut.end:
+        raise ScenarioError("reset_main: the cut packet runs past the reset")
+    run.send(cm.register_packet(2, cm.ones(64)), at=first)
+    for _ in range(6):
+        run.crossing(run.traffic(busy=0.9))
+    run.register(cm.ADDRESS_RUN, 1)
+    run.settle(run.traffic)
+    for _ in range(40):
+        run.crossing(run.traffic(busy=0.9))
+
+    for _ in range(2):
+        run.partial(run.traffic(busy=0.9), run.random.randrange(3))
+        run.reset(4)
+        run.idle(30)
+        run.send(cm.register_packet(0, cm.ones(64)))
+        run.send(cm.register_packet(cm.ADDRESS_RUN, 0))
+        run.idle_until_cmd(run.next_cmd + 2)
+    run.partial(0, 0)
+    run.reset(6)
+    run.idle(7)
+    run.crossing(run.traffic(busy=0.9))
+    run.fill(len(run.clk) + 30, lambda: run.traffic(busy=0.9))
+    run.register(cm.ADDRESS_RUN, 1)
+    run.settle(run.traffic)
+    for _ in range(40):
+        run.crossing(run.traffic(busy=0.9))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def reset_cmd():
+    run = Run("reset_cmd", seed=18, cmd_offset_ns=1.4)
+    palettes = ([12, 34, 60, 90], [14, 38, 62, 88])
+
+    def pre_lock():
+        run.register(cm.ADDRESS_DECLUSTER, 5)
+        run.register(cm.ADDRESS_OVERLAP, overlap_zones(6, 120, 4, 122))
+        run.idle_until_cmd(run.next_cmd + 2)
+        rise = run.cmd_pulse(run.cmd_time(run.next_cmd) - 7.3, 4 * 24.95)
+        run.next_cmd = rise + 6
+        run.idle_until_cmd(run.next_cmd)
+
+    run.start(palettes, pre_lock=pre_lock)
+    run.settle(run.traffic)
+    for _ in range(30):
+        run.crossing(run.traffic(busy=0.9))
+
+    def traffic_until(index):
+        while run.clk_after(run.cmd_time(index)) + 6 > len(run.clk):
+            run.crossing(run.traffic(busy=0.9))
+
+    run.send([0x0012, 0, 0, 0, 0])
+    first = run.next_cmd + 3
+    rise = run.cmd_pulse(run.cmd_time(first) - 11.0, 3 * 24.95)
+    run.next_cmd = rise + 1
+    traffic_until(rise + 8)
+
+    packet = run.send(cm.register_packet(cm.ADDRESS_RUN, 0))
+    rise = run.cmd_pulse(run.cmd_time(packet.start + 1) - 5.0, 5 * 24.95)
+    run.send(cm.register_packet(cm.ADDRESS_RUN, 0), at=rise)
+    traffic_until(rise + 8)
+    rise = run.cmd_pulse(run.cmd_time(run.next_cmd + 2) - 20.0, 3 * 24.95)
+    run.send(cm.register_packet(cm.ADDRESS_DECLUSTER, 0), at=rise + 1)
+    run.register(cm.ADDRESS_OVERLAP, overlap_zones(30, 90, 30, 90), at=rise + 7)
+    run.settle(run.traffic)
+    for _ in range(20):
+        run.crossing(run.traffic(busy=0.9))
+
+    for index in range(12):
+        projection = index % 2
+        center = run.random.choice(run.palette(projection))
+        address = run.random.randrange(3) << 7 | center
+        if index % 3 == 2:
+            packet = run.register(cm.ADDRESS_OVERLAP, overlap_zones(30, 90, 30, 90))
+        else:
+            packet = run.mask(projection, address, run.table[(projection, address)])
+        fall = run.cmd_time(packet.end) - 24.95 * run.random.uniform(-1.5, 2.5)
+        rise = run.cmd_pulse(fall, 24.95 * run.random.uniform(1.5, 5.0))
+        run.next_cmd = rise + 2
+        for _ in range(45):
+            run.crossing(probe_frame(run, projection, center, run.random.randrange(run.slots), range(-9, 10)))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def marker():
+    run = Run("marker", seed=19, cmd_offset_ns=6.1)
+    palettes = ([20, 50, 80, 110], [22, 52, 82, 112])
+    run.start(palettes, [(cm.ADDRESS_OVERLAP, overlap_zones(30, 100, 30, 100))])
+    run.settle(run.traffic)
+    patterns = [(0, 0, 0), (1, 1, 0), (1, 0, 1), (0, 1, 0), (0, 0, 1), (1, 1, 1), (0, 1, 1)]
+    for index in range(60):
+        marks = patterns[index % len(patterns)] if index % 2 else (1, 0, 0)
+        run.crossing(run.traffic(busy=0.9), marks)
+    run.partial(run.traffic(), 1)
+    run.reset(3)
+    run.idle(7)
+    run.crossing(run.traffic(busy=0.9), (1, 1, 0))
+    for index in range(20):
+        run.crossing(run.traffic(busy=0.9), (0, 0, 0) if index % 3 else (1, 0, 0))
+    run.register(cm.ADDRESS_OVERLAP, overlap_zones(30, 100, 30, 100))
+    run.settle()
+    run.register(cm.ADDRESS_RUN, 1)
+    run.settle(lambda: run.traffic(busy=0.9))
+    for index in range(40):
+        run.crossing(run.traffic(busy=0.9), patterns[index % len(patterns)] if index % 3 == 0 else (1, 0, 0))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def mixed():
+    run = Run("mixed", seed=20, cmd_offset_ns=2.7)
+    palettes = ([2, 14, 26, 38, 58, 72, 96, 118], [4, 16, 28, 46, 60, 84, 104, 122])
+    run.start(palettes, [(cm.ADDRESS_DECLUSTER, 4)])
+    run.settle(run.traffic)
+    for step in range(16):
+        choice = step % 4
+        if choice == 0:
+            run.register(cm.ADDRESS_OVERLAP, overlap_zones(*[run.random.randrange(128) for _ in range(4)]))
+        elif choice == 1:
+            run.register(cm.ADDRESS_DECLUSTER, run.random.choice([0, 4, 5, 8, 12, 30]))
+        elif choice == 2:
+            projection = run.random.randrange(2)
+            center = run.random.choice(run.palette(projection))
+            threshold = run.random.randrange(3)
+            run.mask(projection, threshold << 7 | center, mask_word(run.random, center, threshold) ^ run.random.getrandbits(64))
+        else:
+            run.register(4 + run.random.randrange(6), run.random.getrandbits(64) & run.random.getrandbits(64))
+        for _ in range(40):
+            run.crossing(run.traffic(busy=0.9))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def slot_run(slots):
+    run = Run(f"slots{slots}", slots=slots, seed=30 + slots, cmd_offset_ns=3.9)
+    palettes = ([10, 30, 50, 70], [12, 32, 52, 72])
+    run.start(palettes, [(cm.ADDRESS_OVERLAP, overlap_zones(20, 110, 20, 110))])
+    run.settle(run.traffic)
+    for _ in range(40):
+        run.crossing(run.traffic(busy=1.0))
+    run.mask(PHI, 2 << 7 | 52, 0)
+    for _ in range(40):
+        run.crossing(probe_frame(run, PHI, 52, run.random.randrange(slots + 1), range(-3, 4)))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
+def slots3():
+    return slot_run(3)
+
+
+def slots4():
+    return slot_run(4)
+
+
+def slots5():
+    return slot_run(5)
+
+
+RUNS = [workload, clusters, muons, noise_delay, mask_update, packets, reset_main, reset_cmd, marker, mixed,
+        slots3, slots4, slots5]
+
+
 
 
 def main():
     parser = argparse.ArgumentParser(description="write the bench's stimulus and expectations")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--slots", type=int, default=4)
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for build in RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
-        run = build()
         try:
+            run = build()
             run.finalize()
         except ScenarioError as error:
             sys.exit(f"error: {error}")

@@ -1,7 +1,7 @@
 import random
 
 import hoopoe_cm as cm
-from timeline import MASK_EXTRA_CROSSINGS, SETTLE_CYCLES, ScenarioError, Timeline, clk_time
+from timeline import LATENCY_LIMIT, MASK_EXTRA_CROSSINGS, SETTLE_CYCLES, ScenarioError, Timeline, clk_time
 
 ETA = cm.ETA
 PHI = cm.PHI
@@ -95,9 +95,11 @@ class Run(Timeline):
 
     def crossing(self, frame, marks=(1, 0, 0)):
         if not self.locked:
-            if not marks[0] or marks[1] or marks[2]:
-                raise ScenarioError(f"{self.name}: the locking crossing needs a clean marker")
+            if not marks[0]:
+                raise ScenarioError(f"{self.name}: the locking crossing needs a marker on beat 0")
             self.locked = True
+        if not self.fits(frame):
+            raise ScenarioError(f"{self.name}: crossing {self.next_ident} evaluates a center without masks")
         for beat, data in enumerate(cm.frame_beats(frame, self.random.getrandbits(8))):
             self.add_clk(1, marks[beat], data)
         self.previous_frame = frame
@@ -105,7 +107,8 @@ class Run(Timeline):
         return self.next_ident - 1
 
     def send(self, words, spacing=PACKET_CYCLES, at=None):
-        start = at if at is not None else max(self.next_cmd, self.now_cmd(), self.last_start + spacing)
+        earliest = self.cmd_after(clk_time(len(self.clk) + LATENCY_LIMIT))
+        start = at if at is not None else max(self.next_cmd, earliest, self.last_start + spacing)
         packet = self.place(words, start)
         self.last_start = start
         return packet
@@ -136,19 +139,22 @@ class Run(Timeline):
         return sorted({address & 0x7F for (owner, address) in self.table if owner == projection
                        and self.loaded(projection, address & 0x7F)})
 
+    def horizon(self):
+        return SETTLE_CYCLES + 3 * (self.slots + MASK_EXTRA_CROSSINGS) + 40
+
     def recent_settings(self):
         edge = len(self.clk)
-        horizon = edge - SETTLE_CYCLES - 90
-        recent = [settings for sent, settings in self.snapshots if sent >= horizon]
-        older = [settings for sent, settings in self.snapshots if sent < horizon]
+        horizon = edge - self.horizon()
+        recent = [settings for sent, settings in self.snapshots if sent > horizon]
+        older = [settings for sent, settings in self.snapshots if sent <= horizon]
         return older[-1:] + recent
 
-    def fits(self, frame):
+    def fits(self, frame, effective=False):
         options = self.recent_settings()
         if not any(settings.run for settings in options):
             return True
         for settings in options:
-            strips = cm.delayed_frame(frame, self.previous_frame or 0, settings.delay)
+            strips = frame if effective else cm.delayed_frame(frame, self.previous_frame or 0, settings.delay)
             strips &= ~settings.noise_mask()
             for projection in (ETA, PHI):
                 pivot = 0
@@ -162,8 +168,7 @@ class Run(Timeline):
     def settle_edge(self):
         if not self.packets:
             return 0
-        last = self.packets[-1]
-        return self.clk_after(self.cmd_time(last.end)) + SETTLE_CYCLES + 3 * (self.slots + MASK_EXTRA_CROSSINGS) + 30
+        return self.effective_edge(self.packets[-1]) + self.horizon()
 
     def fill(self, edge, make_frame=None):
         while len(self.clk) < edge:
@@ -177,6 +182,8 @@ class Run(Timeline):
 
     def add_track(self, frame, projection, center, width=None, pivots=(1, 1), bend=0, confirms=(1, 1), spread=1):
         width = width or self.random.choice(widths(center))
+        if width not in widths(center, cm.PIVOT_STRIPS):
+            raise ScenarioError(f"{self.name}: no cluster of width {width} has center {center}")
         first, last = cluster_span(center, width)
         if pivots == (1, 1) and width > 1 and self.random.random() < 0.3:
             middle = self.random.randrange(first, last)
@@ -212,7 +219,7 @@ class Run(Timeline):
                     break
         return taken
 
-    def traffic(self, busy=0.5, attempts=400):
+    def traffic(self, busy=0.5, attempts=400, effective=False):
         for _ in range(attempts):
             frame = Frame()
             for projection in (ETA, PHI):
@@ -222,9 +229,31 @@ class Run(Timeline):
                 for _ in range(self.random.randrange(4)):
                     frame.confirm(projection, self.random.randrange(2), self.random.randrange(96))
             value = frame.value()
-            if self.fits(value):
+            if self.fits(value, effective):
                 return value
         raise ScenarioError(f"{self.name}: no fitting frame after {attempts} attempts")
+
+    def delayed_traffic(self, count, busy=0.7):
+        delayed = 0
+        for layer in range(8):
+            if (self.settings.delay >> layer) & 1:
+                delayed |= cm.ones(cm.LAYER_WIDTH[layer]) << cm.LAYER_BASE[layer]
+        frames = [0] + [self.traffic(busy, effective=True) for _ in range(count)] + [0]
+        for index in range(count + 1):
+            self.crossing(frames[index] & ~delayed | frames[index + 1] & delayed)
+
+    def partial(self, frame, beats):
+        for beat, data in enumerate(cm.frame_beats(frame)[:beats]):
+            self.add_clk(1, int(beat == 0), data)
+
+    def cmd_pulse(self, fall_ns, low_ns):
+        self.cmd_reset(fall_ns, 0)
+        self.cmd_reset(fall_ns + low_ns, 1)
+        return self.cmd_after(fall_ns + low_ns)
+
+    def idle_until_cmd(self, index):
+        while self.clk_after(self.cmd_time(index)) >= len(self.clk):
+            self.idle(1)
 
     def start(self, palettes, registers=(), run=True, pre_lock=None):
         self.reset(8)

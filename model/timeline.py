@@ -12,14 +12,14 @@ LATENCY_LIMIT = 24
 SETTLE_CYCLES = 60
 REGISTER_CROSSINGS = 2
 MASK_EXTRA_CROSSINGS = 5
-DROP_LAG_CYCLES = 16
+DROP_LAG_CYCLES = 15
+MASK_GAP_CROSSINGS = 5
 MAX_CANDIDATES = 64
 NO_EVENT = 0xFF
 
 FLAG_LATENCY = 1
 FLAG_WORKLOAD = 2
 
-CMD_DROP_START = 1
 CMD_DROP_END = 2
 CMD_RESET_CHANGE = 4
 CMD_RESET_VALUE = 8
@@ -257,32 +257,35 @@ class Timeline:
             line.flags |= CMD_RESET_CHANGE | (CMD_RESET_VALUE if value else 0)
             line.phase_ps = phase
 
-    def main_reset_cmd_edges(self, shift_edges, release_edges):
+    def held_edges(self, assert_edges, shift_edges, release_edges):
         held = [False] * len(self.cmd)
         for epoch in self.epochs:
-            start = 0.0 if epoch.fall == 0 else clk_time(epoch.fall + shift_edges)
-            stop = clk_time(epoch.release + shift_edges) if epoch.release is not None else math.inf
-            for index in range(len(self.cmd)):
-                time_ns = self.cmd_time(index)
-                if start < time_ns <= stop:
-                    held[index] = True
-            if stop != math.inf:
-                first = self.cmd_after(stop)
-                for index in range(first, min(first + release_edges, len(self.cmd))):
-                    held[index] = True
+            start = -math.inf if epoch.fall == 0 else clk_time(epoch.fall + shift_edges)
+            stop = clk_time(epoch.release) if epoch.release is not None else math.inf
+            first = self.cmd_after(start) if start > 0 else 0
+            last = self.cmd_after(stop) + release_edges - 1 if stop != math.inf else len(self.cmd) - 1
+            for index in range(first, min(last + 1, len(self.cmd))):
+                held[index] = True
+        for position, (time_ns, value) in enumerate(self.cmd_resets):
+            if value:
+                continue
+            release = self.cmd_resets[position + 1][0] if position + 1 < len(self.cmd_resets) else math.inf
+            first = self.cmd_after(time_ns) + assert_edges if time_ns > 0 else 0
+            last = self.cmd_after(release) if release != math.inf else len(self.cmd) - 1
+            for index in range(first, min(last + 1, len(self.cmd))):
+                held[index] = True
         return held
 
     def assemble(self):
-        variants = [(1, 0, 1), (2, 0, 2), (3, 1, 3)]
+        variants = [(0, 0, 3), (1, 0, 4), (2, 1, 5)]
         outcomes = []
-        for sync_edges, shift_edges, release_edges in variants:
-            held = self.main_reset_cmd_edges(shift_edges, release_edges)
+        for assert_edges, shift_edges, release_edges in variants:
+            held = self.held_edges(assert_edges, shift_edges, release_edges)
             outcome = {}
             seen_idle = False
             run = []
             for index, line in enumerate(self.cmd):
-                pin = self.cmd_pin[index - sync_edges] if index >= sync_edges else 0
-                if held[index] or not pin:
+                if held[index]:
                     seen_idle = False
                     run = []
                     continue
@@ -296,7 +299,7 @@ class Timeline:
                     if any(self.cmd[i].packet != owner for i in run):
                         raise ScenarioError(f"{self.name}: a run mixes packets at {index}")
                     decoded = cm.decode_packet(words)
-                    outcome[owner] = ("complete", index, decoded) if decoded else ("dropped", run[0], index)
+                    outcome[owner] = ("complete", index, decoded) if decoded else ("dropped", index)
                 seen_idle = True
                 run = []
             outcomes.append(outcome)
@@ -311,7 +314,7 @@ class Timeline:
             if "dropped" in kinds:
                 if kinds != {"dropped"} or len({entry[1:] for entry in seen}) != 1:
                     raise ScenarioError(f"{self.name}: packet {packet.ident} is dropped only sometimes")
-                self.drops.append((seen[0][1], seen[0][2]))
+                self.drops.append(seen[0][1])
                 continue
             completes = [entry for entry in seen if entry[0] == "complete"]
             if len({entry[1] for entry in completes}) != 1:
@@ -343,7 +346,7 @@ class Timeline:
                 if len(queue) >= 4:
                     if command.maybe or any(other.maybe for other in queue):
                         raise ScenarioError(f"{self.name}: a full FIFO depends on an uncertain packet")
-                    self.drops.append((command.packet.start, command.complete))
+                    self.drops.append(command.complete)
                     command.lost = True
                     command.dropped = True
                     continue
@@ -367,7 +370,7 @@ class Timeline:
                 command.lost = True
                 continue
             first = max(first, earliest.get(command.epoch, first))
-            earliest[command.epoch] = first
+            earliest[command.epoch] = first + (self.slots + MASK_GAP_CROSSINGS if command.is_mask() else 0)
             if last is None:
                 if fall_ns != math.inf:
                     command.lost = True
@@ -379,10 +382,9 @@ class Timeline:
             command.window_end = min(last + (self.slots - 1 if command.is_mask() else 0), epoch.crossings[-1])
 
         self.commands = [command for command in self.commands if not getattr(command, "dropped", False)]
-        for start, end in self.drops:
-            self.cmd[start].flags |= CMD_DROP_START
+        for end in self.drops:
             self.cmd[end].flags |= CMD_DROP_END
-            start_epoch = self.epoch_of_time(self.cmd_time(start))
+            start_epoch = self.epoch_of_time(self.cmd_time(end))
             end_epoch = self.epoch_of_time(min(self.cmd_time(end) + DROP_LAG_CYCLES * CLK_NS, clk_time(len(self.clk) - 1)))
             if start_epoch != end_epoch:
                 raise ScenarioError(f"{self.name}: a dropped packet straddles a reset")
