@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage 4_cts
+
+source $flow_dir/route_settings.tcl
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_global_route_first
+
+# timing on the routes, then antennas
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+repair_antennas -ratio_margin 30
+check_placement
+estimate_parasitics -global_routing
+report_stage 5_global_route
+
+save_stage 5_global_route def
