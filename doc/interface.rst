@@ -58,8 +58,8 @@ the order of this table (eta pivot L0 is layer 0, phi confirm L1 is layer 7).
 Crossing phase
 --------------
 
-After ``rst_n`` is released the block has no crossing phase. The first cycle after release in which ``hit_mark`` is
-high is beat 0 of crossing number 0, and from then on the phase is locked and runs freely: every third cycle is beat 0
+After ``rst_n`` is released the block has no crossing phase. Let R be the first ``clk`` edge that samples ``rst_n``
+high. The first edge after R that samples ``hit_mark`` high samples beat 0 of crossing number 0, and from then on the phase is locked and runs freely: every third cycle is beat 0
 of the next crossing, and every crossing is a frame that is evaluated. Before lock, ``hit_data`` is ignored and no
 command is executed.
 
@@ -244,4 +244,5 @@ at E2 is accepted. A packet that starts at E1 or E2 is ignored whole. After ``rs
 fourth ``cmd_clk`` edge after the first ``clk`` edge that samples ``rst_n`` high, give or take one edge, since the
 clocks are asynchronous.
 
-In ``test_mode`` every reset is held released.
+In ``test_mode`` every reset is held released. Scan shift drives the SRAM controls from scan registers and may
+change SRAM contents, so the mask tables must be written again after a scan test.
