@@ -59,8 +59,8 @@ Crossing phase
 --------------
 
 After ``rst_n`` is released the block has no crossing phase. Let R be the first ``clk`` edge that samples ``rst_n``
-high. The first edge after R that samples ``hit_mark`` high samples beat 0 of crossing number 0, and from then on the phase is locked and runs freely: every third cycle is beat 0
-of the next crossing, and every crossing is a frame that is evaluated. Before lock, ``hit_data`` is ignored and no
+high. The first edge after R that samples ``hit_mark`` high samples beat 0 of crossing number
+0, and from then on the phase is locked and runs freely: every third cycle is beat 0 of the next crossing, and every crossing is a frame that is evaluated. Before lock, ``hit_data`` is ignored and no
 command is executed.
 
 Once locked, the phase is never changed by ``hit_mark``. A crossing whose beat 0 has ``hit_mark`` low, or whose beat 1
