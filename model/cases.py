@@ -27,7 +27,7 @@ def workload():
 
 def clusters():
     run = Run("clusters", seed=12, cmd_offset_ns=5.5)
-    palettes = ([0, 1, 3, 49, 63, 79, 107, 123, 125, 126], [0, 1, 3, 21, 40, 63, 106, 123, 125, 126])
+    palettes = ([0, 1, 3, 4, 8, 12, 49, 63, 79, 107, 123, 125, 126], [0, 4, 8, 12, 40, 63, 106, 123, 125, 126])
     run.start(palettes, [(cm.ADDRESS_DECLUSTER, 2)])
     run.settle(run.traffic)
 
@@ -43,6 +43,8 @@ def clusters():
 
     for projection in (ETA, PHI):
         for first, last in [(0, 0), (63, 63), (0, 63), (60, 63), (0, 3), (0, 1), (62, 63)]:
+            if not run.loaded(projection, first + last):
+                continue
             for layers in [(1, 1), (1, 0), (0, 1)]:
                 run.crossing(single(projection, first, last, layers).value())
 
@@ -76,16 +78,25 @@ def clusters():
             run.add_track(frame, PHI, 40, width=1, pivots=(1, 1), confirms=(1, 1))
             run.crossing(frame.value())
 
-    for count in range(run.slots - 1, 33):
+    def dense(count):
         frame = Frame()
-        strips = sorted(run.random.sample(range(0, 64, 2), count))
         for projection in (ETA, PHI):
-            centers = [center for center in run.palette(projection) if center % 4 == 2 or center % 4 == 0]
+            total = count if projection == ETA else run.random.randrange(1, 33)
+            strips = list(range(0, 2 * min(total, run.slots), 2))
+            strips += sorted(run.random.sample(range(2 * run.slots, 64, 2), max(total - run.slots, 0)))
             for strip in strips:
                 frame.pivot(projection, run.random.randrange(2), strip, strip)
-                frame.confirm(projection, run.random.randrange(2), track_position(2 * strip) + run.random.randrange(-3, 4))
-        if run.fits(frame.value()):
-            run.crossing(frame.value())
+                if run.random.random() < 0.7:
+                    frame.confirm(projection, run.random.randrange(2), track_position(2 * strip) + run.random.randrange(-4, 5))
+                    frame.confirm(projection, run.random.randrange(2), track_position(2 * strip) + run.random.randrange(-4, 5))
+        return frame.value()
+
+    for count in list(range(1, 33)) + list(range(32, 0, -3)):
+        run.crossing(dense(count))
+    run.mask(PHI, 1 << 7 | 8, run.table[(PHI, 1 << 7 | 8)])
+    for index in range(45):
+        run.crossing(dense(run.random.randrange(1, 33) if index % 2 else run.slots - 1 + index % 3))
+
     for _ in range(60):
         frame = Frame()
         for projection in (ETA, PHI):
@@ -113,6 +124,23 @@ def muons():
             run.add_track(frame, projection, center, width=min(widths(center)), bend=bend)
         return frame.value()
 
+    def pairs():
+        for projection in (ETA, PHI):
+            for lower in range(run.slots):
+                for upper in range(lower + 1, run.slots):
+                    frame = Frame()
+                    centers = sorted(run.random.sample(run.palette(projection), run.slots))
+                    for slot, center in enumerate(centers):
+                        if slot in (lower, upper):
+                            run.add_track(frame, projection, center, width=min(widths(center)),
+                                          bend=run.random.choice([0, 0, 3, 7]))
+                        else:
+                            run.add_track(frame, projection, center, width=min(widths(center)), pivots=(1, 0),
+                                          confirms=(0, 0))
+                    other = run.random.choice(run.palette(1 - projection))
+                    run.add_track(frame, 1 - projection, other, width=min(widths(other)))
+                    run.crossing(frame.value())
+
     def probes(count):
         directed = [
             [(ETA, 30, 0), (PHI, 90, 0), (ETA, 100, 8), (PHI, 20, 8)],
@@ -136,7 +164,8 @@ def muons():
     probes(40)
     for distance in (3, 4, 6, 10, 127, 0):
         run.register(cm.ADDRESS_DECLUSTER, distance)
-        probes(45)
+        probes(33)
+        pairs()
     for zones in [(31, 99, 21, 89), (30, 100, 20, 90), (0, 126, 127, 0), (127, 0, 0, 126), (24, 24, 50, 50)]:
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(*zones))
         probes(45)

@@ -1,7 +1,7 @@
 import random
 
 import hoopoe_cm as cm
-from timeline import LATENCY_LIMIT, MASK_EXTRA_CROSSINGS, SETTLE_CYCLES, ScenarioError, Timeline, clk_time
+from timeline import CMD_NS, LATENCY_LIMIT, MASK_EXTRA_CROSSINGS, SETTLE_CYCLES, ScenarioError, Timeline, clk_time
 
 ETA = cm.ETA
 PHI = cm.PHI
@@ -246,18 +246,30 @@ class Run(Timeline):
         for beat, data in enumerate(cm.frame_beats(frame)[:beats]):
             self.add_clk(1, int(beat == 0), data)
 
+    def clear_of_edges(self, time_ns, margin=0.4):
+        edge = self.cmd_time(self.cmd_after(time_ns))
+        if edge - time_ns < margin:
+            return edge - margin
+        if time_ns - (edge - CMD_NS) < margin:
+            return edge - CMD_NS + margin
+        return time_ns
+
     def cmd_pulse(self, fall_ns, low_ns):
+        fall_ns = self.clear_of_edges(fall_ns)
+        rise_ns = self.clear_of_edges(fall_ns + low_ns)
         self.cmd_reset(fall_ns, 0)
-        self.cmd_reset(fall_ns + low_ns, 1)
-        return self.cmd_after(fall_ns + low_ns)
+        self.cmd_reset(rise_ns, 1)
+        return self.cmd_after(rise_ns)
 
     def idle_until_cmd(self, index):
         while self.clk_after(self.cmd_time(index)) >= len(self.clk):
             self.idle(1)
 
     def start(self, palettes, registers=(), run=True, pre_lock=None):
+        for _ in range(2):
+            self.add_clk(1, 0, self.garbage())
+        self.cmd_pulse(clk_time(2) + 0.7, 3 * CMD_NS)
         self.reset(8)
-        self.cmd_reset(clk_time(3) + 1.3, 1)
         self.idle(4)
         if pre_lock:
             pre_lock()

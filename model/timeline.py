@@ -107,7 +107,7 @@ class Timeline:
         self.cmd_offset_ns = cmd_offset_ns
         self.clk = []
         self.cmd = []
-        self.cmd_resets = [(0.0, 0)]
+        self.cmd_resets = [(0.0, 1)]
         self.packets = []
         self.next_cmd = 1
         self.window = None
@@ -182,7 +182,7 @@ class Timeline:
                     lock = None
                 continue
             if epoch is None:
-                raise ScenarioError(f"{self.name}: the run must start in reset")
+                continue
             if epoch.release is None:
                 epoch.release = edge
                 if mark:
@@ -260,9 +260,9 @@ class Timeline:
     def held_edges(self, assert_edges, shift_edges, release_edges):
         held = [False] * len(self.cmd)
         for epoch in self.epochs:
-            start = -math.inf if epoch.fall == 0 else clk_time(epoch.fall + shift_edges)
+            start = -math.inf if epoch is self.epochs[0] else clk_time(epoch.fall + shift_edges)
             stop = clk_time(epoch.release) if epoch.release is not None else math.inf
-            first = self.cmd_after(start) if start > 0 else 0
+            first = self.cmd_after(start) if start != -math.inf else 0
             last = self.cmd_after(stop) + release_edges - 1 if stop != math.inf else len(self.cmd) - 1
             for index in range(first, min(last + 1, len(self.cmd))):
                 held[index] = True
