@@ -23,6 +23,8 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_cells *u
 # the main reset changes on the other clock
 set_false_path -hold -from [get_clocks clk] -to [get_cells *u_main_reset_sync.stage*]
 
+# the timer counts an endpoint as constrained only with a clocked arrival, so cmd_rst_n gets one at no delay
+set_input_delay -clock cmd_clk 0.0 [get_ports cmd_rst_n]
 # cmd_rst_n is asynchronous and enters only its two-stage synchronizer
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports cmd_rst_n] -to [get_cells *u_command_reset_sync.stage1*]
 # cmd_rst_n has no clock
