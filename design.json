@@ -48,7 +48,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "hoopoe_cm_tb",
+    "files": [
+      "tb/hoopoe_cm_bench.sv",
+      "tb/hoopoe_cm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload",
+      "+test=clusters",
+      "+test=marker",
+      "+test=mask_update",
+      "+test=mixed",
+      "+test=muons",
+      "+test=noise_delay",
+      "+test=packets",
+      "+test=reset_cmd",
+      "+test=reset_main"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": "model/hoopoe_cm.py",
   "macros": [
