@@ -14,7 +14,8 @@ def overlap_zones(eta_low, eta_high, phi_low, phi_high):
 def workload():
     run = Run("workload", seed=11, cmd_offset_ns=2.0)
     run.figures |= FLAG_WORKLOAD
-    palettes = ([3, 8, 20, 24, 41, 46, 63, 86, 104, 123], [0, 14, 30, 35, 52, 77, 90, 95, 112, 126])
+    palettes = ([3, 8, 16, 20, 24, 33, 41, 46, 56, 63, 74, 86, 97, 104, 115, 123],
+                [0, 6, 14, 22, 30, 35, 44, 52, 61, 69, 77, 84, 90, 95, 112, 126])
     run.start(palettes, [(cm.ADDRESS_DECLUSTER, 5), (cm.ADDRESS_OVERLAP, overlap_zones(10, 110, 20, 100))])
     run.settle(run.traffic)
     first = run.next_ident
@@ -124,22 +125,28 @@ def muons():
             run.add_track(frame, projection, center, width=min(widths(center)), bend=bend)
         return frame.value()
 
-    def pairs():
+    bends = {3: [0, 1, -1], 2: [3, -4, 5], 1: [7, -7, 8]}
+    codes = [(1, 1), (1, 3), (3, 1), (2, 2), (1, 2), (3, 3), (2, 1), (3, 2)]
+
+    def pairs(phase):
         for projection in (ETA, PHI):
-            for lower in range(run.slots):
-                for upper in range(lower + 1, run.slots):
-                    frame = Frame()
-                    centers = sorted(run.random.sample(run.palette(projection), run.slots))
-                    for slot, center in enumerate(centers):
-                        if slot in (lower, upper):
-                            run.add_track(frame, projection, center, width=min(widths(center)),
-                                          bend=run.random.choice([0, 0, 3, 7]))
-                        else:
-                            run.add_track(frame, projection, center, width=min(widths(center)), pivots=(1, 0),
-                                          confirms=(0, 0))
-                    other = run.random.choice(run.palette(1 - projection))
-                    run.add_track(frame, 1 - projection, other, width=min(widths(other)))
-                    run.crossing(frame.value())
+            palette = run.palette(projection)
+            for pair, (lower, upper) in enumerate((i, j) for i in range(run.slots) for j in range(i + 1, run.slots)):
+                frame = Frame()
+                start = run.random.randrange(len(palette) - run.slots + 1)
+                centers = palette[start:start + run.slots]
+                wanted = codes[(pair + phase) % len(codes)]
+                for slot, center in enumerate(centers):
+                    if slot in (lower, upper):
+                        code = wanted[0] if slot == lower else wanted[1]
+                        run.add_track(frame, projection, center, width=min(widths(center)),
+                                      bend=run.random.choice(bends[code]))
+                    else:
+                        run.add_track(frame, projection, center, width=min(widths(center)), pivots=(1, 0),
+                                      confirms=(0, 0))
+                other = run.random.choice(run.palette(1 - projection))
+                run.add_track(frame, 1 - projection, other, width=min(widths(other)))
+                run.crossing(frame.value())
 
     def probes(count):
         directed = [
@@ -162,10 +169,11 @@ def muons():
 
     run.settle(run.traffic)
     probes(40)
-    for distance in (3, 4, 6, 10, 127, 0):
+    for phase, distance in enumerate((3, 4, 6, 10, 16, 127, 0)):
         run.register(cm.ADDRESS_DECLUSTER, distance)
-        probes(33)
-        pairs()
+        probes(21)
+        pairs(phase)
+        pairs(phase + 3)
     for zones in [(31, 99, 21, 89), (30, 100, 20, 90), (0, 126, 127, 0), (127, 0, 0, 126), (24, 24, 50, 50)]:
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(*zones))
         probes(45)
@@ -445,7 +453,7 @@ def marker():
 
 def mixed():
     run = Run("mixed", seed=20, cmd_offset_ns=2.7)
-    palettes = ([2, 14, 26, 38, 58, 72, 96, 118], [4, 16, 28, 46, 60, 84, 104, 122])
+    palettes = ([2, 9, 14, 26, 31, 38, 50, 58, 66, 72, 96, 118], [4, 16, 21, 28, 39, 46, 60, 70, 84, 91, 104, 122])
     run.start(palettes, [(cm.ADDRESS_DECLUSTER, 4)])
     run.settle(run.traffic)
     for step in range(16):

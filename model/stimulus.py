@@ -200,7 +200,8 @@ class Run(Timeline):
     def random_track(self, frame, projection, center):
         pivots = self.random.choice([(1, 1)] * 4 + [(1, 0), (0, 1)])
         confirms = self.random.choice([(1, 1)] * 5 + [(1, 0), (0, 1), (0, 0)])
-        bend = self.random.choice([0, 1, -1, 2, -3, 4, -5, 6, -8, 10, -11, 13, 17, -20])
+        bend = self.random.choice([0, 1, -2, self.random.randint(-5, 5), self.random.randint(-9, 9),
+                                   self.random.randint(-9, 9), self.random.randint(-16, 16)])
         self.add_track(frame, projection, center, pivots=pivots, bend=bend, confirms=confirms,
                        spread=self.random.choice([1, 1, 1, 2]))
 
@@ -224,7 +225,7 @@ class Run(Timeline):
             frame = Frame()
             for projection in (ETA, PHI):
                 centers = self.palette(projection)
-                count = self.random.choice([0, 1, 1, 2, 2, 3, 4, 5, 6] if self.random.random() < busy else [0, 1, 2])
+                count = self.random.choice([1, 2, 3, 4, 4, 5, 5, 6, 7] if self.random.random() < busy else [0, 1, 2])
                 self.random_clusters(frame, projection, centers, count)
                 for _ in range(self.random.randrange(4)):
                     frame.confirm(projection, self.random.randrange(2), self.random.randrange(96))

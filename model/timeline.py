@@ -1,4 +1,3 @@
-import bisect
 import math
 from dataclasses import dataclass, field as datafield
 
@@ -238,12 +237,6 @@ class Timeline:
         return self.epoch_of_edge(max(edge, 0))
 
     def mark_cmd_resets(self):
-        times = [time for time, _ in self.cmd_resets]
-        self.cmd_pin = []
-        for index in range(len(self.cmd)):
-            edge_time = self.cmd_time(index)
-            position = bisect.bisect_left(times, edge_time) - 1
-            self.cmd_pin.append(self.cmd_resets[position][1])
         for time_ns, value in self.cmd_resets[1:]:
             index = self.cmd_after(time_ns)
             if index >= len(self.cmd):
@@ -370,7 +363,7 @@ class Timeline:
                 command.lost = True
                 continue
             first = max(first, earliest.get(command.epoch, first))
-            earliest[command.epoch] = first + (self.slots + MASK_GAP_CROSSINGS if command.is_mask() else 0)
+            earliest[command.epoch] = first + (self.slots - 1 + MASK_GAP_CROSSINGS if command.is_mask() else 0)
             if last is None:
                 if fall_ns != math.inf:
                     command.lost = True
