@@ -3,7 +3,7 @@ import os
 import sys
 
 import hoopoe_cm as cm
-from stimulus import ETA, PHI, Frame, Run, mask_word, track_position, widths
+from stimulus import ETA, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
 from timeline import FLAG_WORKLOAD, ScenarioError, clk_time
 
 
@@ -92,8 +92,26 @@ def clusters():
                     frame.confirm(projection, run.random.randrange(2), track_position(2 * strip) + run.random.randrange(-4, 5))
         return frame.value()
 
+    def spread():
+        frame = Frame()
+        for projection in (ETA, PHI):
+            taken = []
+            for center in sorted(run.random.sample(run.palette(projection), run.slots + 2)):
+                first, last = cluster_span(center, min(widths(center)))
+                if len(taken) < run.slots and all(first > end + 1 for _, end in taken):
+                    taken.append((first, last))
+                    run.add_track(frame, projection, center, width=min(widths(center)),
+                                  bend=run.random.choice([0, 0, 4, 8]))
+            for strip in range(taken[-1][1] + 2, 64, run.random.choice([2, 2, 3])):
+                frame.pivot(projection, run.random.randrange(2), strip, strip)
+                if run.random.random() < 0.5:
+                    frame.confirm(projection, run.random.randrange(2), track_position(2 * strip))
+        return frame.value()
+
     for count in list(range(1, 33)) + list(range(32, 0, -3)):
         run.crossing(dense(count))
+    for _ in range(60):
+        run.crossing(spread())
     run.mask(PHI, 1 << 7 | 8, run.table[(PHI, 1 << 7 | 8)])
     for index in range(45):
         run.crossing(dense(run.random.randrange(1, 33) if index % 2 else run.slots - 1 + index % 3))
