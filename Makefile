@@ -31,7 +31,7 @@ endef
 FORCE:
 
 # checks of the sources that CI asks of the sign-off command
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
 
 -include tools/synth.mk
 -include tools/pnr.mk
