@@ -34,9 +34,9 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["rst_pin_q"]
 modes = ["func"]
-reason = "the main reset enters the command domain through its reset synchronizer"
+reason = "the main reset, registered at its pin, enters the command domain through its reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
