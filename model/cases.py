@@ -108,6 +108,19 @@ def clusters():
                     frame.confirm(projection, run.random.randrange(2), track_position(2 * strip))
         return frame.value()
 
+    def boundary(extras):
+        frame = Frame()
+        for projection in (ETA, PHI):
+            for strip in list(range(0, 2 * run.slots, 2)) + extras[projection]:
+                frame.pivot(projection, run.random.randrange(2), strip, strip)
+                frame.confirm(projection, 0, track_position(2 * strip))
+        return frame.value()
+
+    for strip in range(2 * run.slots + 1, 64):
+        run.crossing(boundary([[strip], [2 * run.slots + 71 - strip]]))
+    for group in range(1, 8):
+        run.crossing(boundary([list(range(8 * group, 8 * group + 8, 2)), [8 * (8 - group)]]))
+        run.crossing(boundary([[], list(range(8 * group, 8 * group + 8, 2))]))
     for count in list(range(1, 33)) + list(range(32, 0, -3)):
         run.crossing(dense(count))
     for _ in range(60):
@@ -146,12 +159,12 @@ def muons():
     bends = {3: [0, 1, -1], 2: [3, -4, 5], 1: [7, -7, 8]}
     codes = [(1, 1), (1, 3), (3, 1), (2, 2), (1, 2), (3, 3), (2, 1), (3, 2)]
 
-    def pairs(phase):
+    def pairs(phase, close=None):
         for projection in (ETA, PHI):
             palette = run.palette(projection)
             for pair, (lower, upper) in enumerate((i, j) for i in range(run.slots) for j in range(i + 1, run.slots)):
                 frame = Frame()
-                start = run.random.randrange(len(palette) - run.slots + 1)
+                start = run.random.randrange(len(palette) - run.slots + 1) if close is None else close
                 centers = palette[start:start + run.slots]
                 wanted = codes[(pair + phase) % len(codes)]
                 for slot, center in enumerate(centers):
@@ -190,7 +203,7 @@ def muons():
     for phase, distance in enumerate((3, 4, 6, 10, 16, 127, 0)):
         run.register(cm.ADDRESS_DECLUSTER, distance)
         probes(21)
-        pairs(phase)
+        pairs(phase, close=0)
         pairs(phase + 3)
     for zones in [(31, 99, 21, 89), (30, 100, 20, 90), (0, 126, 127, 0), (127, 0, 0, 126), (24, 24, 50, 50)]:
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(*zones))
@@ -369,13 +382,21 @@ def reset_main():
     for _ in range(40):
         run.crossing(run.traffic(busy=0.9))
 
-    for _ in range(2):
-        run.partial(run.traffic(busy=0.9), run.random.randrange(3))
+    for beats in (0, 1):
+        run.partial(run.traffic(busy=0.9), beats)
         run.reset(4)
-        run.idle(30)
-        run.send(cm.register_packet(0, cm.ones(64)))
-        run.send(cm.register_packet(cm.ADDRESS_RUN, 0))
-        run.idle_until_cmd(run.next_cmd + 2)
+        run.idle(5)
+        run.crossing(run.traffic(busy=0.9))
+        run.register(cm.ADDRESS_RUN, 1)
+        run.settle(run.traffic)
+        for _ in range(20):
+            run.crossing(run.traffic(busy=0.9))
+    run.partial(run.traffic(busy=0.9), 2)
+    run.reset(4)
+    run.idle(30)
+    run.send(cm.register_packet(0, cm.ones(64)))
+    run.send(cm.register_packet(cm.ADDRESS_RUN, 0))
+    run.idle_until_cmd(run.next_cmd + 2)
     run.partial(0, 0)
     run.reset(6)
     run.idle(7)
