@@ -441,9 +441,14 @@ def reset_cmd():
     rise = run.cmd_pulse(run.cmd_time(packet.start + 1) - 5.0, 5 * 24.95)
     run.send(cm.register_packet(cm.ADDRESS_RUN, 0), at=rise)
     traffic_until(rise + 8)
-    rise = run.cmd_pulse(run.cmd_time(run.next_cmd + 2) - 20.0, 3 * 24.95)
+    rise = run.cmd_pulse(run.cmd_time(max(run.next_cmd, run.now_cmd()) + 2) - 20.0, 3 * 24.95)
     run.send(cm.register_packet(cm.ADDRESS_DECLUSTER, 0), at=rise + 1)
     run.register(cm.ADDRESS_OVERLAP, overlap_zones(30, 90, 30, 90), at=rise + 7)
+    run.settle(run.traffic)
+    for _ in range(20):
+        run.crossing(run.traffic(busy=0.9))
+    rise = run.cmd_pulse(run.cmd_time(max(run.next_cmd, run.now_cmd()) + 10) - 9.0, 3 * 24.95)
+    run.register(cm.ADDRESS_OVERLAP, overlap_zones(20, 100, 24, 104), at=rise + 2)
     run.settle(run.traffic)
     for _ in range(20):
         run.crossing(run.traffic(busy=0.9))
@@ -453,7 +458,7 @@ def reset_cmd():
         center = run.random.choice(run.palette(projection))
         address = run.random.randrange(3) << 7 | center
         if index % 3 == 2:
-            packet = run.register(cm.ADDRESS_OVERLAP, overlap_zones(30, 90, 30, 90))
+            packet = run.register(cm.ADDRESS_OVERLAP, run.settings.overlap)
         else:
             packet = run.mask(projection, address, run.table[(projection, address)])
         fall = run.cmd_time(packet.end) - 24.95 * run.random.uniform(-1.5, 2.5)
