@@ -19,8 +19,8 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_LIBS)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 
-# stages follow the content of their inputs, not their dates: a stage's stamp is rewritten only when the hash of
-# its input files and settings changes, and the stage depends on the stamp alone
+# a stage follows the content of its inputs, not their dates, so it depends on a stamp that is rewritten only when
+# the hash of its input files and settings changes
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
