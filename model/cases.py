@@ -171,7 +171,7 @@ def muons():
                     if slot in (lower, upper):
                         code = wanted[0] if slot == lower else wanted[1]
                         run.add_track(frame, projection, center, width=min(widths(center)),
-                                      bend=run.random.choice(bends[code]))
+                                      bend=run.random.choice(bends[code]), confirms=(1, 0))
                     else:
                         run.add_track(frame, projection, center, width=min(widths(center)), pivots=(1, 0),
                                       confirms=(0, 0))
@@ -204,7 +204,8 @@ def muons():
         run.register(cm.ADDRESS_DECLUSTER, distance)
         probes(21)
         pairs(phase, close=0)
-        pairs(phase + 3)
+        pairs(phase + 3, close=1)
+        pairs(phase + 5, close=0)
     for zones in [(31, 99, 21, 89), (30, 100, 20, 90), (0, 126, 127, 0), (127, 0, 0, 126), (24, 24, 50, 50)]:
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(*zones))
         probes(45)
