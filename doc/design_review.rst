@@ -1,0 +1,71 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by working concrete cases through it. Each
+finding below was fixed in the plan, and each fix is covered by a bench run, a flow run or a check in this repository.
+Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The frame register reloads with crossing N+1 when the cluster finder finishes N, so N's roads meet N+1's confirm hits, and the window, center and pivot bits reload before threshold 2 and declustering use them.
+     - Confirm strips held for a second crossing. The window register loads on the first read-data edge and holds three beats. Center, pivot bits and valid travel down the slot pipeline.
+     - ``test=workload`` and ``test=mixed``: a new pattern in every crossing, every trigger word and readout record checked against the model
+   * - R2
+     - serious
+     - Rows of four macros at W = 3.2 mm leave 62 um west of the rows, about 260 vertical tracks against about 700 wires between the north-west leg and the south channel.
+     - No rows of four with eight SRAMs. Extra width goes to the west region.
+     - First placement and global route with the congestion map (runs/), and ``checks/floorplan.tcl`` on the macro arrangement and orientation
+   * - R3
+     - serious
+     - A south edge moved by 118 um shifts rows (3.78 um) and tracks (0.42, 0.48 um) by a fraction of a pitch, so kept pins move or leave the grid.
+     - The move is a whole multiple of 30.24 um, rows and tracks keep the base origin.
+     - ``flow/pins.tcl`` places both revisions from one table. The kept-edge comparison on both routed revisions is not run yet
+   * - R4
+     - serious
+     - A reset in mid-packet, or a packet right after a reset, leaves a payload word decoded as a header whose length swallows the next real header.
+     - Packets are unbroken runs separated by an idle cycle, the assembler waits for an idle cycle after any reset, a wrong length is dropped and counted.
+     - ``test=reset_main`` and ``test=reset_cmd``: each reset in mid-packet, and packets in the first cycles after it, every executed command checked against what was sent
+   * - R5
+     - serious
+     - ``cmd_rst_n`` falling just before a ``cmd_clk`` edge clears push and data inside the FIFO's setup window, giving a half-zeroed command or a torn pointer.
+     - The assembler's reset is the synchronizer's output, so it acts on clock edges. The main reset keeps its asynchronous assertion.
+     - ``test=reset_cmd``: ``cmd_rst_n`` pulses at many phases around pushes, with every executed command one that was sent whole
+   * - R6
+     - moderate
+     - Three main periods equal one command period to 0.1 ps, so crossing paths are timed with a 0.1 ps window and fail, and unbounded ones fail ``constrained``.
+     - Every path between the clocks gets ``set_max_delay -ignore_clock_latency`` of at most 8 ns and ``set_false_path -hold``.
+     - ``signoff run --early`` in CI (sdc, constrained, exceptions) and the crossings check of the whole sign-off
+   * - R7
+     - moderate
+     - At 44.0% in the base outline the reduced outline reaches 47.9%, leaving 0.4% of the cell area for re-buffering.
+     - The base is aimed at 43.5 to 43.7%, leaving about 2.6% (derived in the specification).
+     - ``checks/floorplan.tcl`` measures utilization over the L on the base revision. The reduced revision is not built yet
+   * - R8
+     - moderate
+     - The plan gave 0.85 ns of SRAM input hold, while the slow Liberty needs up to 1.38 ns, so two or three delay cells per input are missing from the area estimate.
+     - Per-pin values in the specification, ``A_BM`` tied high, one registered write-data bus, the delay cells counted in the area budget.
+     - Hold at the slow and fast corners in the whole sign-off, and the area budget in the specification
+   * - R9
+     - moderate
+     - Two muons at eta 30 and 100, phi 90 and 20 fire four pairs, so the more-than-two flag is set and a ghost pair can take second place.
+     - Candidates counted as the larger of the fired eta and phi road counts. The second candidate shares no road with the first.
+     - ``test=muons``: the two-muon case and three- and four-muon cases
+   * - R10
+     - moderate
+     - A mask write named one slot, so a full table took about 9,200 crossings in which a muon's result depended on its slot.
+     - A mask write names a projection and a word and is written into each slot of the projection in consecutive crossings, with a record bit set.
+     - ``test=mask_update``: mask writes during triggering, the model predicting the table of every slot in every crossing
+   * - R11
+     - moderate
+     - At five slots {projection, slot, threshold, center} needs 13 bits and the 12-bit address aliases slots 4-7.
+     - A mask write carries {projection, threshold, center}, 10 bits at every size.
+     - ``make bench-slots``: elaboration and a short simulation at 3, 4 and 5 slots
