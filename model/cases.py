@@ -125,9 +125,24 @@ def clusters():
         run.crossing(dense(count))
     for _ in range(60):
         run.crossing(spread())
-    run.mask(PHI, 1 << 7 | 8, run.table[(PHI, 1 << 7 | 8)])
-    for index in range(45):
-        run.crossing(dense(run.random.randrange(1, 33) if index % 2 else run.slots - 1 + index % 3))
+    for projection in (PHI, ETA):
+        run.mask(projection, 1 << 7 | 8, run.table[(projection, 1 << 7 | 8)])
+        for index in range(45):
+            run.crossing(dense(run.random.randrange(1, 33) if index % 2 else run.slots - 1 + index % 3))
+
+    def exact(count):
+        frame = Frame()
+        for projection in (ETA, PHI):
+            taken = []
+            for center in run.random.sample(run.palette(projection), len(run.palette(projection))):
+                first, last = cluster_span(center, min(widths(center)))
+                if len(taken) < count and all(first > end + 1 or last < start - 1 for start, end in taken):
+                    taken.append((first, last))
+                    run.random_track(frame, projection, center, width=min(widths(center)))
+        return frame.value()
+
+    for index in range(40):
+        run.crossing(exact(run.slots - index % 2))
 
     for _ in range(60):
         frame = Frame()
@@ -200,7 +215,7 @@ def muons():
 
     run.settle(run.traffic)
     probes(40)
-    for phase, distance in enumerate((3, 4, 6, 10, 16, 127, 0)):
+    for phase, distance in enumerate((3, 4, 6, 10, 16, 70, 127, 0)):
         run.register(cm.ADDRESS_DECLUSTER, distance)
         probes(21)
         pairs(phase, close=0)
@@ -252,7 +267,7 @@ def probe_frame(run, projection, center, position, bends):
         lower = [value for value in run.palette(projection) if value < center - 3]
         before = sorted(run.random.sample(lower, min(position, len(lower))))
         for value in before:
-            run.add_track(frame, projection, value, width=min(widths(value)))
+            run.random_track(frame, projection, value, width=min(widths(value)))
         run.add_track(frame, projection, center, width=min(widths(center)), bend=run.random.choice(bends),
                       confirms=run.random.choice([(1, 1), (1, 1), (1, 0), (0, 1)]))
         other = run.palette(1 - projection)
@@ -287,6 +302,13 @@ def mask_update():
         run.mask(projection, address, new)
         for _ in range(45):
             run.crossing(probe_frame(run, projection, center, run.random.randrange(run.slots + 1), range(-7, 8)))
+
+    for index in range(4):
+        center = run.palette(index % 2)[index]
+        run.mask(index % 2, index % 3 << 7 | center, mask_word(run.random, center, index % 3), spacing=6)
+    run.settle()
+    for _ in range(40):
+        run.crossing(run.traffic(busy=0.9))
     run.fill(len(run.clk) + 40)
     return run
 
@@ -506,7 +528,7 @@ def mixed():
         if choice == 0:
             run.register(cm.ADDRESS_OVERLAP, overlap_zones(*[run.random.randrange(128) for _ in range(4)]))
         elif choice == 1:
-            run.register(cm.ADDRESS_DECLUSTER, run.random.choice([0, 4, 5, 8, 12, 30]))
+            run.register(cm.ADDRESS_DECLUSTER, run.random.choice([0, 4, 5, 8, 12, 30, 70, 100]))
         elif choice == 2:
             projection = run.random.randrange(2)
             center = run.random.choice(run.palette(projection))

@@ -197,13 +197,12 @@ class Run(Timeline):
             if confirms[index]:
                 frame.confirm(projection, index, track_position(center) + bend + index * self.random.randrange(2), spread)
 
-    def random_track(self, frame, projection, center):
+    def random_track(self, frame, projection, center, width=None):
         pivots = self.random.choice([(1, 1)] * 4 + [(1, 0), (0, 1)])
         confirms = self.random.choice([(1, 1)] * 5 + [(1, 0), (0, 1), (0, 0)])
         bend = self.random.choice([0, 1, -2, self.random.randint(-5, 5), self.random.randint(-9, 9),
                                    self.random.randint(-9, 9), self.random.randint(-16, 16)])
-        self.add_track(frame, projection, center, pivots=pivots, bend=bend, confirms=confirms,
-                       spread=self.random.choice([1, 1, 1, 2]))
+        self.add_track(frame, projection, center, width, pivots, bend, confirms, self.random.choice([1, 1, 1, 2]))
 
     def random_clusters(self, frame, projection, centers, count):
         taken = []

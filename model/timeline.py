@@ -18,6 +18,7 @@ NO_EVENT = 0xFF
 
 FLAG_LATENCY = 1
 FLAG_WORKLOAD = 2
+FLAG_ANY_UPDATE = 4
 
 CMD_DROP_END = 2
 CMD_RESET_CHANGE = 4
@@ -409,6 +410,10 @@ class Timeline:
             if len(uncertain) != 1:
                 outcomes = {self.outcome(crossing, settings, tables, assignment)
                             for assignment in self.combinations(uncertain, settings)}
+                if len(outcomes) != 1:
+                    update = 1 << (32 + 4 * self.slots + 2)
+                    outcomes = {(issued, word, record & ~update) for issued, word, record in outcomes}
+                    flags |= FLAG_ANY_UPDATE
                 if len(outcomes) != 1:
                     raise ScenarioError(f"{self.name}: crossing {ident} depends on {len(uncertain)} commands")
                 self.add_line(ident, NO_EVENT, flags, 0, outcomes.pop())
