@@ -15,3 +15,8 @@ bench-four-state:
 	    $(call bench_run,$(FOUR_STATE_SIM),$$plusargs,$$log); \
 	done; \
 	test $$failed -eq 0
+
+# the project's own scan shift and reset checks: $(1) top, $(2) sources, $(3) work folder. The cell models run
+# without their timing, so a netlist runs in zero delay from unknown.
+check_sim = poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -nospecify --threads 1 --seed 1 --cache $(3)/cache \
+            --top $(1) $(2)
