@@ -38,6 +38,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants
 -include tools/sim.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
 # targets of the layout flow, unless its fragment names others
 PLACED_DEF ?= $(BUILD)/layout/base/2_global_place.def
