@@ -31,7 +31,7 @@ endef
 FORCE:
 
 # checks of the sources that CI asks of the sign-off command
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage,goals
 
 -include tools/synth.mk
 -include tools/pnr.mk
@@ -58,7 +58,7 @@ SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run
 .PHONY: ci ci-function ci-early signoff signoff-run clean
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
 ci-early:
 	test -n "$(PLACED_DEF)" && test -f "$(PLACED_DEF)"
