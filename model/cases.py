@@ -3,7 +3,7 @@ import os
 import sys
 
 import hoopoe_cm as cm
-from stimulus import ETA, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
+from stimulus import ETA, MASK_RADIUS, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
 from timeline import FLAG_WORKLOAD, ScenarioError, clk_time
 
 
@@ -518,11 +518,61 @@ def marker():
     return run
 
 
+def window_sweep(run, rounds):
+    covered = set()
+    radius = MASK_RADIUS[0]
+
+    def read_word(projection, slot, address):
+        return run.table[(projection, address)]
+
+    for _ in range(rounds):
+        best = (None, set())
+        for _ in range(12):
+            frame = Frame()
+            planned = []
+            for projection in (ETA, PHI):
+                taken = []
+                count = run.random.randint(1, run.slots)
+                for center in sorted(run.random.sample(run.palette(projection), count + 2)):
+                    first, last = cluster_span(center, min(widths(center)))
+                    if len(taken) == count or any(first <= end + 1 for _, end in taken):
+                        continue
+                    taken.append((first, last))
+                    frame.pivot(projection, 0, first, last)
+                    frame.pivot(projection, 1, first, last)
+                    layer = run.random.randrange(2)
+                    start = cm.window_start(center)
+                    low = max(start, track_position(center) - radius)
+                    high = min(start + cm.WINDOW_WIDTH - 1, track_position(center) + radius)
+                    strips = [strip for strip in range(low, high + 1)
+                              if (projection, len(taken) - 1, layer, strip) not in covered]
+                    strip = run.random.choice(strips or list(range(low, high + 1)))
+                    frame.confirm(projection, layer, strip)
+                    planned.append((projection, len(taken) - 1, layer, strip))
+            value = frame.value()
+            if not run.fits(value):
+                continue
+            codes = cm.evaluate(value, run.previous_frame, run.settings, read_word, run.slots).codes
+            gained = set()
+            for projection, slot, layer, strip in planned:
+                without = value & ~(1 << (cm.LAYER_BASE[cm.confirm_layer(projection, layer)] + strip))
+                other = cm.evaluate(without, run.previous_frame, run.settings, read_word, run.slots).codes
+                if other[projection][slot] != codes[projection][slot]:
+                    gained.add((projection, slot, layer, strip))
+            gained -= covered
+            if best[0] is None or len(gained) > len(best[1]):
+                best = (value, gained)
+        run.crossing(best[0])
+        covered |= best[1]
+    return covered
+
+
 def mixed():
     run = Run("mixed", seed=20, cmd_offset_ns=2.7)
     palettes = ([2, 9, 14, 26, 31, 38, 50, 58, 66, 72, 96, 118], [4, 16, 21, 28, 39, 46, 60, 70, 84, 91, 104, 122])
     run.start(palettes, [(cm.ADDRESS_DECLUSTER, 4)])
     run.settle(run.traffic)
+    window_sweep(run, 300)
     for step in range(16):
         choice = step % 4
         if choice == 0:
