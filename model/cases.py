@@ -42,6 +42,7 @@ def clusters():
             frame.confirm(projection, index, track_position(first + last))
         return frame
 
+    # strip edges
     for projection in (ETA, PHI):
         for first, last in [(0, 0), (63, 63), (0, 63), (60, 63), (0, 3), (0, 1), (62, 63)]:
             if not run.loaded(projection, first + last):
@@ -49,6 +50,7 @@ def clusters():
             for layers in [(1, 1), (1, 0), (0, 1)]:
                 run.crossing(single(projection, first, last, layers).value())
 
+    # wide clusters, confirm hits at the window edges
     for projection, first, last in [(ETA, 20, 29), (ETA, 30, 49), (PHI, 20, 20), (PHI, 0, 41), (PHI, 53, 53)]:
         center = first + last
         if not run.loaded(projection, center):
@@ -61,6 +63,7 @@ def clusters():
             frame.confirm(projection, 0, track_position(center) + bend)
         run.crossing(frame.value())
 
+    # window clamps
     for projection in (ETA, PHI):
         for center in run.palette(projection):
             start = cm.window_start(center)
@@ -72,6 +75,7 @@ def clusters():
                 run.add_track(frame, 1 - projection, 63)
                 run.crossing(frame.value())
 
+    # majority of pivot and confirm layers
     for pivots in [(1, 1), (1, 0), (0, 1)]:
         for confirms in [(1, 1), (1, 0), (0, 1), (0, 0)]:
             frame = Frame()
@@ -116,15 +120,18 @@ def clusters():
                 frame.confirm(projection, 0, track_position(2 * strip))
         return frame.value()
 
+    # as many clusters as slots, or one more
     for strip in range(2 * run.slots + 1, 64):
         run.crossing(boundary([[strip], [2 * run.slots + 71 - strip]]))
     for group in range(1, 8):
         run.crossing(boundary([list(range(8 * group, 8 * group + 8, 2)), [8 * (8 - group)]]))
         run.crossing(boundary([[], list(range(8 * group, 8 * group + 8, 2))]))
+    # more clusters than slots
     for count in list(range(1, 33)) + list(range(32, 0, -3)):
         run.crossing(dense(count))
     for _ in range(60):
         run.crossing(spread())
+    # the same under a withheld slot
     for projection in (PHI, ETA):
         run.mask(projection, 1 << 7 | 8, run.table[(projection, 1 << 7 | 8)])
         for index in range(45):
@@ -213,6 +220,7 @@ def muons():
             else:
                 run.crossing(run.traffic(busy=0.9))
 
+    # two to four muons, then every declustering distance
     run.settle(run.traffic)
     probes(40)
     for phase, distance in enumerate((3, 4, 6, 10, 16, 70, 127, 0)):
@@ -234,6 +242,7 @@ def noise_delay():
     run.start(palettes)
     run.settle(run.traffic)
 
+    # noise masks, one word at a time
     for word in range(cm.NOISE_WORDS):
         density = 12 if word < 4 else 3
         value = 0
@@ -247,6 +256,7 @@ def noise_delay():
     run.register(2, 0)
     run.settle()
 
+    # layer delays
     for delay in (0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80, 0x33, 0xCC, 0xFF, 0x00):
         run.crossing(0)
         run.register(cm.ADDRESS_DELAY, delay)
@@ -303,6 +313,7 @@ def mask_update():
         for _ in range(45):
             run.crossing(probe_frame(run, projection, center, run.random.randrange(run.slots + 1), range(-7, 8)))
 
+    # mask writes back to back
     for index in range(4):
         center = run.palette(index % 2)[index]
         run.mask(index % 2, index % 3 << 7 | center, mask_word(run.random, center, index % 3), spacing=6)
@@ -317,6 +328,7 @@ def packets():
     run = Run("packets", seed=16, cmd_offset_ns=0.9)
     palettes = ([14, 40, 70, 100], [12, 44, 76, 108])
 
+    # the fifo holds four commands until the lock, so the last two packets are dropped
     def pre_lock():
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(16, 116, 8, 100))
         run.register(cm.ADDRESS_DECLUSTER, 40)
@@ -324,7 +336,7 @@ def packets():
         run.register(9, 0x5555_AAAA_5555_AAAA)
         run.register(cm.ADDRESS_DELAY, 0xFF)
         run.register(cm.ADDRESS_RUN, 1)
-        run.snapshots[-2:] = []
+        del run.snapshots[-2:]
         run.idle_until_cmd(run.next_cmd + 2)
 
     run.start(palettes, pre_lock=pre_lock)
@@ -332,6 +344,7 @@ def packets():
     for _ in range(30):
         run.crossing(run.traffic(busy=0.9))
 
+    # malformed runs, each dropped and counted
     malformed = [
         [0x0011, 0, 0, 0, 0], [0x3011, 0, 0, 0, 0], [0xF012, 0x7F, 0, 0, 0], [0x1011],
         [0x1011, 0, 0, 0], [0x1011, 0, 0, 0, 0, 0], [0x1013, 0, 0, 0, 0, 0, 0], [0x2000, 0],
@@ -346,10 +359,12 @@ def packets():
             run.crossing(run.traffic(busy=0.9))
     run.settle(run.traffic)
 
+    # writes to unlisted addresses
     for address in (0x00A, 0x00F, 0x014, 0x01F, 0x110, 0x3FF, 0xFFF, 0x810, 0x411, 0x813):
         run.send(cm.register_packet(address, cm.ones(64)))
     run.settle(run.traffic)
 
+    # data bits that registers ignore
     run.register(cm.ADDRESS_DELAY, 0xFFFF_FFFF_FFFF_FF00)
     run.register(cm.ADDRESS_DECLUSTER, 0xFFFF_FFFF_FFFF_FF85)
     run.register(cm.ADDRESS_OVERLAP, 0xFFFF_FFFF_8000_0000 | overlap_zones(10, 110, 12, 112) | 0x8080_8080)
@@ -364,6 +379,7 @@ def packets():
     run.register(cm.ADDRESS_RUN, 0x8000_0000_0000_0003)
     run.settle(run.traffic)
 
+    # mask write with address bits 11:10 set
     address = 1 << 7 | 40
     words = cm.mask_packet(ETA, address, 0)
     words[0] |= 0xC00
@@ -386,6 +402,7 @@ def reset_main():
     for _ in range(20):
         run.crossing(run.traffic(busy=0.9))
 
+    # reset in mid-packet, then a frame and a packet right after it
     cut = run.send(cm.register_packet(0, cm.ones(64)))
     while run.clk_after(run.cmd_time(cut.start + 1)) > len(run.clk) + 3:
         run.crossing(run.traffic(busy=0.9))
@@ -405,6 +422,7 @@ def reset_main():
     for _ in range(40):
         run.crossing(run.traffic(busy=0.9))
 
+    # resets at each beat while triggers run
     for beats in (0, 1):
         run.partial(run.traffic(busy=0.9), beats)
         run.reset(4)
@@ -414,6 +432,7 @@ def reset_main():
         run.settle(run.traffic)
         for _ in range(20):
             run.crossing(run.traffic(busy=0.9))
+    # commands queued before the lock are lost to a reset
     run.partial(run.traffic(busy=0.9), 2)
     run.reset(4)
     run.idle(30)
@@ -437,6 +456,7 @@ def reset_cmd():
     run = Run("reset_cmd", seed=18, cmd_offset_ns=1.4)
     palettes = ([12, 34, 60, 90], [14, 38, 62, 88])
 
+    # waiting commands outlive a command reset
     def pre_lock():
         run.register(cm.ADDRESS_DECLUSTER, 5)
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(6, 120, 4, 122))
@@ -454,12 +474,14 @@ def reset_cmd():
         while run.clk_after(run.cmd_time(index)) + 6 > len(run.clk):
             run.crossing(run.traffic(busy=0.9))
 
+    # a drop before a command reset stays counted
     run.send([0x0012, 0, 0, 0, 0])
     first = run.next_cmd + 3
     rise = run.cmd_pulse(run.cmd_time(first) - 11.0, 3 * 24.95)
     run.next_cmd = rise + 1
     traffic_until(rise + 8)
 
+    # packets cut by a command reset or starting at E1 and E2
     packet = run.send(cm.register_packet(cm.ADDRESS_RUN, 0))
     rise = run.cmd_pulse(run.cmd_time(packet.start + 1) - 5.0, 5 * 24.95)
     run.send(cm.register_packet(cm.ADDRESS_RUN, 0), at=rise)
@@ -476,6 +498,7 @@ def reset_cmd():
     for _ in range(20):
         run.crossing(run.traffic(busy=0.9))
 
+    # command resets around the push of idempotent packets
     for index in range(12):
         projection = index % 2
         center = run.random.choice(run.palette(projection))
