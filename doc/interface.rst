@@ -220,7 +220,9 @@ A mask write names a projection and a word. It is executed in ``N`` consecutive 
 crossing ``j0+s`` slot ``s`` of that projection is withheld: it evaluates no cluster, reads code 0, and its SRAM
 writes the word instead of reading. Clusters go to the other free slots as in step 4. So in crossing ``j0+s`` the
 slots below ``s`` use the new word and the slots above it the old one. The mask-update bit of the readout record is
-set in exactly these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``.
+set in exactly these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``. With no earlier
+command waiting, ``j0`` follows the packet's last word within 60 ``clk`` cycles. A main reset during the sequence
+stops it, so the slots of the projection may then hold different words, and the word must be written again.
 
 Resets
 ------
@@ -237,6 +239,9 @@ No packet is accepted while either reset holds the assembler. After either reset
 words until it has seen an idle cycle, so a packet cut by a reset is neither executed nor counted. A packet whose header
 is the first valid word after that idle cycle is accepted. A packet that completes while a reset holds the assembler is
 lost.
+
+The assembler is held from the second ``cmd_clk`` edge that samples ``cmd_rst_n`` low, and from the first ``clk``
+edge that samples ``rst_n`` low. Outputs are zero from that ``clk`` edge on.
 
 Let E1 be the first ``cmd_clk`` edge that samples ``cmd_rst_n`` high after a ``cmd_rst_n`` pulse. A word sampled at E1
 is ignored, the word sampled at E2 is the first that the assembler sees, and a header sampled at E3 after an idle word
