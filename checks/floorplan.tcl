@@ -4,11 +4,11 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $pdk/sg13g2_sram/lef/$sram_master.lef
+read_lef $lef/sg13g2_tech.lef
+read_lef $lef/sg13g2_stdcell.lef
+read_lef $lef/$sram_master.lef
 # a legally placed or routed layout, the settings that its flow wrote, and whether it is routed, in which case its
 # utilization must lie in the band
 read_def $::env(CHECK_DEF)
@@ -256,6 +256,9 @@ foreach bterm [$block getBTerms] {
     set y0 [um [$box yMin]]
     set y1 [um [$box yMax]]
     set edge [edge_of $name]
+    if {$x0 < $die_west || $x1 > $die_east || $y0 < $die_south || $y1 > $die_north} {
+        fail "port $name at ($x0, $y0) lies outside the die"
+    }
     switch $edge {
         west {
             set ok [expr {$layer eq "Metal3" && $x0 == $die_west && $y0 >= $reduced_south}]

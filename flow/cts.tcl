@@ -4,7 +4,7 @@ load_stage 3_place
 # clock tree from the notch pins over the L, SRAM clock pins included; IHP's fanout limit of 8 binds the leaves
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -balance_levels
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -balance_levels
 detailed_placement
 
 # port budgets now count from the mean arrival of the built tree, so the constraints are read again

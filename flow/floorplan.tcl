@@ -11,8 +11,8 @@ set row_height 3.78
 
 # outline derived by flow/outline.tcl from the synthesized netlist (make layout-outline): W x W/1.6 less the
 # north-east quarter, whole sites and rows, the notch corner on the grid
-set die_width 3086.40
-set die_height 1927.80
+set die_width 3026.88
+set die_height 1897.56
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set notch_x [expr {$die_width / 2}]

@@ -2,8 +2,7 @@
 LAYOUT_THREADS ?= 4
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_SHIFT_SDC := constraints/shift.sdc
-LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-LAYOUT_COMMON := flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(LAYOUT_CONSTRAINTS)
+LAYOUT_COMMON := flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 # the reduced revision starts from the base revision's scanned netlist, so its chains are the same
 layout_netlist = $(if $(filter reduced,$(1)),$(BUILD)/layout/base/2_scan.v,$(SYNTH_NETLIST))
@@ -18,77 +17,65 @@ endef
 # runs a stage script of the place-and-route tool in a revision's folder
 define layout_run
 	@mkdir -p $(@D)/logs
-	LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(@D) LAYOUT_NETLIST=$(call layout_netlist,$(1)) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
-	LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) \
+	LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(@D) LAYOUT_NETLIST=$(call layout_netlist,$(1)) LAYOUT_SDC=$(LAYOUT_SDC) \
+	LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) \
 	    $(PNR_RUN) $(2) > $(@D)/logs/$(basename $(@F)).log 2>&1 || { tail -40 $(@D)/logs/$(basename $(@F)).log; exit 1; }
-	@grep '^\(outline\|scan\|slack\|stage\):' $(@D)/logs/$(basename $(@F)).log || true
+	@grep '^\(outline\|scan\|slack\|stage\|check\):' $(@D)/logs/$(basename $(@F)).log || true
 endef
 
-# stages in order; each stamp takes the previous stage's stamp, so a change anywhere ahead reaches it
-$(BUILD)/layout/%/1_floorplan.sha256: FORCE
-	$(call layout_stamp,$(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
-	    flow/pdn.tcl $(call layout_netlist,$*))
+# stage, its script and the scripts that it sources, the stage before, the revision; each stamp takes the previous
+# stage's stamp, so a change anywhere ahead reaches it. The rules are written out for each revision, since make
+# takes a stamp that a pattern rule has rewritten unchanged for a new one.
+define layout_stage
+$(BUILD)/layout/$(4)/$(1).sha256: $(if $(3),$(BUILD)/layout/$(4)/$(3).sha256) FORCE
+	$$(call layout_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) $(2))
 
-$(BUILD)/layout/%/1_floorplan.odb: $(BUILD)/layout/%/1_floorplan.sha256
-	$(call layout_run,$*,flow/floorplan.tcl)
+$(BUILD)/layout/$(4)/$(1).odb: $(BUILD)/layout/$(4)/$(1).sha256 $(if $(3),| $(BUILD)/layout/$(4)/$(3).odb)
+	$$(call layout_run,$(4),$(firstword $(2)))
+endef
 
-$(BUILD)/layout/%/2_global_place.sha256: $(BUILD)/layout/%/1_floorplan.sha256 FORCE
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl)
+LAYOUT_REVISIONS := base reduced
+define layout_revision
+$(call layout_stage,1_floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(1))
+$(call layout_stage,2_global_place,flow/place.tcl flow/scan_stitch.tcl,1_floorplan,$(1))
+$(call layout_stage,3_place,flow/repair.tcl,2_global_place,$(1))
+$(call layout_stage,4_cts,flow/cts.tcl,3_place,$(1))
+$(call layout_stage,5_global_route,flow/global_route.tcl flow/route_settings.tcl,4_cts,$(1))
+$(call layout_stage,6_route,flow/route.tcl,5_global_route,$(1))
+$(call layout_stage,7_eco,flow/eco.tcl,6_route,$(1))
+$(call layout_stage,8_final,flow/finish.tcl,7_eco,$(1))
 
-$(BUILD)/layout/%/2_global_place.odb: $(BUILD)/layout/%/2_global_place.sha256 | $(BUILD)/layout/%/1_floorplan.odb
-	$(call layout_run,$*,flow/place.tcl)
+$(BUILD)/layout/$(1)/2_global_place.def $(BUILD)/layout/$(1)/2_global_place.v $(BUILD)/layout/$(1)/2_scan.v: \
+    $(BUILD)/layout/$(1)/2_global_place.odb
+	@test -f $$@
 
-$(BUILD)/layout/%/2_global_place.def $(BUILD)/layout/%/2_global_place.v $(BUILD)/layout/%/2_scan.v: \
-    $(BUILD)/layout/%/2_global_place.odb
-	@test -f $@
+$(BUILD)/layout/$(1)/8_final.def $(BUILD)/layout/$(1)/8_final.v: $(BUILD)/layout/$(1)/8_final.odb
+	@test -f $$@
+endef
+$(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_revision,$(revision))))
 
-$(BUILD)/layout/%/3_place.sha256: $(BUILD)/layout/%/2_global_place.sha256 FORCE
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/repair.tcl)
-
-$(BUILD)/layout/%/3_place.odb: $(BUILD)/layout/%/3_place.sha256 | $(BUILD)/layout/%/2_global_place.odb
-	$(call layout_run,$*,flow/repair.tcl)
-
-$(BUILD)/layout/%/4_cts.sha256: $(BUILD)/layout/%/3_place.sha256 FORCE
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/cts.tcl)
-
-$(BUILD)/layout/%/4_cts.odb: $(BUILD)/layout/%/4_cts.sha256 | $(BUILD)/layout/%/3_place.odb
-	$(call layout_run,$*,flow/cts.tcl)
-
-$(BUILD)/layout/%/5_global_route.sha256: $(BUILD)/layout/%/4_cts.sha256 FORCE
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/global_route.tcl)
-
-$(BUILD)/layout/%/5_global_route.odb: $(BUILD)/layout/%/5_global_route.sha256 | $(BUILD)/layout/%/4_cts.odb
-	$(call layout_run,$*,flow/global_route.tcl)
-
-$(BUILD)/layout/%/6_route.sha256: $(BUILD)/layout/%/5_global_route.sha256 FORCE
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/route.tcl)
-
-$(BUILD)/layout/%/6_route.odb: $(BUILD)/layout/%/6_route.sha256 | $(BUILD)/layout/%/5_global_route.odb
-	$(call layout_run,$*,flow/route.tcl)
-
-$(BUILD)/layout/%/7_final.sha256: $(BUILD)/layout/%/6_route.sha256 FORCE
-	$(call layout_stamp,$< $(LAYOUT_COMMON) flow/finish.tcl)
-
-$(BUILD)/layout/%/7_final.odb: $(BUILD)/layout/%/7_final.sha256 | $(BUILD)/layout/%/6_route.odb
-	$(call layout_run,$*,flow/finish.tcl)
-
-$(BUILD)/layout/%/7_final.def $(BUILD)/layout/%/7_final.v: $(BUILD)/layout/%/7_final.odb
-	@test -f $@
+# the netlist of each revision
+$(BUILD)/layout/base/1_floorplan.sha256: $(SYNTH_NETLIST)
+$(BUILD)/layout/reduced/1_floorplan.sha256: $(BUILD)/layout/base/2_scan.v
 
 # GDS of the cells and SRAMs merged under the routed layout, by KLayout
-$(BUILD)/layout/%/$(TOP).gds: $(BUILD)/layout/%/7_final.sha256 flow/merge_gds.py | $(BUILD)/layout/%/7_final.def
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py -rd def_file=$(@D)/7_final.def -rd gds_file=$@ \
+$(BUILD)/layout/%/$(TOP).gds: $(BUILD)/layout/%/8_final.def flow/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
 	    > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(@D)/logs/gds.log
 
-# pictures by openroad from the DEF
-LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$(1) LAYOUT_IMAGE_PNG=$(2) LAYOUT_IMAGE_WIDTH=$(3) \
-    LAYOUT_IMAGE_CONTROLS="$(4)" openroad -gui -exit flow/image.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+# pictures by openroad: the placed layout, and the congestion of a global route of it
+layout_picture = QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$(1) LAYOUT_IMAGE_PNG=$(2) LAYOUT_IMAGE_WIDTH=$(3) \
+    LAYOUT_IMAGE_CONTROLS="$(4)" openroad -gui -exit $(5) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
-$(BUILD)/layout/%/placed.png: $(BUILD)/layout/%/3_place.sha256 flow/image.tcl | $(BUILD)/layout/%/3_place.odb
-	$(call LAYOUT_IMAGE,$(@D)/3_place.def,$@,1200,)
+$(BUILD)/layout/%/placed.png: $(BUILD)/layout/%/3_place.odb flow/image.tcl
+	$(call layout_picture,$(@D)/3_place.def,$@,900,Nets/Power false Nets/Ground false,flow/image.tcl)
 
-.PHONY: layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-final \
-    layout-gds place-ci check-floorplan layout-outline
+$(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_image.tcl flow/route_settings.tcl
+	$(call layout_picture,$(@D)/4_cts.def,$@,1400,,flow/congestion_image.tcl)
+
+.PHONY: layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
+    layout-final layout-gds layout-pictures place-ci check-floorplan check-kept-pins layout-outline
 
 REVISION ?= base
 LAYOUT_DIR = $(BUILD)/layout/$(REVISION)
@@ -99,36 +86,39 @@ layout-place: $(LAYOUT_DIR)/3_place.odb
 layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-global-route: $(LAYOUT_DIR)/5_global_route.odb
 layout-route: $(LAYOUT_DIR)/6_route.odb
-layout-final: $(LAYOUT_DIR)/7_final.odb
+layout-eco: $(LAYOUT_DIR)/7_eco.odb
+layout-final: $(LAYOUT_DIR)/8_final.odb
 layout-gds: $(LAYOUT_DIR)/$(TOP).gds
+layout-pictures: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/congestion.png
 
 # CI: the base revision through global placement, with its checks, the placed DEF and the last netlist
 place-ci: $(BUILD)/layout/base/2_global_place.def $(BUILD)/layout/base/2_global_place.v
 
 # floorplan and scan targets, on the placed base layout and on both routed ones
-FLOORPLAN_CHECK_RUN = CHECK_DEF=$(1) CHECK_SETTINGS=$(dir $(1))settings.tcl CHECK_FINAL=$(2) \
+floorplan_check = CHECK_DEF=$(1) CHECK_SETTINGS=$(dir $(1))settings.tcl CHECK_FINAL=$(2) \
     openroad -no_splash -exit checks/floorplan.tcl
 
 check-floorplan: $(BUILD)/layout/base/2_global_place.def
-	$(call FLOORPLAN_CHECK_RUN,$<,0)
+	$(call floorplan_check,$<,0)
 
-check-layout-%: $(BUILD)/layout/%/7_final.def
-	$(call FLOORPLAN_CHECK_RUN,$<,1)
+check-layout-%: $(BUILD)/layout/%/8_final.def
+	$(call floorplan_check,$<,1)
+
+# pins of the kept edges, the same in both routed revisions
+check-kept-pins: $(BUILD)/layout/base/8_final.def $(BUILD)/layout/reduced/8_final.def
+	tclsh checks/kept_pins.tcl $^
+
+# outline from the synthesized netlist, for the values in flow/floorplan.tcl
+layout-outline: $(SYNTH_NETLIST)
+	LAYOUT_REVISION=base LAYOUT_BUILD=$(BUILD)/layout/base LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+	LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/outline.tcl \
+	    | grep '^outline:'
 
 # targets that the top Makefile reads
 PLACE_TARGET := place-ci
 PLACED_DEF := $(BUILD)/layout/base/2_global_place.def
 PLACED_NETLIST := $(BUILD)/layout/base/2_global_place.v
 FLOORPLAN_CHECK := check-floorplan
-FINAL_TARGETS := $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
-OWN_CHECKS += check-layout-base check-layout-reduced
-
-layout-outline: $(SYNTH_NETLIST)
-	LAYOUT_REVISION=base LAYOUT_BUILD=$(BUILD)/layout/base LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
-	LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_RUN) flow/outline.tcl | grep '^outline:'
-
-# stamps and databases of the stages are kept, though only the pattern rules name them
-LAYOUT_STAGES := 1_floorplan 2_global_place 3_place 4_cts 5_global_route 6_route 7_final
-.NOTINTERMEDIATE: $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/layout/%/$(stage).sha256 $(BUILD)/layout/%/$(stage).odb) \
-    $(BUILD)/layout/%/2_global_place.def $(BUILD)/layout/%/2_global_place.v $(BUILD)/layout/%/2_scan.v \
-    $(BUILD)/layout/%/7_final.def $(BUILD)/layout/%/7_final.v
+FINAL_TARGETS := $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/8_final.def \
+    $(BUILD)/layout/$(revision)/$(TOP).gds)
+OWN_CHECKS += check-layout-base check-layout-reduced check-kept-pins

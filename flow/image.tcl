@@ -1,7 +1,7 @@
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+set lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $lef/sg13g2_tech.lef
+read_lef $lef/sg13g2_stdcell.lef
+read_lef $lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_IMAGE_DEF)
 
 foreach {control value} $::env(LAYOUT_IMAGE_CONTROLS) {

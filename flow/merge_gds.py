@@ -1,7 +1,6 @@
 import os
 import pya
 
-pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -13,15 +12,8 @@ options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = os.path.join(platform, "sg13g2.map")
 lefdef.read_lef_with_def = False
-lefdef.lef_files = [
-    os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-    os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-    os.path.join(pdk, "sg13g2_sram", "lef", sram + ".lef"),
-]
-lefdef.macro_layout_files = [
-    os.path.join(pdk, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
-    os.path.join(pdk, "sg13g2_sram", "gds", sram + ".gds"),
-]
+lefdef.lef_files = [os.path.join(platform, "lef", name + ".lef") for name in ("sg13g2_tech", "sg13g2_stdcell", sram)]
+lefdef.macro_layout_files = [os.path.join(platform, "gds", name + ".gds") for name in ("sg13g2_stdcell", sram)]
 
 # def_file and gds_file come from klayout's -rd options
 layout = pya.Layout()

@@ -16,9 +16,16 @@ set notch_inset 0.21
 set pin_size(Metal2) {0.2 0.72}
 set pin_size(Metal3) {0.72 0.2}
 
-# places the ports in order from the given start along the edge; an entry of "-" leaves one place empty
-proc place_pin_row {edge layer start pitch ports} {
-    set position $start
+# places the ports in order along a stretch of an edge, centred, at the widest whole-track pitch up to the given
+# one; an entry of "-" leaves one place empty
+proc place_pin_row {edge layer from to widest ports} {
+    set track [expr {$layer eq "Metal2" ? 0.48 : 0.42}]
+    set count [llength $ports]
+    set pitch [expr {$track * min($widest, floor(($to - $from) / ($count - 1) / $track))}]
+    if {$pitch < 2 * $track} {
+        error "$count pins do not fit between $from and $to um on the $edge edge"
+    }
+    set position [expr {$track * round((($from + $to) - ($count - 1) * $pitch) / 2.0 / $track)}]
     foreach port $ports {
         if {$port ne "-"} {
             switch $edge {
@@ -33,35 +40,28 @@ proc place_pin_row {edge layer start pitch ports} {
     }
 }
 
-proc first_place {center count pitch grid} {
-    return [expr {$grid * round(($center - ($count - 1) * $pitch / 2.0) / $grid)}]
-}
+# stretches keep 40 um from the corners and 20 um from the macros beside them
+set corner_keep 40.0
+set macro_keep 20.0
 
 # hit bus and marker along the west edge, between the reduced south edge and the north edge
 set ports [concat [bus hit_data 0 107] hit_mark [bus hit_data 108 215]]
-set pitch [expr {19 * 0.42}]
-set center [expr {($reduced_south + $die_height) / 2.0}]
-place_pin_row west Metal3 [first_place $center [llength $ports] $pitch 0.42] $pitch $ports
+place_pin_row west Metal3 [expr {$reduced_south + $corner_keep}] [expr {$die_height - $corner_keep}] 19 $ports
 
 # clocks, reset, command stream and trigger word on the notch's west edge, level with the north-west gap
 set ports [concat [bus trig_data 0 31] trig_valid - rst_n - - clk - - cmd_clk - - cmd_rst_n cmd_valid \
     [bus cmd_data 0 15]]
-set pitch [expr {10 * 0.42}]
-set center [expr {($pair_lower_y + $sram_height + $pair_upper_y) / 2.0}]
-place_pin_row notch Metal3 [first_place $center [llength $ports] $pitch 0.42] $pitch $ports
+place_pin_row notch Metal3 [expr {$pair_lower_y + $sram_height + $macro_keep}] [expr {$pair_upper_y - $macro_keep}] \
+    10 $ports
 
 # readout record on the south edge, west of row S
 set ports [concat rdo_valid [bus rdo_data 0 63]]
-set pitch [expr {22 * $site_width}]
 set row_s_west [expr {$core_east - 3 * $sram_width - 2 * $macro_gap}]
-set center [expr {$row_s_west / 2.0}]
-place_pin_row south Metal2 [first_place $center [llength $ports] $pitch $site_width] $pitch $ports
+place_pin_row south Metal2 $corner_keep [expr {$row_s_west - $macro_keep}] 22 $ports
 
 # scan and test on the north edge, west of the north-west pair
 set ports [list test_mode scan_en]
 for {set i 0} {$i < 8} {incr i} {
     lappend ports "scan_in\[$i\]" "scan_out\[$i\]"
 }
-set pitch [expr {40 * $site_width}]
-set center [expr {$pair_x / 2.0}]
-place_pin_row north Metal2 [first_place $center [llength $ports] $pitch $site_width] $pitch $ports
+place_pin_row north Metal2 $corner_keep [expr {$pair_x - $macro_keep}] 40 $ports

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_global_route
 
-# fill before detailed routing, which then routes around it; no decap cells, since they break Metal1 rules here
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# fill before detailed routing, which then routes around it
+filler_placement $fill_cells
 global_connect
 
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \

@@ -7,20 +7,18 @@ set flow_dir [file dirname [info script]]
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-# kit views
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# kit views, as the sign-off reads them: the layout flow's copy of the kit's LEF, Liberty and GDS
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set tech_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_lef $pdk/sg13g2_sram/lef/$sram_master.lef
-set slow_libs [list \
-    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $pdk/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
-set fast_libs [list \
-    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $pdk/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $platform/lef/$sram_master.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rcx_rules $platform/IHP_rcx_patterns.rules
+
+# fill without decap cells, which break the kit's Metal1 rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # cells that the steps may not use
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
@@ -222,10 +220,9 @@ proc check_design {report} {
 }
 
 # areas of the netlist's cells, of their scan twins over them, and of the macros; the final cell area adds the
-# tree, placement buffers and timing repair (about a sixth, as on earlier IHP blocks) and the delay cells in front
-# of the eight SRAMs (about 40,000 um2, from the SRAMs' hold requirements)
-set repair_growth 0.17
-set hold_cells_area 40000.0
+# growth from the scanned netlist to the routed layout (tree, placement buffers, timing and hold repair, the
+# delay cells at the SRAM inputs included), as measured on the first routed base layout
+set layout_growth 0.120
 
 proc planned_areas {block} {
     set dbu [$block getDbUnitsPerMicron]
@@ -246,7 +243,7 @@ proc planned_areas {block} {
             set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
         }
     }
-    set final_cell_area [expr {($cell_area + $scan_area) * (1.0 + $::repair_growth) + $::hold_cells_area}]
+    set final_cell_area [expr {($cell_area + $scan_area) * (1.0 + $::layout_growth)}]
     return [list $cell_area $scan_area $macro_area $final_cell_area]
 }
 
