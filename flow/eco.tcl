@@ -9,15 +9,17 @@ write_spef $build_dir/7_eco_routed.spef
 read_spef $build_dir/7_eco_routed.spef
 report_stage 7_eco_routed
 
-# repairs where the extracted routes miss, then the changed nets are routed again
+# repairs where the extracted routes miss limits or timing, then the changed nets are routed again
 proc cell_list {} {
     lsort [lmap inst [$::block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]
 }
 set cells_before [cell_list]
 remove_fillers
 global_route -start_incremental
+repair_design_free
 repair_timing -setup
 repair_timing -hold -hold_margin 0.02
+repair_design_free
 detailed_placement
 global_route -end_incremental
 set cells_after [cell_list]

@@ -7,10 +7,12 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_global_route_first
 
-# timing on the routes, then antennas
+# limits and timing on the routes, then antennas
 global_route -start_incremental
+repair_design_free
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+repair_design_free
 detailed_placement
 global_route -end_incremental
 repair_antennas -ratio_margin 30

@@ -49,13 +49,31 @@ proc serpentine {insts} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# the last flop of a chain may not be the first stage of a synchronizer, so such a flop swaps with its predecessor
-proc settle_end {chain} {
-    if {[string match $::first_stage_pattern [[lindex $chain end] getName]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+# the flops at either end of a chain are port registers, whose clock must arrive near the mean: the registers at
+# the SRAM pins are left out there, since the tree delays them to widen the read path, and a chain never ends on
+# the first stage of a synchronizer
+proc end_flop_ok {inst last} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first ".u_sram." $name] >= 0} {
+        return 0
     }
-    if {[string match $::first_stage_pattern [[lindex $chain end] getName]]} {
-        error "scan chain ends on the synchronizer stage [[lindex $chain end] getName]"
+    return [expr {!$last || ![string match $::first_stage_pattern $name]}]
+}
+
+proc settle_ends {chain} {
+    foreach end {first last} {
+        set index [expr {$end eq "first" ? 0 : [llength $chain] - 1}]
+        set step [expr {$end eq "first" ? 1 : -1}]
+        set found $index
+        while {$found >= 0 && $found < [llength $chain] && ![end_flop_ok [lindex $chain $found] [expr {$end eq "last"}]]} {
+            incr found $step
+        }
+        if {$found < 0 || $found >= [llength $chain]} {
+            error "no flop of the chain may stand at its $end end"
+        }
+        set flop [lindex $chain $found]
+        set chain [lreplace $chain $found $found]
+        set chain [expr {$end eq "first" ? [linsert $chain 0 $flop] : [concat $chain [list $flop]]}]
     }
     return $chain
 }
@@ -109,6 +127,6 @@ proc stitch {chain index} {
 set main_flops [serpentine $main_flops]
 set length [expr {int(ceil([llength $main_flops] / double($clk_chains)))}]
 for {set i 0} {$i < $clk_chains} {incr i} {
-    stitch [settle_end [lrange $main_flops [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]] $i
+    stitch [settle_ends [lrange $main_flops [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]] $i
 }
-stitch [settle_end [serpentine $command_flops]] $clk_chains
+stitch [settle_ends [serpentine $command_flops]] $clk_chains

@@ -60,6 +60,22 @@ proc set_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# slew, load and fanout with a tenth of each limit in hand for the wires still to come; scan_en and test_mode
+# are held by both modes (0 in func, 1 in shift), which would leave their nets and the clock gates' test enables
+# unbuffered, so they are freed for this step alone
+proc repair_design_free {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+}
+
 proc load_stage {name} {
     read_views
     read_db $::build_dir/$name.odb
