@@ -68,11 +68,14 @@ $(BUILD)/layout/%/$(TOP).gds: $(BUILD)/layout/%/8_final.def flow/merge_gds.py
 layout_picture = QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$(1) LAYOUT_IMAGE_PNG=$(2) LAYOUT_IMAGE_WIDTH=$(3) \
     LAYOUT_IMAGE_CONTROLS="$(4)" openroad -gui -exit $(5) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
+# drawn large, since the viewer leaves out cells of under a pixel, and then scaled down
 $(BUILD)/layout/%/placed.png: $(BUILD)/layout/%/3_place.odb flow/image.tcl
-	$(call layout_picture,$(@D)/3_place.def,$@,900,Nets/Power false Nets/Ground false,flow/image.tcl)
+	$(call layout_picture,$(@D)/3_place.def,$(@D)/placed_full.png,2400,Nets/Power false Nets/Ground false,flow/image.tcl)
+	magick $(@D)/placed_full.png -resize 640x $@
 
 $(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_image.tcl flow/route_settings.tcl
-	$(call layout_picture,$(@D)/4_cts.def,$@,1400,,flow/congestion_image.tcl)
+	$(call layout_picture,$(@D)/4_cts.def,$(@D)/congestion_full.png,2000,,flow/congestion_image.tcl)
+	magick $(@D)/congestion_full.png -resize 800x $@
 
 .PHONY: layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
     layout-final layout-gds layout-pictures place-ci check-floorplan check-kept-pins layout-outline

@@ -1,0 +1,13 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct
+base-1,routed,-4.100,-4.10,-0.258,789,0,641628,42.07
+base-2,gds,0.570,0.00,0.080,,0,645219,43.70
+reduced-2,gds,1.056,0.00,-0.019,,0,653714,48.03
+base-3,gds,1.003,0.00,0.087,446,0,639730,43.72
+reduced-3,gds,0.904,0.00,0.074,848,0,646471,48.03
+regions-1,global route,-1.567,-174.05,0.051,2069,,662679,44.10
+base-4,gds,0.996,0.00,0.073,951,0,644313,43.66
+reduced-4,gds,0.954,0.00,0.067,1081,0,637644,47.60
+base-5,gds,0.995,0.00,0.072,571,0,643468,43.64
+reduced-5,gds,0.935,0.00,0.081,1067,0,638173,47.62
+base-6,gds,0.963,0.00,0.078,1051,0,641496,43.60
+reduced-6,gds,0.796,0.00,0.077,942,0,639585,47.65
