@@ -320,15 +320,43 @@ def mask_update():
     run.settle()
     for _ in range(40):
         run.crossing(run.traffic(busy=0.9))
+
+    # every confirm strip hit while a slot is withheld, so that only its cleared pivot bits keep it from firing
+    for index in range(8):
+        projection = index % 2
+        center = run.random.choice(run.palette(projection))
+        address = 2 << 7 | center
+        run.mask(projection, address, run.table[(projection, address)])
+        for _ in range(36):
+            run.crossing(withheld_frame(run, projection))
     run.fill(len(run.clk) + 40)
     return run
+
+
+def withheld_frame(run, projection):
+    for _ in range(400):
+        frame = Frame()
+        taken = []
+        for center in sorted(run.random.sample(run.palette(projection), run.slots + 1)):
+            first, last = cluster_span(center, min(widths(center)))
+            if all(first > end + 1 for _, end in taken):
+                taken.append((first, last))
+                run.add_track(frame, projection, center, width=min(widths(center)),
+                              pivots=run.random.choice([(1, 1), (1, 1), (1, 0), (0, 1)]), confirms=(0, 0))
+        for index in (0, 1):
+            frame.confirm(projection, index, 0, cm.LAYER_WIDTH[cm.confirm_layer(projection, index)])
+        other = run.palette(1 - projection)
+        run.random_clusters(frame, 1 - projection, other, run.random.randrange(1, 4))
+        if len(taken) > run.slots and run.fits(frame.value()):
+            return frame.value()
+    raise ScenarioError(f"{run.name}: no frame that fills every {'phi' if projection else 'eta'} slot")
 
 
 def packets():
     run = Run("packets", seed=16, cmd_offset_ns=0.9)
     palettes = ([14, 40, 70, 100], [12, 44, 76, 108])
 
-    # the fifo holds four commands until the lock, so the last two packets are dropped
+    # the fifo holds four commands until the lock, so the last two packets before it are dropped
     def pre_lock():
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(16, 116, 8, 100))
         run.register(cm.ADDRESS_DECLUSTER, 40)
