@@ -366,6 +366,8 @@ def packets():
         run.register(cm.ADDRESS_RUN, 1)
         del run.snapshots[-2:]
         run.idle_until_cmd(run.next_cmd + 2)
+        # the first pop at the lock makes room for a packet soon after it
+        run.register(cm.ADDRESS_DECLUSTER, 40, at=after_lock(run, 13))
 
     run.start(palettes, pre_lock=pre_lock)
     run.settle(run.traffic)
@@ -422,7 +424,8 @@ def packets():
 def reset_main():
     run = Run("reset_main", seed=17, cmd_offset_ns=4.6)
     palettes = ([16, 36, 64, 92], [18, 40, 70, 96])
-    run.start(palettes, [(cm.ADDRESS_OVERLAP, overlap_zones(8, 120, 10, 118)), (cm.ADDRESS_DECLUSTER, 6)])
+    zones = overlap_zones(8, 120, 10, 118)
+    run.start(palettes, [(cm.ADDRESS_OVERLAP, zones), (cm.ADDRESS_DECLUSTER, 6)])
     run.settle(run.traffic)
     for _ in range(30):
         run.crossing(run.traffic(busy=0.9))
@@ -476,8 +479,35 @@ def reset_main():
     run.settle(run.traffic)
     for _ in range(40):
         run.crossing(run.traffic(busy=0.9))
+
+    # resets through the sequence and hold time of a mask write, then a full fifo at the lock
+    for beats in range(12, 39):
+        projection = beats % 2
+        center = run.palette(projection)[beats % 4]
+        address = beats % 3 << 7 | center
+        packet = run.mask(projection, address, run.table[(projection, address)])
+        run.fill(run.effective_edge(packet) + beats - beats % 3, lambda: run.traffic(busy=0.9))
+        run.partial(run.traffic(busy=0.9), beats % 3)
+        run.reset(3)
+        run.idle(2)
+        for address, data in [(cm.ADDRESS_DECLUSTER, 6), (cm.ADDRESS_OVERLAP, zones), (0, 0), (cm.ADDRESS_DELAY, 0)]:
+            run.register(address, data)
+        run.idle_until_cmd(run.next_cmd + 2)
+        run.register(cm.ADDRESS_OVERLAP, zones, at=after_lock(run, 13))
+        run.crossing(run.traffic(busy=0.9))
+        run.settle(run.traffic)
+        run.register(cm.ADDRESS_RUN, 1)
+        run.settle(run.traffic)
+        for _ in range(10):
+            run.crossing(run.traffic(busy=0.9))
     run.fill(len(run.clk) + 40)
     return run
+
+
+def after_lock(run, cycles):
+    """Start of a packet that completes at the first command edge some cycles after the locking edge, which is the
+    next one."""
+    return run.cmd_after(clk_time(len(run.clk) + cycles)) - 1 - cm.PAYLOAD_WORDS
 
 
 def reset_cmd():

@@ -63,6 +63,7 @@ class Command:
     last: int = 0
     window_end: int = 0
     event: int = -1
+    cut: bool = False
 
     def is_mask(self):
         return self.opcode == cm.OPCODE_MASK
@@ -355,8 +356,8 @@ class Timeline:
             if lock_ns >= fall_ns:
                 command.lost = True
                 continue
-            if command.is_mask() and command.busy_until > fall_ns:
-                raise ScenarioError(f"{self.name}: mask write of packet {command.packet.ident} may be cut by a reset")
+            # a reset may stop a mask write part way, which leaves the tables defined only for a word they hold
+            command.cut = command.is_mask() and command.busy_until > fall_ns
 
             first = self.crossing_at_or_after(command.epoch, self.clk_after(max(last_word_ns, lock_ns)) - LATENCY_LIMIT)
             last = self.crossing_at_or_after(command.epoch, self.clk_after(ready_ns) + SETTLE_CYCLES)
@@ -366,11 +367,12 @@ class Timeline:
             first = max(first, earliest.get(command.epoch, first))
             earliest[command.epoch] = first + (self.slots - 1 + MASK_GAP_CROSSINGS if command.is_mask() else 0)
             if last is None:
-                if fall_ns != math.inf:
+                if fall_ns != math.inf and not command.is_mask():
                     command.lost = True
                     continue
                 last = epoch.crossings[-1]
                 command.maybe = True
+                command.cut = command.cut or fall_ns != math.inf
             command.first = first
             command.last = last
             command.window_end = min(last + (self.slots - 1 if command.is_mask() else 0), epoch.crossings[-1])
@@ -474,8 +476,8 @@ class Timeline:
         projection = command.address >> 9
         for slot in range(self.slots):
             key = (projection, slot, command.address & 0x1FF)
-            if command.maybe and tables.get(key) != command.data:
-                raise ScenarioError(f"{self.name}: uncertain packet {command.packet.ident} changes a mask word")
+            if (command.maybe or command.cut) and tables.get(key) != command.data:
+                raise ScenarioError(f"{self.name}: uncertain or cut packet {command.packet.ident} changes a mask word")
             tables[key] = command.data
         return settings
 
