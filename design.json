@@ -68,6 +68,7 @@
       "+test=muons",
       "+test=noise_delay",
       "+test=packets",
+      "+test=ranks",
       "+test=reset_cmd",
       "+test=reset_main"
     ],

@@ -673,6 +673,62 @@ def mixed():
     return run
 
 
+def spaced(rng, low, high, count):
+    room = high - low - (count - 1)
+    offsets = sorted(rng.sample(range(room), count))
+    return [low + offset + index for index, offset in enumerate(offsets)]
+
+
+def rank_clusters(rng, group, below, crossing, inside):
+    boundary = 8 * group
+    clusters = []
+    if below:
+        starts = spaced(rng, rng.randrange(boundary - 2 * below + 2), boundary, below)
+        for index, first in enumerate(starts):
+            limit = starts[index + 1] - 2 if index + 1 < below else boundary - 1
+            clusters.append([first, rng.randint(first, limit)])
+    if crossing:
+        clusters[-1][1] = boundary + rng.randint(0, min(3, 7 - 2 * inside))
+    low = clusters[-1][1] + 2 if clusters else 0
+    if inside:
+        starts = spaced(rng, max(low, boundary), boundary + 8, inside)
+        for index, first in enumerate(starts):
+            limit = starts[index + 1] - 2 if index + 1 < inside else first + 3
+            clusters.append([first, rng.randint(first, min(limit, cm.PIVOT_STRIPS - 1))])
+        low = clusters[-1][1] + 2
+    for _ in range(rng.randrange(3)):
+        if low < cm.PIVOT_STRIPS:
+            first = rng.randrange(low, cm.PIVOT_STRIPS)
+            clusters.append([first, min(first + rng.randrange(3), cm.PIVOT_STRIPS - 1)])
+            low = clusters[-1][1] + 2
+    return clusters
+
+
+def ranks():
+    run = Run("ranks", seed=21, cmd_offset_ns=8.4)
+    every = list(range(cm.MAX_CENTER + 1))
+    run.start((every, every))
+    run.settle(run.traffic)
+
+    # cluster starts on both sides of each group boundary of the rank adders
+    plans = [(group, below, crossing, inside) for group in range(1, 8) for below in range(min(7, 4 * group + 1))
+             for crossing in (0, 1) for inside in range(5) if not crossing or (below and inside < 4)]
+    orders = [run.random.sample(plans, len(plans)) for _ in (ETA, PHI)]
+    for plan_pair in zip(*orders):
+        frame = Frame()
+        for projection, plan in zip((ETA, PHI), plan_pair):
+            for first, last in rank_clusters(run.random, *plan):
+                run.add_track(frame, projection, first + last, width=last - first + 1,
+                              pivots=run.random.choice([(1, 1), (1, 0), (0, 1)]),
+                              bend=run.random.choice([0, 0, 4, 8, -8]),
+                              confirms=run.random.choice([(1, 1), (1, 1), (1, 0), (0, 1)]))
+        run.crossing(frame.value())
+    for _ in range(60):
+        run.crossing(run.traffic(busy=1.0))
+    run.fill(len(run.clk) + 40)
+    return run
+
+
 def slot_run(slots):
     run = Run(f"slots{slots}", slots=slots, seed=30 + slots, cmd_offset_ns=3.9)
     palettes = ([10, 30, 50, 70], [12, 32, 52, 72])
@@ -699,7 +755,7 @@ def slots5():
     return slot_run(5)
 
 
-RUNS = [workload, clusters, muons, noise_delay, mask_update, packets, reset_main, reset_cmd, marker, mixed,
+RUNS = [workload, clusters, muons, noise_delay, mask_update, packets, reset_main, reset_cmd, marker, mixed, ranks,
         slots3, slots4, slots5]
 
 
