@@ -1,5 +1,3 @@
-# pins of the west, north and notch edges must be identical in both revisions, and the south pins keep their x,
-# layer and order while following the edge; run by tclsh with the two routed DEFs as arguments
 proc pins_of {file} {
     set text [read [open $file]]
     if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section]} {
@@ -26,6 +24,8 @@ proc pins_of {file} {
     return [list [tcl::mathfunc::min {*}$ys] $pins]
 }
 
+# the base and the reduced layout: every pin but the south ones identical, the south ones moved with the edge in
+# the same x, layer and order
 lassign $argv base_file reduced_file
 lassign [pins_of $base_file] base_south base
 lassign [pins_of $reduced_file] reduced_south reduced

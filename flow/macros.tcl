@@ -12,7 +12,7 @@ set sram_sites {
     phi_3 lower 0
 }
 
-# the slot key comes from the instance name, such as gen_eta[2]...u_macro
+# the slot key comes from the instance name, such as eta_slot[2].u_slot.u_sram.u_macro
 set sram_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
