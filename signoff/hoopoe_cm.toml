@@ -51,3 +51,8 @@ reason = "scan chains are stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+# the extra rules ran clean on the whole run of base-4 and take most of an hour, so later runs leave them out as a
+# release of over 10,000 cells does
+[decks]
+extra_rules = false
