@@ -1,8 +1,8 @@
 signoff-1: first whole sign-off, on base-4
 ==========================================
 
-The whole sign-off ran once on the routed base-4 layout (synthesis of RTL commit 13751f6, flow at 79527f8's parent),
-in both modes, with the decks' extra rules included. It took 79 minutes on 6 cores, 55 of them in DRC. Every check
+The whole sign-off ran once on the routed base-4 layout (synthesis of RTL commit 13751f6, with the flow
+scripts that 79527f8 then committed), in both modes, with the decks' extra rules included. It took 79 minutes on 6 cores, 55 of them in DRC. Every check
 passed except these, and the pending rows then in force, which described an unrouted design and so failed as stale::
 
     OPEN  electrical   15 of 19 items passed
