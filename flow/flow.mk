@@ -58,6 +58,20 @@ $(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_revision,$(revision)
 $(BUILD)/layout/base/1_floorplan.sha256: $(SYNTH_NETLIST)
 $(BUILD)/layout/reduced/1_floorplan.sha256: $(BUILD)/layout/base/2_scan.v
 
+# hand-off views: Liberty at each corner, a session each, and the abstract LEF with the typical one
+LAYOUT_CORNERS := slow typ fast
+define layout_view
+$(BUILD)/layout/$(1)/views/$(TOP)_$(2).lib: $(BUILD)/layout/$(1)/8_final.odb flow/views.tcl flow/abstract.tcl
+	@mkdir -p $$(@D)
+	LAYOUT_CORNER=$(2) LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(BUILD)/layout/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
+	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/views.tcl > $$(@D)/$(2).log 2>&1 || { tail -20 $$(@D)/$(2).log; exit 1; }
+endef
+$(foreach revision,$(LAYOUT_REVISIONS),$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call layout_view,$(revision),$(corner)))))
+
+$(BUILD)/layout/%/views/$(TOP).lef: $(BUILD)/layout/%/views/$(TOP)_typ.lib
+	@test -f $@
+
 # GDS of the cells and SRAMs merged under the routed layout, by KLayout
 $(BUILD)/layout/%/$(TOP).gds: $(BUILD)/layout/%/8_final.def flow/merge_gds.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
@@ -78,7 +92,7 @@ $(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_im
 	magick $(@D)/congestion_full.png -resize 800x $@
 
 .PHONY: layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
-    layout-final layout-gds layout-pictures place-ci check-floorplan check-kept-pins layout-outline
+    layout-final layout-gds layout-views layout-pictures place-ci check-floorplan check-kept-pins layout-outline
 
 REVISION ?= base
 LAYOUT_DIR = $(BUILD)/layout/$(REVISION)
@@ -92,6 +106,7 @@ layout-route: $(LAYOUT_DIR)/6_route.odb
 layout-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-final: $(LAYOUT_DIR)/8_final.odb
 layout-gds: $(LAYOUT_DIR)/$(TOP).gds
+layout-views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/views/$(TOP)_$(corner).lib) $(LAYOUT_DIR)/views/$(TOP).lef
 layout-pictures: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/congestion.png
 
 # CI: the base revision through global placement, with its checks, the placed DEF and the last netlist
