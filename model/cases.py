@@ -500,6 +500,19 @@ def reset_main():
         run.settle(run.traffic)
         for _ in range(10):
             run.crossing(run.traffic(busy=0.9))
+
+    # short resets, each followed by a malformed packet that starts at the last command edge that still ignores it
+    for index in range(12):
+        run.partial(run.traffic(busy=0.9), index % 3)
+        run.reset(1 + index % 3)
+        release = len(run.clk)
+        run.idle(2 + index % 4)
+        run.send([0x0011, 0, 0, 0, 0], at=run.cmd_after(clk_time(release)) + 3)
+        run.crossing(run.traffic(busy=0.9))
+        run.register(cm.ADDRESS_RUN, 1)
+        run.settle(run.traffic)
+        for _ in range(10):
+            run.crossing(run.traffic(busy=0.9))
     run.fill(len(run.clk) + 40)
     return run
 
