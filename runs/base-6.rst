@@ -17,7 +17,7 @@ slack, clocks, electrical                   pass, setup 0.974, hold 0.057   pass
 power, ir                                   pass, 29.2 mW, drop 0.048%      not run
 placement, macros, grid, routing, antenna   pass on base-4                  pass
 sdc, constrained                            pass on base-4                  pass
-drc, lvs                                    lvs passed on base-4            not run
+drc, lvs                                    see below                       not run
 ==========================================  ==============================  ==============================
 
 The reduced outline loses 0.47 ns of setup slack at sign-off against the flow's own extraction (0.796 ns), on the
@@ -30,3 +30,9 @@ its SRAM::
                                         0.3272   slack (MET)
 
 The IR drop is fed over the block's TopMetal1 pins with ideal supplies, as the sign-off does for a block.
+
+The kit's decks ran on the GDS of base-4, whose layout differs from base-6 only by the limit repairs and the chain
+ends. LVS passed, with the SRAMs compared at their pins. Of the DRC, the front-end, back-end and well rules and
+four of the six parts of the extra rules reported no marker; the other two parts had not ended after an hour, so
+DRC has no verdict yet. The equivalence check of the placed netlist and the scan shift of every chain on both
+routed netlists pass.
