@@ -44,7 +44,7 @@ from = ["cmd_rst_n"]
 reason = "asynchronous command reset, through a two-stage synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
