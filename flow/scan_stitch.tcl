@@ -1,5 +1,6 @@
 # eight chains by location: seven on clk and chain 7 on cmd_clk, so that no chain mixes clocks. The flops of
 # a clock are taken in a serpentine over strips from the north edge down and cut into chains of equal length.
+
 # the reduced revision comes with the base revision's chains
 set first_input [[$block findBTerm "scan_in\[0\]"] getNet]
 if {$first_input ne "NULL" && [llength [$first_input getITerms]] > 0} {
@@ -11,6 +12,7 @@ set strip_height 60.0
 set clk_chains 7
 set first_stage_pattern {*stage1*}
 
+# clock of each scan flop
 set domain [dict create]
 foreach clock {clk cmd_clk} {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -37,6 +39,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# order by strip, then along the strip, east and west in turn
 proc serpentine {insts} {
     set top [[$::block getDieArea] yMax]
     set strip [expr {round($::strip_height * [$::block getDbUnitsPerMicron])}]
@@ -124,6 +127,7 @@ proc stitch {chain index} {
     puts "scan: chain $index, [llength $chain] flops"
 }
 
+# chains
 set main_flops [serpentine $main_flops]
 set length [expr {int(ceil([llength $main_flops] / double($clk_chains)))}]
 for {set i 0} {$i < $clk_chains} {incr i} {

@@ -1,3 +1,4 @@
+# revision, folders and constraints from make
 set revision $::env(LAYOUT_REVISION)
 set build_dir $::env(LAYOUT_BUILD)
 set netlist $::env(LAYOUT_NETLIST)
@@ -23,6 +24,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # cells that the steps may not use
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
+# reading the views
 proc read_views {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
@@ -76,6 +78,7 @@ proc repair_design_free {} {
     set_mode func
 }
 
+# database of an earlier stage, with its constraints and layers
 proc load_stage {name} {
     read_views
     read_db $::build_dir/$name.odb
@@ -85,6 +88,7 @@ proc load_stage {name} {
     set_layers
 }
 
+# database of this stage, with its DEF and netlist where later steps read them
 proc save_stage {name args} {
     write_db $::build_dir/$name.odb
     if {"def" in $args} {
@@ -112,6 +116,7 @@ proc utilization {} {
     return [list $cells [expr {100.0 * ($cells + $macros) / $::revision_core_area}]]
 }
 
+# timing report of a stage, and its summary line
 proc report_stage {name} {
     set report $::build_dir/reports/$name.rpt
     file mkdir [file dirname $report]
@@ -237,7 +242,7 @@ proc check_design {report} {
 
 # areas of the netlist's cells, of their scan twins over them, and of the macros; the final cell area adds the
 # growth from the scanned netlist to the routed layout (tree, placement buffers, timing and hold repair, the
-# delay cells at the SRAM inputs included), as measured on the first routed base layout
+# delay cells at the SRAM inputs included), as measured on the routed layouts
 set layout_growth 0.120
 
 proc planned_areas {block} {
