@@ -32,7 +32,6 @@ its SRAM::
 The IR drop is fed over the block's TopMetal1 pins with ideal supplies, as the sign-off does for a block.
 
 The kit's decks ran on the GDS of base-4, whose layout differs from base-6 only by the limit repairs and the chain
-ends. LVS passed, with the SRAMs compared at their pins. Of the DRC, the front-end, back-end and well rules and
-four of the six parts of the extra rules reported no marker; the other two parts had not ended after an hour, so
-DRC has no verdict yet. The equivalence check of the placed netlist and the scan shift of every chain on both
+ends. Both passed, LVS with the SRAMs compared at their pins and DRC with the extra rules (77 minutes); density
+was not checked, and the decks were not run on base-6 or reduced-6. The equivalence check of the placed netlist and the scan shift of every chain on both
 routed netlists pass.
