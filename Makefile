@@ -47,7 +47,6 @@ PLACE_TARGET ?= $(PLACED_DEF)
 FLOORPLAN_CHECK ?= check-floorplan
 FINAL_TARGETS ?= $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
 OWN_CHECKS ?=
-SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 
 # the equivalence check takes the placed netlist, which the layout flow builds
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
@@ -55,7 +54,7 @@ $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK)
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run
 
-.PHONY: ci ci-function ci-early signoff signoff-run clean
+.PHONY: ci ci-function ci-early signoff signoff-run handoff clean
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
@@ -86,8 +85,28 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # one whole run at a time, since each takes most of the machine
+SIGNOFF_REVISIONS ?= base reduced
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; exit $$status
+	status=0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    signoff run $(SIGNOFF_CONFIG) -D revision=$$revision $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	exit $$status
+
+# hand-off views of each revision: GDS, abstract, Liberty, netlist, parasitics and constraints
+HANDOFF_REVISIONS ?= base reduced
+
+handoff:
+	for revision in $(HANDOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory REVISION=$$revision layout-gds layout-views || exit 1; \
+	    folder=$(BUILD)/handoff/$$revision; \
+	    layout=$(BUILD)/layout/$$revision; \
+	    mkdir -p $$folder; \
+	    cp $$layout/$(TOP).gds $$layout/8_final.v $$layout/8_final.spef $$layout/views/$(TOP).lef $$folder/ || exit 1; \
+	    cp $$layout/views/$(TOP)_*.lib constraints/func.sdc constraints/shift.sdc $$folder/ || exit 1; \
+	done
 
 # build/ may be a link to a cache folder, which is emptied but kept
 clean:

@@ -1,10 +1,15 @@
 include = "signoff/hoopoe_cm.limits.toml"
+name = "hoopoe_cm-$revision"
 design = "design.json"
+
+# base outline by default; the reduced outline runs with -D revision=reduced
+[vars]
+revision = "base"
 
 [files]
 synth = "build/synth/hoopoe_cm.v"
-def = "build/layout/base/7_final.def"
-gds = "build/layout/base/hoopoe_cm.gds"
+def = "build/layout/$revision/8_final.def"
+gds = "build/layout/$revision/hoopoe_cm.gds"
 
 [[mode]]
 name = "func"
