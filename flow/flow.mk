@@ -87,6 +87,10 @@ $(BUILD)/layout/%/placed.png: $(BUILD)/layout/%/3_place.odb flow/image.tcl
 	$(call layout_picture,$(@D)/3_place.def,$(@D)/placed_full.png,2400,Nets/Power false Nets/Ground false,flow/image.tcl)
 	magick $(@D)/placed_full.png -resize 640x $@
 
+$(BUILD)/layout/%/routed.png: $(BUILD)/layout/%/8_final.odb flow/image.tcl
+	$(call layout_picture,$(@D)/8_final.def,$(@D)/routed_full.png,2400,Nets/Power false Nets/Ground false,flow/image.tcl)
+	magick $(@D)/routed_full.png -resize 640x $@
+
 $(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_image.tcl flow/route_settings.tcl
 	$(call layout_picture,$(@D)/4_cts.def,$(@D)/congestion_full.png,2000,,flow/congestion_image.tcl)
 	magick $(@D)/congestion_full.png -resize 800x $@
@@ -107,7 +111,7 @@ layout-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-final: $(LAYOUT_DIR)/8_final.odb
 layout-gds: $(LAYOUT_DIR)/$(TOP).gds
 layout-views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/views/$(TOP)_$(corner).lib) $(LAYOUT_DIR)/views/$(TOP).lef
-layout-pictures: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/congestion.png
+layout-pictures: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/routed.png
 
 # CI: the base revision through global placement, with its checks, the placed DEF and the last netlist
 place-ci: $(BUILD)/layout/base/2_global_place.def $(BUILD)/layout/base/2_global_place.v
