@@ -116,8 +116,13 @@ the L-shaped core. The base outline is aimed at 43.5 to 43.7% so that the reduce
 
 With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM hold delay cells included) and
 8 x 784.48 x 191.34 um2 = 1.201 mm2 of SRAM, the core at 43.6% is 4.70 mm2. The L covers three quarters of W x H, so
-0.75 W^2 / 1.6 = 4.70 mm2 gives W = 3.17 mm and H = 1.98 mm. These figures are planning estimates. The scripts size the
-outline from the synthesized netlist, and the measured values are in the run records.
+0.75 W^2 / 1.6 = 4.70 mm2 gives W = 3.17 mm and H = 1.98 mm. These figures are planning estimates.
+
+The scripts size the outline from the synthesized netlist and the growth measured on routed runs (12% from the scanned
+netlist to the routed layout). At ``NUM_SLOTS`` = 4 the die is 3026.88 by 1897.56 um with a notch of 1513.44 by
+948.78 um, and the core stands 9.6 um inside it in x and 7.56 um in y. The L-shaped core is 4.226 mm2, and the routed
+base revision fills 43.60% of it with 0.641 mm2 of standard cells and 1.201 mm2 of SRAM (run base-6). W is below the
+3.23 mm at which a four-step strip stops removing 8% of the core.
 
 Each SRAM blocks Metal1 to Metal4 and has its signal pins on Metal2 along one long edge. Signals cross a macro only
 east-west on Metal5, and north-south traffic passes only between macros or at a row's end. Macros stand in R0 or MX,
@@ -158,7 +163,8 @@ Reduced outline
 The south edge moves north by a whole multiple of 30.24 um, which is eight rows of 3.78 um, 72 tracks of 0.42 um and
 63 tracks of 0.48 um, so rows and tracks keep the base origin and every kept pin stays on the routing grid. The smallest
 such move that removes at least 8% of the core is four multiples, 120.96 um: at W = 3.17 mm it removes
-0.383 mm2, or 8.2% of 4.70 mm2. Row S moves north with the edge, and the south channel narrows to about 0.45 mm.
+0.383 mm2, or 8.2% of 4.70 mm2. On the measured outline it removes 8.6%, leaving a core of 3.862 mm2, which the
+routed reduced revision fills to 47.65%. Row S moves north with the edge, and the south channel narrows to about 0.45 mm.
 
 The reduced core is then 4.32 mm2. At 48% it holds 2.07 mm2 of cells and macros, against 2.05 mm2 in the base
 revision at 43.6%. The difference, about 0.022 mm2 or 2.6% of the standard-cell area, is the allowance for the
