@@ -28,7 +28,7 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - serious
      - A south edge moved by 118 um shifts rows (3.78 um) and tracks (0.42, 0.48 um) by a fraction of a pitch, so kept pins move or leave the grid.
      - The move is a whole multiple of 30.24 um, rows and tracks keep the base origin.
-     - ``flow/pins.tcl`` places both revisions from one table. The kept-edge comparison on both routed revisions is not run yet
+     - ``flow/pins.tcl`` places both revisions from one table, and ``make check-kept-pins`` compares the kept-edge pins of both routed revisions (289 identical in runs/signoff-2.rst)
    * - R4
      - serious
      - A reset in mid-packet, or a packet right after a reset, leaves a payload word decoded as a header whose length swallows the next real header.
@@ -48,7 +48,7 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - moderate
      - At 44.0% in the base outline the reduced outline reaches 47.9%, leaving 0.4% of the cell area for re-buffering.
      - The base is aimed at 43.5 to 43.7%, leaving about 2.6% (derived in the specification).
-     - ``checks/floorplan.tcl`` measures utilization over the L on the base revision. The reduced revision is not built yet
+     - ``checks/floorplan.tcl`` measures utilization over the L on both routed revisions (43.60% and 47.65%, runs/base-6.rst and runs/signoff-2.rst)
    * - R8
      - moderate
      - The plan gave 0.85 ns of SRAM input hold, while the slow Liberty needs up to 1.38 ns, so two or three delay cells per input are missing from the area estimate.
