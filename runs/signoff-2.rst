@@ -46,3 +46,14 @@ The figures were committed as runs/signoff.csv, which ``signoff run --record`` w
 removed. The reduced revision's setup slack is the north-west pair's coincidence logic, which gathers read data from
 the whole pin edge of its SRAM (base-6.rst). The decks ran without the extra rules, which passed on base-4
 (signoff-1.rst).
+
+``make signoff`` then ran again on the same clone at commit aa870ed, with the figures committed and the pending list
+removed. No stage was rebuilt, since no input had changed, and every step passed::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hoopoe_cm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hoopoe_cm-reduced: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    12 passed, 0 failed
+
+Not run here: a [frozen] comparison of the reduced revision with the base one, which the late change will need, and
+the decks' extra rules, which last ran on base-4.
