@@ -11,3 +11,5 @@ base-5,gds,0.995,0.00,0.072,571,0,643468,43.64
 reduced-5,gds,0.935,0.00,0.081,1067,0,638173,47.62
 base-6,gds,0.963,0.00,0.078,1051,0,641496,43.60
 reduced-6,gds,0.796,0.00,0.077,942,0,639585,47.65
+signoff-2-base,signed off,0.974,0.00,0.057,,0,641496,43.60
+signoff-2-reduced,signed off,0.327,0.00,0.048,,0,639585,47.65
