@@ -91,12 +91,15 @@ The following steps define the trigger word of every crossing ``n``.
    that fires (1 to 3). A road with a code of 1 to 3 has fired.
 7. Declustering. With the declustering distance ``D``, two fired roads ``i`` and ``j`` of one projection, ``i`` in the
    lower slot, conflict when ``|c_i - c_j| <= D``. In each conflicting pair the road with the lower code is dropped, and
-   on equal codes road ``j`` is dropped. All pairs are judged on the roads before any is dropped. A dropped road reads
-   code 0 in all later steps. Since distinct clusters are at least 4 half-strips apart, ``D`` below 4 drops nothing.
+   on equal codes road ``j`` is dropped. All pairs are judged on the roads before any is dropped, so a dropped road
+   still drops others. A dropped road reads code 0 in all later steps. Since distinct clusters are at least 4
+   half-strips apart, ``D`` below 4 drops nothing. For example, with ``D`` = 4, fired roads at centers 40 and 44 with
+   equal codes leave the road at 40, and roads at 40, 44 and 48 with codes 1, 2 and 3 leave only the road at 48.
 8. Pairs. Every fired eta road and fired phi road form a pair, whose code is the lower of their two codes. The first
-   candidate is the pair with the highest code; ties go to the lower eta center, then the lower phi center. The second
-   candidate is the best pair, by the same order, that shares neither road with the first. A candidate that does not
-   exist reads code 0, centers 0 and overlap 0.
+   candidate is the pair with the highest code, and ties go to the lower eta center, then the lower phi center. The
+   second candidate is the best pair, by the same order, that shares neither road with the first. When one projection
+   has exactly one fired road and the other has two or more, every pair shares that one road, and the second candidate
+   is then the best pair other than the first. A candidate that does not exist reads code 0, centers 0 and overlap 0.
 9. Count. The candidate count is the larger of the numbers of fired eta and fired phi roads when both are nonzero, and 0
    otherwise. The more-than-two bit is set when the count exceeds 2.
 10. Overlap. A candidate's overlap bit is set when its eta center is below ``eta_low`` or above ``eta_high``, or its phi
@@ -133,7 +136,7 @@ bits                   field
 32+4N-1:32+2N          phi road codes after declustering, slot ``s`` in bits ``32+2N+2s+1:32+2N+2s``
 32+4N                  eta overflow, more eta clusters than free eta slots
 32+4N+1                phi overflow
-32+4N+2                mask update, a slot of either projection was withheld in this crossing
+32+4N+2                tables differ, a slot of either projection was withheld in this crossing, or TABLES is 1
 32+4N+3                marker error in this crossing
 32+4N+7:32+4N+4        dropped-packet count, modulo 16
 63:32+4N+8             crossing number, modulo ``2**(24-4N)``
@@ -201,6 +204,7 @@ address       name        reset              bits
 0x011         RUN         0                  0, run enable
 0x012         DECLUSTER   0                  6:0, declustering distance ``D`` in half-strips
 0x013         OVERLAP     0x7F00_7F00        6:0 ``eta_low``, 14:8 ``eta_high``, 22:16 ``phi_low``, 30:24 ``phi_high``
+0x014         TABLES      1                  0, the slots of a projection may hold different mask tables
 ============  ==========  =================  ====================================================
 
 The noise-mask words and registers other than these bits ignore the rest of the data.
@@ -219,18 +223,23 @@ Mask writes
 A mask write names a projection and a word. It is executed in ``N`` consecutive crossings ``j0`` to ``j0+N-1``. In
 crossing ``j0+s`` slot ``s`` of that projection is withheld: it evaluates no cluster, reads code 0, and its SRAM
 writes the word instead of reading. Clusters go to the other free slots as in step 4. So in crossing ``j0+s`` the
-slots below ``s`` use the new word and the slots above it the old one. The mask-update bit of the readout record is
-set in exactly these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``. With no earlier
-command waiting, ``j0`` follows the packet's last word within 60 ``clk`` cycles. A main reset during the sequence
-stops it, so the slots of the projection may then hold different words, and the word must be written again.
+slots below ``s`` use the new word and the slots above it the old one. The tables-differ bit of the readout record is
+set in these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``. With no
+earlier command waiting, ``j0`` follows the packet's last word within 60 ``clk`` cycles.
+
+A main reset during the sequence stops it, so the slots of the projection may then hold different words. Every main
+reset therefore sets TABLES, and the tables-differ bit stays set in every record until TABLES is written with 0.
+TABLES is also 1 after power-up, when the SRAM contents are undefined. Before it writes TABLES with 0 and sets RUN,
+software must write again every mask word whose sequence a reset may have stopped, or the whole tables after
+power-up. Writing TABLES with 1 sets the bit again, and the block never clears it by itself.
 
 Resets
 ------
 
 ``rst_n`` is sampled by ``clk`` at the pin. While it is low every main-domain register clears and the crossing phase is
 lost. Through a synchronizer in the command domain it also clears the packet assembler and the FIFO, which is then
-empty. It clears every register of `Registers`_, so no word is issued until RUN is written again. SRAM contents are
-kept.
+empty. It returns every register of `Registers`_ to its reset value, so no word is issued until RUN is written again,
+and TABLES is 1. SRAM contents are kept.
 
 ``cmd_rst_n`` is asynchronous. Through a two-stage synchronizer it clears the packet assembler, which drops a partial
 packet. The FIFO keeps its complete commands, which still execute, and the main domain is not disturbed.
