@@ -51,7 +51,7 @@ OWN_CHECKS ?=
 # the equivalence check takes the placed netlist, which the layout flow builds
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
-CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK)
+CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run
 
 .PHONY: ci ci-function ci-early signoff signoff-run handoff clean

@@ -123,11 +123,24 @@ if {$planned < $low || $planned > $high} {
 if {$used > $high || ($final && $used < $low)} {
     fail [format "utilization %.2f%% is outside %s to %s%%" $used [expr {$final ? $low : 0}] $high]
 }
+source [file join [file dirname [info script]] outline_rule.tcl]
+set core_width [expr {$core_east - $core_west}]
 if {$revision eq "reduced"} {
     set removed [expr {1.0 - $core_area / $base_core_area}]
-    set reduced_south [expr {$die_south - $base_south}]
-    if {$removed < 0.08 || abs(fmod($die_south + 1e-6, 30.24)) > 1e-3} {
+    set steps [expr {round(($die_south - $base_south) / $outline_step)}]
+    if {$removed < $outline_removed || abs(fmod($die_south + 1e-6, $outline_step)) > 1e-3} {
         fail [format "the reduced south edge at %.2f um removes %.1f%% of the core" $die_south [expr {100 * $removed}]]
+    }
+    if {($steps - 1) * $outline_step * $core_width >= $outline_removed * $base_core_area} {
+        fail "the reduced south edge moves $steps steps, where [expr {$steps - 1}] remove 8% of the core"
+    }
+} else {
+    set used_area [expr {($final ? $cell_area : $final_cell_area) + $macro_area}]
+    lassign [reduced_outline $core_width $core_area $used_area] steps removed predicted
+    puts [format "reduced outline: %d steps of %.2f um remove %.2f%% of the core, predicted utilization %.2f%%" \
+        $steps $outline_step $removed $predicted]
+    if {$predicted > $outline_reduced_limit} {
+        fail [format "the reduced outline would reach %.2f%% with the base revision's cells" $predicted]
     }
 }
 

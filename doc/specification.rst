@@ -63,7 +63,7 @@ window crossbar        32 of 96 confirm strips per layer and slot, from ``clamp(
 mask SRAM              address ``{threshold, center}``, one threshold per beat, read data registered        2
 coincidence            AND with the window, OR per layer, 3-of-4 majority                                   3 beats
 declustering           drops the weaker of two close fired roads                                            1
-pairing and sorter     eta-phi pairs, best and second best disjoint pair, count and flags                   3
+pairing and sorter     eta-phi pairs, the best pair and the best one beside it, count and flags             3
 output                 trigger word and readout record on a crossing boundary                               1
 =====================  ===================================================================================  =======
 
@@ -81,6 +81,11 @@ four-entry asynchronous FIFO with Gray pointers. The main domain executes one co
 A mask write names a projection and one word, and the main domain writes that word into each slot of the projection in
 consecutive crossings, withholding one slot per crossing. Every SRAM takes its write data from one registered bus
 (``A_DIN``), and ``A_BM`` is tied high because writes are whole words.
+
+A main reset can stop a mask write between two slots, and the SRAMs keep their contents, so the slots of a projection
+may then disagree. The sequencer's state is lost with the reset, so the block cannot tell whether this happened. The
+TABLES flag is therefore set by every main reset and cleared only by a command, and the readout record shows it in
+every crossing until software has written the tables again and cleared it.
 
 Sizing
 ------
@@ -165,6 +170,11 @@ The south edge moves north by a whole multiple of 30.24 um, which is eight rows 
 such move that removes at least 8% of the core is four multiples, 120.96 um: at W = 3.17 mm it removes
 0.383 mm2, or 8.2% of 4.70 mm2. On the measured outline it removes 8.6%, leaving a core of 3.862 mm2, which the
 routed reduced revision fills to 47.65%. Row S moves north with the edge, and the south channel narrows to about 0.45 mm.
+
+Because the move is a whole number of steps, the removed share jumps as H grows. Above H of about 2.04 mm (with the
+core margins) four steps remove less than 8%, five remove nearly 10%, and a base revision at 43.5% would exceed 48%
+in the reduced outline before any re-buffering. ``checks/floorplan.tcl`` therefore predicts the reduced utilization
+from the placed base revision at every CI run, with the step count that the rule gives, and fails above 48%.
 
 The reduced core is then 4.32 mm2. At 48% it holds 2.07 mm2 of cells and macros, against 2.05 mm2 in the base
 revision at 43.6%. The difference, about 0.022 mm2 or 2.6% of the standard-cell area, is the allowance for the

@@ -96,7 +96,8 @@ $(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_im
 	magick $(@D)/congestion_full.png -resize 800x $@
 
 .PHONY: layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
-    layout-final layout-gds layout-views layout-pictures place-ci check-floorplan check-kept-pins layout-outline
+    layout-final layout-gds layout-views layout-pictures place-ci check-floorplan check-outline-negative check-kept-pins \
+    layout-outline
 
 REVISION ?= base
 LAYOUT_DIR = $(BUILD)/layout/$(REVISION)
@@ -125,6 +126,10 @@ check-floorplan: $(BUILD)/layout/base/2_global_place.def
 
 check-layout-%: $(BUILD)/layout/%/8_final.def
 	$(call floorplan_check,$<,1)
+
+# the reduced-outline rule must fail a base outline too tall for four steps
+check-outline-negative: checks/outline_rule.tcl checks/outline_rule_negative.tcl
+	tclsh checks/outline_rule_negative.tcl
 
 # pins of the kept edges, the same in both routed revisions
 check-kept-pins: $(BUILD)/layout/base/8_final.def $(BUILD)/layout/reduced/8_final.def
