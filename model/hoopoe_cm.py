@@ -21,6 +21,7 @@ ADDRESS_DELAY = 0x010
 ADDRESS_RUN = 0x011
 ADDRESS_DECLUSTER = 0x012
 ADDRESS_OVERLAP = 0x013
+ADDRESS_TABLES = 0x014
 OVERLAP_RESET = 0x7F00_7F00
 
 
@@ -55,6 +56,7 @@ class Settings:
     run: int = 0
     decluster: int = 0
     overlap: int = OVERLAP_RESET
+    tables: int = 1
 
     def write(self, address, data):
         if address < NOISE_WORDS:
@@ -69,6 +71,8 @@ class Settings:
             return replace(self, decluster=data & 0x7F)
         if address == ADDRESS_OVERLAP:
             return replace(self, overlap=data & 0x7F7F_7F7F)
+        if address == ADDRESS_TABLES:
+            return replace(self, tables=data & 1)
         return self
 
     def noise_mask(self):
@@ -126,7 +130,7 @@ class Result:
     count: int
     word: int
 
-    def record(self, mask_update, marker_error, dropped, crossing):
+    def record(self, tables_differ, marker_error, dropped, crossing):
         n = self.slots
         value = self.word
         for projection in (ETA, PHI):
@@ -134,7 +138,7 @@ class Result:
                 value |= self.codes[projection][slot] << (32 + 2 * n * projection + 2 * slot)
         value |= self.overflow[ETA] << (32 + 4 * n)
         value |= self.overflow[PHI] << (32 + 4 * n + 1)
-        value |= (mask_update & 1) << (32 + 4 * n + 2)
+        value |= (tables_differ & 1) << (32 + 4 * n + 2)
         value |= (marker_error & 1) << (32 + 4 * n + 3)
         value |= (dropped & 15) << (32 + 4 * n + 4)
         value |= (crossing % crossing_modulus(n)) << (32 + 4 * n + 8)
@@ -240,6 +244,9 @@ def evaluate(frame, previous, settings, read_word, slots, withheld=None):
     second_pair = None
     if first_pair is not None:
         rest = [pair for pair in pairs if pair[0].slot != first_pair[0].slot and pair[1].slot != first_pair[1].slot]
+        # a single road on one side is shared by every pair, so the runner-up pair is taken
+        if min(len(eta_fired), len(phi_fired)) == 1 and max(len(eta_fired), len(phi_fired)) > 1:
+            rest = pairs[1:]
         second_pair = rest[0] if rest else None
 
     zones = settings.zones()

@@ -265,7 +265,7 @@ class Run(Timeline):
         while self.clk_after(self.cmd_time(index)) >= len(self.clk):
             self.idle(1)
 
-    def start(self, palettes, registers=(), run=True, pre_lock=None):
+    def start(self, palettes, registers=(), run=True, pre_lock=None, tables=0):
         for _ in range(2):
             self.add_clk(1, 0, self.garbage())
         self.cmd_pulse(clk_time(2) + 0.7, 3 * CMD_NS)
@@ -279,6 +279,8 @@ class Run(Timeline):
         self.settle()
         for address, data in registers:
             self.register(address, data)
+        if tables is not None:
+            self.register(cm.ADDRESS_TABLES, tables)
         self.settle()
         if run:
             self.register(cm.ADDRESS_RUN, 1)

@@ -19,6 +19,8 @@ NO_EVENT = 0xFF
 FLAG_LATENCY = 1
 FLAG_WORKLOAD = 2
 FLAG_ANY_UPDATE = 4
+FLAG_TABLES_MAYBE = 8
+FLAG_TABLES_SURE = 16
 
 CMD_DROP_END = 2
 CMD_RESET_CHANGE = 4
@@ -64,15 +66,21 @@ class Command:
     window_end: int = 0
     event: int = -1
     cut: bool = False
+    stops: list = None
 
     def is_mask(self):
         return self.opcode == cm.OPCODE_MASK
 
     def candidates(self):
+        if self.stops:
+            return self.stops
         values = list(range(self.first, self.last + 1))
         if self.maybe:
             values.append(None)
         return values
+
+    def written_counts(self):
+        return sorted({written for _, written in self.stops})
 
 
 @dataclass
@@ -376,6 +384,8 @@ class Timeline:
             command.first = first
             command.last = last
             command.window_end = min(last + (self.slots - 1 if command.is_mask() else 0), epoch.crossings[-1])
+            if command.cut:
+                command.stops = self.stops(command)
 
         self.commands = [command for command in self.commands if not getattr(command, "dropped", False)]
         for end in self.drops:
@@ -385,6 +395,30 @@ class Timeline:
             if start_epoch != end_epoch:
                 raise ScenarioError(f"{self.name}: a dropped packet straddles a reset")
 
+    def stops(self, command):
+        """Pairs of the first withheld crossing and the number of slots written before the reset.
+
+        A slot whose crossing was due at the outputs before the reset holds the new word, a slot whose crossing had
+        not begun holds the old one, and a slot whose crossing was in flight may hold either."""
+        epoch = self.epochs[command.epoch]
+        last = self.crossings[epoch.crossings[-1]]
+        pairs = []
+        for start in list(range(command.first, command.last + 1)) + ([None] if command.maybe else []):
+            begin = last.ident + 1 if start is None else start
+            sure = 0
+            possible = 0
+            for slot in range(self.slots):
+                beat0 = last.beat0 + 3 * (begin + slot - last.ident)
+                if begin + slot <= last.ident:
+                    beat0 = self.crossings[begin + slot].beat0
+                if beat0 + LATENCY_LIMIT < epoch.end and sure == slot:
+                    sure += 1
+                if beat0 < epoch.end and possible == slot:
+                    possible += 1
+            lowest = 0 if start is None else sure
+            pairs += [(start, written) for written in range(lowest, possible + 1)]
+        return pairs
+
     def expect(self):
         commands = [command for command in self.commands if not command.lost]
         tables = {}
@@ -393,6 +427,7 @@ class Timeline:
         applied = 0
         events = 0
         self.lines = []
+        self.splits = []
         for crossing in self.crossings:
             if crossing is None:
                 continue
@@ -406,8 +441,12 @@ class Timeline:
             if any(command.window_end < ident for command in commands[applied:]):
                 raise ScenarioError(f"{self.name}: commands settle out of order at crossing {ident}")
             uncertain = [command for command in commands[applied:] if command.first <= ident <= command.window_end]
+            uncertain += [split for split in self.splits
+                          if not self.irrelevant(crossing, settings, tables, split, uncertain)]
             in_window = self.window is not None and self.window[0] <= ident <= self.window[1]
             flags = 2 if in_window else 0
+            tables_flag = {settings.tables} | {command.data & 1 for command in uncertain if self.writes_tables(command)}
+            flags |= (FLAG_TABLES_MAYBE if 1 in tables_flag else 0) | (FLAG_TABLES_SURE if tables_flag == {1} else 0)
 
             if len(uncertain) != 1:
                 outcomes = {self.outcome(crossing, settings, tables, assignment)
@@ -425,7 +464,7 @@ class Timeline:
             groups = {}
             cache = {}
             for index, candidate in enumerate(command.candidates()):
-                key = self.candidate_class(command, candidate, ident)
+                key = self.candidate_class(command, candidate, crossing)
                 if key not in cache:
                     cache[key] = self.outcome(crossing, settings, tables, [(command, key)])
                 groups[cache[key]] = groups.get(cache[key], 0) | 1 << index
@@ -448,13 +487,32 @@ class Timeline:
             return [[]]
         assignments = [[]]
         for command in uncertain:
-            classes = range(-1, self.slots + 1) if command.is_mask() else (False, True)
+            if any(command is split for split in self.splits):
+                classes = [(True, written) for written in command.written_counts()]
+            elif command.is_mask():
+                classes = range(-1, self.slots + 1)
+            else:
+                classes = (False, True)
             assignments = [assignment + [(command, cls)] for assignment in assignments for cls in classes]
         return [assignment for assignment in assignments
-                if sum(1 for command, cls in assignment if command.is_mask() and 0 <= cls < self.slots) <= 1]
+                if sum(1 for command, cls in assignment if self.withholds(command, cls)) <= 1]
+
+    def withholds(self, command, cls):
+        return command.is_mask() and not isinstance(cls, tuple) and 0 <= cls < self.slots
+
+    def irrelevant(self, crossing, settings, tables, split, others):
+        for assignment in self.combinations(others, settings):
+            outcomes = {self.outcome(crossing, settings, tables, assignment + [(split, (True, written))])
+                        for written in split.written_counts()}
+            if len(outcomes) > 1:
+                return False
+        return True
 
     def writes_run(self, command):
         return command.opcode == cm.OPCODE_REGISTER and command.address == cm.ADDRESS_RUN
+
+    def writes_tables(self, command):
+        return command.opcode == cm.OPCODE_REGISTER and command.address == cm.ADDRESS_TABLES
 
     def add_line(self, ident, event, flags, mask, outcome):
         issued, word, record = outcome
@@ -462,7 +520,13 @@ class Timeline:
             raise ScenarioError(f"{self.name}: crossing {ident} in the measured window is not issued")
         self.lines.append((ident, event, flags | issued, mask, word, record))
 
-    def candidate_class(self, command, candidate, ident):
+    def candidate_class(self, command, candidate, crossing):
+        ident = crossing.ident
+        if command.stops:
+            start, written = candidate
+            if crossing.epoch != command.epoch:
+                return (True, written)
+            candidate = start
         if command.is_mask():
             return -1 if candidate is None else max(-1, min(ident - candidate, self.slots))
         return candidate is not None and ident >= candidate
@@ -474,10 +538,20 @@ class Timeline:
                 raise ScenarioError(f"{self.name}: uncertain packet {command.packet.ident} changes a register")
             return updated
         projection = command.address >> 9
-        for slot in range(self.slots):
-            key = (projection, slot, command.address & 0x1FF)
-            if (command.maybe or command.cut) and tables.get(key) != command.data:
-                raise ScenarioError(f"{self.name}: uncertain or cut packet {command.packet.ident} changes a mask word")
+        keys = [(projection, slot, command.address & 0x1FF) for slot in range(self.slots)]
+        changed = any(tables.get(key) != command.data for key in keys)
+        if any(split.address == command.address for split in self.splits):
+            if command.maybe or command.cut:
+                raise ScenarioError(f"{self.name}: packet {command.packet.ident} may not finish a stopped write")
+            self.splits = [split for split in self.splits if split.address != command.address]
+        if command.stops and changed and len(command.written_counts()) > 1:
+            self.splits.append(command)
+            return settings
+        if command.stops and changed and command.written_counts() == [0]:
+            return settings
+        if command.maybe and not command.stops and changed:
+            raise ScenarioError(f"{self.name}: uncertain packet {command.packet.ident} changes a mask word")
+        for key in keys:
             tables[key] = command.data
         return settings
 
@@ -494,8 +568,9 @@ class Timeline:
                     settings = settings.write(command.address, command.data)
                 continue
             projection = command.address >> 9
-            overrides.append((projection, command.address & 0x1FF, command.data, cls))
-            if 0 <= cls < self.slots:
+            written = cls[1] if isinstance(cls, tuple) else cls
+            overrides.append((projection, command.address & 0x1FF, command.data, written))
+            if self.withholds(command, cls):
                 withheld = (projection, cls)
                 update = 1
         if not settings.run:
@@ -514,7 +589,7 @@ class Timeline:
             return value
 
         result = cm.evaluate(crossing.frame, crossing.previous, settings, read_word, self.slots, withheld)
-        record = result.record(update, crossing.marker_error, 0, crossing.local)
+        record = result.record(update | settings.tables, crossing.marker_error, 0, crossing.local)
         return (1, result.word, record)
 
     def judged_minimum(self):
