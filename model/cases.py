@@ -1,6 +1,7 @@
 import argparse
 import os
 import sys
+from dataclasses import replace
 
 import hoopoe_cm as cm
 from stimulus import ETA, MASK_RADIUS, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
@@ -169,7 +170,7 @@ def clusters():
 
 def muons():
     run = Run("muons", seed=13, cmd_offset_ns=3.3)
-    palettes = ([20, 24, 30, 34, 60, 100, 104, 126], [0, 16, 20, 24, 50, 90, 94, 120])
+    palettes = ([20, 24, 30, 34, 40, 44, 48, 50, 60, 90, 100, 104, 126], [0, 16, 20, 24, 40, 44, 48, 50, 90, 94, 120])
     run.start(palettes)
 
     def event(tracks):
@@ -203,6 +204,9 @@ def muons():
 
     def probes(count):
         directed = [
+            [(ETA, 20, 0), (ETA, 90, 0), (PHI, 50, 0)],
+            [(ETA, 50, 0), (PHI, 20, 0), (PHI, 90, 0)],
+            [(ETA, 20, 0), (ETA, 60, 0), (ETA, 100, 0)],
             [(ETA, 30, 0), (PHI, 90, 0), (ETA, 100, 8), (PHI, 20, 8)],
             [(ETA, 30, 4), (PHI, 90, 0), (ETA, 100, 0), (PHI, 20, 9)],
             [(ETA, 30, 0), (PHI, 90, 0), (ETA, 100, 0), (PHI, 20, 0)],
@@ -220,8 +224,27 @@ def muons():
             else:
                 run.crossing(run.traffic(busy=0.9))
 
-    # two to four muons, then every declustering distance
+    # muons that share a road, each checked against its intended candidates (code, eta, phi) and flag
+    shared = [
+        ([(ETA, 20, 0), (ETA, 90, 0), (PHI, 50, 0)], (3, 20, 50), (3, 90, 50), 0),
+        ([(ETA, 50, 0), (PHI, 20, 0), (PHI, 90, 0)], (3, 50, 20), (3, 50, 90), 0),
+        ([(ETA, 60, 0), (PHI, 90, 0)], (3, 60, 90), (0, 0, 0), 0),
+        ([(ETA, 20, 0), (ETA, 60, 4), (ETA, 100, 8), (PHI, 50, 0)], (3, 20, 50), (2, 60, 50), 1),
+        ([(ETA, 20, 0), (ETA, 60, 0), (ETA, 100, 0)], (0, 0, 0), (0, 0, 0), 0),
+        ([(ETA, 30, 0), (PHI, 90, 0), (ETA, 100, 0), (PHI, 20, 0)], (3, 30, 20), (3, 100, 90), 0),
+    ]
     run.settle(run.traffic)
+    for tracks, first, second, more in shared:
+        frame = event(tracks)
+        result = directed_result(run, frame)
+        seen = [(candidate.code, candidate.eta_center, candidate.phi_center)
+                for candidate in (result.first, result.second)]
+        if seen != [first, second] or int(result.count > 2) != more:
+            raise ScenarioError(f"muons: tracks {tracks} give {seen} and count {result.count}")
+        run.crossing(frame)
+        run.crossing(run.traffic(busy=0.9))
+
+    # two to four muons, then every declustering distance
     probes(40)
     for phase, distance in enumerate((3, 4, 6, 10, 16, 70, 127, 0)):
         run.register(cm.ADDRESS_DECLUSTER, distance)
@@ -229,11 +252,54 @@ def muons():
         pairs(phase, close=0)
         pairs(phase + 3, close=1)
         pairs(phase + 5, close=0)
+        if distance == 4:
+            declustering_examples(run)
     for zones in [(31, 99, 21, 89), (30, 100, 20, 90), (0, 126, 127, 0), (127, 0, 0, 126), (24, 24, 50, 50)]:
         run.register(cm.ADDRESS_OVERLAP, overlap_zones(*zones))
         probes(45)
     run.fill(len(run.clk) + 40)
     return run
+
+
+def directed_result(run, frame, settings=None):
+    def read_word(projection, slot, address):
+        return run.table[(projection, address)]
+
+    return cm.evaluate(frame, run.previous_frame, settings or run.settings, read_word, run.slots)
+
+
+def declustering_examples(run):
+    """Roads 4 half-strips apart with a distance of 4, in either projection, with the codes they must keep."""
+    # (center, pivot layers) of each road, then confirm L0 and L1 strips to try, and the codes before and after
+    examples = [
+        ([(40, (1, 1)), (44, (1, 1))], [([31], []), ([], [32])], [3, 3], [3, 0]),
+        ([(40, (1, 1)), (44, (1, 1)), (48, (1, 1))], [([36], []), ([], [38])], [1, 2, 3], [0, 0, 3]),
+        ([(40, (1, 1)), (44, (1, 1)), (48, (1, 1))], [([30], []), ([], [28])], [3, 2, 1], [3, 0, 0]),
+        ([(40, (1, 1)), (44, (1, 0))], [([30], [40]), ([30], [41])], [3, 1], [3, 0]),
+    ]
+    run.settle(run.traffic)
+    for projection in (ETA, PHI):
+        for roads, hits, before, after in examples:
+            for confirms in hits:
+                frame = Frame()
+                for center, pivots in roads:
+                    for index in (0, 1):
+                        if pivots[index]:
+                            frame.pivot(projection, index, center // 2, center // 2)
+                for index in (0, 1):
+                    for strip in confirms[index]:
+                        frame.confirm(projection, index, strip)
+                run.add_track(frame, 1 - projection, 50, width=1)
+                fired = directed_result(run, frame.value(), replace(run.settings, decluster=0)).codes[projection]
+                if list(fired[:len(roads)]) == before:
+                    break
+            else:
+                raise ScenarioError(f"{run.name}: no confirm hits give roads {roads} the codes {before}")
+            kept = directed_result(run, frame.value()).codes[projection]
+            if run.settings.decluster != 4 or list(kept[:len(roads)]) != after:
+                raise ScenarioError(f"{run.name}: roads {roads} keep the codes {kept}")
+            run.crossing(frame.value())
+            run.crossing(run.traffic(busy=0.9))
 
 
 def noise_delay():
@@ -513,8 +579,68 @@ def reset_main():
         run.settle(run.traffic)
         for _ in range(10):
             run.crossing(run.traffic(busy=0.9))
+
+    # resets that stop a mask write part way, so that the slots of a projection hold different words
+    for index, offset in enumerate(STOP_OFFSETS):
+        projection = index % 2
+        stopped_mask_write(run, projection, run.palette(projection)[3], offset)
     run.fill(len(run.clk) + 40)
     return run
+
+
+# reset edges after the mask packet completes, chosen so that the present design has written one, two and three
+# slots when the reset arrives, while the model allows every split that the reset's timing leaves open
+STOP_OFFSETS = (15, 12, 18, 15)
+
+
+def traffic_without(run, projection, center):
+    for _ in range(400):
+        frame = run.traffic(busy=0.9)
+        pivot = 0
+        for index in (0, 1):
+            pivot |= cm.layer_strips(frame, cm.pivot_layer(projection, index))
+        if all(first + last != center for first, last in cm.find_clusters(pivot)):
+            return frame
+    raise ScenarioError(f"{run.name}: no frame without center {center}")
+
+
+def stopped_mask_write(run, projection, center, offset):
+    address = 2 << 7 | center
+    old = run.table[(projection, address)]
+    new = 0 if old else mask_word(run.random, center, 2)
+    clear = lambda: traffic_without(run, projection, center)
+    probe = lambda: probe_frame(run, projection, center, run.random.randrange(run.slots), [0, 1, -1])
+
+    run.register(cm.ADDRESS_TABLES, 0)
+    run.settle(run.traffic)
+    packet = run.mask(projection, address, new)
+    run.fill(run.effective_edge(packet) + offset - 2, probe)
+    run.partial(probe(), 2)
+    run.reset(3)
+
+    # a packet and hits in the first cycle after the reset, which the block must ignore
+    release = len(run.clk)
+    run.send(cm.register_packet(cm.ADDRESS_TABLES, 0), at=run.cmd_after(clk_time(release)))
+    run.idle(1)
+    run.crossing(clear())
+    run.register(cm.ADDRESS_RUN, 1)
+    run.settle(clear)
+    for _ in range(40):
+        run.crossing(probe())
+
+    # the word written again with triggers stopped, then TABLES cleared
+    run.register(cm.ADDRESS_RUN, 0)
+    run.settle(clear)
+    run.mask(projection, address, new)
+    run.register(cm.ADDRESS_TABLES, 0)
+    run.settle(clear)
+    run.register(cm.ADDRESS_RUN, 1)
+    run.settle(clear)
+    for _ in range(30):
+        run.crossing(probe())
+    run.register(cm.ADDRESS_TABLES, 1)
+    for _ in range(40):
+        run.crossing(probe())
 
 
 def after_lock(run, cycles):
