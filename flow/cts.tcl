@@ -14,7 +14,7 @@ estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # setup first, then hold at both corners; the SRAM inputs take a margin for their large hold requirement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -17,7 +17,7 @@ set cells_before [cell_list]
 remove_fillers
 global_route -start_incremental
 repair_design_free
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.02
 repair_design_free
 detailed_placement

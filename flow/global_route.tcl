@@ -10,7 +10,7 @@ report_stage 5_global_route_first
 # limits and timing on the routes, then antennas
 global_route -start_incremental
 repair_design_free
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 repair_design_free
 detailed_placement

@@ -9,8 +9,9 @@ detailed_placement
 estimate_parasitics -placement
 report_stage 3_place_design
 
-# setup at the slow corner
-repair_timing -setup
+# setup at the slow corner, without pin swaps or rebuilt logic: both revisions keep the scanned netlist's logic,
+# buffers and sizes aside
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement

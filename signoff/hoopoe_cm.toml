@@ -61,3 +61,9 @@ workload = "test=workload"
 # release of over 10,000 cells does
 [decks]
 extra_rules = false
+
+# both revisions keep the logic and ports of the base revision's scanned netlist; buffers, sizes and the clock tree
+# are the layout's own
+[frozen]
+start = "build/layout/base/2_scan.v"
+keep = ["ports", "logic"]
