@@ -862,6 +862,23 @@ def ranks():
                               bend=run.random.choice([0, 0, 4, 8, -8]),
                               confirms=run.random.choice([(1, 1), (1, 1), (1, 0), (0, 1)]))
         run.crossing(frame.value())
+
+    # four starts in one group, alone or above one more, every road firing so that a wrong rank shows
+    for group in range(1, 8):
+        for offset in (0, 1):
+            for width in (1, 2):
+                for below in (0, 1):
+                    starts = [8 * group + offset + 2 * index for index in range(4)]
+                    spans = [(start, start) for start in starts[:-1]]
+                    spans.append((starts[-1], min(starts[-1] + width - 1, cm.PIVOT_STRIPS - 1)))
+                    if below:
+                        strip = run.random.randrange(starts[0] - 1)
+                        spans.insert(0, (strip, strip))
+                    frame = Frame()
+                    for projection in (ETA, PHI):
+                        for first, last in spans:
+                            run.add_track(frame, projection, first + last, width=last - first + 1)
+                    run.crossing(frame.value())
     for _ in range(60):
         run.crossing(run.traffic(busy=1.0))
     run.fill(len(run.clk) + 40)
