@@ -25,28 +25,51 @@ run              contents
 ``marker``       markers missing or out of place after lock, crossings still evaluated and flagged
 ``mask_update``  mask writes while triggers run, every confirm strip hit while a slot is withheld, back-to-back writes
 ``mixed``        random traffic with commands, every feature at once
-``muons``        the two-muon case of the review and three- and four-muon cases for the more-than-two flag
+``muons``        the two-muon case of the review, two muons on one road in either projection, one road a side,
+                 three eta roads with one phi road and with none, three- and four-muon cases for the
+                 more-than-two flag, and the declustering examples of the specification in both projections
 ``noise_delay``  noise masks and layer delays of one crossing
 ``packets``      malformed and cut packets, a full FIFO before lock, a packet just after the first pop
-``ranks``        full mask tables and clusters on both sides of every group boundary of the cluster ranks
+``ranks``        full mask tables, clusters on both sides of every group boundary of the cluster ranks, and four
+                 cluster starts in one group above none or one
 ``reset_cmd``    ``cmd_rst_n`` in mid-packet and at many phases around pushes, packets at E1 to E3 after release
-``reset_main``   ``rst_n`` in mid-traffic, through a mask write and its hold time, resets of 1 to 3 cycles
+``reset_main``   ``rst_n`` in mid-traffic, through a mask write and its hold time, resets of 1 to 3 cycles, and
+                 resets that stop a changed mask write, followed by its rewrite and the TABLES register
 ===============  ===============================================================================================
 
+Each run writes TABLES with 0 after its start-up, so that the tables-differ bit of the readout record then marks mask
+writes only, and the runs with main resets check records with TABLES at 1 after each reset. Wherever TABLES is 0 in
+every allowed outcome, the bench also requires the bit in runs of exactly ``NUM_SLOTS`` records at least four crossings
+apart, and never in more than ``NUM_SLOTS`` records in a row.
+
+For a main reset during a mask write, the generator lists every pair of first withheld crossing and number of slots
+written that the reset's timing allows. A slot whose crossing was due at the outputs before the reset holds the new
+word, a slot whose crossing had not begun holds the old one, and a slot whose crossing was in flight may hold either.
+The bench narrows these pairs by what it sees. The specification does not say which write in flight completes, so
+``reset_main`` places its resets where the present design had written one, two or three slots, and the bench accepts
+any allowed split.
+
 Every run with layer delays at zero prints the worst latency it saw, and the workload prints the cycles per checked
-frame. The last runs of commit fbec50a gave 18 cycles and 3.000 cycles per frame. The eleven runs take about 2 s
+frame. The runs of commit b78bbaa gave 18 cycles and 3.000 cycles per frame. The eleven runs take about 2 s
 together in Verilator. ``make bench-four-state`` runs them in the four-state simulator, and ``make bench-slots``
 elaborates the RTL and runs a short case at 3, 4 and 5 slots.
 
 Mutants
 -------
 
-The sign-off draw of mutants at commit fbec50a caught 29 of 30 over all modules and 19 of 20 in control logic. Two
-survivors are left, and reasoning (not a proof) says that no functional test can catch them. An inverted clock at the
-window gate of one crossbar loads the window half a cycle early, but its inputs change only on rising edges and the
-slot reads it a full cycle later. The slot allocator's ready flag without a reset can stay high for the first cycle of
-a reset, while everything that it drives is held in reset. Mutants that show only when a clock gate's test enable
-rises are set aside, since ``test_mode`` and ``scan_en`` are held low in functional operation.
+The sign-off draw of mutants at commit b78bbaa caught 29 of 30 over all modules and 19 of 20 in control logic, and the
+runs reach 468 of 468 lines and 181 of 181 branches. A carry term of the cluster finder's rank adder, drawn after the
+shared-road and TABLES changes, survived until the ranks run sent four cluster starts in one group. Two survivors are
+left, and reasoning (not a proof) says that no functional test can catch them. An inverted clock at the window gate of
+one crossbar loads the window half a cycle early, but its inputs change only on rising edges and the slot reads it a
+full cycle later. The slot allocator's ready flag without a reset can stay high for the first cycle of a reset, while
+everything that it drives is held in reset. Mutants that show only when a clock gate's test enable rises are set aside,
+since ``test_mode`` and ``scan_en`` are held low in functional operation.
+
+The draw held no mutant of the shared-road flags of the sorter or of the TABLES register. Eleven such mutants were
+therefore made by hand in a copy of the RTL (each shared-road flag stuck at 0 or with a wrong count, the TABLES reset
+value, data bit, write enable, address and reset, and the flag left out of the record), and every one failed at least
+one run.
 
 Own checks
 ----------
@@ -79,4 +102,5 @@ Not covered
 - The own checks run without delays. Shift timing and hold are left to the sign-off timing of mode ``shift``.
 - ``test_mode`` and ``scan_en`` under functional traffic, and ``scan_out`` in ``func``, are not tested.
 - The SRAMs are not scanned and have no built-in self-test path here. Their BIST pins are tied inactive.
-- The contents that a main reset leaves in the middle of a mask write are tested only where the word is unchanged.
+- The slots that a main reset leaves with the new word of a mask write are checked only against the range that the
+  reset's timing allows, since the specification does not fix it for crossings in flight.
