@@ -227,11 +227,13 @@ slots below ``s`` use the new word and the slots above it the old one. The table
 set in these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``. With no
 earlier command waiting, ``j0`` follows the packet's last word within 60 ``clk`` cycles.
 
-A main reset during the sequence stops it, so the slots of the projection may then hold different words. Every main
-reset therefore sets TABLES, and the tables-differ bit stays set in every record until TABLES is written with 0.
-TABLES is also 1 after power-up, when the SRAM contents are undefined. Before it writes TABLES with 0 and sets RUN,
-software must write again every mask word whose sequence a reset may have stopped, or the whole tables after
-power-up. Writing TABLES with 1 sets the bit again, and the block never clears it by itself.
+A main reset during the sequence stops it, so the slots of the projection may then hold different words. Each slot
+holds either the old or the new word, and which slots were written depends on where the reset falls in the pipeline,
+which is not specified. Every main reset therefore sets TABLES, and the tables-differ bit stays set in every record
+until TABLES is written with 0. TABLES is also 1 after power-up, when the SRAM contents are undefined. Before it
+writes TABLES with 0 and sets RUN, software must write again every mask word whose sequence a reset may have stopped,
+or the whole tables after power-up. Writing TABLES with 1 sets the bit again, and the block never clears it by
+itself.
 
 Resets
 ------
