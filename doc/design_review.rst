@@ -5,6 +5,10 @@ The plan was reviewed before design work, against the requirements alone, by wor
 finding below was fixed in the plan, and each fix is covered by a bench run, a flow run or a check in this repository.
 Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
 
+A second review of the plan, after the first sign-off, gave R12 to R15. R12 and R13 were faults of the design as
+built and were fixed in the specification, the model and the RTL. R14 and R15 were already handled by the sizing and
+by the interface specification, and each now has a check or directed test of its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 30 30 27
@@ -69,3 +73,34 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
      - At five slots {projection, slot, threshold, center} needs 13 bits and the 12-bit address aliases slots 4-7.
      - A mask write carries {projection, threshold, center}, 10 bits at every size.
      - ``make bench-slots``: elaboration and a short simulation at 3, 4 and 5 slots
+   * - R12
+     - serious
+     - Two muons at eta 20 and 90 share phi road 50. The second pair had to share no road with the first, so it was
+       rejected, and the count of max(2, 1) left the more-than-two flag low: the second muon was lost without a flag.
+     - When one projection has exactly one fired road and the other two or more, the second candidate is the best
+       pair other than the first. The count stays 0 when either projection has no fired road.
+     - ``test=muons``: eta 20 and 90 on phi 50 and its mirror, one road a side, three eta roads on one phi road,
+       three eta roads and no phi road, two roads a side
+   * - R13
+     - moderate
+     - A main reset after slots 0 and 1 of a mask write leaves slots 2 and 3 with the old word, and the record's bit
+       for differing copies is clear after the reset, so a cluster fires or not by the slot it lands in.
+     - The TABLES register (0x014) is set by every main reset and cleared only by a command, and the record's
+       tables-differ bit is set while it is 1. Software rewrites the stopped word before it clears TABLES.
+     - ``test=reset_main``: four resets inside a changed mask write, the same cluster probed in every slot, then the
+       rewrite, TABLES cleared and set again, with a command and hits in the first cycle after each reset
+   * - R14
+     - moderate
+     - The south edge moves in whole 30.24 um steps, so above H of about 2.04 mm four steps remove less than 8%, five
+       remove nearly 10%, and a base revision at 43.5% reaches 48.3% in the reduced outline.
+     - Already handled. The sizing chose ``NUM_SLOTS`` and the outline so that four steps remove 8.6% (H = 1.898 mm).
+       The floorplan check now predicts the reduced utilization from the placed base revision.
+     - ``make check-floorplan`` in CI (4 steps, 8.61% removed, 47.66% predicted), and ``make
+       check-outline-negative``, which must fail an outline of H = 2.05 mm
+   * - R15
+     - moderate
+     - With distance 4, roads at 40 and 44 of equal threshold, or a chain at 40, 44 and 48, have no defined result if
+       "the lower road" is read as lower threshold or lower center, or the pairs are judged one after another.
+     - Already handled in the interface specification. The lower code is dropped, the upper slot (higher center) on a
+       tie, and all pairs are judged on the roads before any is dropped. The examples are now given there.
+     - ``test=muons``: the examples at distance 4 in both projections, with the record's road codes checked

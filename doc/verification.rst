@@ -84,17 +84,20 @@ target                 what it checks
                        requires every output to be known and zero from the edge that samples ``rst_n`` low and
                        known through 300 idle cycles after release
 ``check-floorplan``    utilization over the L, keep-outs, pin sides, macro orientation, chains and routing layers
-                       on the placed design and the flow's settings
+                       on the placed design and the flow's settings, and the reduced outline's step count and
+                       utilization as the placed base revision predicts them
 ``check-layout-*``     the same on each routed revision
 ``check-kept-pins``    every pin on the west, north and notch edges identical in position and layer in both
                        revisions, and the south pins in the same order and x positions
 =====================  ========================================================================================
 
-Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop, and
-``make check-reset-negative`` removes the reset of ``trig_data``. A check that cannot run fails.
+Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop,
+``make check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
+reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%. A check that
+cannot run fails.
 
-The routed netlist of both revisions has chains of 824 flops (0 to 5), 819 (6) on ``clk`` and 426 (7) on
-``cmd_clk``, with all 6,189 flops on a chain.
+The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
+``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94).
 
 Not covered
 -----------
