@@ -13,3 +13,7 @@ base-6,gds,0.963,0.00,0.078,1051,0,641496,43.60
 reduced-6,gds,0.796,0.00,0.077,942,0,639585,47.65
 signoff-2-base,signed off,0.974,0.00,0.057,,0,641496,43.60
 signoff-2-reduced,signed off,0.327,0.00,0.048,,0,639585,47.65
+base-7,gds,0.948,0.00,0.082,,,643994,43.66
+reduced-7,gds,1.000,0.00,0.085,,,643528,47.76
+base-8,gds,0.962,0.00,0.071,659,0,643992,43.66
+reduced-8,gds,1.023,0.00,0.078,989,0,644007,47.77
