@@ -14,6 +14,7 @@ $(error design.json lists no RTL files)
 endif
 
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
