@@ -17,3 +17,5 @@ base-7,gds,0.948,0.00,0.082,,,643994,43.66
 reduced-7,gds,1.000,0.00,0.085,,,643528,47.76
 base-8,gds,0.962,0.00,0.071,659,0,643992,43.66
 reduced-8,gds,1.023,0.00,0.078,989,0,644007,47.77
+signoff-3-base,signed off,0.959,0.00,0.063,,0,643992,43.66
+signoff-3-reduced,signed off,1.028,0.00,0.053,,0,644007,47.77
