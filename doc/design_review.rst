@@ -52,7 +52,7 @@ by the interface specification, and each now has a check or directed test of its
      - moderate
      - At 44.0% in the base outline the reduced outline reaches 47.9%, leaving 0.4% of the cell area for re-buffering.
      - The base is aimed at 43.5 to 43.7%, leaving about 2.6% (derived in the specification).
-     - ``checks/floorplan.tcl`` measures utilization over the L on both routed revisions (43.60% and 47.65%, runs/base-6.rst and runs/signoff-2.rst)
+     - ``checks/floorplan.tcl`` measures utilization over the L on both routed revisions (43.66% and 47.77%, runs/signoff-3.rst)
    * - R8
      - moderate
      - The plan gave 0.85 ns of SRAM input hold, while the slow Liberty needs up to 1.38 ns, so two or three delay cells per input are missing from the area estimate.
