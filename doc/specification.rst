@@ -173,9 +173,10 @@ routed reduced revision fills to 47.77% (run reduced-8). Row S moves north with 
 narrows to about 0.45 mm.
 
 Because the move is a whole number of steps, the removed share jumps as H grows. Above H of about 2.02 mm (W of
-3.23 mm, or H of 2.04 mm once the core margins are counted) four steps remove less than 8%, five remove nearly 10%, and a base revision at 43.5% would exceed 48%
-in the reduced outline before any re-buffering. ``checks/floorplan.tcl`` therefore predicts the reduced utilization
-from the placed base revision at every CI run, with the step count that the rule gives, and fails above 48%.
+3.23 mm, or H of 2.04 mm once the core margins are counted) four steps remove less than 8%, five remove nearly 10%,
+and a base revision at 43.5% would exceed 48% in the reduced outline before any re-buffering. ``checks/floorplan.tcl``
+therefore predicts the reduced utilization from the placed base revision at every CI run, with the step count that
+the rule gives, and fails above 48%.
 
 The reduced core is then 4.32 mm2. At 48% it holds 2.07 mm2 of cells and macros, against 2.05 mm2 in the base
 revision at 43.6%. The difference, about 0.022 mm2 or 2.6% of the standard-cell area, is the allowance for the
