@@ -32,7 +32,7 @@ by the interface specification, and each now has a check or directed test of its
      - serious
      - A south edge moved by 118 um shifts rows (3.78 um) and tracks (0.42, 0.48 um) by a fraction of a pitch, so kept pins move or leave the grid.
      - The move is a whole multiple of 30.24 um, rows and tracks keep the base origin.
-     - ``flow/pins.tcl`` places both revisions from one table, and ``make check-kept-pins`` compares the kept-edge pins of both routed revisions (289 identical in runs/signoff-2.rst)
+     - ``flow/pins.tcl`` places both revisions from one table, and ``make check-kept-pins`` compares the kept-edge pins of both routed revisions (289 identical in runs/signoff-3.rst)
    * - R4
      - serious
      - A reset in mid-packet, or a packet right after a reset, leaves a payload word decoded as a header whose length swallows the next real header.
