@@ -96,7 +96,8 @@ signoff-run:
 	done; \
 	exit $$status
 
-# hand-off views of each revision: GDS, abstract, Liberty, netlist, parasitics and constraints
+# hand-off views of each revision: GDS, routed DEF with the pin placement, abstract, Liberty, netlist, parasitics
+# and constraints, with the sign-off report (timing, IR drop, measured latency) of the last signoff-run
 HANDOFF_REVISIONS ?= base reduced
 
 handoff:
@@ -104,9 +105,13 @@ handoff:
 	    $(MAKE) --no-print-directory REVISION=$$revision layout-gds layout-views || exit 1; \
 	    folder=$(BUILD)/handoff/$$revision; \
 	    layout=$(BUILD)/layout/$$revision; \
+	    report=$(BUILD)/signoff/$(TOP)-$$revision/report.json; \
+	    test -f $$report || { echo "no sign-off report for $$revision: run make signoff-run first"; exit 1; }; \
 	    mkdir -p $$folder; \
-	    cp $$layout/$(TOP).gds $$layout/8_final.v $$layout/8_final.spef $$layout/views/$(TOP).lef $$folder/ || exit 1; \
-	    cp $$layout/views/$(TOP)_*.lib constraints/func.sdc constraints/shift.sdc $$folder/ || exit 1; \
+	    cp $$layout/$(TOP).gds $$layout/8_final.def $$layout/8_final.v $$layout/8_final.spef $$folder/ || exit 1; \
+	    cp $$layout/views/$(TOP).lef $$layout/views/$(TOP)_*.lib $$folder/ || exit 1; \
+	    cp constraints/func.sdc constraints/shift.sdc $$folder/ || exit 1; \
+	    cp $$report $$folder/signoff_report.json || exit 1; \
 	done
 
 # build/ may be a link to a cache folder, which is emptied but kept
