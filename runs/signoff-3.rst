@@ -45,5 +45,18 @@ DRC and router markers      0           0
 ==========================  ==========  ==========
 
 The record check is not applicable in a run with ``--record``, which writes runs/signoff.csv. The file was committed
-(849bff5), and ``make signoff`` ran again on the same clone to compare against it. The decks ran without their extra
-rules, as in signoff-2.
+(849bff5), and ``make signoff`` ran again on the same clone at that commit. Synthesis ran again and gave the same
+netlist, so no layout stage was redone, and every step passed with the record check included::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hoopoe_cm-base: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hoopoe_cm-reduced: 31 passed; not applicable: rebuilt, levels, faults
+    12 passed, 0 failed
+
+The whole runs leave out the decks' extra rules (``[decks] extra_rules = false``). They ran on their own, with
+``--only drc`` and a copy of the configuration that sets them, on the same base layout (base-8)::
+
+    PASS  drc          3 of 3 items passed, 4090 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
