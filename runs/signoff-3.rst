@@ -55,8 +55,13 @@ netlist, so no layout stage was redone, and every step passed with the record ch
     12 passed, 0 failed
 
 The whole runs leave out the decks' extra rules (``[decks] extra_rules = false``). They ran on their own, with
-``--only drc`` and a copy of the configuration that sets them, on the same base layout (base-8)::
+``--only drc`` and a copy of the configuration that sets them, on the same layouts (base-8 and reduced-8), and
+passed on both::
 
     PASS  drc          3 of 3 items passed, 4090 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
             note: density was not checked
+    PASS  drc          3 of 3 items passed, 3722 s
+
+Metal density was not checked on either revision. Fill is left to the chip level, where the block's density is
+judged with its surroundings.

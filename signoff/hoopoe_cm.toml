@@ -57,8 +57,8 @@ reason = "scan chains are stitched after global placement"
 [power]
 workload = "test=workload"
 
-# the extra rules ran clean on the whole run of base-4 and take most of an hour, so later runs leave them out as a
-# release of over 10,000 cells does
+# the extra rules take over an hour for each revision, so whole runs leave them out as a release of over 10,000
+# cells does; they ran clean on their own on both revisions of runs/signoff-3.rst
 [decks]
 extra_rules = false
 
