@@ -123,3 +123,6 @@ check-reset-negative: $(RTL_FILES) $(RESET_BENCH) $(NEGATIVE_NETLIST) checks/sca
 	grep -qE '^reset: [0-9]+ cycles checked after reset acted, [1-9][0-9]* with unknown outputs' \
 	    $(NEGATIVE_RESET)/netlist/reset.log
 	@echo "RESET NEGATIVE PASS: the check failed on the RTL and on the netlist without the reset of trig_data"
+
+# further checks, one fragment each
+-include $(filter-out checks/checks.mk,$(wildcard checks/*.mk))
