@@ -366,7 +366,7 @@ proc line {widths values} {
 set revision_stage [file rootname [file tail $::env(UNITS_DB)]]
 set text {}
 lappend text "Units of [file tail [file dirname $::env(UNITS_DB)]] at $revision_stage: [llength $cells] cells,\
-    [format %.0f $area(all)] um2 of cells, fill and decap ($spacers) left out. $named cells carry their unit in\
+    [format %.0f $area(all)] um2, with $spacers fill and decap cells left out. $named cells carry their unit in\
     their name, the rest are assigned by connectivity. Areas in um2, coordinates in um."
 lappend text ""
 
