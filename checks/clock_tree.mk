@@ -1,0 +1,66 @@
+CLOCK_DIR := $(CHECK_DIR)/clock
+CLOCK_CORNERS := slow fast
+CLOCK_SCRIPT := checks/clock_tree.tcl
+CLOCK_INPUTS := $(CLOCK_SCRIPT) $(wildcard constraints/*.sdc)
+CLOCK_SPEF_slow := slow_1p08V_125C.spef
+CLOCK_SPEF_fast := fast_1p32V_m40C.spef
+
+# the sign-off's own extraction, at maximum RC for the slow corner and minimum for the fast one, is taken, because
+# the flow's nominal 8_final.spef gives 7 to 13% less insertion delay at either corner
+clock_parasitics = $(BUILD)/signoff/parasitics-$(1)/parasitics
+
+# one session per corner: $(1) revision, $(2) corner, $(3) database, $(4) parasitics, $(5) report
+clock_check = CLOCK_REVISION=$(strip $(1)) CLOCK_CORNER=$(strip $(2)) CLOCK_DB=$(strip $(3)) \
+    CLOCK_SPEF=$(strip $(4)) CLOCK_SDC=$(LAYOUT_SDC) CLOCK_REPORT=$(strip $(5)) $(PNR_RUN) $(CLOCK_SCRIPT) \
+    > $(basename $(strip $(5))).log 2>&1
+
+define clock_revision
+$(call clock_parasitics,$(1))/$(CLOCK_SPEF_slow) $(call clock_parasitics,$(1))/$(CLOCK_SPEF_fast) &: \
+    $(BUILD)/layout/$(1)/8_final.def
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(1) --only parasitics --out $(BUILD)/signoff/parasitics-$(1)
+endef
+
+define clock_corner
+$(CLOCK_DIR)/$(1)_$(2).rpt: $(BUILD)/layout/$(1)/8_final.odb $(call clock_parasitics,$(1))/$(CLOCK_SPEF_$(2)) \
+    $(CLOCK_INPUTS)
+	@mkdir -p $$(@D)
+	$$(call clock_check,$(1),$(2),$$<,$$(word 2,$$^),$$@) || { grep -E '^(FAIL|Error)' $$(basename $$@).log; exit 1; }
+	@grep '^clock:' $$(basename $$@).log
+endef
+
+$(foreach revision,$(CHECK_REVISIONS),$(eval $(call clock_revision,$(revision))))
+$(foreach revision,$(CHECK_REVISIONS),$(foreach corner,$(CLOCK_CORNERS),\
+    $(eval $(call clock_corner,$(revision),$(corner)))))
+
+CLOCK_REPORTS := $(foreach revision,$(CHECK_REVISIONS),$(foreach corner,$(CLOCK_CORNERS),\
+    $(CLOCK_DIR)/$(revision)_$(corner).rpt))
+
+.PHONY: clock-report clock-report-negative
+OWN_CHECKS += clock-report
+
+clock-report: $(CLOCK_REPORTS)
+	@grep -h '^clock:' $(CLOCK_REPORTS:.rpt=.log)
+	@echo "CLOCK REPORT PASS: $(CHECK_REVISIONS) at $(CLOCK_CORNERS)"
+
+# in scratch copies of the base revision, one SRAM clock pin is taken off its net, and then put behind four delay
+# cells; the check must fail on that SRAM in both
+CLOCK_NEGATIVE := $(CLOCK_DIR)/negative
+CLOCK_NEGATIVE_SRAM := phi_slot[2].u_slot.u_sram.u_macro
+
+clock-report-negative: $(BUILD)/layout/base/8_final.odb $(call clock_parasitics,base)/$(CLOCK_SPEF_slow) \
+    $(CLOCK_INPUTS) checks/clock_tree_negative.tcl
+	@mkdir -p $(CLOCK_NEGATIVE)
+	@for fault in open late; do \
+	    NEGATIVE_DB=$< NEGATIVE_SRAM='$(CLOCK_NEGATIVE_SRAM)' NEGATIVE_FAULT=$$fault \
+	    NEGATIVE_OUTPUT=$(CLOCK_NEGATIVE)/$$fault.odb $(PNR_RUN) checks/clock_tree_negative.tcl \
+	        > $(CLOCK_NEGATIVE)/$$fault.odb.log 2>&1 || { tail -20 $(CLOCK_NEGATIVE)/$$fault.odb.log; exit 1; }; \
+	    if $(call clock_check,negative-$$fault,slow,$(CLOCK_NEGATIVE)/$$fault.odb,$(word 2,$^),\
+	        $(CLOCK_NEGATIVE)/$$fault.rpt); then \
+	        echo "FAIL: the clock check passed with the SRAM clock pin $$fault"; exit 1; \
+	    fi; \
+	    grep -E '^(FAIL|clock):' $(CLOCK_NEGATIVE)/$$fault.log; \
+	done
+	grep -qxF 'FAIL: $(CLOCK_NEGATIVE_SRAM)/A_CLK has no arrival' $(CLOCK_NEGATIVE)/open.log
+	grep -qE '^FAIL: $(subst [,\[,$(subst ],\],$(CLOCK_NEGATIVE_SRAM))) clock arrives at [0-9.]+ ns, [0-9.]+ ns after its earliest read register$$' \
+	    $(CLOCK_NEGATIVE)/late.log
+	@echo "CLOCK NEGATIVE PASS: the check failed on $(CLOCK_NEGATIVE_SRAM) with its clock open and made late"
