@@ -122,11 +122,11 @@ set macros [get_cells -quiet * -filter "ref_name == $sram_master"]
 if {[llength $macros] != $sram_count} {
     fail "[llength $macros] instances of $sram_master, not $sram_count"
 }
-set lines [list [format "%-12s  %8s  %9s  %11s  %9s  %7s  %s" slot "A_CLK ns" registers "earliest ns" \
-    "latest ns" "lead ns" order]]
+set lines [list [format "%-12s  %8s  %9s  %11s  %9s  %9s  %s" slot "A_CLK ns" registers "earliest ns" \
+    "latest ns" "margin ns" order]]
 set sram_rows 0
 set sram_later 0
-set least_lead ""
+set least_margin ""
 foreach macro $macros {
     set name [get_full_name $macro]
     regsub {\.u_slot\.u_sram\.u_macro$} $name {} slot
@@ -180,9 +180,9 @@ foreach macro $macros {
     # the rule: the SRAM clock arrives no later than the earliest of its read registers
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
-    set lead [expr {$earliest - $sram_arrival}]
-    if {$least_lead eq "" || $lead < $least_lead} {
-        set least_lead $lead
+    set margin [expr {$earliest - $sram_arrival}]
+    if {$least_margin eq "" || $margin < $least_margin} {
+        set least_margin $margin
     }
     if {$sram_arrival <= $earliest} {
         set order "earlier than all"
@@ -190,10 +190,10 @@ foreach macro $macros {
         set order [expr {$sram_arrival > $latest ? "LATER than all" : "LATER than some"}]
         incr sram_later
         fail [format "%s clock arrives at %.3f ns, %.3f ns after its earliest read register" $name $sram_arrival \
-            [expr {-$lead}]]
+            [expr {-$margin}]]
     }
-    lappend lines [format "%-12s  %8.3f  %9d  %11.3f  %9.3f  %7.3f  %s" $slot $sram_arrival [llength $values] \
-        $earliest $latest $lead $order]
+    lappend lines [format "%-12s  %8.3f  %9d  %11.3f  %9.3f  %9.3f  %s" $slot $sram_arrival [llength $values] \
+        $earliest $latest $margin $order]
     incr sram_rows
 }
 if {$sram_rows == $sram_count} {
@@ -308,12 +308,12 @@ set clk {0 0 0}
 if {[info exists insertion] && [dict exists $insertion clk]} {
     set clk [dict get $insertion clk]
 }
-if {$least_lead eq ""} {
-    set least_lead 0.0
+if {$least_margin eq ""} {
+    set least_margin 0.0
 }
-puts [format "clock: %s %s, clk %.3f to %.3f ns (mean %.3f), %d of %d SRAM clocks no later than their earliest read register (least lead %.3f ns), worst tree slew %.3f ns, %d faults" \
+puts [format "clock: %s %s, clk %.3f to %.3f ns (mean %.3f), %d of %d SRAM clocks no later than their earliest read register (least margin %.3f ns), worst tree slew %.3f ns, %d faults" \
     $::env(CLOCK_REVISION) $corner [lindex $clk 0] [lindex $clk 2] [lindex $clk 1] \
-    [expr {$sram_rows - $sram_later}] $sram_count $least_lead $worst_slew [llength $faults]]
+    [expr {$sram_rows - $sram_later}] $sram_count $least_margin $worst_slew [llength $faults]]
 if {[llength $faults] > 0} {
     exit 1
 }
