@@ -194,10 +194,57 @@ Clock tree
 ----------
 
 ``clk`` enters at the notch's west edge and is balanced over the L from there, with the SRAM clock pins in the same
-tree. An SRAM clock may arrive earlier than its capture registers, never later, since the SRAM read path leaves the
-least slack. ``cmd_clk`` has a small local tree next to the notch. Clock gates are ``sg13g2_slgcp_1`` cells behind a
-wrapper, with the test enable from ``scan_en`` or ``test_mode``. They serve the frame registers per beat, the window
-registers, the delay-line registers and the configuration registers.
+tree. The tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, with leaf clusters of at
+most eight sinks, because the kit's fanout limit of 8 binds clock nets too. ``cmd_clk`` has a tree of its own over
+the configuration path. The placer spreads that path's 426 ``cmd_clk`` registers over about 1.3 by 1.1 mm in the
+middle of the L, away from the notch, so this tree has 7 to 9 levels against 10 to 11 for ``clk``.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``.
+There are 40. On ``clk`` they serve the registers of each beat, the layer delay and frame registers of the pivot and
+confirm strips, the window registers of every slot and crossbar, the configuration registers, the mask-write word and
+the FIFO read word. On ``cmd_clk`` they serve the four FIFO entries and the packet assembler.
+
+An SRAM clock may arrive earlier than its read registers, never later, since the SRAM read path leaves the least
+slack. The rule is checked at the slow and at the fast corner, with the sign-off's parasitics for that corner and
+without the constraints' derates: the rising arrival at each SRAM's ``A_CLK`` must be no later than the earliest
+arrival at the 64 registers that its ``A_DOUT`` pins reach. ``make clock-report`` applies it to both routed revisions
+and fails otherwise. ``make clock-report-negative`` shows it failing on a copy of the base revision with one SRAM
+clock pin taken off its net, and on one with that pin behind four delay cells.
+
+The figures below come from ``make clock-report`` on runs base-9 and reduced-9. The margin is the earliest read
+register's arrival minus the SRAM's, and the spread is the latest register arrival minus the earliest. The layout's
+own nominal SPEF gives 7 to 13% less insertion delay than the sign-off's parasitics used here.
+
+==========================================  ==============  ==============  ==============  ==============
+figure, ns                                  base-9 slow     base-9 fast     reduced-9 slow  reduced-9 fast
+==========================================  ==============  ==============  ==============  ==============
+``clk`` insertion delay, min                1.675           0.760           2.036           0.869
+``clk`` insertion delay, mean               1.756           0.802           2.105           0.920
+``clk`` insertion delay, max                2.144           1.081           2.323           1.080
+``clk`` spread                              0.469           0.320           0.287           0.211
+``cmd_clk`` insertion delay, min            1.563           0.744           1.368           0.653
+``cmd_clk`` insertion delay, mean           1.593           0.771           1.383           0.663
+``cmd_clk`` insertion delay, max            1.989           1.042           1.442           0.699
+``cmd_clk`` spread                          0.426           0.298           0.074           0.046
+SRAM ``A_CLK`` arrivals                     1.050 to 1.612  0.523 to 0.814  1.379 to 1.939  0.616 to 0.874
+least SRAM margin on its read registers     0.161           0.056           0.174           0.071
+worst slew at a register or SRAM clock pin  0.108           0.044           0.110           0.045
+worst slew inside the trees                 0.675           0.502           0.392           0.277
+==========================================  ==============  ==============  ==============  ==============
+
+All eight SRAM clocks arrive ahead of their read registers in both revisions at both corners. The slowest edge
+inside a tree is at the input of a ``cmd_clk`` leaf buffer in base-9, fed over about 0.8 mm. Levels count the cells
+from the clock port to the deepest register, clock gates included. The SRAM clock pins lie 8 levels deep in base-9
+and 9 in reduced-9.
+
+=========  ===========  =======  ======  =====  =====  ======  =====
+revision   clock        buffers  buf_16  buf_8  buf_4  levels  gates
+=========  ===========  =======  ======  =====  =====  ======  =====
+base-9     ``clk``      1,135    61      197    877    11      35
+base-9     ``cmd_clk``  119      23      85     11     9       5
+reduced-9  ``clk``      1,157    60      209    888    10      35
+reduced-9  ``cmd_clk``  116      42      73     1      7       5
+=========  ===========  =======  ======  =====  =====  ======  =====
 
 Scan
 ----
