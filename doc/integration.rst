@@ -9,8 +9,28 @@ Clocks
 
 ``clk`` comes from the chip clock generator at 120.24 MHz, three times the crossing rate, and ``cmd_clk`` from the link
 receiver at 40.08 MHz. The two are asynchronous to each other, and the block needs no phase relation between them.
-Both enter on the notch's west edge. The block's tree starts at the pin, so the chip tree must deliver the clock there
-with the latency that the Liberty view assumes.
+Both enter on the notch's west edge.
+
+The chip's clock tree ends at the ``clk`` and ``cmd_clk`` pins. From there the block's own trees reach every register
+and SRAM, so the chip must neither buffer nor balance anything behind the pins. It must allow for the block's
+insertion delay and spread below when it balances its own registers against the block's. The port budgets in the
+block's constraints count from the mean arrival at its registers, which is the arrival at the pin plus the mean
+insertion delay.
+
+The figures come from ``make clock-report`` on runs base-9 and reduced-9, with the sign-off's parasitics for each
+corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the spread is the latest
+arrival minus the earliest. The largest insertion delay is 2.323 ns on ``clk`` (reduced-9, slow), and the largest
+spread 0.469 ns (base-9, slow).
+
+=========  ======  =====================  ===========  =====================  ===========
+revision   corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
+                   max (ns)               spread (ns)  mean, max (ns)         spread (ns)
+=========  ======  =====================  ===========  =====================  ===========
+base-9     slow    1.675, 1.756, 2.144    0.469        1.563, 1.593, 1.989    0.426
+base-9     fast    0.760, 0.802, 1.081    0.320        0.744, 0.771, 1.042    0.298
+reduced-9  slow    2.036, 2.105, 2.323    0.287        1.368, 1.383, 1.442    0.074
+reduced-9  fast    0.869, 0.920, 1.080    0.211        0.653, 0.663, 0.699    0.046
+=========  ======  =====================  ===========  =====================  ===========
 
 Beat alignment
 --------------
