@@ -95,6 +95,8 @@ def classify(path, mode):
             return "hold margin into SRAM"
         if end["pin"].endswith("/SCD") or (mode == "shift" and end["cell"] == TOP):
             return "scan path"
+        if start["cell"] == TOP or end["cell"] == TOP:
+            return "port budget"
         return "short path"
     if start["cell"] == SRAM_MASTER:
         return "SRAM access"
