@@ -54,7 +54,10 @@ lappend reports func min hold {} shift min hold {} shift min scan $scan_ends
 # the worst paths of each clock group, which leaves out recovery and removal; the tool's own path objects go
 # to JSON for the excerpt, and the same paths in full to text. Timing is brought up to date first, so that none
 # of its messages lands in a report.
-foreach {mode delay check ends} [lrange $reports 0 end-4] {
+foreach {mode delay check ends} $reports {
+    if {$check eq "scan"} {
+        continue
+    }
     puts [format "timing: %s %s %s %s, worst slack of every check %.3f ns" $revision $corner $mode $check \
         [worst_slack -$delay -scene $mode]]
 }
