@@ -19,3 +19,5 @@ base-8,gds,0.962,0.00,0.071,659,0,643992,43.66
 reduced-8,gds,1.023,0.00,0.078,989,0,644007,47.77
 signoff-3-base,signed off,0.959,0.00,0.063,,0,643992,43.66
 signoff-3-reduced,signed off,1.028,0.00,0.053,,0,644007,47.77
+base-10,gds,0.970,0.00,0.071,184,0,643450,43.64
+reduced-10,gds,1.023,0.00,0.081,186,0,644335,47.78
