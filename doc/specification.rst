@@ -126,29 +126,39 @@ With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM 
 The scripts size the outline from the synthesized netlist and the growth measured on routed runs (12% from the scanned
 netlist to the routed layout). At ``NUM_SLOTS`` = 4 the die is 3026.88 by 1897.56 um with a notch of 1513.44 by
 948.78 um, and the core stands 9.6 um inside it in x and 7.56 um in y. The L-shaped core is 4.226 mm2, and the routed
-base revision fills 43.66% of it with 0.644 mm2 of standard cells and 1.201 mm2 of SRAM (run base-8). W is below the
+base revision fills 43.64% of it with 0.643 mm2 of standard cells and 1.201 mm2 of SRAM (run base-10). W is below the
 3.23 mm at which a four-step strip stops removing 8% of the core.
 
-Each SRAM blocks Metal1 to Metal4 and has its signal pins on Metal2 along one long edge. Signals cross a macro only
-east-west on Metal5, and north-south traffic passes only between macros or at a row's end. Macros stand in R0 or MX,
-with the pin edge facing their logic.
+The SRAMs stand in three groups. Row S holds three along the south edge, MX with pins north, aligned to the east
+edge. Row N holds three with their top edges at the top of the south leg, R0 with pins south. The north-west pair
+stands against the notch's west edge, R0 above and MX below. The logic is placed by timing, without regions, and
+the table gives where it lands (``make floorplan-units`` on run base-10 after placement repair, the same placement as
+base-8). The channel between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM.
 
-================  =====================================================================================
-region            contents
-================  =====================================================================================
-row S             three SRAMs along the south edge, MX (pins north), aligned to the east edge
-row N             three SRAMs with their top edges at the top of the south leg, R0 (pins south)
-south channel     between rows S and N, about 0.57 mm high, the logic of the six slots
-north-west pair   two SRAMs stacked against the notch's west edge, R0 above and MX below
-north-west gap    between the pair, the logic of its two slots
-west region       x below about 0.7 mm, full height: framer, cluster finders, window crossbars
-notch side        sorter, configuration path and clock entry, next to the notch pins
-================  =====================================================================================
+=======================  ===========  =======  ==============================================================
+region                   cell area    density  contents
+=======================  ===========  =======  ==============================================================
+west, x below 645 um     0.279 mm2    23%      framer (two thirds), both cluster finders, allocators,
+                                               declustering, sorter and output formatter near the readout
+                                               pins, 39% of the configuration path
+south channel, west      0.276 mm2    42%      all eight crossbars, most of the six row slots, 53% of the
+                                               configuration path, a third of the framer
+south channel, east      0.031 mm2    5%       the SRAM side of the slots of the two eastern columns
+north-west gap           0.020 mm2    5%       the registers of the pair's two slots
+=======================  ===========  =======  ==============================================================
 
-The west region holds the crossbars so that the 384 confirm bits fan out to them without crossing a macro. Each slot
-receives its window and address and returns only its three threshold bits. Rows of four are not used, because the
-west region would then shrink to about 62 um, some 260 vertical tracks against about 700 wires between the north-west
-leg and the south channel.
+The plan put the crossbars in the west region and the configuration path beside the notch. The placer instead puts
+the crossbars between the framer and the slots, where the 384 confirm bits and each 64-bit window are both short,
+and the configuration path between the command pins and the eight SRAM write ports. Each window is registered in
+its crossbar and again in its slot, so the run east to the far SRAMs takes a whole cycle. Holding the slots' window
+and address registers at their SRAMs (regions-1), the read side at the SRAMs, or the crossbars in the west region
+(congestion-1) gave no better slack, overflow or wire length. The longest net on an SRAM pin is the shared mask
+write-data bus, 1.12 mm of half-perimeter between the two western SRAMs. The reduced revision places alike, with
+the channel's west half at 45% and its east half at 9%.
+
+Each SRAM has its signal pins on Metal2 along the long edge that faces its logic, and blocks Metal1 to Metal4.
+Signals cross a macro only east-west on Metal5, and north-south traffic passes
+only at the 9.6 um gaps of row N, in the 9.9 um strip between the pair and the notch, or west of row N.
 
 Pins follow the data flow.
 
@@ -169,7 +179,7 @@ The south edge moves north by a whole multiple of 30.24 um, which is eight rows 
 63 tracks of 0.48 um, so rows and tracks keep the base origin and every kept pin stays on the routing grid. The smallest
 such move that removes at least 8% of the core is four multiples, 120.96 um: at W = 3.17 mm it removes
 0.383 mm2, or 8.2% of 4.70 mm2. On the measured outline it removes 8.6%, leaving a core of 3.862 mm2, which the
-routed reduced revision fills to 47.77% (run reduced-8). Row S moves north with the edge, and the south channel
+routed reduced revision fills to 47.78% (run reduced-10). Row S moves north with the edge, and the south channel
 narrows to about 0.45 mm.
 
 Because the move is a whole number of steps, the removed share jumps as H grows. Above H of about 2.02 mm (W of
