@@ -17,20 +17,20 @@ insertion delay and spread below when it balances its own registers against the 
 block's constraints count from the mean arrival at its registers, which is the arrival at the pin plus the mean
 insertion delay.
 
-The figures come from ``make clock-report`` on runs base-9 and reduced-9, with the sign-off's parasitics for each
+The figures come from ``make clock-report`` on runs base-10 and reduced-10, with the sign-off's parasitics for each
 corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the spread is the latest
-arrival minus the earliest. The largest insertion delay is 2.323 ns on ``clk`` (reduced-9, slow), and the largest
-spread 0.469 ns (base-9, slow).
+arrival minus the earliest. The largest insertion delay is 2.288 ns on ``clk`` (reduced-10, slow), and the largest
+spread 0.548 ns (base-10, slow).
 
-=========  ======  =====================  ===========  =====================  ===========
-revision   corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
-                   max (ns)               spread (ns)  mean, max (ns)         spread (ns)
-=========  ======  =====================  ===========  =====================  ===========
-base-9     slow    1.675, 1.756, 2.144    0.469        1.563, 1.593, 1.989    0.426
-base-9     fast    0.760, 0.802, 1.081    0.320        0.744, 0.771, 1.042    0.298
-reduced-9  slow    2.036, 2.105, 2.323    0.287        1.368, 1.383, 1.442    0.074
-reduced-9  fast    0.869, 0.920, 1.080    0.211        0.653, 0.663, 0.699    0.046
-=========  ======  =====================  ===========  =====================  ===========
+==========  ======  =====================  ===========  =====================  ===========
+revision    corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
+                    max (ns)               spread (ns)  mean, max (ns)         spread (ns)
+==========  ======  =====================  ===========  =====================  ===========
+base-10     slow    1.687, 1.767, 2.235    0.548        1.296, 1.313, 1.382    0.086
+base-10     fast    0.771, 0.809, 1.144    0.372        0.575, 0.590, 0.637    0.062
+reduced-10  slow    2.021, 2.099, 2.288    0.267        1.354, 1.374, 1.449    0.095
+reduced-10  fast    0.870, 0.920, 1.061    0.191        0.644, 0.655, 0.702    0.058
+==========  ======  =====================  ===========  =====================  ===========
 
 Beat alignment
 --------------

@@ -221,40 +221,40 @@ arrival at the 64 registers that its ``A_DOUT`` pins reach. ``make clock-report`
 and fails otherwise. ``make clock-report-negative`` shows it failing on a copy of the base revision with one SRAM
 clock pin taken off its net, and on one with that pin behind four delay cells.
 
-The figures below come from ``make clock-report`` on runs base-9 and reduced-9. The margin is the earliest read
+The figures below come from ``make clock-report`` on runs base-10 and reduced-10. The margin is the earliest read
 register's arrival minus the SRAM's, and the spread is the latest register arrival minus the earliest. The layout's
 own nominal SPEF gives 7 to 13% less insertion delay than the sign-off's parasitics used here.
 
 ==========================================  ==============  ==============  ==============  ==============
-figure, ns                                  base-9 slow     base-9 fast     reduced-9 slow  reduced-9 fast
+figure, ns                                  base-10 slow    base-10 fast    reduced-10      reduced-10
+                                                                            slow            fast
 ==========================================  ==============  ==============  ==============  ==============
-``clk`` insertion delay, min                1.675           0.760           2.036           0.869
-``clk`` insertion delay, mean               1.756           0.802           2.105           0.920
-``clk`` insertion delay, max                2.144           1.081           2.323           1.080
-``clk`` spread                              0.469           0.320           0.287           0.211
-``cmd_clk`` insertion delay, min            1.563           0.744           1.368           0.653
-``cmd_clk`` insertion delay, mean           1.593           0.771           1.383           0.663
-``cmd_clk`` insertion delay, max            1.989           1.042           1.442           0.699
-``cmd_clk`` spread                          0.426           0.298           0.074           0.046
-SRAM ``A_CLK`` arrivals                     1.050 to 1.612  0.523 to 0.814  1.379 to 1.939  0.616 to 0.874
-least SRAM margin on its read registers     0.161           0.056           0.174           0.071
-worst slew at a register or SRAM clock pin  0.108           0.044           0.110           0.045
-worst slew inside the trees                 0.675           0.502           0.392           0.277
+``clk`` insertion delay, min                1.687           0.771           2.021           0.870
+``clk`` insertion delay, mean               1.767           0.809           2.099           0.920
+``clk`` insertion delay, max                2.235           1.144           2.288           1.061
+``clk`` spread                              0.548           0.372           0.267           0.191
+``cmd_clk`` insertion delay, min            1.296           0.575           1.354           0.644
+``cmd_clk`` insertion delay, mean           1.313           0.590           1.374           0.655
+``cmd_clk`` insertion delay, max            1.382           0.637           1.449           0.702
+``cmd_clk`` spread                          0.086           0.062           0.095           0.058
+SRAM ``A_CLK`` arrivals                     1.057 to 1.582  0.527 to 0.762  1.366 to 1.928  0.614 to 0.872
+least SRAM margin on its read registers     0.159           0.061           0.172           0.071
+worst slew at a register or SRAM clock pin  0.103           0.043           0.110           0.045
+worst slew inside the trees                 0.447           0.317           0.356           0.251
 ==========================================  ==============  ==============  ==============  ==============
 
-All eight SRAM clocks arrive ahead of their read registers in both revisions at both corners. The slowest edge
-inside a tree is at the input of a ``cmd_clk`` leaf buffer in base-9, fed over about 0.8 mm. Levels count the cells
-from the clock port to the deepest register, clock gates included. The SRAM clock pins lie 8 levels deep in base-9
-and 9 in reduced-9.
+All eight SRAM clocks arrive ahead of their read registers in both revisions at both corners. Levels count the
+cells from the clock port to the deepest register, clock gates included. The SRAM clock pins lie 8 levels deep in
+base-10 and 9 in reduced-10, which keep the placement and trees of base-8 and reduced-8.
 
-=========  ===========  =======  ======  =====  =====  ======  =====
-revision   clock        buffers  buf_16  buf_8  buf_4  levels  gates
-=========  ===========  =======  ======  =====  =====  ======  =====
-base-9     ``clk``      1,135    61      197    877    11      35
-base-9     ``cmd_clk``  119      23      85     11     9       5
-reduced-9  ``clk``      1,157    60      209    888    10      35
-reduced-9  ``cmd_clk``  116      42      73     1      7       5
-=========  ===========  =======  ======  =====  =====  ======  =====
+==========  ===========  =======  ======  =====  =====  ======  =====
+revision    clock        buffers  buf_16  buf_8  buf_4  levels  gates
+==========  ===========  =======  ======  =====  =====  ======  =====
+base-10     ``clk``      1,135    61      197    877    11      35
+base-10     ``cmd_clk``  119      23      85     11     9       5
+reduced-10  ``clk``      1,157    60      209    888    10      35
+reduced-10  ``cmd_clk``  116      42      73     1      7       5
+==========  ===========  =======  ======  =====  =====  ======  =====
 
 Scan
 ----
