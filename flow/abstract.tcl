@@ -2,7 +2,7 @@
 # corner, its obstructions cut to the L with an OVERLAP outline, TopMetal2 is left to the chip, and a strip of
 # Metal3 between the notch pins and the notch edge is left free for their wires
 source $build_dir/settings.tcl
-set lef_file $build_dir/views/hoopoe_cm.lef
+set lef_file $views_dir/hoopoe_cm.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 set text [read [open $lef_file]]
 set start [string first "\n  OBS\n" $text]

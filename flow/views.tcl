@@ -10,7 +10,15 @@ set sram_names {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $names $corner].lib
 read_liberty $platform/lib/${sram_master}_[dict get $sram_names $corner].lib
 read_db $build_dir/8_final.odb
-read_spef $build_dir/8_final.spef
+
+# the hand-off reads the parasitics that the sign-off timed at this corner, in place of the flow's own extraction
+if {[info exists ::env(LAYOUT_VIEW_SPEF)]} {
+    set spef_file $::env(LAYOUT_VIEW_SPEF)
+} else {
+    set spef_file $build_dir/8_final.spef
+}
+read_spef $spef_file
+puts "views: $corner from $spef_file"
 
 # the functional constraints without their driving cells, which the chip's own drivers replace; the tree is built
 set ::clock_tree_built 1
@@ -21,8 +29,13 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
 
-file mkdir $build_dir/views
-write_timing_model -library_name hoopoe_cm_$corner -cell_name hoopoe_cm $build_dir/views/hoopoe_cm_$corner.lib
+if {[info exists ::env(LAYOUT_VIEW_DIR)]} {
+    set views_dir $::env(LAYOUT_VIEW_DIR)
+} else {
+    set views_dir $build_dir/views
+}
+file mkdir $views_dir
+write_timing_model -library_name hoopoe_cm_$corner -cell_name hoopoe_cm $views_dir/hoopoe_cm_$corner.lib
 if {$corner eq "typ"} {
     source $flow_dir/abstract.tcl
 }
