@@ -55,7 +55,7 @@ $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run
 
-.PHONY: ci ci-function ci-early signoff signoff-run handoff clean
+.PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
@@ -96,22 +96,92 @@ signoff-run:
 	done; \
 	exit $$status
 
-# hand-off views of each revision: GDS, routed DEF with the pin placement, abstract, Liberty, netlist, parasitics
-# and constraints, with the sign-off report (timing, IR drop, measured latency) of the last signoff-run
+# hand-off of each revision: GDS, routed DEF with the pin placement, netlist, the parasitics that its sign-off run
+# timed, Liberty views written from them, the abstract, a stand-alone SDC for each mode and corner, and the report
+# of that run (timing, IR drop, measured latency)
 HANDOFF_REVISIONS ?= base reduced
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+handoff_corner_name = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
 
-handoff:
+# the sign-off run of a revision, from signoff-run by default
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-%
+handoff_signoff = $(subst %,$(1),$(HANDOFF_SIGNOFF))
+
+$(call handoff_signoff,%)/report.json:
+	@echo "no sign-off report $@: run make signoff-run, or name another run by HANDOFF_SIGNOFF"; exit 1
+
+define handoff_revision
+$(HANDOFF_DIR)/$(1)/signoff_report.json: $(call handoff_signoff,$(1))/report.json $(BUILD)/layout/$(1)/8_final.def
+	@mkdir -p $$(@D)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    verdict = report.get("verdict"); digest = report.get("inputs", {}).get(sys.argv[2]); \
+	    sys.exit("%s has the verdict %s" % (sys.argv[1], verdict) if verdict in ("FAIL", "ERROR") \
+	        else "%s is of another layout than %s" % (sys.argv[1], sys.argv[2]) if digest != sys.argv[3] else None)' \
+	    $$< $(BUILD)/layout/$(1)/8_final.def $$$$(sha256sum $(BUILD)/layout/$(1)/8_final.def | cut -d' ' -f1)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP).gds: $(BUILD)/layout/$(1)/$(TOP).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP).def: $(BUILD)/layout/$(1)/8_final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP).v: $(BUILD)/layout/$(1)/8_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_DIR)/$(1)/$(TOP)_typ.lib
+	@test -f $$@
+endef
+
+# parasitics of the sign-off run, taken with its report so that both are of one layout; the Liberty view of a
+# corner is written from them in a session of its own, the abstract with the typical one
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef: $(HANDOFF_DIR)/$(1)/signoff_report.json
+	cp $(call handoff_signoff,$(1))/parasitics/$(call handoff_corner_name,$(2)).spef $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef $(BUILD)/layout/$(1)/8_final.odb \
+    flow/views.tcl flow/abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs/$(1)
+	LAYOUT_CORNER=$(2) LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(BUILD)/layout/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
+	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_HOOKS=$(PNR_HOOKS) LAYOUT_VIEW_SPEF=$$< LAYOUT_VIEW_DIR=$$(@D) \
+	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/logs/$(1)/view_$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)/view_$(2).log; exit 1; }
+endef
+
+# constraints that stand alone, with the clock arrivals of that layout and those parasitics
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_$(3).spef $(BUILD)/layout/$(1)/8_final.def \
+    handoff/standalone_sdc.tcl constraints/$(2).sdc constraints/crossings.sdc /opt/signoff/sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs/$(1)
+	STANDALONE_DEF=$(BUILD)/layout/$(1)/8_final.def STANDALONE_SPEF=$$< STANDALONE_CORNER=$(3) \
+	STANDALONE_SDC=constraints/$(2).sdc STANDALONE_OUT=$$@ STANDALONE_LABEL="revision $(1), mode $(2)" \
+	    openroad -no_splash -exit handoff/standalone_sdc.tcl > $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner))) \
+        $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(revision),$(mode),$(corner))))))
+
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .def .v .lef \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
+    $(HANDOFF_DIR)/$(1)/signoff_report.json
+
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_files,$(revision)))
+
+# pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs, as in
+# make handoff-pin-tables RUN=9 for base-9 and reduced-9
+handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl
+	test -n "$(RUN)" || { echo "name the layout run: make handoff-pin-tables RUN=N"; exit 1; }
 	for revision in $(HANDOFF_REVISIONS); do \
-	    $(MAKE) --no-print-directory REVISION=$$revision layout-gds layout-views || exit 1; \
-	    folder=$(BUILD)/handoff/$$revision; \
-	    layout=$(BUILD)/layout/$$revision; \
-	    report=$(BUILD)/signoff/$(TOP)-$$revision/report.json; \
-	    test -f $$report || { echo "no sign-off report for $$revision: run make signoff-run first"; exit 1; }; \
-	    mkdir -p $$folder; \
-	    cp $$layout/$(TOP).gds $$layout/8_final.def $$layout/8_final.v $$layout/8_final.spef $$folder/ || exit 1; \
-	    cp $$layout/views/$(TOP).lef $$layout/views/$(TOP)_*.lib $$folder/ || exit 1; \
-	    cp constraints/func.sdc constraints/shift.sdc $$folder/ || exit 1; \
-	    cp $$report $$folder/signoff_report.json || exit 1; \
+	    tclsh handoff/pin_table.tcl $(BUILD)/layout/$$revision/8_final.def doc/pins_$$revision.rst $$revision \
+	        $$revision-$(RUN) || exit 1; \
 	done
 
 # build/ may be a link to a cache folder, which is emptied but kept
