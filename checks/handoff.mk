@@ -1,0 +1,76 @@
+HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
+HANDOFF_TOLERANCE := 0.010
+
+# a hand-off folder checked in fresh sessions with the kit alone, as a shell fragment that leaves failed=N: the
+# abstract against the routed DEF, the abstract and each corner's view linked under a small top, and each mode and
+# corner of the sign-off report timed from the netlist, parasitics and stand-alone constraints. $(1) folder,
+# $(2) work folder, $(3) corners to link
+define check_handoff_folder
+mkdir -p $(2); \
+failed=0; \
+tclsh checks/abstract.tcl $(1)/$(TOP).lef $(1)/$(TOP).def > $(2)/abstract.log 2>&1 || failed=$$((failed + 1)); \
+grep '^abstract:' $(2)/abstract.log || tail -5 $(2)/abstract.log; \
+for corner in $(3); do \
+    HANDOFF_DIR=$(1) HANDOFF_CORNER=$$corner HANDOFF_WORK=$(2) openroad -no_splash -exit checks/handoff_link.tcl \
+        > $(2)/link_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+    grep '^handoff link:' $(2)/link_$$corner.log || tail -5 $(2)/link_$$corner.log; \
+done; \
+tclsh checks/handoff_slack.tcl $(1) $(2) $(HANDOFF_TOLERANCE) || failed=$$((failed + 1))
+endef
+
+.PHONY: check-handoff check-handoff-negative
+
+# the revisions are listed in the Makefile after this fragment is read, so they are taken in the recipe
+check-handoff:
+	@failed=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory check-handoff-$$revision || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $$failed of $(words $(HANDOFF_REVISIONS)) revisions"; exit 1; }
+	@echo "HANDOFF CHECK PASS: $(HANDOFF_REVISIONS)"
+
+check-handoff-%: checks/abstract.tcl checks/handoff_link.tcl checks/handoff_slack.tcl checks/handoff_timing.tcl FORCE
+	@$(MAKE) --no-print-directory $(call handoff_files,$*)
+	@$(call check_handoff_folder,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*,$(HANDOFF_CORNERS)); \
+	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $*, $$failed checks failed"; exit 1; }
+	@echo "HANDOFF CHECK PASS: $*"
+
+# two faulty copies of the base hand-off, each of which must fail for its fault alone: the func constraints at the
+# slow corner without the write pointer's crossing bound, and the abstract with hit_mark renamed. Both are timed at
+# that mode and corner alone, which the copied sign-off report is cut down to.
+NEGATIVE_HANDOFF := $(HANDOFF_CHECK_DIR)/negative
+
+check-handoff-negative: checks/abstract.tcl checks/handoff_link.tcl checks/handoff_slack.tcl checks/handoff_timing.tcl
+	@$(MAKE) --no-print-directory $(call handoff_files,base)
+	rm -rf $(NEGATIVE_HANDOFF)
+	mkdir -p $(NEGATIVE_HANDOFF)/bound/folder $(NEGATIVE_HANDOFF)/pin/folder
+	for fault in bound pin; do \
+	    for file in $(HANDOFF_DIR)/base/*; do ln -s $$(realpath $$file) $(NEGATIVE_HANDOFF)/$$fault/folder/; done; \
+	done
+	for fault in bound pin; do \
+	    rm $(NEGATIVE_HANDOFF)/$$fault/folder/signoff_report.json; \
+	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	        report["figures"] = {key: value for key, value in report["figures"].items() if "_func_slow_" in key}; \
+	        json.dump(report, open(sys.argv[2], "w"))' \
+	        $(HANDOFF_DIR)/base/signoff_report.json $(NEGATIVE_HANDOFF)/$$fault/folder/signoff_report.json || exit 1; \
+	done
+	rm $(NEGATIVE_HANDOFF)/bound/folder/$(TOP)_func_slow.sdc
+	grep -v 'u_fifo.u_write_pointer.gray_count' $(HANDOFF_DIR)/base/$(TOP)_func_slow.sdc \
+	    > $(NEGATIVE_HANDOFF)/bound/folder/$(TOP)_func_slow.sdc
+	test $$(($$(wc -l < $(HANDOFF_DIR)/base/$(TOP)_func_slow.sdc) - $$(wc -l < $(NEGATIVE_HANDOFF)/bound/folder/$(TOP)_func_slow.sdc))) -eq 2
+	rm $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef
+	sed -E 's/^(  (PIN|END) )hit_mark$$/\1hit_marker/' $(HANDOFF_DIR)/base/$(TOP).lef > $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef
+	test $$(grep -c '^  \(PIN\|END\) hit_marker$$' $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef) -eq 2
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/bound/folder,$(NEGATIVE_HANDOFF)/bound,); \
+	test $$failed -eq 1 || { echo "FAIL: the missing bound gave $$failed failed checks, 1 expected"; exit 1; }
+	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* has no bound$$' \
+	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
+	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* is held to a hold check$$' \
+	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,typ); \
+	test $$failed -eq 2 || { echo "FAIL: the renamed pin gave $$failed failed checks, 2 expected"; exit 1; }
+	grep -qx 'abstract: FAIL pin hit_mark of the layout is not in the abstract' $(NEGATIVE_HANDOFF)/pin/abstract.log
+	grep -qx 'abstract: FAIL pin hit_marker of the abstract is not in the layout' $(NEGATIVE_HANDOFF)/pin/abstract.log
+	grep -qx 'handoff link: FAIL pin hit_marker of the abstract is not in the typ view' $(NEGATIVE_HANDOFF)/pin/link_typ.log
+	grep -qx 'handoff link: FAIL pin hit_mark of the typ view is not in the abstract' $(NEGATIVE_HANDOFF)/pin/link_typ.log
+	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin"
