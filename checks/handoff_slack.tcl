@@ -65,5 +65,5 @@ if {$failures} {
     puts "handoff timing: $failures of [dict size $pairs] modes and corners failed in $folder"
     exit 1
 }
-puts [format "handoff timing: %d modes and corners within %s ns of the sign-off in %s, at most %.1f ps apart" \
+puts [format "handoff timing: %d modes and corners within %s ns of the sign-off in %s, at most %.2f ps apart" \
     [dict size $pairs] $tolerance $folder [expr {1000 * $largest}]]
