@@ -460,6 +460,21 @@ def packets():
         run.send(cm.register_packet(address, cm.ones(64)))
     run.settle(run.traffic)
 
+    # every other address one bit away from TABLES, with TABLES at 0, so that a partial decode sets the flag
+    for bit in range(12):
+        address = cm.ADDRESS_TABLES ^ 1 << bit
+        if address == cm.ADDRESS_DELAY:
+            continue
+        if address < cm.NOISE_WORDS:
+            run.register(address, 1)
+            run.settle(run.traffic)
+            run.register(address, 0)
+        elif address != 0x015:
+            run.send(cm.register_packet(address, cm.ones(64)))
+    run.settle(run.traffic)
+    for _ in range(10):
+        run.crossing(run.traffic(busy=0.9))
+
     # data bits that registers ignore
     run.register(cm.ADDRESS_DELAY, 0xFFFF_FFFF_FFFF_FF00)
     run.register(cm.ADDRESS_DECLUSTER, 0xFFFF_FFFF_FFFF_FF85)
