@@ -67,3 +67,48 @@ extra_rules = false
 [frozen]
 start = "build/layout/base/2_scan.v"
 keep = ["ports", "logic"]
+
+# hand-made faults of the sorter's shared-road flags and of the TABLES register, which the mutant draw does not reach
+[[fault]]
+patch = "tests/faults/share_eta_zero.patch"
+fails = "bench:test=muons"
+
+[[fault]]
+patch = "tests/faults/share_eta_count.patch"
+fails = "bench:test=muons"
+
+[[fault]]
+patch = "tests/faults/share_phi_zero.patch"
+fails = "bench:test=muons"
+
+[[fault]]
+patch = "tests/faults/share_phi_count.patch"
+fails = "bench:test=muons"
+
+[[fault]]
+patch = "tests/faults/tables_reset_value.patch"
+fails = "bench:test=reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_data_bit.patch"
+fails = "bench:test=reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_write_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tables_write_always.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tables_address.patch"
+fails = "bench:test=packets"
+
+[[fault]]
+patch = "tests/faults/tables_no_reset.patch"
+fails = "bench:test=reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_record.patch"
+fails = "bench:test=reset_main"
