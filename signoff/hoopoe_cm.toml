@@ -71,27 +71,27 @@ keep = ["ports", "logic"]
 # hand-made faults of the sorter's shared-road flags and of the TABLES register, which the mutant draw does not reach
 [[fault]]
 patch = "tests/faults/share_eta_zero.patch"
-fails = "bench:test=muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/share_eta_count.patch"
-fails = "bench:test=muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/share_phi_zero.patch"
-fails = "bench:test=muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/share_phi_count.patch"
-fails = "bench:test=muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/tables_reset_value.patch"
-fails = "bench:test=reset_main"
+fails = "bench:run/test=reset_main"
 
 [[fault]]
 patch = "tests/faults/tables_data_bit.patch"
-fails = "bench:test=reset_main"
+fails = "bench:run/test=reset_main"
 
 [[fault]]
 patch = "tests/faults/tables_write_never.patch"
@@ -103,12 +103,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/tables_address.patch"
-fails = "bench:test=packets"
+fails = "bench:run/test=packets"
 
 [[fault]]
 patch = "tests/faults/tables_no_reset.patch"
-fails = "bench:test=reset_main"
+fails = "bench:run/test=reset_main"
 
 [[fault]]
 patch = "tests/faults/tables_record.patch"
-fails = "bench:test=reset_main"
+fails = "bench:run/test=reset_main"
