@@ -1,0 +1,48 @@
+SURVIVOR_DIR := $(CHECK_DIR)/survivors
+SURVIVOR_SBY := checks/survivors/survivors.sby
+SURVIVOR_SECONDS := 1800
+SURVIVOR_SOURCES := $(SURVIVOR_SBY) checks/survivors/cells.v checks/survivors/formal_steps.v \
+                    checks/survivors/window_loads_apart.sv checks/survivors/window_gate_pair.sv \
+                    checks/survivors/ready_reset_pair.sv $(RTL_FILES)
+
+.PHONY: prove-survivors prove-survivors-negative
+
+OWN_CHECKS += prove-survivors
+
+# one proof task: $(1) task, $(2) the status it must end with
+define prove_task
+rm -rf $(SURVIVOR_DIR)/$(1); \
+timeout $(SURVIVOR_SECONDS) sby -d $(SURVIVOR_DIR)/$(1) $(SURVIVOR_SBY) $(1) > $(SURVIVOR_DIR)/$(1).log 2>&1; \
+status=$$(cat $(SURVIVOR_DIR)/$(1)/status 2>/dev/null | cut -d ' ' -f 1); \
+echo "$(1): $${status:-no status} after $$(grep -o 'Elapsed clock time.*' $(SURVIVOR_DIR)/$(1).log | tail -n 1)"; \
+test "$$status" = "$(2)"
+endef
+
+# the mutants as the sign-off's mutant check lists them: the clock at pin CLK of the window gate of phi slot 1's
+# crossbar inverted, and the eta allocator's ready without its reset (written in the pair bench)
+$(SURVIVOR_DIR)/window_crossbar_mutant.v: rtl/window_crossbar.v
+	@mkdir -p $(@D)
+	sed -e 's/^module window_crossbar (/module window_crossbar_mutant (/' \
+	    -e '/u_window_gate (/,/);/s/\.clk(clk),/.clk(~clk),/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+# a visible change of the same gate for the negative run: it loads the window with the previous offset
+$(SURVIVOR_DIR)/window_crossbar_visible.v: rtl/window_crossbar.v
+	@mkdir -p $(@D)
+	sed -e 's/^module window_crossbar (/module window_crossbar_mutant (/' \
+	    -e '/u_window_gate (/,/);/s/\.enable(offset_ready),/.enable(start),/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+prove-survivors: $(SURVIVOR_DIR)/window_crossbar_mutant.v $(SURVIVOR_SOURCES)
+	@mkdir -p $(SURVIVOR_DIR)
+	@$(call prove_task,window_control,PASS)
+	@$(call prove_task,window_gate,PASS)
+	@$(call prove_task,ready_reset,PASS)
+	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset"
+
+# the same proofs with a visible change in place of each survivor must end with a counterexample
+prove-survivors-negative: $(SURVIVOR_DIR)/window_crossbar_visible.v $(SURVIVOR_SOURCES)
+	@mkdir -p $(SURVIVOR_DIR)
+	@$(call prove_task,window_gate_visible,FAIL)
+	@$(call prove_task,ready_reset_visible,FAIL)
+	@echo "SURVIVOR NEGATIVE PASS: both visible changes failed their proofs"
