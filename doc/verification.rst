@@ -59,17 +59,80 @@ Mutants
 
 The sign-off draw of mutants at commit b78bbaa caught 29 of 30 over all modules and 19 of 20 in control logic, and the
 runs reach 468 of 468 lines and 181 of 181 branches. A carry term of the cluster finder's rank adder, drawn after the
-shared-road and TABLES changes, survived until the ranks run sent four cluster starts in one group. Two survivors are
-left, and reasoning (not a proof) says that no functional test can catch them. An inverted clock at the window gate of
-one crossbar loads the window half a cycle early, but its inputs change only on rising edges and the slot reads it a
-full cycle later. The slot allocator's ready flag without a reset can stay high for the first cycle of a reset, while
-everything that it drives is held in reset. Mutants that show only when a clock gate's test enable rises are set aside,
-since ``test_mode`` and ``scan_en`` are held low in functional operation.
+shared-road and TABLES changes, survived until the ranks run sent four cluster starts in one group. The draw at commit
+56ddfde again caught 29 of 30 and 19 of 20. Mutants that show only when a clock gate's test enable rises are set aside, since
+``test_mode`` and ``scan_en`` are held low in functional operation.
 
-The draw held no mutant of the shared-road flags of the sorter or of the TABLES register. Eleven such mutants were
-therefore made by hand in a copy of the RTL (each shared-road flag stuck at 0 or with a wrong count, the TABLES reset
-value, data bit, write enable, address and reset, and the flag left out of the record), and every one failed at least
-one run.
+Two survivors are left, and ``make prove-survivors`` proves that neither can be seen at the ports.
+
+======  =========================================================  ====================================================
+mutant  change                                                     reason the ports cannot show it
+======  =========================================================  ====================================================
+12      the clock at pin CLK of the window gate of                 the window loads at the falling edge, half a cycle
+        ``phi_slot[1].u_crossbar`` inverted                        early, and the slot reads it a cycle later
+102     ``u_eta_allocator.ready`` without its reset                it can stay high in the first cycle of a main reset,
+                                                                   when its readers with a reset are held and those
+                                                                   without one are loaded again before they are read
+======  =========================================================  ====================================================
+
+Each proof is a SymbiYosys run of ``checks/survivors/survivors.sby`` on a bench that holds the original design once and,
+beside it, a copy of the mutated part driven by the original's own signals through hierarchical names. For mutant 12
+that part is the mutated crossbar and a second copy of its slot. For mutant 102 it is the register without reset and a
+second copy of every reader of the eta slots' start: four crossbars, four slots and the declustering. Both start alike
+in a main reset, with any contents in the registers that have none. In every step the copy's outputs must equal the
+original's, namely the SRAM pins while the SRAM is enabled and the slot's road code (12), or the SRAM pins and the
+declustering outputs (102). The rest of the design then sees the same signals, so the mutant's ports equal the
+original's from any main reset on. The copy's SRAM is taken to read what the original's reads. This holds because
+both start with the same words, the proof requires their pins to agree while enabled, and the kit's model of the macro
+does nothing while ``A_MEN`` is low.
+
+The bench steps in half cycles of ``clk``, with the kit's clock gate modelled as its latch and AND gate, and with
+``scan_en`` and ``test_mode`` at 0. Frame data, cluster centers and the outputs of the configuration path are free
+inputs, which only widens what the design can receive. No register clocked by ``cmd_clk`` is left in either cone.
+Mutant 12 also relies on the window and the slot's window register never loading at one edge, which the task
+``window_control`` proves on the original alone by property-directed reachability. The two comparisons are proved by
+k-induction over 8 steps, with the registers that the copies share asserted equal as well.
+
+``make prove-survivors-negative`` runs the same benches with a visible change in place of each survivor: the window
+gate enabled by ``start``, so that the window is loaded with the previous offset, and ``ready`` held instead of cleared
+through a main reset. Both must end with a counterexample.
+
+At commit 90d95ed ``make prove-survivors`` passed in 123 s: ``window_control`` in 3 s, ``window_gate`` in 11 s and
+``ready_reset`` in 106 s, at the default of four slots. The negative runs search 40 steps without the shared-state
+assertions, so that they fail on the compared outputs. ``make prove-survivors-negative`` passed in 273 s, with the
+gate change failing the road code after 23 steps and the held ``ready`` failing the declustering flags after 13. The
+equivalence tool was tried first, from a main reset. It compares the SRAMs at their pins and so reported the idle
+address of mutant 102 as a difference, and it gave no answer on mutant 12 within its budget (see ``tools/``).
+
+Faults
+------
+
+The draw holds no mutant of the sorter's shared-road flags or of the TABLES register, so eleven faults of them are kept
+as patches in ``tests/faults/`` and listed in the sign-off configuration. Its faults check plants each patch in a copy
+of the project and requires the named bench run to turn from pass to fail. Each patch was also applied by hand to a
+copy and run through the whole bench, with the results below.
+
+========================  ====================================================  ================  ==========================
+patch                     fault                                                 named run         runs that fail
+========================  ====================================================  ================  ==========================
+``share_eta_zero``        ``share_eta`` stuck at 0                              ``muons``         all eleven
+``share_eta_count``       ``share_eta`` also set with two fired eta roads       ``muons``         all eleven
+``share_phi_zero``        ``share_phi`` stuck at 0                              ``muons``         all eleven
+``share_phi_count``       ``share_phi`` set only from three fired eta roads     ``muons``         all eleven
+``tables_reset_value``    TABLES resets to 0                                    ``reset_main``    ``marker``, ``reset_main``
+``tables_data_bit``       TABLES takes data bit 1                               ``reset_main``    ``reset_main``
+``tables_write_never``    TABLES write enable stuck at 0                        any               all eleven
+``tables_write_always``   TABLES write enable stuck at 1                        any               all eleven
+``tables_address``        TABLES decoded from address bits 3:0 alone            ``packets``       ``packets``
+``tables_no_reset``       TABLES without its reset                              ``reset_main``    ``marker``, ``reset_main``
+``tables_record``         TABLES left out of the record's tables-differ bit     ``reset_main``    ``marker``, ``reset_main``
+========================  ====================================================  ================  ==========================
+
+The partial decode of the TABLES address passed every run at first, because no run wrote an address that shares bits
+3:0 with TABLES while data bit 0 was set. The packets run now writes NOISE word 4 with bit 0 set and every unlisted
+address one bit away from 0x014, and fails on that fault. A first wrong count of ``share_eta``, set from one fired phi
+road up, passed every run and is equivalent, since with one fired road a side the phi road is excluded anyway. The faults
+check at commit cca5b48 caught all eleven in 551 s on two cores.
 
 Own checks
 ----------
@@ -89,12 +152,13 @@ target                 what it checks
 ``check-layout-*``     the same on each routed revision
 ``check-kept-pins``    every pin on the west, north and notch edges identical in position and layer in both
                        revisions, and the south pins in the same order and x positions
+``prove-survivors``    the proofs that the two surviving mutants cannot be seen at the ports (see `Mutants`_)
 =====================  ========================================================================================
 
 Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop,
 ``make check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
-reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%. A check that
-cannot run fails.
+reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%.
+``make prove-survivors-negative`` puts visible changes in place of the two survivors. A check that cannot run fails.
 
 The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
 ``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94).
@@ -105,5 +169,7 @@ Not covered
 - The own checks run without delays. Shift timing and hold are left to the sign-off timing of mode ``shift``.
 - ``test_mode`` and ``scan_en`` under functional traffic, and ``scan_out`` in ``func``, are not tested.
 - The SRAMs are not scanned and have no built-in self-test path here. Their BIST pins are tied inactive.
+- The survivor proofs cover the default of four slots, with the clock gate cell and the SRAM taken from models
+  written for them.
 - The slots that a main reset leaves with the new word of a mask write are checked only against the range that the
   reset's timing allows, since the specification does not fix it for crossings in flight.
