@@ -59,9 +59,9 @@ Mutants
 
 The sign-off draw of mutants at commit b78bbaa caught 29 of 30 over all modules and 19 of 20 in control logic, and the
 runs reach 468 of 468 lines and 181 of 181 branches. A carry term of the cluster finder's rank adder, drawn after the
-shared-road and TABLES changes, survived until the ranks run sent four cluster starts in one group. The draw at commit
-56ddfde again caught 29 of 30 and 19 of 20. Mutants that show only when a clock gate's test enable rises are set aside, since
-``test_mode`` and ``scan_en`` are held low in functional operation.
+shared-road and TABLES changes, survived until the ranks run sent four cluster starts in one group. The draws at
+commits 56ddfde and 7fcbbef again caught 29 of 30 and 19 of 20. Mutants that show only when a clock gate's test enable
+rises are set aside, since ``test_mode`` and ``scan_en`` are held low in functional operation.
 
 Two survivors are left, and ``make prove-survivors`` proves that neither can be seen at the ports.
 
