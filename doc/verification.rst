@@ -88,7 +88,8 @@ does nothing while ``A_MEN`` is low.
 
 The bench steps in half cycles of ``clk``, with the kit's clock gate modelled as its latch and AND gate, and with
 ``scan_en`` and ``test_mode`` at 0. Frame data, cluster centers and the outputs of the configuration path are free
-inputs, which only widens what the design can receive. No register clocked by ``cmd_clk`` is left in either cone.
+inputs, which only widens what the design can receive. No logic of ``cmd_clk`` is left in either cone, and the
+script fails if some enters it, since a step on every edge of ``clk`` would then leave behaviour out.
 Mutant 12 also relies on the window and the slot's window register never loading at one edge, which the task
 ``window_control`` proves on the original alone by property-directed reachability. The two comparisons are proved by
 k-induction over 8 steps, with the registers that the copies share asserted equal as well.
@@ -97,9 +98,9 @@ k-induction over 8 steps, with the registers that the copies share asserted equa
 gate enabled by ``start``, so that the window is loaded with the previous offset, and ``ready`` held instead of cleared
 through a main reset. Both must end with a counterexample.
 
-At commit 90d95ed ``make prove-survivors`` passed in 123 s: ``window_control`` in 3 s, ``window_gate`` in 11 s and
-``ready_reset`` in 106 s, at the default of four slots. The negative runs search 40 steps without the shared-state
-assertions, so that they fail on the compared outputs. ``make prove-survivors-negative`` passed in 273 s, with the
+At commit f6a9183 ``make prove-survivors`` passed in 133 s: ``window_control`` in 3 s, ``window_gate`` in 11 s and
+``ready_reset`` in 116 s, at the default of four slots. The negative runs search 40 steps without the shared-state
+assertions, so that they fail on the compared outputs. ``make prove-survivors-negative`` passed in 299 s, with the
 gate change failing the road code after 23 steps and the held ``ready`` failing the declustering flags after 13. The
 equivalence tool was tried first, from a main reset. It compares the SRAMs at their pins and so reported the idle
 address of mutant 102 as a difference, and it gave no answer on mutant 12 within its budget (see ``tools/``).
