@@ -176,7 +176,7 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .def .v .lef \
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_files,$(revision)))
 
 # pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs, as in
-# make handoff-pin-tables RUN=9 for base-9 and reduced-9
+# make handoff-pin-tables RUN=10 for base-10 and reduced-10
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl
 	test -n "$(RUN)" || { echo "name the layout run: make handoff-pin-tables RUN=N"; exit 1; }
 	for revision in $(HANDOFF_REVISIONS); do \
