@@ -154,12 +154,28 @@ target                 what it checks
 ``check-kept-pins``    every pin on the west, north and notch edges identical in position and layer in both
                        revisions, and the south pins in the same order and x positions
 ``prove-survivors``    the proofs that the two surviving mutants cannot be seen at the ports (see `Mutants`_)
+``clock-report``       insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
+                       revision at the slow and fast corners with the sign-off's parasitics, and every SRAM clock
+                       no later than the earliest of its 64 read registers
+``check-handoff``      each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
+                       every pin linked under a small top at each corner, and the slack of every mode and corner
+                       within 10 ps of the sign-off report (doc/integration.rst)
 =====================  ========================================================================================
+
+Two scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
+gives each unit's cell area by floorplan region and the longest net at each SRAM, and ``make timing-paths`` with
+``make timing-record`` writes the five worst setup and hold paths of each revision at each corner into a run record
+(runs/timing-signoff-4.rst).
 
 Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop,
 ``make check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
 reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%.
-``make prove-survivors-negative`` puts visible changes in place of the two survivors. A check that cannot run fails.
+``make prove-survivors-negative`` puts visible changes in place of the two survivors. ``make clock-report-negative``
+takes one SRAM clock pin off its net and, in a second copy, puts it behind four delay cells. ``make
+check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC and renames a pin of the abstract.
+``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
+timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. A check that
+cannot run fails.
 
 The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
 ``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94).
