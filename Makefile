@@ -53,7 +53,7 @@ OWN_CHECKS ?=
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
 CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
-SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run
+SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run check-handoff
 
 .PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean
 
