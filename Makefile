@@ -31,8 +31,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# checks of the sources that CI asks of the sign-off command
-CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage,goals
+# checks of the sources that CI asks of the sign-off command; the goals wait for the whole run, since the outline
+# goal needs a routed layout, which CI does not build
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 -include tools/synth.mk
 -include tools/pnr.mk
