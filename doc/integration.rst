@@ -162,19 +162,18 @@ the kit:
   annotated, no unconstrained endpoint, and every path between the two clocks under a crossing bound with no hold
   check.
 
-The check was run on the layouts base-9 and reduced-9, with the reports of the sign-off's slack and electrical
-checks on each (``signoff run --only slack,electrical``) in place of a whole run's. All three checks passed on both
-revisions, and each of the twelve slack figures of a revision came within 0.05 ps of the report's:
+The check ran at the end of signoff-4 on the layouts base-10 and reduced-10, with the reports and parasitics of that
+whole run. All three checks passed on both revisions, and each of the twelve slack figures of a revision came within
+0.04 ps of the report's:
 
-=========  ========================  ========================  ========================  ========================
-revision   worst setup, sign-off     worst setup, hand-off     worst hold, sign-off      worst hold, hand-off
-=========  ========================  ========================  ========================  ========================
-base-9     0.9587 ns (func, slow)    0.9587 ns                 0.0631 ns (shift, fast)   0.0631 ns
-reduced-9  1.0283 ns (func, slow)    1.0283 ns                 0.0527 ns (shift, fast)   0.0527 ns
-=========  ========================  ========================  ========================  ========================
+==========  ========================  ========================  ========================  ========================
+revision    worst setup, sign-off     worst setup, hand-off     worst hold, sign-off      worst hold, hand-off
+==========  ========================  ========================  ========================  ========================
+base-10     0.9679 ns (func, slow)    0.9679 ns                 0.0685 ns (func, fast)    0.0685 ns
+reduced-10  1.0283 ns (func, slow)    1.0283 ns                 0.0514 ns (func, fast)    0.0514 ns
+==========  ========================  ========================  ========================  ========================
 
-The hand-off check reads no GDS. DRC, LVS and the IR drop are judged by the whole sign-off run, which was not part
-of these runs.
+The hand-off check reads no GDS. DRC, LVS and the IR drop are judged by the whole sign-off run before it.
 
 ``make check-handoff-negative`` runs the checks on two faulty copies of the base folder and passes only when each
 fails for its fault: with the write pointer's crossing bound left out of ``hoopoe_cm_func_slow.sdc``, the timing check

@@ -270,8 +270,13 @@ With a 5% derate (0.33 ns), 250 ps of uncertainty and about 0.1 ns of setup at t
 remain for the wire, so the read data is registered at the macro pins with no logic in between.
 
 The SRAM's hold requirement is large. At the slow corner ``A_ADDR`` needs 0.85 to 1.38 ns and ``A_DIN`` 1.05 to
-1.22 ns by slew, and about 0.42 ns at the fast corner. Every SRAM input therefore gets two or three delay cells next
-to the macro, about 40,000 um2 in all, which the area estimate above includes.
+1.22 ns by slew, and about 0.42 ns at the fast corner. Hold repair runs with a margin of 0.1 ns at the tree stage.
+In the built layouts most of the delay comes from the wire itself, since the address registers stand up to 1.1 mm
+from their SRAM and the mask-data bus runs 100 to 330 um to the western SRAMs. The delay cells are placed by repair
+rather than next to the macro: on the worst mask-data paths one or two hold buffers stand within 20 um of the SRAM
+pin and others near the launching register, and the worst address paths have only a repair buffer 16 to 58 um from
+the pin. The worst hold slack of both revisions lies on these inputs at the fast corner, +0.068 ns (base) and
++0.051 ns (reduced), as runs/timing-signoff-4.rst lists.
 
 =====================  ================  ==============================================
 interface              budget outside    inside the block, slow corner
