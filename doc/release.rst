@@ -55,7 +55,7 @@ found weak, with their reasons.
 
 - Decks. The sign-off leaves the kit's extra DRC rules out of a release over 10,000 cells, as ``[decks]
   extra_rules = false`` does for every whole run here. They were run apart on the released layouts, with
-  ``--only drc`` (runs/release-1.0.rst).
+  ``--only drc``, and passed on both revisions (runs/release-1.0.rst).
 - Metal density. The GDS has no metal fill, and the kit's density rules were not checked. Fill belongs to the chip.
 - IR drop. The figure is the block's own drop with ideal supplies on its TopMetal1 straps. The chip grid's drop
   comes on top.

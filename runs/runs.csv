@@ -23,3 +23,5 @@ base-10,gds,0.970,0.00,0.071,184,0,643450,43.64
 reduced-10,gds,1.023,0.00,0.081,186,0,644335,47.78
 signoff-4-base,signed off,0.968,0.00,0.068,,0,643450,43.64
 signoff-4-reduced,signed off,1.028,0.00,0.051,,0,644335,47.78
+release-1.0-base,signed off,0.968,0.00,0.068,,0,643450,43.64
+release-1.0-reduced,signed off,1.028,0.00,0.051,,0,644335,47.78

@@ -59,5 +59,5 @@ runs/timing-signoff-4.rst. The record check is not applicable in a run with ``--
 runs/signoff.csv; the release run checks the new file.
 
 The whole run leaves out the decks' extra rules (``[decks] extra_rules = false``). They were run apart, with
-``--only drc`` and a copy of the configuration that sets them, on the same layouts, and their result is in
-runs/release-1.0.rst. Metal density was not checked on either revision.
+``--only drc`` and a copy of the configuration that sets them, on the same layouts, and passed on both
+(runs/release-1.0.rst). Metal density was not checked on either revision.
