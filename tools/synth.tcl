@@ -1,17 +1,18 @@
 lassign $argv out_dir slots sdc
 set rtl_files [lrange $argv 3 end]
 
-set libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the layout flow's copy of the kit's views, which the layout, the sign-off and the hand-off read too
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 set_thread_count 8
 
 # the first library sets the units, so the SRAM comes last
-read_liberty $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $libs/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_lef $libs/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $libs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $libs/sg13g2_sram/lef/$sram.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
 
 # scan flops come from the swap after the floorplan, clock gates from their wrapper, delay cells from hold repair
 set_dont_use {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
