@@ -15,10 +15,10 @@ endif
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# cell and SRAM views of the layout flow's copy of the kit (cell Liberty 0.1.3), which every step reads
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-SLOW_LIBS := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(PDK_LIBS)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
 
 # a stage follows the content of its inputs, not their dates, so it depends on a stamp that is rewritten only when
 # the hash of its input files and settings changes
