@@ -25,3 +25,5 @@ signoff-4-base,signed off,0.968,0.00,0.068,,0,643450,43.64
 signoff-4-reduced,signed off,1.028,0.00,0.051,,0,644335,47.78
 release-1.0-base,signed off,0.968,0.00,0.068,,0,643450,43.64
 release-1.0-reduced,signed off,1.028,0.00,0.051,,0,644335,47.78
+liberty-1-base,placed,0.874,0.00,-0.476,,,610509,42.86
+liberty-1-reduced,placed,0.794,0.00,-0.502,,,612785,46.96
