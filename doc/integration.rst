@@ -180,6 +180,45 @@ fails for its fault: with the write pointer's crossing bound left out of ``hoopo
 reports its paths unbounded and held to a hold check, and with ``hit_mark`` renamed in the abstract, the abstract and
 link checks report the pin missing on either side.
 
+Pin access
+----------
+
+``make check-pin-access`` routes a small top around each revision's abstract, from its hand-off folder and the kit's
+technology LEF alone. The top's die is the block's bounding box with 50.4 um on every side, a whole number of tracks
+in both directions, and the block is placed fixed at (50.4, 50.4) um in orientation N with the obstructions of its
+abstract. Every signal pin of the block gets a net to a pin of the top on the same side, at the same position along
+the edge and on the same layer (Metal3 on the west, Metal2 on the north and south). The 54 notch pins go to the north
+edge, which is the nearest boundary to them, on Metal2 pins 4.8 um apart east of the notch's west edge, the highest
+notch pin first so that no two wires need to cross. The supply pins ``VDD`` and ``VSS`` on TopMetal1 are not routed
+here, since the chip joins them from its own TopMetal2 grid.
+
+OpenROAD's global and detailed routers route the top on Metal1 to Metal5, with the block's tracks. The script
+``checks/pin_access.py`` then reads the routed DEF. It passes when every signal pin of the abstract is on a net whose
+wires touch the block pin's shape and reach the top's pin as one connected wire, when no wire lies inside an
+obstruction of the abstract except on the pin it reaches, and when the detailed router's marker report
+(``-output_drc``) is empty. Antennas are not checked here, because the top's pins stand for drivers of the chip, and
+the chip's own antenna repair must protect every net it drives into the block.
+
+Both revisions passed on the hand-off folders of release 1.0 (layouts base-10 and reduced-10), at four threads:
+
+==========  ==============  =======  ===========  ====  ========
+revision    pins reached    markers  wire length  vias  run time
+==========  ==============  =======  ===========  ====  ========
+base-10     354 of 354      0        50,906 um    104   13 s
+reduced-10  354 of 354      0        50,905 um    100   15 s
+==========  ==============  =======  ===========  ====  ========
+
+The router reaches the west, north and south pins with a straight wire that ends on the pin at the block's edge, and
+the notch pins with a Metal3 wire from the east across the strip that the abstract leaves free, then Metal2 to the
+north edge. ``make check-pin-access-negative`` must fail twice on the base revision. With an obstruction on Metal3
+that exceeds the shape of ``clk`` by 0.3 um on every side added to a copy of the abstract, the router stops because
+it finds no access point for ``clk``, and the check names that pin. With the wire of ``hit_mark`` taken out of a copy
+of the routed DEF, the check counts 353 of 354 pins and names ``hit_mark``.
+
+The top holds nothing but these nets, so the check shows that every pin can be reached from outside the block on
+clean wires, not that it can still be reached beside the chip's own wiring. A cell or wire of the chip against the
+notch's west side would block the notch pins, as said above.
+
 Pins
 ----
 

@@ -160,6 +160,10 @@ target                 what it checks
 ``check-handoff``      each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
                        every pin linked under a small top at each corner, and the slack of every mode and corner
                        within 10 ps of the sign-off report (doc/integration.rst)
+``check-pin-access``   each revision's abstract placed in a small top, with a net from every signal pin to a pin
+                       beside it on the top's edge, routed by the open router: every pin reached, no wire inside
+                       the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
+                       and takes the wire of ``hit_mark`` out of the routed top (doc/integration.rst)
 =====================  ========================================================================================
 
 Two scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
