@@ -135,24 +135,27 @@ $(HANDOFF_DIR)/$(1)/$(TOP).v: $(BUILD)/layout/$(1)/8_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_DIR)/$(1)/$(TOP)_typ.lib
+$(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_DIR)/$(1)/$(TOP)_func_typ.lib
 	@test -f $$@
 endef
 
-# parasitics of the sign-off run, taken with its report so that both are of one layout; the Liberty view of a
-# corner is written from them in a session of its own, the abstract with the typical one
+# parasitics of the sign-off run, taken with its report so that both are of one layout
 define handoff_corner
 $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef: $(HANDOFF_DIR)/$(1)/signoff_report.json
 	cp $(call handoff_signoff,$(1))/parasitics/$(call handoff_corner_name,$(2)).spef $$@
+endef
 
-$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef $(BUILD)/layout/$(1)/8_final.odb \
+# the Liberty view of a mode and corner, written from those parasitics in a session of its own; the abstract comes
+# with the typical view of mode func
+define handoff_view
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2)_$(3).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(3).spef $(BUILD)/layout/$(1)/8_final.odb \
     flow/views.tcl flow/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs/$(1)
-	LAYOUT_CORNER=$(2) LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(BUILD)/layout/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
-	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	LAYOUT_HOOKS=$(PNR_HOOKS) LAYOUT_VIEW_SPEF=$$< LAYOUT_VIEW_DIR=$$(@D) \
-	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/logs/$(1)/view_$(2).log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)/view_$(2).log; exit 1; }
+	LAYOUT_CORNER=$(3) LAYOUT_VIEW_MODE=$(2) LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(BUILD)/layout/$(1) \
+	LAYOUT_NETLIST=$(call layout_netlist,$(1)) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) LAYOUT_VIEW_SPEF=$$< LAYOUT_VIEW_DIR=$$(@D) \
+	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_DIR)/logs/$(1)/view_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)/view_$(2)_$(3).log; exit 1; }
 endef
 
 # constraints that stand alone, with the clock arrivals of that layout and those parasitics
@@ -168,10 +171,11 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))) \
     $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner))) \
-        $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(revision),$(mode),$(corner))))))
+        $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(revision),$(mode),$(corner))) \
+            $(eval $(call handoff_view,$(revision),$(mode),$(corner))))))
 
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .def .v .lef \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc))) \
     $(HANDOFF_DIR)/$(1)/signoff_report.json
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_files,$(revision)))

@@ -2,21 +2,25 @@ HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
 HANDOFF_TOLERANCE := 0.010
 
 # a hand-off folder checked in fresh sessions with the kit alone, as a shell fragment that leaves failed=N: the
-# abstract against the routed DEF, the abstract and each corner's view linked under a small top, and each mode and
-# corner of the sign-off report timed from the netlist, parasitics and stand-alone constraints. $(1) folder,
-# $(2) work folder, $(3) corners to link
+# abstract against the routed DEF, each view linked and timed under a small top, and each mode and corner of the
+# sign-off report timed from the netlist, parasitics and stand-alone constraints and compared with the report and
+# the views. $(1) folder, $(2) work folder, $(3) views to link as MODE:CORNER
 define check_handoff_folder
 mkdir -p $(2); \
 failed=0; \
 tclsh checks/abstract.tcl $(1)/$(TOP).lef $(1)/$(TOP).def > $(2)/abstract.log 2>&1 || failed=$$((failed + 1)); \
 grep '^abstract:' $(2)/abstract.log || tail -5 $(2)/abstract.log; \
-for corner in $(3); do \
-    HANDOFF_DIR=$(1) HANDOFF_CORNER=$$corner HANDOFF_WORK=$(2) openroad -no_splash -exit checks/handoff_link.tcl \
-        > $(2)/link_$$corner.log 2>&1 || failed=$$((failed + 1)); \
-    grep '^handoff link:' $(2)/link_$$corner.log || tail -5 $(2)/link_$$corner.log; \
+for view in $(3); do \
+    HANDOFF_DIR=$(1) HANDOFF_MODE=$${view%%:*} HANDOFF_CORNER=$${view##*:} HANDOFF_WORK=$(2) \
+        openroad -no_splash -exit checks/handoff_link.tcl > $(2)/link_$${view%%:*}_$${view##*:}.log 2>&1 \
+        || failed=$$((failed + 1)); \
+    grep '^handoff link:' $(2)/link_$${view%%:*}_$${view##*:}.log || tail -5 $(2)/link_$${view%%:*}_$${view##*:}.log; \
 done; \
 tclsh checks/handoff_slack.tcl $(1) $(2) $(HANDOFF_TOLERANCE) || failed=$$((failed + 1))
 endef
+
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
+HANDOFF_CHECKS := checks/abstract.tcl checks/handoff_link.tcl checks/handoff_slack.tcl checks/handoff_timing.tcl
 
 .PHONY: check-handoff check-handoff-negative
 
@@ -29,25 +33,25 @@ check-handoff:
 	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $$failed of $(words $(HANDOFF_REVISIONS)) revisions"; exit 1; }
 	@echo "HANDOFF CHECK PASS: $(HANDOFF_REVISIONS)"
 
-check-handoff-%: checks/abstract.tcl checks/handoff_link.tcl checks/handoff_slack.tcl checks/handoff_timing.tcl FORCE
+check-handoff-%: $(HANDOFF_CHECKS) FORCE
 	@$(MAKE) --no-print-directory $(call handoff_files,$*)
-	@$(call check_handoff_folder,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*,$(HANDOFF_CORNERS)); \
+	@$(call check_handoff_folder,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*,$(HANDOFF_VIEWS)); \
 	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $*, $$failed checks failed"; exit 1; }
 	@echo "HANDOFF CHECK PASS: $*"
 
-# two faulty copies of the base hand-off, each of which must fail for its fault alone: the func constraints at the
-# slow corner without the write pointer's crossing bound, and the abstract with hit_mark renamed. Both are timed at
-# that mode and corner alone, which the copied sign-off report is cut down to.
+# three faulty copies of the base hand-off, each of which must fail for its fault alone: the func constraints at
+# the slow corner without the write pointer's crossing bound, the abstract with hit_mark renamed, and the func view
+# at the slow corner without the setup arc of hit_mark. Each is timed at that mode and corner alone, which the
+# copied sign-off report is cut down to.
 NEGATIVE_HANDOFF := $(HANDOFF_CHECK_DIR)/negative
+NEGATIVE_FOLDERS := bound pin arc
 
-check-handoff-negative: checks/abstract.tcl checks/handoff_link.tcl checks/handoff_slack.tcl checks/handoff_timing.tcl
+check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	@$(MAKE) --no-print-directory $(call handoff_files,base)
 	rm -rf $(NEGATIVE_HANDOFF)
-	mkdir -p $(NEGATIVE_HANDOFF)/bound/folder $(NEGATIVE_HANDOFF)/pin/folder
-	for fault in bound pin; do \
+	for fault in $(NEGATIVE_FOLDERS); do \
+	    mkdir -p $(NEGATIVE_HANDOFF)/$$fault/folder; \
 	    for file in $(HANDOFF_DIR)/base/*; do ln -s $$(realpath $$file) $(NEGATIVE_HANDOFF)/$$fault/folder/; done; \
-	done
-	for fault in bound pin; do \
 	    rm $(NEGATIVE_HANDOFF)/$$fault/folder/signoff_report.json; \
 	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	        report["figures"] = {key: value for key, value in report["figures"].items() if "_func_slow_" in key}; \
@@ -61,16 +65,34 @@ check-handoff-negative: checks/abstract.tcl checks/handoff_link.tcl checks/hando
 	rm $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef
 	sed -E 's/^(  (PIN|END) )hit_mark$$/\1hit_marker/' $(HANDOFF_DIR)/base/$(TOP).lef > $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef
 	test $$(grep -c '^  \(PIN\|END\) hit_marker$$' $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef) -eq 2
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/bound/folder,$(NEGATIVE_HANDOFF)/bound,); \
+	rm $(NEGATIVE_HANDOFF)/arc/folder/$(TOP)_func_slow.lib
+	tclsh checks/handoff_faults.tcl arc $(HANDOFF_DIR)/base/$(TOP)_func_slow.lib $(NEGATIVE_HANDOFF)/arc/folder/$(TOP)_func_slow.lib
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/bound/folder,$(NEGATIVE_HANDOFF)/bound,func:slow); \
 	test $$failed -eq 1 || { echo "FAIL: the missing bound gave $$failed failed checks, 1 expected"; exit 1; }
 	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* has no bound$$' \
 	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
 	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* is held to a hold check$$' \
 	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,typ); \
-	test $$failed -eq 2 || { echo "FAIL: the renamed pin gave $$failed failed checks, 2 expected"; exit 1; }
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,func:slow) \
+	    > $(NEGATIVE_HANDOFF)/pin/check.log; \
+	cat $(NEGATIVE_HANDOFF)/pin/check.log; \
+	test $$failed -eq 3 || { echo "FAIL: the renamed pin gave $$failed failed checks, 3 expected"; exit 1; }
 	grep -qx 'abstract: FAIL pin hit_mark of the layout is not in the abstract' $(NEGATIVE_HANDOFF)/pin/abstract.log
 	grep -qx 'abstract: FAIL pin hit_marker of the abstract is not in the layout' $(NEGATIVE_HANDOFF)/pin/abstract.log
-	grep -qx 'handoff link: FAIL pin hit_marker of the abstract is not in the typ view' $(NEGATIVE_HANDOFF)/pin/link_typ.log
-	grep -qx 'handoff link: FAIL pin hit_mark of the typ view is not in the abstract' $(NEGATIVE_HANDOFF)/pin/link_typ.log
-	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin"
+	grep -qx 'handoff link: FAIL pin hit_marker of the abstract is not in the hoopoe_cm_func_slow view' \
+	    $(NEGATIVE_HANDOFF)/pin/link_func_slow.log
+	grep -qx 'handoff link: FAIL pin hit_mark of the hoopoe_cm_func_slow view is not in the abstract' \
+	    $(NEGATIVE_HANDOFF)/pin/link_func_slow.log
+	grep -qx 'handoff link: FAIL pin u_block/hit_marker is not connected' $(NEGATIVE_HANDOFF)/pin/link_func_slow.log
+	grep -qx 'handoff views: FAIL func slow_1p08V_125C has no port slacks through the view, see the link log' \
+	    $(NEGATIVE_HANDOFF)/pin/check.log
+	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/pin/check.log) -eq 6
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/arc/folder,$(NEGATIVE_HANDOFF)/arc,func:slow) \
+	    > $(NEGATIVE_HANDOFF)/arc/check.log; \
+	cat $(NEGATIVE_HANDOFF)/arc/check.log; \
+	test $$failed -eq 1 || { echo "FAIL: the missing arc gave $$failed failed checks, 1 expected"; exit 1; }
+	grep -qxE 'handoff views: FAIL func slow_1p08V_125C hit_mark setup: [0-9.]+ ns from the netlist, none through the view' \
+	    $(NEGATIVE_HANDOFF)/arc/check.log
+	grep -qE '^handoff views: func  slow_1p08V_125C .*: FAIL$$' $(NEGATIVE_HANDOFF)/arc/check.log
+	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/arc/check.log) -eq 2
+	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin and the view timing without an arc"

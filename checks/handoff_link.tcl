@@ -1,11 +1,16 @@
 set folder $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set work $::env(HANDOFF_WORK)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set view hoopoe_cm_${mode}_$corner
 
+# the kit's cells are read for the drivers that the constraints name
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $folder/hoopoe_cm.lef
-read_liberty $folder/hoopoe_cm_$corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+read_liberty $folder/$view.lib
 
 # a top with one port for each signal pin of the abstract, wired straight to the block
 set master [[ord::get_db] findMaster hoopoe_cm]
@@ -30,7 +35,7 @@ foreach mterm [$master getMTerms] {
     }
 }
 file mkdir $work
-set top_file $work/hoopoe_cm_top_$corner.v
+set top_file $work/hoopoe_cm_top_${mode}_$corner.v
 set out [open $top_file w]
 puts $out "module hoopoe_cm_top ([join [dict keys $buses] {, }]);"
 dict for {name bits} $buses {
@@ -46,7 +51,7 @@ link_design hoopoe_cm_top
 set faults {}
 
 # the abstract's pins and the view's, by name and direction
-set cell [get_lib_cells hoopoe_cm_$corner/hoopoe_cm]
+set cell [get_lib_cells $view/hoopoe_cm]
 set view_pins {}
 foreach port [get_lib_pins -of_objects $cell] {
     if {[$port is_bus] || [$port is_bundle]} {
@@ -56,14 +61,14 @@ foreach port [get_lib_pins -of_objects $cell] {
 }
 dict for {name direction} $pins {
     if {![dict exists $view_pins $name]} {
-        lappend faults "pin $name of the abstract is not in the $corner view"
+        lappend faults "pin $name of the abstract is not in the $view view"
     } elseif {[dict get $view_pins $name] ne $direction} {
-        lappend faults "pin $name is $direction in the abstract and [dict get $view_pins $name] in the $corner view"
+        lappend faults "pin $name is $direction in the abstract and [dict get $view_pins $name] in the $view view"
     }
 }
 dict for {name direction} $view_pins {
     if {![dict exists $pins $name]} {
-        lappend faults "pin $name of the $corner view is not in the abstract"
+        lappend faults "pin $name of the $view view is not in the abstract"
     }
 }
 
@@ -78,26 +83,41 @@ foreach iterm [$instance getITerms] {
         lappend faults "pin u_block/$name is not connected"
     }
     if {[get_pins -quiet u_block/$name] eq ""} {
-        lappend faults "pin u_block/$name is not linked to the $corner view"
+        lappend faults "pin u_block/$name is not linked to the $view view"
     }
 }
 
-# the top's constraints: the block's clocks, its scan controls held low as in mode func, and a budget at every
-# other port, so that every pin of the view must take part in a timing check or an arc
-create_clock -name clk -period 8.3167 [get_ports clk]
-create_clock -name cmd_clk -period 24.95 [get_ports cmd_clk]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set cmd_ports [get_ports {cmd_valid cmd_data[*] cmd_rst_n scan_in[7]}]
-set clk_inputs {}
-foreach port [all_inputs] {
-    if {[get_name $port] ni {clk cmd_clk scan_en test_mode} && [lsearch -exact $cmd_ports $port] < 0} {
-        lappend clk_inputs $port
+# the block's pins must agree before the top can be timed
+proc finish {faults} {
+    foreach fault $faults {
+        puts "handoff link: FAIL $fault"
+    }
+    if {[llength $faults]} {
+        exit 1
     }
 }
-set_input_delay -clock clk 1.0 $clk_inputs
-set_input_delay -clock cmd_clk 1.0 $cmd_ports
-set_output_delay -clock clk 1.0 [get_ports -quiet {trig_* rdo_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock cmd_clk 1.0 [get_ports {scan_out[7]}]
+if {[llength $faults]} {
+    finish $faults
+}
+
+# the block's own constraints of this mode and corner; its crossing exceptions name registers that the view hides,
+# so they stay inside the block
+set kept {}
+set left_out 0
+foreach line [split [read [open $folder/hoopoe_cm_${mode}_$corner.sdc]] "\n"] {
+    if {[string match "*get_cells*" $line]} {
+        incr left_out
+        continue
+    }
+    lappend kept $line
+}
+set sdc_file $work/top_${mode}_$corner.sdc
+set out [open $sdc_file w]
+puts $out [join $kept "\n"]
+close $out
+read_sdc $sdc_file
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -no_clock -loops}
 set unconstrained [string trim $unconstrained]
@@ -105,7 +125,43 @@ if {$unconstrained ne ""} {
     lappend faults "the top is not fully constrained:\n$unconstrained"
 }
 
-# a pin that is in no arc of the view is unconstrained at the chip, unless the top holds it constant
+# worst setup and hold slack of the paths from each input and to each output, over every path group, and "-"
+# where there is none
+proc port_slacks {ports} {
+    set rows {}
+    foreach port $ports {
+        set flag [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        set row [list [get_name $port]]
+        foreach side {max min} {
+            set slacks [lmap path [find_timing_paths $flag $port -path_delay $side -group_path_count 1 \
+                -endpoint_path_count 1] {sta::time_sta_ui [$path slack]}]
+            lappend row [expr {[llength $slacks] ? [format %.6f [tcl::mathfunc::min {*}$slacks]] : "-"}]
+        }
+        lappend rows $row
+    }
+    return $rows
+}
+set signal_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_name $port] ni {clk cmd_clk}} {
+        lappend signal_ports $port
+    }
+}
+set rows [port_slacks $signal_ports]
+
+# the scan controls, which the shift view leaves free, are timed free as well
+set free_ports {}
+if {$mode eq "shift"} {
+    set free_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $free_ports
+    set free_rows [port_slacks $free_ports]
+    set rows [lmap row $rows {
+        set index [lsearch -exact -index 0 $free_rows [lindex $row 0]]
+        expr {$index < 0 ? $row : [lindex $free_rows $index]}
+    }]
+}
+
+# a pin in no arc of the view is untimed at the chip, unless its mode holds it constant; cmd_rst_n must have none
 set in_arcs {}
 foreach arcs [$cell timing_arc_sets] {
     foreach port [list [$arcs from] [$arcs to]] {
@@ -116,17 +172,21 @@ foreach arcs [$cell timing_arc_sets] {
 }
 foreach pin [get_pins u_block/*] {
     set name [get_property $pin lib_pin_name]
-    if {![dict exists $in_arcs $name] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
-        lappend faults "pin u_block/$name is in no timing arc of the $corner view"
+    if {$name eq "cmd_rst_n"} {
+        if {[dict exists $in_arcs $name]} {
+            lappend faults "pin u_block/cmd_rst_n has arcs in the $view view"
+        }
+    } elseif {![dict exists $in_arcs $name] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+        lappend faults "pin u_block/$name is in no timing arc of the $view view"
     }
 }
 
-puts [format "handoff link: %s, %d signal pins, worst setup %.3f ns through the block" $corner [dict size $pins] \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-foreach fault $faults {
-    puts "handoff link: FAIL $fault"
+set out [open $work/view_${mode}_$corner.txt w]
+foreach row $rows {
+    puts $out [join $row " "]
 }
-if {[llength $faults]} {
-    exit 1
-}
-puts "handoff link: $corner passed"
+close $out
+puts [format "handoff link: %s, %d signal pins, %d constraint lines on the block's registers left out, %d ports timed" \
+    $view [dict size $pins] $left_out [llength [lsearch -all -not -index 1 $rows -]]]
+finish $faults
+puts "handoff link: $view passed"

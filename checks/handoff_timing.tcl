@@ -25,7 +25,6 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "cannot read the parasitic annotation report:\n$annotation"
 }
 
-
 # every path between two clocks ends under a crossing bound, and none of them has a hold check
 set crossings 0
 set unbounded {}
@@ -54,6 +53,57 @@ if {$unconstrained ne ""} {
 foreach text [lrange $unbounded 0 19] {
     puts "handoff timing: FAIL $text"
 }
+
+# worst setup and hold slack of the paths from each input and to each output, over every path group, and "-"
+# where there is none, for the comparison with the views
+proc port_slacks {ports} {
+    set rows {}
+    foreach port $ports {
+        set flag [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        set row [list [get_name $port]]
+        foreach side {max min} {
+            set slacks [lmap path [find_timing_paths $flag $port -path_delay $side -group_path_count 1 \
+                -endpoint_path_count 1] {sta::time_sta_ui [$path slack]}]
+            lappend row [expr {[llength $slacks] ? [format %.6f [tcl::mathfunc::min {*}$slacks]] : "-"}]
+        }
+        lappend rows $row
+    }
+    return $rows
+}
+set signal_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_name $port] ni {clk cmd_clk}} {
+        lappend signal_ports $port
+    }
+}
+set rows [port_slacks $signal_ports]
+
+# the shift view leaves the scan controls free and holds none of the crossing exceptions, which name the block's
+# registers, so the scan controls are timed here without either
+if {$mode eq "shift"} {
+    set free_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $free_ports
+    foreach line [split [read [open $folder/hoopoe_cm_${mode}_$role.sdc]] "\n"] {
+        if {[string match "*get_cells*" $line]} {
+            if {![regexp {^set_(max_delay|false_path) .*-from (\[[^]]*\]) -to (\[[^]]*\])$} $line -> kind from to]} {
+                error "cannot take back the exception '$line'"
+            }
+            unset_path_exceptions [expr {[string match "* -hold *" $line] ? "-hold" : "-setup"}] \
+                -from [uplevel #0 [list subst $from]] -to [uplevel #0 [list subst $to]]
+        }
+    }
+    set free_rows [port_slacks $free_ports]
+    set rows [lmap row $rows {
+        set index [lsearch -exact -index 0 $free_rows [lindex $row 0]]
+        expr {$index < 0 ? $row : [lindex $free_rows $index]}
+    }]
+}
+set out [open $::env(HANDOFF_PORTS) w]
+foreach row $rows {
+    puts $out [join $row " "]
+}
+close $out
+
 if {$unconstrained ne "" || [llength $unbounded]} {
     exit 1
 }

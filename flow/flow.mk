@@ -58,18 +58,22 @@ $(foreach revision,$(LAYOUT_REVISIONS),$(eval $(call layout_revision,$(revision)
 $(BUILD)/layout/base/1_floorplan.sha256: $(SYNTH_NETLIST)
 $(BUILD)/layout/reduced/1_floorplan.sha256: $(BUILD)/layout/base/2_scan.v
 
-# hand-off views: Liberty at each corner, a session each, and the abstract LEF with the typical one
+# views of the flow's own extraction: Liberty of each mode and corner, a session each, and the abstract LEF with
+# the typical view of mode func
 LAYOUT_CORNERS := slow typ fast
+LAYOUT_MODES := func shift
 define layout_view
-$(BUILD)/layout/$(1)/views/$(TOP)_$(2).lib: $(BUILD)/layout/$(1)/8_final.odb flow/views.tcl flow/abstract.tcl
+$(BUILD)/layout/$(1)/views/$(TOP)_$(2)_$(3).lib: $(BUILD)/layout/$(1)/8_final.odb flow/views.tcl flow/abstract.tcl
 	@mkdir -p $$(@D)
-	LAYOUT_CORNER=$(2) LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(BUILD)/layout/$(1) LAYOUT_NETLIST=$(call layout_netlist,$(1)) \
-	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-	LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/views.tcl > $$(@D)/$(2).log 2>&1 || { tail -20 $$(@D)/$(2).log; exit 1; }
+	LAYOUT_CORNER=$(3) LAYOUT_VIEW_MODE=$(2) LAYOUT_REVISION=$(1) LAYOUT_BUILD=$(BUILD)/layout/$(1) \
+	LAYOUT_NETLIST=$(call layout_netlist,$(1)) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/views.tcl > $$(@D)/$(2)_$(3).log 2>&1 \
+	    || { tail -20 $$(@D)/$(2)_$(3).log; exit 1; }
 endef
-$(foreach revision,$(LAYOUT_REVISIONS),$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call layout_view,$(revision),$(corner)))))
+$(foreach revision,$(LAYOUT_REVISIONS),$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_CORNERS),\
+    $(eval $(call layout_view,$(revision),$(mode),$(corner))))))
 
-$(BUILD)/layout/%/views/$(TOP).lef: $(BUILD)/layout/%/views/$(TOP)_typ.lib
+$(BUILD)/layout/%/views/$(TOP).lef: $(BUILD)/layout/%/views/$(TOP)_func_typ.lib
 	@test -f $@
 
 # GDS of the cells and SRAMs merged under the routed layout, by KLayout
@@ -111,7 +115,8 @@ layout-route: $(LAYOUT_DIR)/6_route.odb
 layout-eco: $(LAYOUT_DIR)/7_eco.odb
 layout-final: $(LAYOUT_DIR)/8_final.odb
 layout-gds: $(LAYOUT_DIR)/$(TOP).gds
-layout-views: $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/views/$(TOP)_$(corner).lib) $(LAYOUT_DIR)/views/$(TOP).lef
+layout-views: $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_DIR)/views/$(TOP)_$(mode)_$(corner).lib)) \
+    $(LAYOUT_DIR)/views/$(TOP).lef
 layout-pictures: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/routed.png
 
 # CI: the base revision through global placement, with its checks, the placed DEF and the last netlist
