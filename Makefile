@@ -131,9 +131,9 @@ $(HANDOFF_DIR)/$(1)/$(TOP).def: $(BUILD)/layout/$(1)/8_final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(TOP).v: $(BUILD)/layout/$(1)/8_final.v
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# the netlist that the sign-off's LVS and timing read, written by that run from the same DEF
+$(HANDOFF_DIR)/$(1)/$(TOP).v: $(HANDOFF_DIR)/$(1)/signoff_report.json
+	cp $(call handoff_signoff,$(1))/layout/final.v $$@
 
 $(HANDOFF_DIR)/$(1)/$(TOP).lef: $(HANDOFF_DIR)/$(1)/$(TOP)_func_typ.lib
 	@test -f $$@

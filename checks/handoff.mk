@@ -1,15 +1,19 @@
 HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
 HANDOFF_TOLERANCE := 0.010
+HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # a hand-off folder checked in fresh sessions with the kit alone, as a shell fragment that leaves failed=N: the
-# abstract against the routed DEF, each view linked and timed under a small top, and each mode and corner of the
-# sign-off report timed from the netlist, parasitics and stand-alone constraints and compared with the report and
-# the views. $(1) folder, $(2) work folder, $(3) views to link as MODE:CORNER
+# abstract against the routed DEF, the netlist against the layout's own, each view linked and timed under a small
+# top, and each mode and corner of the sign-off report timed from the netlist, parasitics and stand-alone
+# constraints and compared with the report and the views. $(1) folder, $(2) work folder, $(3) views to link as
+# MODE:CORNER, $(4) the layout's netlist
 define check_handoff_folder
 mkdir -p $(2); \
 failed=0; \
 tclsh checks/abstract.tcl $(1)/$(TOP).lef $(1)/$(TOP).def > $(2)/abstract.log 2>&1 || failed=$$((failed + 1)); \
 grep '^abstract:' $(2)/abstract.log || tail -5 $(2)/abstract.log; \
+tclsh checks/handoff_netlist.tcl $(1)/$(TOP).v $(4) $(HANDOFF_CELL_LEF) > $(2)/netlist.log 2>&1 || failed=$$((failed + 1)); \
+grep '^handoff netlist:' $(2)/netlist.log || tail -5 $(2)/netlist.log; \
 for view in $(3); do \
     HANDOFF_DIR=$(1) HANDOFF_MODE=$${view%%:*} HANDOFF_CORNER=$${view##*:} HANDOFF_WORK=$(2) \
         openroad -no_splash -exit checks/handoff_link.tcl > $(2)/link_$${view%%:*}_$${view##*:}.log 2>&1 \
@@ -20,7 +24,8 @@ tclsh checks/handoff_slack.tcl $(1) $(2) $(HANDOFF_TOLERANCE) || failed=$$((fail
 endef
 
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
-HANDOFF_CHECKS := checks/abstract.tcl checks/handoff_link.tcl checks/handoff_slack.tcl checks/handoff_timing.tcl
+HANDOFF_CHECKS := checks/abstract.tcl checks/handoff_netlist.tcl checks/handoff_link.tcl checks/handoff_slack.tcl \
+    checks/handoff_timing.tcl
 
 .PHONY: check-handoff check-handoff-negative
 
@@ -34,20 +39,22 @@ check-handoff:
 	@echo "HANDOFF CHECK PASS: $(HANDOFF_REVISIONS)"
 
 check-handoff-%: $(HANDOFF_CHECKS) FORCE
-	@$(MAKE) --no-print-directory $(call handoff_files,$*)
-	@$(call check_handoff_folder,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*,$(HANDOFF_VIEWS)); \
+	@$(MAKE) --no-print-directory $(call handoff_files,$*) $(BUILD)/layout/$*/8_final.v
+	@$(call check_handoff_folder,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*,$(HANDOFF_VIEWS),$(BUILD)/layout/$*/8_final.v); \
 	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $*, $$failed checks failed"; exit 1; }
 	@echo "HANDOFF CHECK PASS: $*"
 
 # three faulty copies of the base hand-off, each of which must fail for its fault alone: the func constraints at
 # the slow corner without the write pointer's crossing bound, the abstract with hit_mark renamed, and the func view
 # at the slow corner without the setup arc of hit_mark. Each is timed at that mode and corner alone, which the
-# copied sign-off report is cut down to.
+# copied sign-off report is cut down to. The netlist compare must fail on a copy with one cell changed and one pin
+# moved.
 NEGATIVE_HANDOFF := $(HANDOFF_CHECK_DIR)/negative
 NEGATIVE_FOLDERS := bound pin arc
+NEGATIVE_NETLIST := $(BUILD)/layout/base/8_final.v
 
 check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
-	@$(MAKE) --no-print-directory $(call handoff_files,base)
+	@$(MAKE) --no-print-directory $(call handoff_files,base) $(NEGATIVE_NETLIST)
 	rm -rf $(NEGATIVE_HANDOFF)
 	for fault in $(NEGATIVE_FOLDERS); do \
 	    mkdir -p $(NEGATIVE_HANDOFF)/$$fault/folder; \
@@ -67,13 +74,15 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	test $$(grep -c '^  \(PIN\|END\) hit_marker$$' $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef) -eq 2
 	rm $(NEGATIVE_HANDOFF)/arc/folder/$(TOP)_func_slow.lib
 	tclsh checks/handoff_faults.tcl arc $(HANDOFF_DIR)/base/$(TOP)_func_slow.lib $(NEGATIVE_HANDOFF)/arc/folder/$(TOP)_func_slow.lib
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/bound/folder,$(NEGATIVE_HANDOFF)/bound,func:slow); \
+	mkdir -p $(NEGATIVE_HANDOFF)/netlist
+	tclsh checks/handoff_faults.tcl netlist $(HANDOFF_DIR)/base/$(TOP).v $(NEGATIVE_HANDOFF)/netlist/$(TOP).v
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/bound/folder,$(NEGATIVE_HANDOFF)/bound,func:slow,$(NEGATIVE_NETLIST)); \
 	test $$failed -eq 1 || { echo "FAIL: the missing bound gave $$failed failed checks, 1 expected"; exit 1; }
 	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* has no bound$$' \
 	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
 	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* is held to a hold check$$' \
 	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,func:slow) \
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,func:slow,$(NEGATIVE_NETLIST)) \
 	    > $(NEGATIVE_HANDOFF)/pin/check.log; \
 	cat $(NEGATIVE_HANDOFF)/pin/check.log; \
 	test $$failed -eq 3 || { echo "FAIL: the renamed pin gave $$failed failed checks, 3 expected"; exit 1; }
@@ -87,7 +96,7 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	grep -qx 'handoff views: FAIL func slow_1p08V_125C has no port slacks through the view, see the link log' \
 	    $(NEGATIVE_HANDOFF)/pin/check.log
 	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/pin/check.log) -eq 6
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/arc/folder,$(NEGATIVE_HANDOFF)/arc,func:slow) \
+	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/arc/folder,$(NEGATIVE_HANDOFF)/arc,func:slow,$(NEGATIVE_NETLIST)) \
 	    > $(NEGATIVE_HANDOFF)/arc/check.log; \
 	cat $(NEGATIVE_HANDOFF)/arc/check.log; \
 	test $$failed -eq 1 || { echo "FAIL: the missing arc gave $$failed failed checks, 1 expected"; exit 1; }
@@ -95,4 +104,12 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	    $(NEGATIVE_HANDOFF)/arc/check.log
 	grep -qE '^handoff views: func  slow_1p08V_125C .*: FAIL$$' $(NEGATIVE_HANDOFF)/arc/check.log
 	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/arc/check.log) -eq 2
-	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin and the view timing without an arc"
+	if tclsh checks/handoff_netlist.tcl $(NEGATIVE_HANDOFF)/netlist/$(TOP).v $(NEGATIVE_NETLIST) $(HANDOFF_CELL_LEF) \
+	    > $(NEGATIVE_HANDOFF)/netlist/netlist.log 2>&1; then echo "FAIL: the changed netlist passed"; exit 1; fi
+	cat $(NEGATIVE_HANDOFF)/netlist/netlist.log
+	grep -qxE "handoff netlist: FAIL instance \S+ is sg13g2_nor2_1 in the hand-off's netlist and sg13g2_nand2_1 in the layout's" \
+	    $(NEGATIVE_HANDOFF)/netlist/netlist.log
+	grep -qxE "handoff netlist: FAIL connection \S+ A is \S+ in the hand-off's netlist and \S+ in the layout's" \
+	    $(NEGATIVE_HANDOFF)/netlist/netlist.log
+	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/netlist/netlist.log) -eq 2
+	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin, the view timing without an arc and the netlist compare on a changed cell and a moved pin"

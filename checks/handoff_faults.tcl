@@ -36,6 +36,24 @@ switch -- $fault {
         }
         puts "fault: the setup arc of hit_mark is left out"
     }
+    netlist {
+        # the first two-input NAND of the netlist becomes a NOR, and the first one after it gets its A pin on the
+        # net of its B pin
+        if {![regexp -indices {\n sg13g2_nand2_1 (\S+) } $text first]} {
+            error "$in_file has no sg13g2_nand2_1"
+        }
+        set name [lindex [regexp -inline {\n sg13g2_nand2_1 (\S+) } $text] 1]
+        set text [string replace $text [lindex $first 0] [lindex $first 1] "\n sg13g2_nor2_1 $name "]
+        if {![regexp -indices -start [lindex $first 1] {\n sg13g2_nand2_1 (\S+) \(([^;]*);} $text statement]} {
+            error "$in_file has one sg13g2_nand2_1 only"
+        }
+        set body [string range $text {*}$statement]
+        if {![regexp {^\n sg13g2_nand2_1 (\S+) .*\.A\(([^()]*)\).*\.B\(([^()]*)\)} $body -> other a b]} {
+            error "cannot read the pins of the second sg13g2_nand2_1"
+        }
+        set text [string replace $text {*}$statement [string map [list ".A($a)" ".A($b)"] $body]]
+        puts "fault: $name is a sg13g2_nor2_1, $other/A is on [string trim $b] in place of [string trim $a]"
+    }
     default {
         error "no fault $fault"
     }
