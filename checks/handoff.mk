@@ -82,8 +82,8 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
 	grep -q '^handoff timing: FAIL cmd_clk to clk at u_config.u_fifo.u_write_pointer_sync.stage1.* is held to a hold check$$' \
 	    $(NEGATIVE_HANDOFF)/bound/timing_func_slow_1p08V_125C.log
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,func:slow,$(NEGATIVE_NETLIST)) \
-	    > $(NEGATIVE_HANDOFF)/pin/check.log; \
+	@{ $(call check_handoff_folder,$(NEGATIVE_HANDOFF)/pin/folder,$(NEGATIVE_HANDOFF)/pin,func:slow,$(NEGATIVE_NETLIST)); } \
+	    > $(NEGATIVE_HANDOFF)/pin/check.log 2>&1; \
 	cat $(NEGATIVE_HANDOFF)/pin/check.log; \
 	test $$failed -eq 3 || { echo "FAIL: the renamed pin gave $$failed failed checks, 3 expected"; exit 1; }
 	grep -qx 'abstract: FAIL pin hit_mark of the layout is not in the abstract' $(NEGATIVE_HANDOFF)/pin/abstract.log
@@ -96,8 +96,8 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	grep -qx 'handoff views: FAIL func slow_1p08V_125C has no port slacks through the view, see the link log' \
 	    $(NEGATIVE_HANDOFF)/pin/check.log
 	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/pin/check.log) -eq 6
-	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/arc/folder,$(NEGATIVE_HANDOFF)/arc,func:slow,$(NEGATIVE_NETLIST)) \
-	    > $(NEGATIVE_HANDOFF)/arc/check.log; \
+	@{ $(call check_handoff_folder,$(NEGATIVE_HANDOFF)/arc/folder,$(NEGATIVE_HANDOFF)/arc,func:slow,$(NEGATIVE_NETLIST)); } \
+	    > $(NEGATIVE_HANDOFF)/arc/check.log 2>&1; \
 	cat $(NEGATIVE_HANDOFF)/arc/check.log; \
 	test $$failed -eq 1 || { echo "FAIL: the missing arc gave $$failed failed checks, 1 expected"; exit 1; }
 	grep -qxE 'handoff views: FAIL func slow_1p08V_125C hit_mark setup: [0-9.]+ ns from the netlist, none through the view' \
