@@ -13,10 +13,10 @@ file                                contents
 ==================================  ===============================================================================
 ``hoopoe_cm.gds``                   layout, with the kit's cells and SRAMs merged in
 ``hoopoe_cm.def``                   routed layout, with the pin placement
-``hoopoe_cm.v``                     routed netlist, without supply pins
+``hoopoe_cm.v``                     netlist that the sign-off run timed and compared by LVS, without supply pins
 ``hoopoe_cm.lef``                   abstract: the L outline, pins with their antenna figures, obstructions
 ``hoopoe_cm_CORNER.spef``           parasitics that the sign-off run timed, at ``slow``, ``typ`` and ``fast``
-``hoopoe_cm_CORNER.lib``            timing view of mode ``func``, written from that corner's parasitics
+``hoopoe_cm_MODE_CORNER.lib``       timing view of mode ``func`` or ``shift`` at one corner, from its parasitics
 ``hoopoe_cm_MODE_CORNER.sdc``       constraints of mode ``func`` or ``shift`` at one corner, standing alone
 ``signoff_report.json``             report of that sign-off run: verdict, figures and the hashes of its inputs
 ==================================  ===============================================================================
@@ -27,6 +27,11 @@ resistances, and makes the slow and fast corners by scaling capacitance by 1.12 
 each file, with resistance the same at every corner. A reader that ignores that unit times every corner with typical
 capacitance. ``make handoff`` refuses a report whose verdict is FAIL, and a report of another DEF than the one it hands
 off.
+
+The netlist is the one that the sign-off run writes from the routed DEF (its ``layout/final.v``) and then times and
+compares with the GDS by LVS, taken from the same run as the report and the parasitics. The layout flow writes its own
+netlist of the same DEF, on which the scan-shift and reset simulations run. The hand-off check compares the two and
+finds them equal but for the layout's fill cells, which have no signal pins and are left out of the sign-off's.
 
 Timing views and constraints
 ----------------------------
@@ -40,16 +45,39 @@ uncertainty, derates, case analysis, drivers, loads and every crossing bound wit
 name the files they were generated from. The sign-off also times recovery, removal and clock-gating checks, which are
 settings of the timer rather than of the SDC, and the check below turns them on too.
 
-Every view is written in a session of its own, with that corner's cell views and parasitics, from the ``func``
-constraints without their driving cells, which the chip's own drivers replace. A view holds no budgets, case analysis
-or exceptions, so the chip must supply them:
+Every view is written in a session of its own, with that corner's cell views and parasitics, from the constraints of
+its mode without their driving cells, which the chip's own drivers replace. A view holds no budgets, case analysis or
+exceptions, so the chip must supply them. Its delays leave out the block's 5% derate, and the chip's own derates apply
+to them as to any cell. The chip times functional operation with the views of mode ``func`` and scan shift with
+those of mode ``shift``:
 
-- ``scan_en`` and ``test_mode`` have no arcs, because mode ``func`` holds them low. The chip must hold them low in
-  functional timing too.
-- ``cmd_rst_n`` keeps setup and hold arcs to ``cmd_clk``, because the timing model leaves out exceptions with ``-to``.
-  It is asynchronous and enters a two-stage synchronizer, and the block's own constraints bound it by
-  ``set_max_delay`` with ``set_false_path -hold``, which the chip should repeat.
-- Mode ``shift`` has no view. It is timed from the netlist, the parasitics and ``hoopoe_cm_shift_CORNER.sdc``.
+=============================================  =====================================  =====================================
+pins                                           ``hoopoe_cm_func_CORNER.lib``          ``hoopoe_cm_shift_CORNER.lib``
+=============================================  =====================================  =====================================
+``hit_data``, ``hit_mark``, ``rst_n``          setup and hold to ``clk``              setup and hold to ``clk``
+``cmd_valid``, ``cmd_data``                    setup and hold to ``cmd_clk``          setup and hold to ``cmd_clk``
+``trig_valid``, ``trig_data``                  delay from ``clk``                     delay from ``clk``
+``rdo_valid``, ``rdo_data``                    delay from ``clk``                     delay from ``clk``
+``scan_in[6:0]``, ``scan_out[6:0]``            setup and hold to ``clk``, delay from  setup and hold to ``clk``, delay from
+                                               ``clk``                                ``clk``
+``scan_in[7]``, ``scan_out[7]``                setup and hold to ``cmd_clk``, delay   setup and hold to ``cmd_clk``, delay
+                                               from ``cmd_clk``                       from ``cmd_clk``
+``scan_en``, ``test_mode``                     none, held low                         setup and hold to ``clk`` and
+                                                                                      ``cmd_clk``
+``cmd_rst_n``                                  none                                   none
+``clk``, ``cmd_clk``                           minimum period and pulse width         minimum period and pulse width
+=============================================  =====================================  =====================================
+
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` high in the block's own timing. Its views leave both free, because
+the chip switches ``scan_en`` between shift and capture and drives ``test_mode`` for the whole test, and both need
+arcs there. Their arcs end at the scan enables, the clock gates' test enables and the resets that ``test_mode``
+holds released. A view carries none of the block's crossing bounds, so the path from ``scan_en`` into the command-domain
+synchronizer of the main reset is held to the plain setup check of its flop in the view.
+
+``cmd_rst_n`` has no arcs in either view. It is asynchronous and enters only the first stage of its two-stage
+synchronizer, and the block bounds that path by ``set_max_delay`` of 8 ns with ``set_false_path -hold``. The sign-off
+meets the bound with 6.80 ns to spare at the slow corner on base-10. A Liberty arc cannot carry a bound that ignores the
+clock, so the view gives none, and the chip needs neither a constraint nor a waiver on the pin.
 
 The sign-off and these files use the layout flow's copy of the kit's views (the ``ihp-sg13g2`` platform of
 OpenROAD-flow-scripts), whose cell Liberty is revision 0.1.3. The kit's own ``libs.ref`` holds revision 0.1.4, whose
@@ -147,24 +175,45 @@ reduced one must place it 120.96 um further north to keep the kept pins where th
 Checks of the hand-off
 ----------------------
 
-``make check-handoff`` runs three checks on each revision's folder, in fresh sessions that read only that folder and
-the kit:
+``make check-handoff`` runs four checks on each revision's folder, in fresh sessions that read only that folder and
+the kit, and the layout's own netlist for the second:
 
 - ``checks/abstract.tcl`` compares the abstract with the routed DEF: the size, origin and L-shaped overlap outline with
   its notch, every pin's name, direction, use, layer and shape, supply pins on TopMetal1 alone, obstructions covering
   Metal1 to Metal5 inside the outline (Metal3 stops 1 um short of the notch's west edge, for the wires to the notch
   pins), and nothing on TopMetal2.
+- ``checks/handoff_netlist.tcl`` compares the handed-off netlist with the layout's own: every port declaration, every
+  instance with its master and the net on each of its pins, by name. Cells whose master has supply pins alone (the
+  fill cells) are left out of both, as the sign-off leaves them out of its netlist.
 - ``checks/handoff_link.tcl`` links a top that wires every signal pin of the abstract to a port of its own, once with
-  each corner's view. Every pin must be in the view with the same direction and be connected, the top must have no
-  unconstrained endpoint, and every pin that the top does not hold constant must take part in an arc of the view.
+  each mode's view at each corner. Every pin must be in the view with the same direction and be connected. The top
+  then takes the stand-alone constraints of that mode and corner, without the twelve lines of crossing bounds, which
+  name the block's registers. It must have no unconstrained endpoint, every pin that the mode does not hold constant
+  must take part in an arc of the view, and ``cmd_rst_n`` must take part in none. The script writes the worst setup
+  and hold slack of the paths from each input and to each output through the view.
 - ``checks/handoff_slack.tcl`` times the netlist with each corner's parasitics and stand-alone constraints, for every
   mode and corner of the sign-off report, and requires setup and hold slack within 10 ps of the report's, every net
   annotated, no unconstrained endpoint, and every path between the two clocks under a crossing bound with no hold
-  check.
+  check. It then compares that mode and corner through the views, as below.
 
-The check ran at the end of signoff-4 on the layouts base-10 and reduced-10, with the reports and parasitics of that
-whole run. All three checks passed on both revisions, and each of the twelve slack figures of a revision came within
-0.04 ps of the report's:
+A view holds only the arcs at the block's pins, so its timing cannot give the block's own worst slack, which lies
+between registers. The views are compared on the timing at the pins instead. For every input and output, the worst
+setup and hold slack of its paths is taken through the view under the top and from the netlist with the sign-off's
+parasitics, whose overall slack matches the report as above. Both sides count every path group, recovery, removal and
+clock-gating checks included. The check then requires the following:
+
+- Every port with a path on one side has one on the other, and ``cmd_rst_n`` has none through the view. Its bound is
+  judged by the netlist's timing alone.
+- The worst setup and the worst hold slack of the inputs, and of the outputs, are within 10 ps of the netlist's.
+- The worst output setup and hold slack are within 10 ps of the report's own ``output_setup`` and ``output_hold``
+  items. The report gives no input slack of its own, so inputs are compared with the netlist alone.
+
+In mode ``shift``, ``scan_en`` and ``test_mode`` are timed free and without the crossing bounds on both sides, as their
+views are written.
+
+The check ran on the layouts base-10 and reduced-10, with the reports and parasitics of the release run of 1.0
+(runs/release-1.0.rst) and the views written again by the present scripts. All four checks passed on both revisions.
+Each of the twelve slack figures of a revision came within 0.04 ps of the report's:
 
 ==========  ========================  ========================  ========================  ========================
 revision    worst setup, sign-off     worst setup, hand-off     worst hold, sign-off      worst hold, hand-off
@@ -173,12 +222,40 @@ base-10     0.9679 ns (func, slow)    0.9679 ns                 0.0685 ns (func,
 reduced-10  1.0283 ns (func, slow)    1.0283 ns                 0.0514 ns (func, fast)    0.0514 ns
 ==========  ========================  ========================  ========================  ========================
 
+Through the views, the largest differences over the three corners of each mode were:
+
+==========  =====  ============================  ============================  ============================
+revision    mode   worst input and output        worst output slacks against   single ports against the
+                   slacks against the netlist    the sign-off                  netlist
+==========  =====  ============================  ============================  ============================
+base-10     func   4.3 ps                        4.4 ps                        6.5 ps
+base-10     shift  4.4 ps                        4.3 ps                        6.5 ps
+reduced-10  func   9.2 ps                        9.2 ps                        10.9 ps
+reduced-10  shift  9.2 ps                        9.4 ps                        10.9 ps
+==========  =====  ============================  ============================  ============================
+
+The margin is thin on reduced-10, where the worst output setup slack at the slow corner reads 2.0084 ns through the
+view against 2.0176 ns in the sign-off. Single ports are not held to 10 ps, and one of them (``trig_data[7]`` on
+reduced-10 at the slow corner) reads 10.9 ps pessimistic. The views' delay tables hold four load points, between which
+the delay is interpolated, and at those points the view of ``trig_data[7]`` already reads up to 7.5 ps more than the
+sign-off's timer. A view from OpenROAD's own writer, tried on the same layout, read up to 180 ps apart at the inputs,
+because its tables do not follow the input slew.
+
 The hand-off check reads no GDS. DRC, LVS and the IR drop are judged by the whole sign-off run before it.
 
-``make check-handoff-negative`` runs the checks on two faulty copies of the base folder and passes only when each
-fails for its fault: with the write pointer's crossing bound left out of ``hoopoe_cm_func_slow.sdc``, the timing check
-reports its paths unbounded and held to a hold check, and with ``hit_mark`` renamed in the abstract, the abstract and
-link checks report the pin missing on either side.
+``make check-handoff-negative`` runs the checks on three faulty copies of the base folder, each timed at mode
+``func`` and the slow corner alone, and passes only when each fails for its fault:
+
+- With the write pointer's crossing bound left out of ``hoopoe_cm_func_slow.sdc``, the timing check reports its paths
+  unbounded and held to a hold check.
+- With ``hit_mark`` renamed in the abstract, the abstract and link checks report the pin missing on either side, and
+  the views are not timed. Exactly these six failure lines must appear.
+- With the setup arc of ``hit_mark`` left out of ``hoopoe_cm_func_slow.lib`` by ``checks/handoff_faults.tcl``, the
+  comparison of the views reports that ``hit_mark`` has a setup path in the netlist and none through the view, and
+  nothing else fails.
+
+It also runs the netlist comparison on a copy of the netlist in which one NAND gate is made a NOR gate and one pin of
+another is moved to a different net, and requires both differences, and only these, to be reported.
 
 Pin access
 ----------
