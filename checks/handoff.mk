@@ -38,9 +38,11 @@ check-handoff:
 	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $$failed of $(words $(HANDOFF_REVISIONS)) revisions"; exit 1; }
 	@echo "HANDOFF CHECK PASS: $(HANDOFF_REVISIONS)"
 
+# each revision's folder, then a chip-level top routed to its pins
 check-handoff-%: $(HANDOFF_CHECKS) FORCE
 	@$(MAKE) --no-print-directory $(call handoff_files,$*) $(BUILD)/layout/$*/8_final.v
 	@$(call check_handoff_folder,$(HANDOFF_DIR)/$*,$(HANDOFF_CHECK_DIR)/$*,$(HANDOFF_VIEWS),$(BUILD)/layout/$*/8_final.v); \
+	$(MAKE) --no-print-directory check-pin-access-$* || failed=$$((failed + 1)); \
 	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $*, $$failed checks failed"; exit 1; }
 	@echo "HANDOFF CHECK PASS: $*"
 
