@@ -158,8 +158,10 @@ target                 what it checks
                        revision at the slow and fast corners with the sign-off's parasitics, and every SRAM clock
                        no later than the earliest of its 64 read registers
 ``check-handoff``      each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
-                       every pin linked under a small top at each corner, and the slack of every mode and corner
-                       within 10 ps of the sign-off report (doc/integration.rst)
+                       the handed-off netlist against the layout's own, every view of both modes linked and timed
+                       under a small top, the slack of every mode and corner within 10 ps of the sign-off report,
+                       the worst port slacks through the views within 10 ps of the netlist's, and the pin-access
+                       test below (doc/integration.rst)
 ``check-pin-access``   each revision's abstract placed in a small top, with a net from every signal pin to a pin
                        beside it on the top's edge, routed by the open router: every pin reached, no wire inside
                        the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
@@ -176,7 +178,9 @@ Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts cha
 reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%.
 ``make prove-survivors-negative`` puts visible changes in place of the two survivors. ``make clock-report-negative``
 takes one SRAM clock pin off its net and, in a second copy, puts it behind four delay cells. ``make
-check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC and renames a pin of the abstract.
+check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract, removes
+the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
+netlist.
 ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
 timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. A check that
 cannot run fails.
