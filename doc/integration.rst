@@ -79,9 +79,10 @@ synchronizer, and the block bounds that path by ``set_max_delay`` of 8 ns with `
 meets the bound with 6.80 ns to spare at the slow corner on base-10. A Liberty arc cannot carry a bound that ignores the
 clock, so the view gives none, and the chip needs neither a constraint nor a waiver on the pin.
 
-The sign-off and these files use the layout flow's copy of the kit's views (the ``ihp-sg13g2`` platform of
-OpenROAD-flow-scripts), whose cell Liberty is revision 0.1.3. The kit's own ``libs.ref`` holds revision 0.1.4, whose
-delay tables differ, so a chip that times the block with it will not reproduce the sign-off's slack.
+Synthesis, the layout, the sign-off and these files all use the layout flow's copy of the kit's views (the
+``ihp-sg13g2`` platform of OpenROAD-flow-scripts), whose cell Liberty is revision 0.1.3. The kit's own ``libs.ref``
+holds revision 0.1.4, whose delay tables differ, so a chip that times the block with it will not reproduce the
+sign-off's slack.
 
 Clocks
 ------
