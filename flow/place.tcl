@@ -8,6 +8,7 @@ source $flow_dir/scan_stitch.tcl
 write_verilog $build_dir/2_scan.v
 
 global_placement -density $density -timing_driven -skip_initial_place
+source $flow_dir/spares.tcl
 detailed_placement
 estimate_parasitics -placement
 report_stage 2_global_place
