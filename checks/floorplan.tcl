@@ -432,12 +432,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
         fail "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
     }
 }
+# spare flops have their scan data and enable tied low, so they alone stand on no chain
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && ![dict exists $chained [$inst getName]]} {
+    if {![is_scan_flop $inst] || [dict exists $chained [$inst getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr unchained
     }
 }
+puts "spare flops on no chain: $spare_flops"
 if {$unchained > 0} {
     fail "$unchained scan flops are on no chain"
 }

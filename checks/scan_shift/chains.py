@@ -9,6 +9,8 @@ STATEMENT = re.compile(r"\s*(" + IDENTIFIER + r")\s+(" + IDENTIFIER + r")\s*\((.
 CONNECTION = re.compile(r"\.(" + IDENTIFIER + r")\s*\(\s*([^()]*?)\s*\)\s*(?:,|$)", re.S)
 DECLARATION = ("input", "output", "inout", "wire", "tri", "supply0", "supply1")
 ASSIGN = "assign"
+# spare flops of the layout, whose scan data and enable are tied low, stand on no chain
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
@@ -197,12 +199,13 @@ def trace(ports, instances, cells, chains):
 
     scan_flops = [name for name, (cell, _pins) in instances.items() if kinds[cell][0] == "scan_flop"]
     plain_flops = [name for name, (cell, _pins) in instances.items() if kinds[cell][0] == "flop"]
-    unchained = [name for name in scan_flops if name not in chained]
+    spares = [name for name in scan_flops if name not in chained and name.startswith(SPARE_PREFIX)]
+    unchained = [name for name in scan_flops if name not in chained and name not in spares]
     if unchained:
         faults.append(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops without scan, such as {plain_flops[0]}")
-    return table, len(scan_flops), faults
+    return table, len(scan_flops) - len(spares), len(spares), faults
 
 
 def main():
@@ -218,7 +221,7 @@ def main():
     try:
         cells = read_cells(arguments.cells)
         ports, instances = read_netlist(arguments.netlist, cells)
-        table, scan_flops, faults = trace(ports, instances, cells, arguments.chains)
+        table, scan_flops, spares, faults = trace(ports, instances, cells, arguments.chains)
     except (OSError, NetlistError) as error:
         print(f"scan trace: {error}")
         print("SCAN TRACE FAIL")
@@ -230,7 +233,7 @@ def main():
         for index, length, clock, parity, flops in table:
             ends = f"{flops[0]}, {flops[-1]}" if flops else "-"
             out.write(f"{index:5}  {length:6}  {clock:8}  {parity:8}  {ends}\n")
-        out.write(f"{sum(row[1] for row in table)} of {scan_flops} scan flops on chains\n")
+        out.write(f"{sum(row[1] for row in table)} of {scan_flops} scan flops on chains, {spares} spare flops off them\n")
     with open(arguments.plusargs, "w") as out:
         for index, length, _clock, parity, _flops in table:
             out.write(f"+length{index}={length} +inverted{index}={parity}\n")
