@@ -67,6 +67,8 @@ extra_rules = false
 [frozen]
 start = "build/layout/base/2_scan.v"
 keep = ["ports", "logic"]
+except = ["spare_*"]
+reason = "the spare cells are added by the layout after the scanned netlist is written; their inputs are tied and their outputs open"
 
 # hand-made faults of the sorter's shared-road flags and of the TABLES register, which the mutant draw does not reach
 [[fault]]
