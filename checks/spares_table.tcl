@@ -32,6 +32,9 @@ foreach group [lsort -dictionary [dict keys $groups]] {
         }
     }
     set flops [join [lmap clock [lsort [dict keys $clocks]] {string cat "[dict get $clocks $clock] on $clock"}] ", "]
+    if {$flops eq ""} {
+        set flops none
+    }
     lappend rows [list $group [format %.0f $x] [format %.0f $y] $count $flops]
 }
 

@@ -173,6 +173,28 @@ Positions in the DEF and the pin tables are in the block's own coordinates, in w
 y = 120.96 um. The abstract's origin is the die's lower left corner, so a chip that swaps the base abstract for the
 reduced one must place it 120.96 um further north to keep the kept pins where they were.
 
+Spare cells
+-----------
+
+Both revisions carry spare gates and scan flops for changes in metal alone (kinds and placement rule in
+:doc:`specification`). They are in the routed netlist, the DEF and the GDS like any other cell, with their inputs on
+tie cells and their outputs open, so a chip-level check of unloaded outputs will list them. Their names match
+``spare_*``. The flops are sinks of the block's own ``clk`` and ``cmd_clk`` trees and are on no scan chain.
+
+``make spares-report`` lists the spares of each routed revision with their cell, group, clock and position in
+``build/checks/spares/REVISION.txt``, and fails if any spare has a connected output, an input that is not tied, or a
+flop whose clock reaches neither clock port, so a spare that a change takes into use is renamed out of the
+pattern. ``make spares-report-negative`` shows the check failing on two copies of the routed base revision, one
+with a spare driving an input of the logic and one with a spare input left open.
+
+The logic groups follow each revision's own placement, so run spares-3 has 209 spares (11 of them flops) in 18
+groups in the base revision and 233 (13 flops) in 20 groups in the reduced one, with 72 and 82 tie cells. The tables
+below are generated from the lists of that run (``make spares-tables RUN=spares-3``).
+
+.. include:: spares_base.rst
+
+.. include:: spares_reduced.rst
+
 Checks of the hand-off
 ----------------------
 
