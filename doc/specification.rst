@@ -262,6 +262,69 @@ Scan
 Scan is full and mux-D. Eight chains are stitched by location after global placement, seven on ``clk`` and one on
 ``cmd_clk``, so no chain mixes clocks. No chain ends on a synchronizer's first stage.
 
+Spare cells
+-----------
+
+Spare cells let a late logic change be made in metal alone. ``flow/spares.tcl`` adds them in groups after the
+timing-driven global placement, before detailed placement, so they are in the placed netlist that the equivalence
+check reads, and the repair steps, the clock tree and the router see them. The RTL and the synthesized netlist have
+none. A spare is named ``spare_<group>_<kind>_<n>``, and its tie cells ``spare_<group>_tielo_<n>`` and
+``spare_<group>_tiehi_<n>``.
+
+Every group holds the gates of the table, and the logic groups and the configuration path's group hold scan flops
+as well. The gates are the commonest of the synthesized netlist (4,838 ``a22oi_1``, 2,630 ``inv_1``, 2,520
+``o21ai_1``, 1,955 ``nand2_1``, 1,769 ``nor2_1`` and 643 ``a21oi_1``), with a 2-to-1 mux and inverters and buffers
+of two strengths.
+
+============  =====================  ==============
+kind          cell                   in each group
+============  =====================  ==============
+``a22oi``     ``sg13g2_a22oi_1``     1
+``o21ai``     ``sg13g2_o21ai_1``     1
+``nand2``     ``sg13g2_nand2_1``     2
+``nor2``      ``sg13g2_nor2_1``      1
+``a21oi``     ``sg13g2_a21oi_1``     1
+``mux2``      ``sg13g2_mux2_1``      1
+``inv1``      ``sg13g2_inv_1``       1
+``inv4``      ``sg13g2_inv_4``       1
+``buf2``      ``sg13g2_buf_2``       1
+``buf4``      ``sg13g2_buf_4``       1
+``flop``      ``sg13g2_sdfrbpq_1``   1 on ``clk`` in each logic group, 2 on ``cmd_clk`` and 1 on ``clk`` in the
+                                     configuration path's group
+============  =====================  ==============
+
+The groups are placed from the global placement:
+
+- one in each 500 um square of the core, counted from the die's origin, that holds at least 5% of the placed cell
+  area, at the cell nearest the area-weighted centre of the square's cells;
+- one beside each SRAM's read side, two rows out from its pin edge at the middle of its ``A_DOUT`` pins;
+- one at the cell nearest the centre of the output formatter (``u_output``), and one at that of the configuration
+  path (``u_config``), which holds most of the ``cmd_clk`` registers.
+
+Each group's cells are set in rows of 40 um from its point, stacked away from the SRAM where there is one, and
+detailed placement then legalizes them. Every input is tied low through an ``sg13g2_tielo``, and each flop's
+``RESET_B`` high through an ``sg13g2_tiehi``, with at most eight inputs on a tie cell because of the kit's fanout
+limit. Outputs are left open. The gates and the tie cells are marked dont-touch, so that the repair steps neither
+remove nor resize them. The flops are not, because the tree builder stops on a clock sink that may not be touched.
+They have no timing path, since their data input is constant and their output open, so repair leaves them alone.
+
+The layout carries about 0.6% of its cells as spares. At about 1% (354 spares with 24
+flops, 5,802 um2 with their ties, run spares-1) the routed base revision reached 43.89%, and the reduced revision
+predicted from it 48.03%, above the limit of 48%. Each flop adds to the clock tree and its hold repair besides its
+own area, so flops stand only in the logic groups and the configuration path's group. The base outline's aim of
+43.5 to 43.7% is judged without the spares, which the outline was not sized for, while the reduced revision's 48%
+counts them (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
+
+A spare flop's ``CLK`` is already a sink of the ``clk`` or ``cmd_clk`` tree, on the leaf net that the tree builder
+chose for it, so a change that needs a register of that clock only rewires ``D`` and ``Q`` and keeps the clock.
+A register on the other clock, or one that must stop with a clock gate, needs the flop's ``CLK`` wire cut and
+joined to a leaf net of the other tree, or to the gate's ``GCLK`` net, near the flop. That leaf buffer then has one
+more sink, which must stay within the fanout limit of 8, and the change adds wire to that leaf. The change must
+therefore be timed again at both corners, with hold at the SRAM inputs and the crossing bounds checked in
+particular. A gated register can also keep its free clock and hold its value through a spare ``mux2`` that feeds
+its own output back while the enable is low. A spare flop is on no scan chain, so a register made from one is not scanned unless the change also
+stitches its ``SCD`` and ``SCE`` into a chain.
+
 Timing budgets
 --------------
 
