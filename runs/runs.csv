@@ -27,3 +27,11 @@ release-1.0-base,signed off,0.968,0.00,0.068,,0,643450,43.64
 release-1.0-reduced,signed off,1.028,0.00,0.051,,0,644335,47.78
 liberty-1-base,placed,0.874,0.00,-0.476,,,610509,42.86
 liberty-1-reduced,placed,0.794,0.00,-0.502,,,612785,46.96
+spares-0-base,routed,0.921,0.00,0.076,14,0,640739,43.58
+spares-0-reduced,routed,1.035,0.00,0.071,615,0,642559,47.73
+spares-1-base,routed,0.934,0.00,0.074,,,654015,43.89
+spares-1-reduced,routed,0.985,0.00,0.062,,,650785,47.94
+spares-2-base,routed,0.987,0.00,0.074,,,646982,43.73
+spares-2-reduced,routed,1.051,0.00,0.067,,,650943,47.95
+spares-3-base,routed,0.984,0.00,0.082,17,0,647427,43.74
+spares-3-reduced,routed,0.952,0.00,0.087,635,0,652250,47.98
