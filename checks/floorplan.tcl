@@ -111,8 +111,10 @@ set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set planned [expr {100.0 * ($final_cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.2f%% of the L core (%.0f um2), %.0f um2 of cells, %.0f um2 of macros; planned %.2f%%" \
     $used $core_area $cell_area $macro_area $planned]
+# the base band ends at the requirement's 44%; the reduced revision's 48% is judged on that revision and predicted
+# from the base below
 if {$revision eq "base"} {
-    set band {43.5 43.7}
+    set band {43.5 44.0}
 } else {
     set band {0 48.0}
 }

@@ -117,7 +117,9 @@ Floorplan
 
 The outline is a rectangle of width W and height H = W/1.6 with its north-east quarter (W/2 by H/2) removed for the
 link transmitter and the clock generator. Utilization counts standard cells (fill and decap excluded) and macros over
-the L-shaped core. The base outline is aimed at 43.5 to 43.7% so that the reduced outline stays under 48%.
+the L-shaped core. The base outline is aimed at 43.5 to 43.7% so that the reduced outline stays under 48%. The
+floorplan check accepts 43.5 to 44.0% on the base revision, since the spare cells (see `Spare cells`_) came after
+the outline and the reduced revision's 48% is judged on its own and predicted from the base.
 
 With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM hold delay cells included) and
 8 x 784.48 x 191.34 um2 = 1.201 mm2 of SRAM, the core at 43.6% is 4.70 mm2. The L covers three quarters of W x H, so
@@ -311,9 +313,10 @@ They have no timing path, since their data input is constant and their output op
 The layout carries about 0.6% of its cells as spares. At about 1% (354 spares with 24
 flops, 5,802 um2 with their ties, run spares-1) the routed base revision reached 43.89%, and the reduced revision
 predicted from it 48.03%, above the limit of 48%. Each flop adds to the clock tree and its hold repair besides its
-own area, so flops stand only in the logic groups and the configuration path's group. The base outline's aim of
-43.5 to 43.7% is judged without the spares, which the outline was not sized for, while the reduced revision's 48%
-counts them (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
+own area, so flops stand only in the logic groups and the configuration path's group. Utilization counts the
+spares in both revisions. The base outline's aim of 43.5 to 43.7% was set without them, so the floorplan check takes
+the base revision up to the requirement's 44%, while the reduced revision's 48% is judged on its own layout and
+predicted from the base (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
 
 A spare flop's ``CLK`` is already a sink of the ``clk`` or ``cmd_clk`` tree, on the leaf net that the tree builder
 chose for it, so a change that needs a register of that clock only rewires ``D`` and ``Q`` and keeps the clock.

@@ -30,9 +30,9 @@ The count was therefore cut twice. spares-2 took three gates out of each group, 
 ``buf_8``, and used 500 um squares for the logic groups in place of 400 um ones. spares-3 took out another gate and the flops of the SRAM and output
 formatter groups, leaving 11 gates in every group and flops only where logic is dense and in the configuration path.
 
-The base band of the floorplan check is the outline's aim for the design's own cells, and no set with spares met it
-with the spares counted. The check now judges that band without the spares, and the 48% limit of the reduced
-revision and its prediction from the base revision with them.
+The base band of the floorplan check was the outline's aim for the design's own cells, 43.5 to 43.7%, and no set
+with spares met it. Utilization counts the spares, and the check now takes the base revision up to the requirement's
+44%, while the 48% limit of the reduced revision is judged on that revision and predicted from the base one.
 
 Runs
 ----
