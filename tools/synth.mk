@@ -56,7 +56,8 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	$(call run_equivalence,$(EQ_DIR)/run,$(PLACED_NETLIST))
 	touch $@
 
-$(EQ_DIR)/inputs.sha256: SYNTH_INPUTS += $(PLACED_NETLIST) tools/eq/job.yaml tools/eq/remove_ports.py
+# private, or the netlist's own stamp would take these inputs too and synthesis would run again for every check
+$(EQ_DIR)/inputs.sha256: private SYNTH_INPUTS += $(PLACED_NETLIST) tools/eq/job.yaml tools/eq/remove_ports.py
 
 eq-synth: $(BUILD)/eq_synth/pass
 
@@ -64,7 +65,7 @@ $(BUILD)/eq_synth/pass: $(BUILD)/eq_synth/inputs.sha256 $(SYNTH_NETLIST)
 	$(call run_equivalence,$(BUILD)/eq_synth/run,$(SYNTH_NETLIST))
 	touch $@
 
-$(BUILD)/eq_synth/inputs.sha256: SYNTH_INPUTS += $(SYNTH_NETLIST) tools/eq/job.yaml tools/eq/remove_ports.py
+$(BUILD)/eq_synth/inputs.sha256: private SYNTH_INPUTS += $(SYNTH_NETLIST) tools/eq/job.yaml tools/eq/remove_ports.py
 
 $(SYNTH_STAMPS) $(EQ_DIR)/inputs.sha256 $(BUILD)/eq_synth/inputs.sha256: %/inputs.sha256: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(notdir $*) $(shell $(SYNTH_TOOL) --version))
