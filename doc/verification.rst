@@ -162,6 +162,9 @@ target                 what it checks
                        under a small top, the slack of every mode and corner within 10 ps of the sign-off report,
                        the worst port slacks through the views within 10 ps of the netlist's, and the pin-access
                        test below (doc/integration.rst)
+``spares-report``      lists the spare cells of each routed revision with cell, group, clock and position, and
+                       fails on a spare whose output is connected, whose input is not tied, or a spare flop on
+                       neither clock tree
 ``check-pin-access``   each revision's abstract placed in a small top, with a net from every signal pin to a pin
                        beside it on the top's edge, routed by the open router: every pin reached, no wire inside
                        the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
@@ -181,12 +184,14 @@ takes one SRAM clock pin off its net and, in a second copy, puts it behind four 
 check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract, removes
 the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
 netlist.
-``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
+``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves another's
+input open. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
 timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. A check that
 cannot run fails.
 
 The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
-``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94).
+``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94). The spare flops, named ``spare_*``, stand on no
+chain, since their scan inputs are tied, and the chain checks leave them out by that name.
 
 Not covered
 -----------
