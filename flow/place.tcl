@@ -1,13 +1,43 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 1_floorplan
+source $flow_dir/pair_region.tcl
+
+# Every net between the south channel and the pair turns round the west end of row N, so a soft blockage keeps
+# the cells out of a strip 85 um wide along that end, from 50 um below row N up to the pair, and leaves its tracks
+# to the routes.
+set row_n {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && $inst ni $pair_srams
+        && [[$inst getBBox] yMin] > $notch_y * $dbu / 2} {
+        lappend row_n [$inst getBBox]
+    }
+}
+set row_n_west [tcl::mathfunc::min {*}[lmap box $row_n {$box xMin}]]
+set row_n_south [tcl::mathfunc::min {*}[lmap box $row_n {$box yMin}]]
+set corridor [odb::dbBlockage_create $block [expr {$row_n_west - round(85 * $dbu)}] \
+    [expr {$row_n_south - round(50 * $dbu)}] $row_n_west [[$lower getBBox] yMax]]
+$corridor setSoft
+
+# The cells fill a fifth of the free core. A density of 0.4 spreads them over about half of it, where 0.5 packed
+# them against the west pins and, with the same fence, left one placement in three at 0.16 ns after global routing.
+set density 0.4
+
+# another placement draw by LAYOUT_SEED, for experiments; the flow's own is 1
+set seed 1
+if {[info exists ::env(LAYOUT_SEED)] && $::env(LAYOUT_SEED) ne ""} {
+    set seed $::env(LAYOUT_SEED)
+}
 
 # a first placement by wire length alone gives the flops the places by which the chains are stitched
-set density 0.5
-global_placement -density $density -skip_io
+global_placement -density $density -skip_io -random_seed $seed
 source $flow_dir/scan_stitch.tcl
 write_verilog $build_dir/2_scan.v
 
-global_placement -density $density -timing_driven -skip_initial_place
+# The placer's own buffering is left to repair, since the pair's fence would keep its new buffers out of the gap,
+# away from the nets that they drive.
+global_placement -density $density -timing_driven -keep_resize_below_overflow 0 -skip_initial_place \
+    -random_seed $seed
+remove_pair_region
 source $flow_dir/spares.tcl
 detailed_placement
 estimate_parasitics -placement

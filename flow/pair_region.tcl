@@ -1,0 +1,121 @@
+# The slots of the north-west pair are held in the gap between the pair during global placement. Placed by wire
+# length alone, their coincidence logic straddles row N: a window register in the channel feeds an AND gate at the
+# SRAM pins, whose result returns to the channel, through the 9.6 um gaps of row N and the strip by the notch.
+# Those nets detour by up to 2 mm at global routing. The crossbars stay free, since held beside the pair they draw
+# the 192 confirm bits of each projection through the same passages.
+
+# the pair: the two SRAMs above the notch's south edge
+set dbu [$block getDbUnitsPerMicron]
+set pair_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2.0 > $notch_y * $dbu} {
+        lappend pair_srams $inst
+    }
+}
+if {[llength $pair_srams] != 2} {
+    error "found [llength $pair_srams] SRAMs above the notch, not the pair"
+}
+
+# slot units of the pair, such as eta_slot[3].u_slot, from the SRAM names
+set pair_units {}
+foreach inst $pair_srams {
+    if {![regexp {^((eta|phi)_slot\[[0-9]+\]\.u_slot)\.} [string map {\\ ""} [$inst getName]] -> unit]} {
+        error "no slot found in the SRAM name [$inst getName]"
+    }
+    lappend pair_units $unit
+}
+
+proc in_pair_unit {inst} {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach unit $::pair_units {
+        if {[string first "$unit." $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Synthesized logic keeps no unit in its name. It joins the pair when every register and SRAM pin that its
+# outputs reach through other such logic belongs to the pair's slots.
+interp recursionlimit {} 100000
+proc pair_fanout {inst} {
+    if {[info exists ::pair_reach($inst)]} {
+        return $::pair_reach($inst)
+    }
+    set ::pair_reach($inst) 0
+    set reached 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} {
+                continue
+            }
+            set next [$other getInst]
+            if {[[$next getMaster] isBlock]} {
+                set member [expr {$next in $::pair_srams}]
+            } elseif {[regexp {^_[0-9]+_$} [$next getName]]} {
+                set member [pair_fanout $next]
+            } else {
+                set member [in_pair_unit $next]
+            }
+            if {!$member} {
+                return 0
+            }
+            set reached 1
+        }
+    }
+    set ::pair_reach($inst) $reached
+    return $reached
+}
+
+set pair_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[in_pair_unit $inst] || ([regexp {^_[0-9]+_$} [$inst getName]] && [pair_fanout $inst])} {
+        lappend pair_cells $inst
+    }
+}
+
+# the gap between the pair, a row clear of each SRAM
+lassign $pair_srams lower upper
+if {[[$lower getBBox] yMin] > [[$upper getBBox] yMin]} {
+    lassign $pair_srams upper lower
+}
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $row_step}] \
+    [[$lower getBBox] xMax] [expr {[[$upper getBBox] yMin] - $row_step}]]
+
+set pair_region [odb::dbRegion_create $block pair_slots]
+$pair_region setRegionType INCLUSIVE
+odb::dbBox_create $pair_region {*}$gap
+set pair_group [odb::dbGroup_create $pair_region pair_slots]
+set area 0.0
+foreach inst $pair_cells {
+    $pair_group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "region: %s, %d cells, %.0f um2, in (%s) um" [join $pair_units " and "] [llength $pair_cells] $area \
+    [lmap value $gap {format %.2f [expr {$value / double($dbu)}]}]]
+
+# The group is a fence while it stands, which would keep repair buffers out of the gap, so it is removed once
+# global placement is done.
+proc remove_pair_region {} {
+    foreach inst [$::pair_group getInsts] {
+        $::pair_group removeInst $inst
+    }
+    odb::dbGroup_destroy $::pair_group
+    odb::dbRegion_destroy $::pair_region
+}
