@@ -133,30 +133,39 @@ base revision fills 43.64% of it with 0.643 mm2 of standard cells and 1.201 mm2 
 
 The SRAMs stand in three groups. Row S holds three along the south edge, MX with pins north, aligned to the east
 edge. Row N holds three with their top edges at the top of the south leg, R0 with pins south. The north-west pair
-stands against the notch's west edge, R0 above and MX below. The logic is placed by timing, without regions, and
-the table gives where it lands (``make floorplan-units`` on run base-10 after placement repair, the same placement as
-base-8). The channel between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM.
+stands against the notch's west edge, R0 above and MX below. The logic is placed by timing at a density of 0.4,
+with two exceptions. The cells of the pair's two slots are fenced into the gap between the pair during global
+placement, and a soft blockage keeps cells out of a strip 85 um wide along the west end of row N, from 50 um below
+row N up to the pair, where every route between the channel and the pair turns. The table gives where the logic
+lands (``make floorplan-units`` on the base revision of run congestion-2 after placement repair). The channel
+between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM.
 
 =======================  ===========  =======  ==============================================================
 region                   cell area    density  contents
 =======================  ===========  =======  ==============================================================
-west, x below 645 um     0.279 mm2    23%      framer (two thirds), both cluster finders, allocators,
-                                               declustering, sorter and output formatter near the readout
-                                               pins, 39% of the configuration path
-south channel, west      0.276 mm2    42%      all eight crossbars, most of the six row slots, 53% of the
-                                               configuration path, a third of the framer
-south channel, east      0.031 mm2    5%       the SRAM side of the slots of the two eastern columns
-north-west gap           0.020 mm2    5%       the registers of the pair's two slots
+west, x below 645 um     0.245 mm2    21%      half of the framer, the phi cluster finder and half of the eta
+                                               finder, the phi allocator, declustering, sorter and output
+                                               formatter near the readout pins, 58% of the configuration path
+south channel, west      0.260 mm2    40%      the other halves of the framer and the eta finder, the eta
+                                               allocator, the crossbars of column 0 and of the pair, parts of
+                                               the others, the row slots of column 0 and half of column 1's,
+                                               30% of the configuration path
+south channel, east      0.070 mm2    11%      the rest of the crossbars of columns 1 and 2, the other half of
+                                               column 1's slots and the slots of column 2
+north-west gap           0.027 mm2    6%       the pair's two slots
 =======================  ===========  =======  ==============================================================
 
 The plan put the crossbars in the west region and the configuration path beside the notch. The placer instead puts
 the crossbars between the framer and the slots, where the 384 confirm bits and each 64-bit window are both short,
-and the configuration path between the command pins and the eight SRAM write ports. Each window is registered in
-its crossbar and again in its slot, so the run east to the far SRAMs takes a whole cycle. Holding the slots' window
-and address registers at their SRAMs (regions-1), the read side at the SRAMs, or the crossbars in the west region
-(congestion-1) gave no better slack, overflow or wire length. The longest net on an SRAM pin is the shared mask
-write-data bus, 1.12 mm of half-perimeter between the two western SRAMs. The reduced revision places alike, with
-the channel's west half at 45% and its east half at 9%.
+and the configuration path between the command pins and the eight SRAM write ports. Each window is registered in its
+crossbar and again in its slot, so the run east to the far SRAMs takes a whole cycle. Holding every slot's window
+and address registers at its SRAM (regions-1), the read side at the SRAMs, or the crossbars in the west region
+(congestion-1) gave no better slack, overflow or wire length. The pair differs, since its SRAM pins face away from
+the channel. Placed freely, half of its coincidence logic settled in the channel, so a window path crossed row N
+twice in one cycle and detoured by some 2 mm at global routing. Holding the pair's crossbars in or beside the gap
+drew the confirm bits or the notch pins' nets through the strip by the notch instead (congestion-2). The longest net
+on an SRAM pin is the shared mask write-data bus, 2.22 mm of half-perimeter from row S to the pair. The reduced
+revision places alike, with the channel's west half at 41% and its east half at 17%.
 
 Each SRAM has its signal pins on Metal2 along the long edge that faces its logic, and blocks Metal1 to Metal4.
 Signals cross a macro only east-west on Metal5, and north-south traffic passes
