@@ -133,12 +133,12 @@ base revision fills 43.64% of it with 0.643 mm2 of standard cells and 1.201 mm2 
 
 The SRAMs stand in three groups. Row S holds three along the south edge, MX with pins north, aligned to the east
 edge. Row N holds three with their top edges at the top of the south leg, R0 with pins south. The north-west pair
-stands against the notch's west edge, R0 above and MX below. The logic is placed by timing at a density of 0.4,
-with two exceptions. The cells of the pair's two slots are fenced into the gap between the pair during global
-placement, and a soft blockage keeps cells out of a strip 85 um wide along the west end of row N, from 50 um below
-row N up to the pair, where every route between the channel and the pair turns. The table gives where the logic
-lands (``make floorplan-units`` on the base revision of run congestion-2 after placement repair). The channel
-between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM.
+stands against the notch's west edge, R0 above and MX below. The logic is placed by timing at a density of 0.4, with
+two exceptions. The cells of the pair's two slots are fenced into the gap between the pair during global placement,
+and a soft blockage keeps cells out of a strip 85 um wide along the west end of row N, from 50 um below row N up to
+the pair, where every route between the channel and the pair turns. The table gives where the logic lands (``make
+floorplan-units`` on the base revision of run congestion-2, built without the spare cells, after placement repair).
+The channel between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM.
 
 =======================  ===========  =======  ==============================================================
 region                   cell area    density  contents

@@ -40,7 +40,7 @@ only them): 492 cells, 20,837 um2. The fence holds during both global placements
 legalization, because while it stands it also keeps every other cell out of the gap. For the same reason the
 timing-driven placement does no buffering of its own (``-keep_resize_below_overflow 0``): its buffers on the pair's
 nets were pushed out of the gap, one read-data buffer 400 um away into the channel. Placement repair now adds the
-buffers, so the report after global placement reads about -59 ns on unbuffered nets, which repair clears (+0.879 ns
+buffers, so the report after global placement reads about -59 ns on unbuffered nets, which repair clears (+0.88 ns
 after it on base). The crossbars stay free.
 
 flow/place.tcl also keeps cells out of a strip 85 um wide along the west end of row N, from 50 um below row N up to
@@ -72,6 +72,7 @@ slots in the gap, density 0.4                        13, 5, 18       1.094, -0.5
 slots in the gap, density 0.4, blockage at the turn  13, 10, 15      1.131, 1.104, 0.974    1.131, 1.264, 1.069   0.079, 0.089, 0.066  4.42, 4.47, 4.35
 slots in the gap, density 0.4, blockage 195 um wide  13              0.960                  1.220                 0.077                4.37
 the committed flow (blockage taken from row N)       16, 16, 12      -0.135, 1.091, 1.064   1.073, 1.175, 1.061   0.083, 0.079, 0.000  4.33, 4.36, 4.43
+the committed flow with the spare cells              10, 12, 14      1.152, 1.088, 1.255    1.175, 1.088, 1.255   0.086, 0.071, 0.083  4.33, 4.38, 4.53
 the committed flow, cluster finders padded           12, 94, 16      1.076, 0.594, 1.062    1.076, 1.163, 1.062   0.085, 0.081, 0.055  4.45, 4.64, 4.45
 ===================================================  ==============  =====================  ====================  ===================  ================
 
@@ -95,7 +96,9 @@ every draw ended above 1.06 ns. The blockage at the turn emptied it (264 cells t
 it) but hardly changed the overflow, and a blockage 195 um wide did no better. The committed flow differs from its
 trial row only in the blockage's edges, which it takes from row N (0.1 to 1.6 um off the trial's), and that was
 enough to give seed 1 another placement. Padding the cluster finders by a site on each side (6,431 cells) helped one
-seed and cost another 94 tracks, so it was not kept.
+seed and cost another 94 tracks, so it was not kept. With the spare cells in, the committed flow gave 10 to 14
+tracks and 1.09 to 1.26 ns, but its cell area moved between draws: seed 3 came to 658,734 um2 (44.00%) after the
+repair, 14,000 um2 more than seed 1, most of it from placement repair and the clock tree.
 
 A last trial gave the router 50 rounds of congestion removal on the seed-3 placement of the committed flow's trial
 row (``-congestion_iterations``). It stopped where the default had, at 15 tracks.
@@ -103,29 +106,32 @@ row (``-congestion_iterations``). It stopped where the default had, at 15 tracks
 Routed revisions
 ----------------
 
-Both revisions were built with the committed flow at the flow's own seed, through detailed routing and the final
-stage, and checked with ``make check-layout-base check-layout-reduced check-kept-pins`` (all passed) and
-``signoff run ... --only slack,electrical`` (both checks passed on each revision). Release 1.0 is shown for
-reference. Its netlist was synthesized against the kit's other Liberty.
+Both revisions were built with the committed flow at the flow's own seed through detailed routing and the final
+stage, once on its own and once more with the spare cells (spares-1) in place, which is the flow as it now stands.
+Each build passed ``make check-layout-base check-layout-reduced check-kept-pins`` and both checks of ``signoff run
+... --only slack,electrical`` on each revision. The second build also passed ``make check-floorplan`` and ``make
+spares-report``. The "before" columns are spares-3, the same flow with the placement settings of release 1.0.
 
-===============================  ============  ===============  ============  ==================
-figure                           base-10       congestion-2     reduced-10    congestion-2
-                                               base                           reduced
-===============================  ============  ===============  ============  ==================
-overflow, first global route     184           16               186           11
-setup, first global route        -             -0.135 ns        -             0.243 ns
-setup after repair               0.959 ns      1.073 ns         1.022 ns      1.174 ns
-global-route wire                -             4.33 m           -             4.54 m
-detailed-route markers           0             0                0             0
-final setup, hold (flow)         0.970, 0.071  1.063, 0.077     1.023, 0.081  1.174, 0.079
-sign-off setup, hold             0.968, 0.068  1.074, 0.058     1.028, 0.051  1.185, 0.011
-cell area                        643,450 um2   642,900 um2      644,335 um2   645,065 um2
-utilization                      43.64%        43.63%           47.78%        47.80%
-===============================  ============  ===============  ============  ==================
+===============================  ============  ============  ============  ============
+figure                           spares-3      congestion-2  spares-3      congestion-2
+                                 base          base          reduced       reduced
+===============================  ============  ============  ============  ============
+overflow, first global route     17            10            635           11
+setup, first global route        -             1.152 ns      -             1.082 ns
+setup after its repair           -             1.175 ns      -             1.082 ns
+global-route wire                -             4.33 m        -             4.56 m
+detailed-route markers           0             0             0             0
+final setup, hold (flow)         0.984, 0.082  1.172, 0.076  0.952, 0.087  1.076, 0.077
+sign-off setup, hold             -             1.186, 0.045  -             1.106, 0.064
+cell area                        647,427 um2   644,569 um2   652,250 um2   650,109 um2
+utilization                      43.74%        43.67%        47.98%        47.93%
+===============================  ============  ============  ============  ============
 
-Release 1.0's columns are those of base-10 and reduced-10 (runs/congestion-1.rst) and, for sign-off, signoff-4.
+Without the spare cells the same flow ended at 1.063 and 1.174 ns (sign-off 1.074 and 1.185 ns, hold 0.058 and
+0.011 ns) with 16 and 11 tracks at the first global route, against 184 and 186 tracks for base-10 and reduced-10 of
+release 1.0. The spares move the placement, so the two builds are different draws.
 
-doc/images/layout_placed.png shows the base revision of this run after placement repair, and
+doc/images/layout_placed.png shows the base revision with its spare cells after placement repair, and
 doc/images/layout_congestion.png the congestion of a global route of it after the clock tree (the flow's picture
 targets ``placed.png`` and ``congestion.png``). The pair's slots lie along the pin edge of its lower SRAM, and the
 blockage shows as the empty strip beside the west end of row N.
@@ -137,18 +143,22 @@ What remains
 ------------
 
 The target of no overflow at the first global route was not met. No setting went below 5 tracks on any seed, and the
-committed flow leaves 11 to 16, all on edges with free tracks, most at the turn at the west end of row N (x 550 to
+committed flow leaves 10 to 16, all on edges with free tracks, most at the turn at the west end of row N (x 550 to
 650 um, y 700 to 950 um) and a few at the cluster finders. The cells are gone from the turn, so what overflows there
 is through traffic between the channel and the pair: the mask write data and addresses of both SRAMs, the pair's
 windows and results, and framer nets. The blockage 195 um wide did not lower it. Detailed routing ends with no
 marker on both revisions.
 
-Setup after routing (1.063 and 1.174 ns in the flow, 1.074 and 1.185 ns at sign-off) meets the 0.9 ns aim on both
-revisions, and hold is met at both corners. The reduced revision's hold at the fast corner is 11 ps, on the input
-path ``hit_data[127]`` to ``u_framer.hit_q[127]``, against 51 ps in release 1.0. Its utilization, 47.80%, leaves
-0.20 points under 48% for the spare cells.
+Setup after routing (1.172 and 1.076 ns in the flow, 1.186 and 1.106 ns at sign-off) meets the 0.9 ns aim on both
+revisions, and hold is met at both corners. Built without the spares, the reduced revision held by only 11 ps at the
+fast corner, on the input path ``hit_data[127]`` to ``u_framer.hit_q[127]``, so its hold margin moves by a few tens
+of picoseconds between placements. With the spares, the reduced revision stands at 47.93%, 0.07 points under 48%.
+That margin holds for the flow's own draw, since cell area moved by up to 14,000 um2 (0.36 points of the reduced
+core) between draws.
 
-Seed 1 still reads -0.135 ns at the first global route, on a pair crossbar's window path
-(``u_framer.confirm_hold[122]`` to ``eta_slot[3].u_crossbar.window[37]``), which the repair clears. The crossbars
+Without the spares, seed 1 read -0.135 ns at the first global route, on a pair crossbar's window path
+(``u_framer.confirm_hold[122]`` to ``eta_slot[3].u_crossbar.window[37]``), which the repair cleared. The crossbars
 are free, so a crossbar register can still be drawn toward the gap and away from its multiplexer. The reduced
-revision was built at seed 1 alone, and whole sign-off runs were not made here.
+revision was built at seed 1 alone, and whole sign-off runs were not made here. ``make floorplan-units`` fails on
+a layout with spare cells, which it finds in no unit, so the unit table of the specification was measured on the
+build without them.

@@ -35,5 +35,5 @@ spares-2-base,routed,0.987,0.00,0.074,,,646982,43.73
 spares-2-reduced,routed,1.051,0.00,0.067,,,650943,47.95
 spares-3-base,routed,0.984,0.00,0.082,17,0,647427,43.74
 spares-3-reduced,routed,0.952,0.00,0.087,635,0,652250,47.98
-congestion-2-base,routed,1.063,0.00,0.077,16,0,642900,43.63
-congestion-2-reduced,routed,1.174,0.00,0.079,11,0,645065,47.80
+congestion-2-base,routed,1.172,0.00,0.076,10,0,644569,43.67
+congestion-2-reduced,routed,1.076,0.00,0.077,11,0,650109,47.93
