@@ -109,8 +109,9 @@ Routed revisions
 Both revisions were built with the committed flow at the flow's own seed through detailed routing and the final
 stage, once on its own and once more with the spare cells (spares-1) in place, which is the flow as it now stands.
 Each build passed ``make check-layout-base check-layout-reduced check-kept-pins`` and both checks of ``signoff run
-... --only slack,electrical`` on each revision. The second build also passed ``make check-floorplan`` and ``make
-spares-report``. The "before" columns are spares-3, the same flow with the placement settings of release 1.0.
+... --only slack,electrical`` on each revision. The second build also passed ``make check-floorplan``, ``make
+spares-report``, ``make eq`` on its placed netlist and ``make ci-early``. The "before" columns are spares-3, the
+same flow with the placement settings of release 1.0.
 
 ===============================  ============  ============  ============  ============
 figure                           spares-3      congestion-2  spares-3      congestion-2
