@@ -65,7 +65,11 @@ foreach inst [$block getInsts] {
         incr spacers
         continue
     }
-    set owner($inst) [unit_by_name $name]
+    if {[string match spare_* $name]} {
+        set owner($inst) spares
+    } else {
+        set owner($inst) [unit_by_name $name]
+    }
     lappend cells $inst
 }
 
@@ -274,7 +278,7 @@ proc region_of {x y} {
 }
 
 # area by unit and region, and the area-weighted centroid
-set rows [concat $units top other]
+set rows [concat $units top spares other]
 foreach unit $rows {
     set area($unit) 0.0
     set moment_x($unit) 0.0
