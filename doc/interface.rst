@@ -9,26 +9,26 @@ in the registers, and is the reference for the testbench and the reference model
 Ports
 -----
 
-========================  =====  =========  ==========================================================
-port                      dir    clock      function
-========================  =====  =========  ==========================================================
-``clk``                   in                main clock, 120.24 MHz, three beats per crossing
-``rst_n``                 in     ``clk``    main reset, active low, synchronous at the pin
-``hit_data[215:0]``       in     ``clk``    one beat of strip hits
-``hit_mark``              in     ``clk``    high on beat 0 of every crossing
-``cmd_clk``               in                command clock, 40.08 MHz, asynchronous to ``clk``
-``cmd_rst_n``             in     async      command reset, active low
-``cmd_valid``             in     ``cmd_clk`` ``cmd_data`` holds a word
-``cmd_data[15:0]``        in     ``cmd_clk`` command word
-``trig_valid``            out    ``clk``    trigger word issued, one cycle per crossing
-``trig_data[31:0]``       out    ``clk``    trigger word
-``rdo_valid``             out    ``clk``    readout record issued, in the same cycle as ``trig_valid``
-``rdo_data[63:0]``        out    ``clk``    readout record
-``scan_en``               in                scan shift enable
-``test_mode``             in                test mode, holds every reset released
-``scan_in[7:0]``          in                scan chain inputs
-``scan_out[7:0]``         out               scan chain outputs
-========================  =====  =========  ==========================================================
+========================  =====  ===========  ==========================================================
+port                      dir    clock        function
+========================  =====  ===========  ==========================================================
+``clk``                   in                  main clock, 120.24 MHz, three beats per crossing
+``rst_n``                 in     ``clk``      main reset, active low, synchronous at the pin
+``hit_data[215:0]``       in     ``clk``      one beat of strip hits
+``hit_mark``              in     ``clk``      high on beat 0 of every crossing
+``cmd_clk``               in                  command clock, 40.08 MHz, asynchronous to ``clk``
+``cmd_rst_n``             in     async        command reset, active low
+``cmd_valid``             in     ``cmd_clk``  ``cmd_data`` holds a word
+``cmd_data[15:0]``        in     ``cmd_clk``  command word
+``trig_valid``            out    ``clk``      trigger word issued, one cycle per crossing
+``trig_data[31:0]``       out    ``clk``      trigger word
+``rdo_valid``             out    ``clk``      readout record issued, in the same cycle as ``trig_valid``
+``rdo_data[63:0]``        out    ``clk``      readout record
+``scan_en``               in                  scan shift enable
+``test_mode``             in                  test mode, holds every reset released
+``scan_in[7:0]``          in                  scan chain inputs
+``scan_out[7:0]``         out                 scan chain outputs
+========================  =====  ===========  ==========================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are low. ``NUM_SLOTS`` is a parameter of ``hoopoe_cm``
 (3 to 5, default 4) and sets the number of slots of each projection.

@@ -53,19 +53,19 @@ Pipeline
 The main clock runs at three times the crossing rate, so every stage holds one crossing for three cycles and every
 crossing carries its own context down the pipeline.
 
-=====================  ===================================================================================  =======
-unit                   function                                                                             cycles
-=====================  ===================================================================================  =======
-input framer           pin registers per beat, layer delay, noise mask, frame assembly                      4
-cluster finder (x2)    OR of the pivot layers, cluster edges, half-strip centers, pipelined priority encode 3
-slot allocator (x2)    clusters to free slots, skipping a slot withheld for a mask write                    1
-window crossbar        32 of 96 confirm strips per layer and slot, from ``clamp(floor(3c/4) - 16, 0, 64)``  2
-mask SRAM              address ``{threshold, center}``, one threshold per beat, read data registered        2
-coincidence            AND with the window, OR per layer, 3-of-4 majority                                   3 beats
-declustering           drops the weaker of two close fired roads                                            1
-pairing and sorter     eta-phi pairs, the best pair and the best one beside it, count and flags             3
-output                 trigger word and readout record on a crossing boundary                               1
-=====================  ===================================================================================  =======
+=====================  ====================================================================================  =======
+unit                   function                                                                              cycles
+=====================  ====================================================================================  =======
+input framer           pin registers per beat, layer delay, noise mask, frame assembly                       4
+cluster finder (x2)    OR of the pivot layers, cluster edges, half-strip centers, pipelined priority encode  3
+slot allocator (x2)    clusters to free slots, skipping a slot withheld for a mask write                     1
+window crossbar        32 of 96 confirm strips per layer and slot, from ``clamp(floor(3c/4) - 16, 0, 64)``   2
+mask SRAM              address ``{threshold, center}``, one threshold per beat, read data registered         2
+coincidence            AND with the window, OR per layer, 3-of-4 majority                                    3 beats
+declustering           drops the weaker of two close fired roads                                             1
+pairing and sorter     eta-phi pairs, the best pair and the best one beside it, count and flags              3
+output                 trigger word and readout record on a crossing boundary                                1
+=====================  ====================================================================================  =======
 
 The confirm strips of crossing N are held for a second crossing, so the crossbar of crossing N selects from N's
 strips while the framer assembles N+1. The window register loads on the first read-data edge and holds through the
@@ -96,13 +96,13 @@ floorplan follows it.
 
 Trial synthesis of the RTL at commit e75d90a, at the slow corner, gave these counts.
 
-=============  ======  ===========  ===========  ====================  ==============
+=============  ======  ===========  ============  ====================  ==============
 ``NUM_SLOTS``  SRAMs   cells, all   cells, logic  standard cells (um2)  macros (um2)
-=============  ======  ===========  ===========  ====================  ==============
-3              6       22,671       21,206       423,477               900,614
-4              8       26,500       24,810       483,496               1,200,819
-5              10      31,620       29,482       552,141               1,501,024
-=============  ======  ===========  ===========  ====================  ==============
+=============  ======  ===========  ============  ====================  ==============
+3              6       22,671       21,206        423,477               900,614
+4              8       26,500       24,810        483,496               1,200,819
+5              10      31,620       29,482        552,141               1,501,024
+=============  ======  ===========  ============  ====================  ==============
 
 By count alone 5 comes nearest 32,000, but 5 cannot meet the reduced outline. Synthesis area grows by about 30% through
 scan, the clock tree and repair, and the SRAM hold cells add about 5,000 um2 per SRAM, so at 5 the cells and macros
@@ -353,14 +353,14 @@ pin and others near the launching register, and the worst address paths have onl
 the pin. The worst hold slack of both revisions lies on these inputs at the fast corner, +0.068 ns (base) and
 +0.051 ns (reduced), as runs/timing-signoff-4.rst lists.
 
-=====================  ================  ==============================================
-interface              budget outside    inside the block, slow corner
-=====================  ================  ==============================================
-hit bus, marker, reset 3.3 ns input      4.77 ns to the pin register (8.32 - 3.3 - 0.25)
-command stream         10 ns input       14.7 ns to the pin register on ``cmd_clk``
-trigger word           3.7 ns output     4.37 ns from the clock edge to the pin
-readout record         4.5 ns output     3.57 ns from the clock edge to the pin
-=====================  ================  ==============================================
+======================  ================  ==============================================
+interface               budget outside    inside the block, slow corner
+======================  ================  ==============================================
+hit bus, marker, reset  3.3 ns input      4.77 ns to the pin register (8.32 - 3.3 - 0.25)
+command stream          10 ns input       14.7 ns to the pin register on ``cmd_clk``
+trigger word            3.7 ns output     4.37 ns from the clock edge to the pin
+readout record          4.5 ns output     3.57 ns from the clock edge to the pin
+======================  ================  ==============================================
 
 Every input is driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and the readout record 20 fF. In ``shift`` every port
 has 16 ns outside the block.

@@ -26,20 +26,20 @@ Runs
 Overflow in tracks at the first global route, setup slack and wire length after global-route repair, for placement
 seeds 1, 2 and 3. Seed 1 is the flow's own.
 
-==================================================  ==================  ===================  ====================
-setting                                             overflow            setup (ns)           wire (mm)
-==================================================  ==================  ===================  ====================
-base-8 flow                                         659, 800, 1,162     0.965, 0.880, 0.964  4.40, 4.28, 4.36
-read side held beside each SRAM                     867, 1,043          0.960, 0.958         4.31, 4.33
-read side, row N gaps and the strip 29 um wide      1,514, 347, 867     0.944, 0.925, 0.962  4.34, 4.40, 4.41
-row N gaps and the strip 29 um wide                 1,029               0.876                4.34
-pair over column 0, row N's first gap 58 um         2,631               0.880                4.29
-read side, every crossbar in the west region        1,433               0.764                4.83
-reserve 0.4 on Metal2 and 0.3 on Metal3             86, 127, 112        0.965, 1.011, 1.020  4.28, 4.23, 4.31
-the same with the read side beside each SRAM        86, 50, 68          1.028, 0.953, 0.886  4.24, 4.32, 4.35
-the same with the pair 9.6 um further west          190, 819, 1,225     0.880, 0.872, -0.206 4.11, 4.05, 4.14
-the same with a third of the rows at row N's end    252, 131, 85        0.669, 0.964, 0.941  4.35, 4.28, 4.37
-==================================================  ==================  ===================  ====================
+==================================================  ==================  ====================  ====================
+setting                                             overflow            setup (ns)            wire (mm)
+==================================================  ==================  ====================  ====================
+base-8 flow                                         659, 800, 1,162     0.965, 0.880, 0.964   4.40, 4.28, 4.36
+read side held beside each SRAM                     867, 1,043          0.960, 0.958          4.31, 4.33
+read side, row N gaps and the strip 29 um wide      1,514, 347, 867     0.944, 0.925, 0.962   4.34, 4.40, 4.41
+row N gaps and the strip 29 um wide                 1,029               0.876                 4.34
+pair over column 0, row N's first gap 58 um         2,631               0.880                 4.29
+read side, every crossbar in the west region        1,433               0.764                 4.83
+reserve 0.4 on Metal2 and 0.3 on Metal3             86, 127, 112        0.965, 1.011, 1.020   4.28, 4.23, 4.31
+the same with the read side beside each SRAM        86, 50, 68          1.028, 0.953, 0.886   4.24, 4.32, 4.35
+the same with the pair 9.6 um further west          190, 819, 1,225     0.880, 0.872, -0.206  4.11, 4.05, 4.14
+the same with a third of the rows at row N's end    252, 131, 85        0.669, 0.964, 0.941   4.35, 4.28, 4.37
+==================================================  ==================  ====================  ====================
 
 The read-side region held each slot's 64 read registers, its code register and the code register's fan-in (119
 cells a slot) in a strip 30.24 um deep along the SRAM's pin edge. It was neither better nor worse than free
@@ -65,7 +65,7 @@ figure                      base-8        base-10       reduced-8       reduced-
 overflow (tracks)           659           184           989             186
 setup after repair          0.965 ns      0.959 ns      1.021 ns        1.022 ns
 detailed-route markers      0             0             0               0
-final setup, hold           0.962, 0.071  0.970, 0.071  1.023, 0.078   1.023, 0.081
+final setup, hold           0.962, 0.071  0.970, 0.071  1.023, 0.078    1.023, 0.081
 ==========================  ============  ============  ==============  ==============
 
 About 185 tracks remain on each revision, all vertical. Some 60% lie in the 9.9 um strip between the pair and the
