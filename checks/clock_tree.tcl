@@ -32,6 +32,7 @@ unset_timing_derate
 read_spef $::env(CLOCK_SPEF)
 
 set clocks {clk cmd_clk}
+set register_arrivals {}
 set sram_count 8
 set sections {}
 proc section {name lines} {
@@ -97,6 +98,7 @@ foreach clock $clocks {
             lappend missing [get_full_name $pin]
         } else {
             lappend values $value
+            dict lappend register_arrivals $clock [list $value $pin]
         }
     }
     if {[llength $missing] > 0} {
@@ -115,6 +117,90 @@ foreach clock $clocks {
 }
 if {[llength $lines] == 1 + [llength $clocks]} {
     section "insertion delay at the register clock pins" $lines
+}
+
+# the latest leaf cells of each tree, with the gate above them and the net on their way from the port whose route
+# runs furthest over its span, which marks a detour round the SRAMs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_pin_names {}
+foreach pin $tree_pins {
+    dict set tree_pin_names [get_full_name $pin] 1
+}
+set leaf_count 5
+set leaf_faults [llength $faults]
+set lines [list [format "%-8s  %-22s  %5s  %9s  %-22s  %9s  %7s  %s" clock leaf sinks "latest ns" \
+    "most detoured net" "routed um" "span um" gate]]
+foreach clock $clocks {
+    if {![dict exists $register_arrivals $clock]} {
+        fail "$clock: no register clock arrivals for its latest leaf cells"
+        continue
+    }
+    set leaves {}
+    foreach entry [lsort -real -decreasing -index 0 [dict get $register_arrivals $clock]] {
+        lassign $entry value pin
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            fail "[get_full_name $pin] has no driving cell"
+            break
+        }
+        set leaf [get_full_name [get_property $driver instance]]
+        if {![dict exists $leaves $leaf]} {
+            if {[dict size $leaves] == $leaf_count} {
+                break
+            }
+            dict set leaves $leaf [list $value $pin]
+        }
+    }
+
+    dict for {leaf entry} $leaves {
+        lassign $entry value pin
+        set leaf_sinks [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "is_register_clock"]]
+        set gate none
+        set detour {}
+        while 1 {
+            set net [get_nets -of_objects $pin]
+            set db_net [$block findNet [get_full_name $net]]
+            if {$db_net eq "NULL"} {
+                fail "net [get_full_name $net] of the $clock tree is not in the database"
+                break
+            }
+            set wire [$db_net getWire]
+            set routed [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+            set box [$db_net getTermBBox]
+            set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+            if {$detour eq "" || $routed - $span > [lindex $detour 1] - [lindex $detour 2]} {
+                set detour [list [get_full_name $net] $routed $span]
+            }
+
+            # up to the cell that drives the net, and on from its input on the tree
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] == 0} {
+                break
+            }
+            set inst [get_property $driver instance]
+            if {$gate eq "none" && [get_property [get_property $inst liberty_cell] is_clock_gate]} {
+                set gate [get_full_name $inst]
+            }
+            set pin ""
+            foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+                if {[dict exists $tree_pin_names [get_full_name $input]]} {
+                    set pin $input
+                }
+            }
+            if {$pin eq ""} {
+                fail "tree cell [get_full_name $inst] has no clock input on the $clock tree"
+                break
+            }
+        }
+        if {$detour ne ""} {
+            lappend lines [format "%-8s  %-22s  %5d  %9.3f  %-22s  %9.0f  %7.0f  %s" $clock $leaf \
+                $leaf_sinks $value {*}$detour $gate]
+        }
+    }
+}
+if {[llength $faults] == $leaf_faults} {
+    section "latest leaf cells" $lines
 }
 
 # each SRAM clock against the registers that capture its read data, found from its A_DOUT pins
@@ -281,6 +367,7 @@ if {[llength $lines] == 1 + [dict size $gates]} {
 # the report, which must hold every section
 set required {
     "insertion delay at the register clock pins"
+    "latest leaf cells"
     "SRAM clock against its read registers"
     "worst clock slew"
     "tree buffers"

@@ -155,8 +155,9 @@ target                 what it checks
                        revisions, and the south pins in the same order and x positions
 ``prove-survivors``    the proofs that the two surviving mutants cannot be seen at the ports (see `Mutants`_)
 ``clock-report``       insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
-                       revision at the slow and fast corners with the sign-off's parasitics, and every SRAM clock
-                       no later than the earliest of its 64 read registers
+                       revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
+                       cells of each tree with the most detoured net on their way, and every SRAM clock no later
+                       than the earliest of its 64 read registers
 ``check-handoff``      each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
                        the handed-off netlist against the layout's own, every view of both modes linked and timed
                        under a small top, the slack of every mode and corner within 10 ps of the sign-off report,
