@@ -40,8 +40,8 @@ reduced-10 has the same fault in the slot of ``phi_slot[3]``, the pair's lower S
 2.235 ns).
 
 The late registers cost no setup. In base-10 the window register with the latest clock has +6.91 ns of setup slack
-from its crossbar and +3.15 ns to the code register of its slot. Its hold path from the crossbar carries four hold
-cells.
+from its crossbar and +3.15 ns to the code register of its slot (slow corner, without derates). Its hold path from
+the crossbar carries four hold cells.
 
 The new layouts
 ---------------
@@ -77,8 +77,9 @@ Settings tried
 --------------
 
 Each setting was run from the placement of 6a19a6a through the tree, global routing, detailed routing and the final
-stage, and its clock tree measured with the sign-off's parasitics. Setup and hold are the flow's own final figures.
-The overflow is that of the first global route, in tracks.
+stage, and its clock tree measured with the sign-off's parasitics. Detailed routing took about a minute, so every
+setting that reached global routing with a sensible tree was routed. Setup and hold are the flow's own final
+figures. The overflow is that of the first global route, in tracks.
 
 ==============================================  ==================  ======  ============  ========  ================
 setting (base revision)                         clk min/mean/max    spread  setup, hold   overflow  reduced spread
