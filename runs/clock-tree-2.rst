@@ -3,7 +3,7 @@ clock-tree-2: the late sinks of clk
 
 At the slow corner of base-10 the ``clk`` registers spread over 0.548 ns, against 0.267 ns in reduced-10. These runs
 looked for the late sinks and their cause, on base-10 and reduced-10 and on both revisions built again at commit
-6a19a6a (synthesis on the layout flow's Liberty, flow unchanged), and tried nine settings of the tree on the new
+6a19a6a (synthesis on the layout flow's Liberty, flow unchanged), and tried ten settings of the tree on the new
 placement. Figures are rising arrivals without derates, from ``make clock-report`` with the sign-off's parasitics
 unless a row says otherwise.
 
@@ -92,14 +92,18 @@ double spacing on clock nets over 300 um        1.670/1.747/1.999   0.329   0.99
 clock gates held where placement put them       1.743/1.813/2.037   0.294   1.019, 0.063  16        0.511 (3)
 a branch of its own for each side of the stack  1.958/2.030/2.218   0.260   0.741, 0.080  19        not run
 tree evened out after the first global route    1.933/2.011/2.191   0.258   0.951, 0.066  14        not run
+cells across the stack moved to their own side  the flow's tree     ..      0.921, 0.076  14        0.434 (6)
 ``-distance_between_buffers 600``               max 2.308 (4)       ..      not routed    19        not run
 ``-distance_between_buffers 200``               min 4.624 (5)       ..      not routed    ..        not run
 ==============================================  ==================  ======  ============  ========  ================
 
 (1) At the fast corner the SRAM clock of ``eta_slot[3]`` arrives 0.048 ns after its earliest read register. (2) The
 least SRAM margin at the fast corner is 0.002 ns. (3) At the fast corner the SRAM clock of ``eta_slot[0]`` arrives
-0.022 ns after its earliest read register. (4) At global routing, against 1.828 ns for the flow's tree. (5) At the tree
-stage, against 1.633 ns for the flow's tree by the same estimate, with 32 levels.
+0.022 ns after its earliest read register. (4) At global routing, against 1.828 ns for the flow's tree. (5) At the
+tree stage, against 1.633 ns for the flow's tree by the same estimate, with 32 levels. (6) None of the 13 base
+cells had a driver of its branch on its own side within 30 ps, so the base tree did not change. Six reduced cells
+moved, the latest sink came 0.094 ns earlier, the earliest 0.128 ns earlier, and the worst slew in the tree rose to
+0.860 ns.
 
 The flow leaves the default, double spacing on the nets of the upper half of the levels. Double spacing on every
 tree net above the leaves halved the base spread, because the router then took the trunk net to the gate through the
@@ -110,9 +114,11 @@ put them kept this gate south of the stack, which moved the crossing from the tr
 north half of its registers became the latest. A buffer for each side of the stack at the port, and the
 place-and-route tool's own repair of the tree after the first global route, evened the tree by delaying every other
 sink, and raised the latest sink by 0.17 to 0.20 ns. The buffers at the port also cost 0.18 ns of setup. The
-distance limit chained buffers along every branch. A bound on the tree's total skew was not tried, because that skew
-includes the deliberate lead of the SRAM clocks (0.17 to 0.70 ns at the slow corner), which the SRAM read paths
-need.
+distance limit chained buffers along every branch. Moving each tree cell whose net from its driver meets SRAMs on
+both ways round onto a cell of the same branch and arrival on its own side (a script after the tree) found no such
+cell in the base revision, and in the reduced one the new nets were up to 1,060 um long and slow. A bound on the
+tree's total skew was not tried, because that skew includes the deliberate lead of the SRAM clocks (0.17 to 0.70 ns
+at the slow corner), which the SRAM read paths need.
 
 No setting is kept, and flow/cts.tcl is unchanged. The late sinks come from where the placer puts the sinks of one
 branch, on both sides of the SRAM stack, and from the tree builder's straight-wire estimate of a crossing. Neither is a
