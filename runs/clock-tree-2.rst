@@ -121,10 +121,10 @@ tree's total skew was not tried, because that skew includes the deliberate lead 
 at the slow corner), which the SRAM read paths need.
 
 No setting is kept, and flow/cts.tcl is unchanged. The late sinks come from where the placer puts the sinks of one
-branch, on both sides of the SRAM stack, and from the tree builder's straight-wire estimate of a crossing. Neither is a
-setting of the tree. Which sinks straddle the stack changes with every placement, so the placement now being changed
-for congestion will show other late leaves. A placement that keeps each clock gate's registers, and the pair's slot
-registers, on one side of the stack would remove the crossings.
+branch, on both sides of the SRAM stack, and from the tree builder's straight-wire estimate of a crossing. Neither
+is a setting of the tree. Which sinks straddle the stack changes with every placement, so a placement changed for
+congestion will show other late leaves, which the clock report names. A placement that keeps each clock gate's
+registers, and the pair's slot registers, on one side of the stack would remove the crossings.
 
 Clock trees of the new layouts
 ------------------------------
