@@ -187,9 +187,9 @@ flop whose clock reaches neither clock port, so a spare that a change takes into
 pattern. ``make spares-report-negative`` shows the check failing on two copies of the routed base revision, one
 with a spare driving an input of the logic and one with a spare input left open.
 
-The logic groups follow each revision's own placement, so run spares-3 has 209 spares (11 of them flops) in 18
-groups in the base revision and 233 (13 flops) in 20 groups in the reduced one, with 72 and 82 tie cells. The tables
-below are generated from the lists of that run (``make spares-tables RUN=spares-3``).
+The logic groups follow each revision's own placement, so the layouts of release 1.1 have 221 spares (12 of them
+flops) in 19 groups in the base revision and 233 (13 flops) in 20 groups in the reduced one, with 77 and 82 tie
+cells. The tables below are generated from the lists of those layouts (``make spares-tables RUN=release-1.1``).
 
 .. include:: spares_base.rst
 
