@@ -128,7 +128,7 @@ With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM 
 The scripts size the outline from the synthesized netlist and the growth measured on routed runs (12% from the scanned
 netlist to the routed layout). At ``NUM_SLOTS`` = 4 the die is 3026.88 by 1897.56 um with a notch of 1513.44 by
 948.78 um, and the core stands 9.6 um inside it in x and 7.56 um in y. The L-shaped core is 4.226 mm2, and the routed
-base revision fills 43.64% of it with 0.643 mm2 of standard cells and 1.201 mm2 of SRAM (run base-10). W is below the
+base revision fills 43.67% of it with 0.645 mm2 of standard cells and 1.201 mm2 of SRAM (release 1.1). W is below the
 3.23 mm at which a four-step strip stops removing 8% of the core.
 
 The SRAMs stand in three groups. Row S holds three along the south edge, MX with pins north, aligned to the east
@@ -190,7 +190,7 @@ The south edge moves north by a whole multiple of 30.24 um, which is eight rows 
 63 tracks of 0.48 um, so rows and tracks keep the base origin and every kept pin stays on the routing grid. The smallest
 such move that removes at least 8% of the core is four multiples, 120.96 um: at W = 3.17 mm it removes
 0.383 mm2, or 8.2% of 4.70 mm2. On the measured outline it removes 8.6%, leaving a core of 3.862 mm2, which the
-routed reduced revision fills to 47.78% (run reduced-10). Row S moves north with the edge, and the south channel
+routed reduced revision fills to 47.93% (release 1.1). Row S moves north with the edge, and the south channel
 narrows to about 0.45 mm.
 
 Because the move is a whole number of steps, the removed share jumps as H grows. Above H of about 2.02 mm (W of
@@ -218,7 +218,7 @@ Clock tree
 tree. The tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, with leaf clusters of at
 most eight sinks, because the kit's fanout limit of 8 binds clock nets too. ``cmd_clk`` has a tree of its own over
 the configuration path. The placer spreads that path's 426 ``cmd_clk`` registers over about 1.3 by 1.1 mm in the
-middle of the L, away from the notch, so this tree has 7 to 9 levels against 10 to 11 for ``clk``.
+middle of the L, away from the notch, so this tree has 5 to 6 levels against 9 to 10 for ``clk``.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``.
 There are 40. On ``clk`` they serve the registers of each beat, the layer delay and frame registers of the pivot and
@@ -232,40 +232,50 @@ arrival at the 64 registers that its ``A_DOUT`` pins reach. ``make clock-report`
 and fails otherwise. ``make clock-report-negative`` shows it failing on a copy of the base revision with one SRAM
 clock pin taken off its net, and on one with that pin behind four delay cells.
 
-The figures below come from ``make clock-report`` on runs base-10 and reduced-10. The margin is the earliest read
-register's arrival minus the SRAM's, and the spread is the latest register arrival minus the earliest. The layout's
-own nominal SPEF gives 7 to 13% less insertion delay than the sign-off's parasitics used here.
+The figures below come from ``make clock-report`` on the layouts of release 1.1 (runs/release-1.1.rst). The margin is
+the earliest read register's arrival minus the SRAM's, and the spread is the latest register arrival minus the
+earliest. The layout's own nominal SPEF gives 7 to 13% less insertion delay than the sign-off's parasitics used here.
 
 ==========================================  ==============  ==============  ==============  ==============
-figure, ns                                  base-10 slow    base-10 fast    reduced-10      reduced-10
-                                                                            slow            fast
+figure, ns                                  base slow       base fast       reduced slow    reduced fast
 ==========================================  ==============  ==============  ==============  ==============
-``clk`` insertion delay, min                1.687           0.771           2.021           0.870
-``clk`` insertion delay, mean               1.767           0.809           2.099           0.920
-``clk`` insertion delay, max                2.235           1.144           2.288           1.061
-``clk`` spread                              0.548           0.372           0.267           0.191
-``cmd_clk`` insertion delay, min            1.296           0.575           1.354           0.644
-``cmd_clk`` insertion delay, mean           1.313           0.590           1.374           0.655
-``cmd_clk`` insertion delay, max            1.382           0.637           1.449           0.702
-``cmd_clk`` spread                          0.086           0.062           0.095           0.058
-SRAM ``A_CLK`` arrivals                     1.057 to 1.582  0.527 to 0.762  1.366 to 1.928  0.614 to 0.872
-least SRAM margin on its read registers     0.159           0.061           0.172           0.071
-worst slew at a register or SRAM clock pin  0.103           0.043           0.110           0.045
-worst slew inside the trees                 0.447           0.317           0.356           0.251
+``clk`` insertion delay, min                1.686           0.686           1.673           0.677
+``clk`` insertion delay, mean               1.755           0.749           1.755           0.758
+``clk`` insertion delay, max                1.850           0.831           1.986           0.895
+``clk`` spread                              0.165           0.145           0.313           0.218
+``cmd_clk`` insertion delay, min            1.033           0.462           0.952           0.395
+``cmd_clk`` insertion delay, mean           1.049           0.471           0.960           0.407
+``cmd_clk`` insertion delay, max            1.095           0.479           0.967           0.411
+``cmd_clk`` spread                          0.062           0.017           0.015           0.016
+SRAM ``A_CLK`` arrivals                     1.016 to 1.373  0.441 to 0.577  0.989 to 1.402  0.431 to 0.615
+least SRAM margin on its read registers     0.380           0.149           0.304           0.128
+worst slew at a register or SRAM clock pin  0.097           0.041           0.104           0.042
+worst slew inside the trees                 0.290           0.199           0.332           0.226
 ==========================================  ==============  ==============  ==============  ==============
 
 All eight SRAM clocks arrive ahead of their read registers in both revisions at both corners. Levels count the
-cells from the clock port to the deepest register, clock gates included. The SRAM clock pins lie 8 levels deep in
-base-10 and 9 in reduced-10, which keep the placement and trees of base-8 and reduced-8.
+cells from the clock port to the deepest register, clock gates included. The SRAM clock pins lie 7 levels deep in
+the base revision and 8 in the reduced one. The registers include the spare flops (12 and 13).
 
 ==========  ===========  =======  ======  =====  =====  ======  =====
 revision    clock        buffers  buf_16  buf_8  buf_4  levels  gates
 ==========  ===========  =======  ======  =====  =====  ======  =====
-base-10     ``clk``      1,135    61      197    877    11      35
-base-10     ``cmd_clk``  119      23      85     11     9       5
-reduced-10  ``clk``      1,157    60      209    888    10      35
-reduced-10  ``cmd_clk``  116      42      73     1      7       5
+base        ``clk``      1,138    67      216    855    9       35
+base        ``cmd_clk``  112      20      32     60     6       5
+reduced     ``clk``      1,222    77      313    832    10      35
+reduced     ``cmd_clk``  105      23      78     4      5       5
 ==========  ===========  =======  ======  =====  =====  ======  =====
+
+The latest sinks are those whose tree net must cross the SRAM stack of row N and the pair. The tree builder plans
+each net as a straight wire, but the router can only take it through a gap of row N or round its west end, at two to
+four times its span, so the leaves behind it come late (runs/clock-tree-2.rst). In release 1.0 the latest ``clk``
+sinks of the base revision were the 64 window registers behind ``eta_slot[3].u_slot``'s gate, whose registers lay on
+both sides of the stack, and the spread was 0.548 ns at the slow corner. With the pair's slots held in their gap
+during placement (runs/congestion-2.rst) those registers stay on one side, and the spread is 0.165 ns. In the reduced
+revision the latest sink is a single frame register behind the framer's confirm gate, whose branch is routed
+2,047 um for a span of 605 um. No setting of the tree builder removed the detours in both revisions, so the tree
+settings are those of release 1.0, and ``make clock-report`` lists the five latest leaves of each tree with the net
+on their way that runs furthest over its span.
 
 Scan
 ----
