@@ -97,19 +97,19 @@ insertion delay and spread below when it balances its own registers against the 
 block's constraints count from the mean arrival at its registers, which is the arrival at the pin plus the mean
 insertion delay.
 
-The figures come from ``make clock-report`` on runs base-10 and reduced-10, with the sign-off's parasitics for each
+The figures come from ``make clock-report`` on the layouts of release 1.1, with the sign-off's parasitics for each
 corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the spread is the latest
-arrival minus the earliest. The largest insertion delay is 2.288 ns on ``clk`` (reduced-10, slow), and the largest
-spread 0.548 ns (base-10, slow).
+arrival minus the earliest. The largest insertion delay is 1.986 ns on ``clk`` (reduced, slow), and the largest
+spread 0.313 ns (reduced, slow).
 
 ==========  ======  =====================  ===========  =====================  ===========
 revision    corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
                     max (ns)               spread (ns)  mean, max (ns)         spread (ns)
 ==========  ======  =====================  ===========  =====================  ===========
-base-10     slow    1.687, 1.767, 2.235    0.548        1.296, 1.313, 1.382    0.086
-base-10     fast    0.771, 0.809, 1.144    0.372        0.575, 0.590, 0.637    0.062
-reduced-10  slow    2.021, 2.099, 2.288    0.267        1.354, 1.374, 1.449    0.095
-reduced-10  fast    0.870, 0.920, 1.061    0.191        0.644, 0.655, 0.702    0.058
+base        slow    1.686, 1.755, 1.850    0.165        1.033, 1.049, 1.095    0.062
+base        fast    0.686, 0.749, 0.831    0.145        0.462, 0.471, 0.479    0.017
+reduced     slow    1.673, 1.755, 1.986    0.313        0.952, 0.960, 0.967    0.015
+reduced     fast    0.677, 0.758, 0.895    0.218        0.395, 0.407, 0.411    0.016
 ==========  ======  =====================  ===========  =====================  ===========
 
 Beat alignment
