@@ -25,7 +25,7 @@ endef
 
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
 HANDOFF_CHECKS := checks/abstract.tcl checks/handoff_netlist.tcl checks/handoff_link.tcl checks/handoff_slack.tcl \
-    checks/handoff_timing.tcl
+    checks/handoff_timing.tcl checks/annotation.tcl
 
 .PHONY: check-handoff check-handoff-negative
 

@@ -17,13 +17,13 @@ read_sdc $folder/hoopoe_cm_${mode}_$role.sdc
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 # every endpoint constrained and every net annotated
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks}
 set unconstrained [string trim $unconstrained]
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "cannot read the parasitic annotation report:\n$annotation"
-}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+lassign [unannotated_loaded $annotation] unannotated open_outputs
 
 # every path between two clocks ends under a crossing bound, and none of them has a hold check
 set crossings 0
@@ -47,6 +47,7 @@ foreach from [all_clocks] {
 
 puts [format "handoff timing: %s %s setup %.6f hold %.6f unannotated %d crossings %d" $mode $corner \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $unannotated $crossings]
+puts "handoff timing: $open_outputs drivers without load and without parasitics left out"
 if {$unconstrained ne ""} {
     puts "handoff timing: FAIL $mode $corner is not fully constrained:\n$unconstrained"
 }

@@ -7,7 +7,7 @@ TIMING_CORNERS := slow fast
 timing-paths: $(foreach revision,$(CHECK_REVISIONS),timing-paths-$(revision))
 
 $(foreach revision,$(CHECK_REVISIONS),timing-paths-$(revision)): timing-paths-%: $(BUILD)/layout/%/8_final.odb \
-    checks/timing_paths.tcl checks/timing_paths.py
+    checks/timing_paths.tcl checks/timing_paths.py checks/annotation.tcl
 	@rm -rf $(TIMING_PATHS_DIR)/$*
 	@for corner in $(TIMING_CORNERS); do \
 	    folder=$(TIMING_PATHS_DIR)/$*/$$corner; \

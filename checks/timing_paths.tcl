@@ -27,19 +27,16 @@ foreach mode {func shift} {
 set_mode func
 read_spef $build_dir/8_final.spef
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 # a driver without parasitics would be timed as an ideal wire
 file mkdir $report_dir
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
 set annotation [open $report_dir/annotation.rpt]
-set counts {}
-foreach line [split [read $annotation] "\n"] {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-        dict set counts $kind $count
-    }
-}
+lassign [unannotated_loaded [read $annotation]] unannotated open_outputs
 close $annotation
-if {[dict size $counts] != 2 || [dict get $counts unannotated] + [dict get $counts "partially unannotated"] > 0} {
-    error "parasitics missing or their count not found, see $report_dir/annotation.rpt"
+if {$unannotated > 0} {
+    error "parasitics missing on $unannotated drivers, see $report_dir/annotation.rpt"
 }
 
 # setup at the slow corner in func; hold at both corners in func and shift, and in shift also the worst hold
