@@ -215,7 +215,10 @@ Clock tree
 ----------
 
 ``clk`` enters at the notch's west edge and is balanced over the L from there, with the SRAM clock pins in the same
-tree. The tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, with leaf clusters of at
+tree. A ``sg13g2_buf_16`` beside each clock pin (``clkbuf_pin_clk``, ``clkbuf_pin_cmd_clk``) drives the tree, so the
+pin carries one buffer input and a short wire. Without it the tree builder put the root buffer of ``clk`` at the
+middle of the level below, 950 um from the pin, and the pin carried 0.11 pF of wire, which a lumped pin load in the
+timing views cannot stand for. The tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, with leaf clusters of at
 most eight sinks, because the kit's fanout limit of 8 binds clock nets too. ``cmd_clk`` has a tree of its own over
 the configuration path. The placer spreads that path's 426 ``cmd_clk`` registers over about 1.3 by 1.1 mm in the
 middle of the L, away from the notch, so this tree has 5 to 6 levels against 9 to 10 for ``clk``.
