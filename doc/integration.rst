@@ -99,17 +99,17 @@ insertion delay.
 
 The figures come from ``make clock-report`` on the layouts of release 1.1, with the sign-off's parasitics for each
 corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the spread is the latest
-arrival minus the earliest. The largest insertion delay is 1.986 ns on ``clk`` (reduced, slow), and the largest
-spread 0.313 ns (reduced, slow).
+arrival minus the earliest. The largest insertion delay is 2.448 ns on ``clk`` (reduced, slow), and the largest
+spread 0.389 ns (base, slow). Each clock pin drives one ``sg13g2_buf_16`` beside it, which drives the tree.
 
 ==========  ======  =====================  ===========  =====================  ===========
 revision    corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
                     max (ns)               spread (ns)  mean, max (ns)         spread (ns)
 ==========  ======  =====================  ===========  =====================  ===========
-base        slow    1.686, 1.755, 1.850    0.165        1.033, 1.049, 1.095    0.062
-base        fast    0.686, 0.749, 0.831    0.145        0.462, 0.471, 0.479    0.017
-reduced     slow    1.673, 1.755, 1.986    0.313        0.952, 0.960, 0.967    0.015
-reduced     fast    0.677, 0.758, 0.895    0.218        0.395, 0.407, 0.411    0.016
+base        slow    1.691, 1.748, 2.080    0.389        1.121, 1.139, 1.210    0.088
+base        fast    0.766, 0.817, 1.053    0.287        0.509, 0.520, 0.552    0.043
+reduced     slow    2.071, 2.172, 2.448    0.377        0.924, 0.938, 0.950    0.026
+reduced     fast    0.925, 0.988, 1.147    0.222        0.398, 0.417, 0.424    0.026
 ==========  ======  =====================  ===========  =====================  ===========
 
 Beat alignment

@@ -221,7 +221,7 @@ middle of the level below, 950 um from the pin, and the pin carried 0.11 pF of w
 timing views cannot stand for. The tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, with leaf clusters of at
 most eight sinks, because the kit's fanout limit of 8 binds clock nets too. ``cmd_clk`` has a tree of its own over
 the configuration path. The placer spreads that path's 426 ``cmd_clk`` registers over about 1.3 by 1.1 mm in the
-middle of the L, away from the notch, so this tree has 5 to 6 levels against 9 to 10 for ``clk``.
+middle of the L, away from the notch, so this tree has 6 to 7 levels against 10 for ``clk``.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``.
 There are 40. On ``clk`` they serve the registers of each beat, the layer delay and frame registers of the pivot and
@@ -242,31 +242,31 @@ earliest. The layout's own nominal SPEF gives 7 to 13% less insertion delay than
 ==========================================  ==============  ==============  ==============  ==============
 figure, ns                                  base slow       base fast       reduced slow    reduced fast
 ==========================================  ==============  ==============  ==============  ==============
-``clk`` insertion delay, min                1.686           0.686           1.673           0.677
-``clk`` insertion delay, mean               1.755           0.749           1.755           0.758
-``clk`` insertion delay, max                1.850           0.831           1.986           0.895
-``clk`` spread                              0.165           0.145           0.313           0.218
-``cmd_clk`` insertion delay, min            1.033           0.462           0.952           0.395
-``cmd_clk`` insertion delay, mean           1.049           0.471           0.960           0.407
-``cmd_clk`` insertion delay, max            1.095           0.479           0.967           0.411
-``cmd_clk`` spread                          0.062           0.017           0.015           0.016
-SRAM ``A_CLK`` arrivals                     1.016 to 1.373  0.441 to 0.577  0.989 to 1.402  0.431 to 0.615
-least SRAM margin on its read registers     0.380           0.149           0.304           0.128
-worst slew at a register or SRAM clock pin  0.097           0.041           0.104           0.042
-worst slew inside the trees                 0.290           0.199           0.332           0.226
+``clk`` insertion delay, min                1.691           0.766           2.071           0.925
+``clk`` insertion delay, mean               1.748           0.817           2.172           0.988
+``clk`` insertion delay, max                2.080           1.053           2.448           1.147
+``clk`` spread                              0.389           0.287           0.377           0.222
+``cmd_clk`` insertion delay, min            1.121           0.509           0.924           0.398
+``cmd_clk`` insertion delay, mean           1.139           0.520           0.938           0.417
+``cmd_clk`` insertion delay, max            1.210           0.552           0.950           0.424
+``cmd_clk`` spread                          0.088           0.043           0.026           0.026
+SRAM ``A_CLK`` arrivals                     1.047 to 1.450  0.509 to 0.689  1.460 to 1.778  0.687 to 0.875
+least SRAM margin on its read registers     0.274           0.119           0.363           0.138
+worst slew at a register or SRAM clock pin  0.129           0.050           0.096           0.042
+worst slew inside the trees                 0.342           0.236           0.401           0.282
 ==========================================  ==============  ==============  ==============  ==============
 
 All eight SRAM clocks arrive ahead of their read registers in both revisions at both corners. Levels count the
-cells from the clock port to the deepest register, clock gates included. The SRAM clock pins lie 7 levels deep in
-the base revision and 8 in the reduced one. The registers include the spare flops (12 and 13).
+cells from the clock port to the deepest register, clock gates and the pin buffer included. The SRAM clock pins lie
+8 levels deep in both revisions. The registers include the spare flops.
 
 ==========  ===========  =======  ======  =====  =====  ======  =====
 revision    clock        buffers  buf_16  buf_8  buf_4  levels  gates
 ==========  ===========  =======  ======  =====  =====  ======  =====
-base        ``clk``      1,138    67      216    855    9       35
-base        ``cmd_clk``  112      20      32     60     6       5
-reduced     ``clk``      1,222    77      313    832    10      35
-reduced     ``cmd_clk``  105      23      78     4      5       5
+base        ``clk``      1,151    86      293    772    10      35
+base        ``cmd_clk``  107      26      61     20     7       5
+reduced     ``clk``      1,225    71      232    922    10      35
+reduced     ``cmd_clk``  104      24      75     5      6       5
 ==========  ===========  =======  ======  =====  =====  ======  =====
 
 The latest sinks are those whose tree net must cross the SRAM stack of row N and the pair. The tree builder plans
@@ -274,11 +274,13 @@ each net as a straight wire, but the router can only take it through a gap of ro
 four times its span, so the leaves behind it come late (runs/clock-tree-2.rst). In release 1.0 the latest ``clk``
 sinks of the base revision were the 64 window registers behind ``eta_slot[3].u_slot``'s gate, whose registers lay on
 both sides of the stack, and the spread was 0.548 ns at the slow corner. With the pair's slots held in their gap
-during placement (runs/congestion-2.rst) those registers stay on one side, and the spread is 0.165 ns. In the reduced
-revision the latest sink is a single frame register behind the framer's confirm gate, whose branch is routed
-2,047 um for a span of 605 um. No setting of the tree builder removed the detours in both revisions, so the tree
-settings are those of release 1.0, and ``make clock-report`` lists the five latest leaves of each tree with the net
-on their way that runs furthest over its span.
+during placement (runs/congestion-2.rst) those registers stay on one side. The latest leaves of release 1.1 hang on
+other detoured branches: in the base revision seven leaves behind ``clknet_7_46__f_clknet_pin_clk``, routed
+2,194 um for a span of 753 um (spread 0.389 ns), and in the reduced revision a frame register behind the framer's
+confirm gate and the leaves behind ``clknet_3_1__f_clknet_pin_clk``, routed 3,270 um for 1,360 um (spread
+0.377 ns). No setting of the tree builder removed the detours in both revisions, so the tree settings are those of
+release 1.0, and ``make clock-report`` lists the five latest leaves of each tree with the net on their way that runs
+furthest over its span.
 
 Scan
 ----
