@@ -1,5 +1,153 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of hoopoe-cm is the commit tagged ``v1.1``. It is an integration respin of release 1.0 with the RTL
+unchanged: one set of cell views for every step, timing views of both modes, spare cells, a placement that leaves the
+router margin, a buffer beside each clock pin, a pin-access test from the chip, and the sign-off's own netlist in
+the hand-off. Both revisions were built from a clean checkout of commit b265b92 with an empty build folder and signed
+off by ``make signoff`` with ``--record`` (signoff-6), and again with the release bars at the tagged commit, which
+differs from b265b92 only in documents, pictures and run records (runs/release-1.1.rst).
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Cell views. Synthesis and the equivalence check now read the layout flow's copy of the kit's views (cell Liberty
+  0.1.3), as the layout, the sign-off and the hand-off views already did (tools/README.rst lists the file that each
+  step reads). Synthesis maps 25,706 cells in place of 25,854 (runs/liberty-1.rst).
+- Placement. The pair's two slots are held in the gap between the pair during global placement, a soft blockage
+  keeps cells off the turn at the west end of row N, and the density target is 0.4 in place of 0.5. With the new
+  netlist and the old settings the pair's coincidence logic straddled row N and setup read -1.50 ns after the global
+  route's repair (runs/congestion-2.rst).
+- Spare cells. ``flow/spares.tcl`` adds groups of spare gates and flops after global placement (specification,
+  Spare cells, and runs/spares-1.rst).
+- Clock pins. A ``sg13g2_buf_16`` beside each clock pin drives the tree, so the pin's load is one buffer input. In
+  the first clean build of 1.1 (signoff-5) the tree's root buffer stood 950 um from the ``clk`` pin, which carried
+  0.11 pF of wire, and the base revision's views timed its ports up to 28 ps away from its netlist.
+- Timing views. The hand-off carries views of mode ``shift`` beside those of ``func`` at each corner, ``cmd_rst_n``
+  has no arcs, and ``make check-handoff`` times each mode and corner through the views (doc/integration.rst).
+- Hand-off netlist. The hand-off carries the netlist that the sign-off's LVS and timing read, and the hand-off check
+  compares it with the layout's own.
+- Pin access. ``make check-handoff`` routes a chip-level top to every signal pin of each abstract.
+- Clock report. ``make clock-report`` names the five latest leaves of each tree and the net on their way that runs
+  furthest over its span (runs/clock-tree-2.rst).
+
+What ships
+~~~~~~~~~~
+
+``make handoff`` writes the following for each revision into ``build/handoff/REVISION/``, and ``make check-handoff``
+checks each folder with the kit alone. The files are described in doc/integration.rst.
+
+===========================  =====================================================================================
+item                         files
+===========================  =====================================================================================
+layout                       ``hoopoe_cm.gds``, routed DEF ``hoopoe_cm.def``
+abstract                     ``hoopoe_cm.lef``, with the L outline, antenna figures and obstructions
+netlist                      ``hoopoe_cm.v``, the sign-off run's own, without supply pins
+parasitics                   ``hoopoe_cm_slow.spef``, ``_typ.spef``, ``_fast.spef``, the sign-off's own
+timing views                 ``hoopoe_cm_func_CORNER.lib`` and ``hoopoe_cm_shift_CORNER.lib``, slow, typ and fast
+constraints                  ``hoopoe_cm_func_CORNER.sdc`` and ``hoopoe_cm_shift_CORNER.sdc``, standing alone
+report                       ``signoff_report.json`` of the whole sign-off run
+===========================  =====================================================================================
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures from signoff-6, both revisions, with release 1.0's (signoff-4) in parentheses.
+
+==========================================  ==========================  ===================  ===================
+target                                      requirement                 base (1.0)           reduced (1.0)
+==========================================  ==========================  ===================  ===================
+setup, slow corner, 250 ps uncertainty      met at 8.3167 ns            +1.090 (+0.968) ns   +1.140 (+1.028) ns
+hold, slow and fast corners                 met                         +0.027 (+0.068) ns   +0.065 (+0.051) ns
+latency, first beat to trigger word         at most 24 cycles           18 cycles            18 cycles
+throughput                                  one frame every 3 cycles    3.000                3.000
+utilization over the L core                 44% base, at most 48%       43.70% (43.64%)      47.92% (47.78%)
+die area, bounding rectangle                at most 5,765,000 um2       5,743,686 um2        5,377,555 um2
+static IR drop per rail                     at most 2%                  0.044% (0.084%)      0.066% (0.055%)
+DRC, LVS, antennas, router markers          none                        none                 none
+kept-edge pins                              identical to base           reference            289 identical
+power, workload run                         reported                    29.63 (29.24) mW     29.58 (29.08) mW
+==========================================  ==========================  ===================  ===================
+
+=============================================  ===================  ===================
+figure                                         base (1.0)           reduced (1.0)
+=============================================  ===================  ===================
+synthesized cells, without the SRAMs           25,706 (25,854)      25,706 (25,854)
+placed cells                                   33,466 (34,047)      34,018 (33,998)
+overflow at the first global route, tracks     8 (184)              11 (186)
+``clk`` spread, slow corner                    0.389 (0.548) ns     0.377 (0.267) ns
+spare cells, of them flops                     221, 12              233, 13
+=============================================  ===================  ===================
+
+The items of the respin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+1. One set of cell views: closed. Every step reads the layout flow's views. Synthesis gives 25,706 cells (25,854
+   before), and placed setup moved within one draw's spread (runs/liberty-1.rst).
+2. Timing views of both modes: closed in the base revision, open in the reduced one. Views of ``func`` and
+   ``shift`` at three corners give ``scan_en`` and ``test_mode`` arcs in ``shift`` and ``cmd_rst_n`` none, since a
+   Liberty arc cannot carry its ``set_max_delay`` bound. Through the views the base revision's worst port slacks
+   come within 5.0 ps of its netlist's and the sign-off's in every mode and corner. The reduced revision's come
+   within 9.5 ps at the typical and fast corners, but at the slow corner its worst output setup slack reads 13.1 ps
+   low, against the 10 ps that the hand-off check allows, so ``make check-handoff`` fails on it. Its views time
+   every port as if the clock arrived 6 to 13 ps later than the sign-off's timer has it, on a tree whose insertion
+   delay is 2.17 ns, against 1.75 ns in the base revision. Writing the views with the open timer instead put the
+   input hold figures 200 ps off, and no other setting of the view writer was found.
+3. Spare cells: closed, at fewer than asked. 221 and 233 spares in 19 and 20 groups, about 0.65% of the cells rather
+   than 1%, because at 1% the reduced revision was predicted at 48.03% (runs/spares-1.rst). The reduced revision
+   stands at 47.92% with them. Equivalence, the frozen check, scan shift, the four-state reset run and the whole
+   sign-off passed with them in place.
+4. Routing margin: open. The first global route overflows by 8 tracks (base) and 11 (reduced), against 184 and 186,
+   with setup at +1.090 and +1.140 ns after routing and hold met at both corners. No setting tried went below 5
+   tracks on any seed. What remains is through traffic turning round the west end of row N between the channel and
+   the pair, on edges that keep free tracks (runs/congestion-2.rst).
+5. The clock tree's late sinks: named, and fixed in the base revision by placement, not by the tree. The late sinks
+   hang on tree nets that the router takes round the SRAM stack at two to four times their span, which the tree
+   builder does not foresee. Holding the pair's slots in their gap took the window registers of release 1.0's
+   latest leaves to one side of the stack, and the base revision's ``clk`` spread fell from 0.548 to 0.389 ns. In
+   the reduced revision other branches detour the same way, and its spread rose from 0.267 to 0.377 ns. No tree
+   setting of ten tried removed the detours in both revisions (runs/clock-tree-2.rst). Every SRAM clock arrives
+   before its read registers, by at least 0.119 ns.
+6. Pin access from the chip: closed. A top routed from the hand-off folder and the kit alone reaches all 354
+   signal pins of each revision with no router marker, and its negative run fails on an abstract with ``clk``
+   covered.
+7. The hand-off netlist: closed. The hand-off carries the sign-off run's own netlist, and the hand-off check finds it
+   equal to the layout's routed netlist in instances, masters and connections, fill aside.
+
+Open items
+~~~~~~~~~~
+
+No item of the sign-off is open, and signoff/pending holds no row. The following were left out, measured apart, not
+met or found weak, with their reasons.
+
+- Views of the reduced revision. Its slow-corner output setup slack through the views reads 13.1 ps below the
+  netlist's, and ``make check-handoff`` fails on it (item 2).
+- Global routing. 8 and 11 tracks of overflow remain at the first global route (item 4). Detailed routing clears
+  them.
+- Clock tree. The reduced revision's ``clk`` spread is 0.377 ns at the slow corner, above release 1.0's 0.267 ns,
+  because of detoured branches (item 5).
+- Spare cells. About 0.65% of the cells, against the 1% asked, because of the reduced revision's 48%.
+- Reduced utilization. 47.92% leaves 0.08 points under the limit, and cell area moved by up to 14,000 um2 between
+  placement draws (runs/congestion-2.rst), so a later change to the layout may need spares taken out.
+- Hold. The base revision's hold slack is +0.027 ns at the fast corner, from a window register into a read register of
+  ``phi_slot[3]``.
+- Decks. The sign-off leaves the kit's extra DRC rules out of a release over 10,000 cells, as ``[decks]
+  extra_rules = false`` does for every whole run here. They were run apart on the released layouts, with
+  ``--only drc`` (runs/release-1.1.rst).
+- Metal density. The GDS has no metal fill, and the kit's density rules were not checked. Fill belongs to the chip.
+- IR drop. The figure is the block's own drop with ideal supplies on its TopMetal1 straps. The chip grid's drop
+  comes on top.
+- Chip routing. The pin-access test routes only the block's own nets in an empty top, so it says nothing of how
+  crowded the edges get with the chip's wiring.
+- Mutants. The sign-off's draw leaves two survivors, an inverted window clock gate and the allocator's ready flag
+  without a reset. ``make prove-survivors`` proves both invisible at the ports for four slots, with models of the
+  clock gate and the SRAM written for the proof.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of hoopoe-cm is the commit tagged ``v1.0``. It ships the block in two revisions, base and reduced, built
 from one scanned netlist with ``NUM_SLOTS`` = 4. Both were signed off by the whole run of the ``signoff`` command that
@@ -7,7 +155,7 @@ from one scanned netlist with ``NUM_SLOTS`` = 4. Both were signed off by the who
 (runs/release-1.0.rst). The tagged commit differs from the one that signoff-4 built only in documents and run records.
 
 What ships
-----------
+~~~~~~~~~~
 
 ``make handoff`` writes the following for each revision into ``build/handoff/REVISION/``, and ``make check-handoff``
 checks each folder with the kit alone. The files are described in doc/integration.rst.
@@ -28,7 +176,7 @@ The reduced revision moves the south edge north by 120.96 um. Its west, north an
 base revision's, and its south pins keep their x and order (doc/pins_base.rst, doc/pins_reduced.rst).
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Figures from signoff-4, both revisions.
 
@@ -48,7 +196,7 @@ power, workload run                         reported                    29.24 mW
 ==========================================  ==========================  ====================  ====================
 
 Open items
-----------
+~~~~~~~~~~
 
 No item of the sign-off is open, and signoff/pending holds no row. The following were left out, measured apart or
 found weak, with their reasons.

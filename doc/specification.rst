@@ -128,7 +128,7 @@ With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM 
 The scripts size the outline from the synthesized netlist and the growth measured on routed runs (12% from the scanned
 netlist to the routed layout). At ``NUM_SLOTS`` = 4 the die is 3026.88 by 1897.56 um with a notch of 1513.44 by
 948.78 um, and the core stands 9.6 um inside it in x and 7.56 um in y. The L-shaped core is 4.226 mm2, and the routed
-base revision fills 43.67% of it with 0.645 mm2 of standard cells and 1.201 mm2 of SRAM (release 1.1). W is below the
+base revision fills 43.70% of it with 0.646 mm2 of standard cells and 1.201 mm2 of SRAM (release 1.1). W is below the
 3.23 mm at which a four-step strip stops removing 8% of the core.
 
 The SRAMs stand in three groups. Row S holds three along the south edge, MX with pins north, aligned to the east
@@ -190,7 +190,7 @@ The south edge moves north by a whole multiple of 30.24 um, which is eight rows 
 63 tracks of 0.48 um, so rows and tracks keep the base origin and every kept pin stays on the routing grid. The smallest
 such move that removes at least 8% of the core is four multiples, 120.96 um: at W = 3.17 mm it removes
 0.383 mm2, or 8.2% of 4.70 mm2. On the measured outline it removes 8.6%, leaving a core of 3.862 mm2, which the
-routed reduced revision fills to 47.93% (release 1.1). Row S moves north with the edge, and the south channel
+routed reduced revision fills to 47.92% (release 1.1). Row S moves north with the edge, and the south channel
 narrows to about 0.45 mm.
 
 Because the move is a whole number of steps, the removed share jumps as H grows. Above H of about 2.02 mm (W of

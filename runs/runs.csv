@@ -37,3 +37,7 @@ spares-3-base,routed,0.984,0.00,0.082,17,0,647427,43.74
 spares-3-reduced,routed,0.952,0.00,0.087,635,0,652250,47.98
 congestion-2-base,routed,1.172,0.00,0.076,10,0,644569,43.67
 congestion-2-reduced,routed,1.076,0.00,0.077,11,0,650109,47.93
+signoff-5-base,signed off,1.186,0.00,0.045,10,0,644569,43.67
+signoff-5-reduced,signed off,1.106,0.00,0.064,11,0,650109,47.93
+signoff-6-base,signed off,1.090,0.00,0.027,8,0,645703,43.70
+signoff-6-reduced,signed off,1.140,0.00,0.065,11,0,649780,47.92
