@@ -234,15 +234,15 @@ clock-gating checks included. The check then requires the following:
 In mode ``shift``, ``scan_en`` and ``test_mode`` are timed free and without the crossing bounds on both sides, as their
 views are written.
 
-The check ran on the layouts base-10 and reduced-10, with the reports and parasitics of the release run of 1.0
-(runs/release-1.0.rst) and the views written again by the present scripts. All four checks passed on both revisions.
-Each of the twelve slack figures of a revision came within 0.04 ps of the report's:
+The check ran on the layouts of release 1.1 in signoff-6, the record run (runs/release-1.1.rst). The abstract,
+netlist and link checks passed on both revisions, and each of the twelve slack figures of a revision came within
+0.04 ps of the report's:
 
 ==========  ========================  ========================  ========================  ========================
 revision    worst setup, sign-off     worst setup, hand-off     worst hold, sign-off      worst hold, hand-off
 ==========  ========================  ========================  ========================  ========================
-base-10     0.9679 ns (func, slow)    0.9679 ns                 0.0685 ns (func, fast)    0.0685 ns
-reduced-10  1.0283 ns (func, slow)    1.0283 ns                 0.0514 ns (func, fast)    0.0514 ns
+base        1.0902 ns (func, slow)    1.0902 ns                 0.0267 ns (func, fast)    0.0267 ns
+reduced     1.1397 ns (func, slow)    1.1397 ns                 0.0648 ns (func, fast)    0.0648 ns
 ==========  ========================  ========================  ========================  ========================
 
 Through the views, the largest differences over the three corners of each mode were:
@@ -251,18 +251,23 @@ Through the views, the largest differences over the three corners of each mode w
 revision    mode   worst input and output        worst output slacks against   single ports against the
                    slacks against the netlist    the sign-off                  netlist
 ==========  =====  ============================  ============================  ============================
-base-10     func   4.3 ps                        4.4 ps                        6.5 ps
-base-10     shift  4.4 ps                        4.3 ps                        6.5 ps
-reduced-10  func   9.2 ps                        9.2 ps                        10.9 ps
-reduced-10  shift  9.2 ps                        9.4 ps                        10.9 ps
+base        func   5.0 ps                        1.9 ps                        5.0 ps
+base        shift  1.8 ps                        1.9 ps                        5.0 ps
+reduced     func   13.1 ps                       13.0 ps                       13.1 ps
+reduced     shift  13.1 ps                       13.3 ps                       13.1 ps
 ==========  =====  ============================  ============================  ============================
 
-The margin is thin on reduced-10, where the worst output setup slack at the slow corner reads 2.0084 ns through the
-view against 2.0176 ns in the sign-off. Single ports are not held to 10 ps, and one of them (``trig_data[7]`` on
-reduced-10 at the slow corner) reads 10.9 ps pessimistic. The views' delay tables hold four load points, between which
-the delay is interpolated, and at those points the view of ``trig_data[7]`` already reads up to 7.5 ps more than the
-sign-off's timer. A view from OpenROAD's own writer, tried on the same layout, read up to 180 ps apart at the inputs,
-because its tables do not follow the input slew.
+The base revision passes. The reduced revision fails at the slow corner, where the worst output setup slack reads
+2.3934 ns through the view against 2.4065 ns from the netlist and 2.4064 ns in the sign-off, so ``make
+check-handoff`` fails on it. Its views time every port as if the clock arrived 6 to 13 ps later than the sign-off's
+timer has it, which points at the clock tree's delay in the view writer: the reduced revision's insertion delay is
+2.17 ns, against 1.75 ns in the base revision. A chip timed with the reduced revision's slow view sees its outputs up
+to 13 ps later than the block's own timing, which is on the safe side for setup and the unsafe side for hold by the
+same amount at its inputs (6 ps). A view from OpenROAD's own writer, tried on the same layout, read up to 200 ps apart
+at the inputs, because its tables do not follow the input slew.
+
+Before each clock pin got its own buffer, the tree's root buffer stood 950 um from the ``clk`` pin, whose view gave
+it 0.11 pF as a lumped pin load, and the base revision's views read up to 28 ps apart (signoff-5).
 
 The hand-off check reads no GDS. DRC, LVS and the IR drop are judged by the whole sign-off run before it.
 
@@ -299,14 +304,14 @@ obstruction of the abstract except on the pin it reaches, and when the detailed 
 (``-output_drc``) is empty. Antennas are not checked here, because the top's pins stand for drivers of the chip, and
 the chip's own antenna repair must protect every net it drives into the block.
 
-Both revisions passed on the hand-off folders of release 1.0 (layouts base-10 and reduced-10), at four threads:
+Both revisions passed on the hand-off folders of release 1.1 in signoff-6, at four threads:
 
-==========  ==============  =======  ===========  ====  ========
-revision    pins reached    markers  wire length  vias  run time
-==========  ==============  =======  ===========  ====  ========
-base-10     354 of 354      0        50,906 um    104   13 s
-reduced-10  354 of 354      0        50,905 um    100   15 s
-==========  ==============  =======  ===========  ====  ========
+==========  ==============  =======  ====
+revision    pins reached    markers  vias
+==========  ==============  =======  ====
+base        354 of 354      0        104
+reduced     354 of 354      0        100
+==========  ==============  =======  ====
 
 The router reaches the west, north and south pins with a straight wire that ends on the pin at the block's edge, and
 the notch pins with a Metal3 wire from the east across the strip that the abstract leaves free, then Metal2 to the
