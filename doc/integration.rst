@@ -263,8 +263,8 @@ check-handoff`` fails on it. Its views time every port as if the clock arrived 6
 timer has it, which points at the clock tree's delay in the view writer: the reduced revision's insertion delay is
 2.17 ns, against 1.75 ns in the base revision. A chip timed with the reduced revision's slow view sees its outputs up
 to 13 ps later than the block's own timing, which is on the safe side for setup and the unsafe side for hold by the
-same amount at its inputs (6 ps). A view from OpenROAD's own writer, tried on the same layout, read up to 200 ps apart
-at the inputs, because its tables do not follow the input slew.
+same amount at its inputs (6 ps). Views from the open tools' own writers read further apart at the inputs: up to 180 ps
+from OpenROAD's on a layout of release 1.0, and 200 ps from OpenSTA's on the reduced revision of release 1.1.
 
 Before each clock pin got its own buffer, the tree's root buffer stood 950 um from the ``clk`` pin, whose view gave
 it 0.11 pF as a lumped pin load, and the base revision's views read up to 28 ps apart (signoff-5).

@@ -172,6 +172,10 @@ target                 what it checks
                        and takes the wire of ``hit_mark`` out of the routed top (doc/integration.rst)
 =====================  ========================================================================================
 
+One own check fails in release 1.1: ``make check-handoff`` on the reduced revision, whose slow-corner output setup
+slack through the views reads 13.1 ps below the netlist's, against the 10 ps allowed (runs/release-1.1.rst). It is
+kept as it is and listed as open in doc/release.rst.
+
 Two scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
 gives each unit's cell area by floorplan region and the longest net at each SRAM, and ``make timing-paths`` with
 ``make timing-record`` writes the five worst setup and hold paths of each revision at each corner into a run record
