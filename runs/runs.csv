@@ -41,3 +41,5 @@ signoff-5-base,signed off,1.186,0.00,0.045,10,0,644569,43.67
 signoff-5-reduced,signed off,1.106,0.00,0.064,11,0,650109,47.93
 signoff-6-base,signed off,1.090,0.00,0.027,8,0,645703,43.70
 signoff-6-reduced,signed off,1.140,0.00,0.065,11,0,649780,47.92
+release-1.1-base,signed off,1.090,0.00,0.027,8,0,645703,43.70
+release-1.1-reduced,signed off,1.140,0.00,0.065,11,0,649780,47.92
