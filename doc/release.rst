@@ -4,11 +4,11 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of hoopoe-cm is the commit tagged ``v1.1``. It is an integration respin of release 1.0 with the RTL
+Release 1.1 of hoopoe-cm is commit 90fd680. It is an integration respin of release 1.0 with the RTL
 unchanged: one set of cell views for every step, timing views of both modes, spare cells, a placement that leaves the
 router margin, a buffer beside each clock pin, a pin-access test from the chip, and the sign-off's own netlist in
 the hand-off. Both revisions were built from a clean checkout of commit b265b92 with an empty build folder and signed
-off by ``make signoff`` with ``--record`` (signoff-6), and again with the release bars at the tagged commit, which
+off by ``make signoff`` with ``--record`` (signoff-6), and again with the release bars at commit 90fd680, which
 differs from b265b92 only in documents, pictures and run records (runs/release-1.1.rst).
 
 What changed from 1.0
@@ -149,10 +149,10 @@ met or found weak, with their reasons.
 Release 1.0
 -----------
 
-Release 1.0 of hoopoe-cm is the commit tagged ``v1.0``. It ships the block in two revisions, base and reduced, built
+Release 1.0 of hoopoe-cm is commit 9c80e4a. It ships the block in two revisions, base and reduced, built
 from one scanned netlist with ``NUM_SLOTS`` = 4. Both were signed off by the whole run of the ``signoff`` command that
-``make signoff`` makes from a clean checkout (runs/signoff-4.rst), and again with the release bars at the tagged commit
-(runs/release-1.0.rst). The tagged commit differs from the one that signoff-4 built only in documents and run records.
+``make signoff`` makes from a clean checkout (runs/signoff-4.rst), and again with the release bars at commit 9c80e4a
+(runs/release-1.0.rst). That commit differs from the one that signoff-4 built only in documents and run records.
 
 What ships
 ~~~~~~~~~~

@@ -1,7 +1,7 @@
-release-1.0: the release run of v1.0
-====================================
+release-1.0: the release run of 9c80e4a
+=======================================
 
-``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit 9c80e4a, the commit tagged ``v1.0``, with an
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit 9c80e4a, release 1.0, with an
 empty environment but ``PATH`` and ``HOME``. Its build folder was a copy of signoff-4's. The sign-off's inputs at
 9c80e4a equal those at a32de9d, but for runs/signoff.csv that signoff-4 renewed, so no layout stage was rebuilt. The
 equivalence check, the project's own checks, the whole sign-off of each revision with the release bars and the

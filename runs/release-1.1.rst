@@ -1,5 +1,5 @@
-release-1.1: the release runs of v1.1
-=====================================
+release-1.1: the release runs of 90fd680
+========================================
 
 Three whole runs made release 1.1, each on a fresh clone with an empty build folder (a link to an empty cache folder)
 and an empty environment but ``PATH`` and ``HOME``.
@@ -83,10 +83,10 @@ figures 200 ps off, so the views stay those of the router. This stays open (doc/
 release-1.1, the release bars
 -----------------------------
 
-After signoff-6's runs/signoff.csv was committed and the documents written, commit 90fd680 was tagged ``v1.1``. In
-the same clone, checked out at the tag, ``make signoff-run SIGNOFF_FLAGS=--release`` ran the whole sign-off of each
+After signoff-6's runs/signoff.csv was committed and the documents written, commit 90fd680 was named release 1.1. In
+the same clone, checked out at that commit, ``make signoff-run SIGNOFF_FLAGS=--release`` ran the whole sign-off of each
 revision with the release bars, against the committed record, in 49 minutes. The build folder was the clone's own
-from signoff-6, and the tag differs from b265b92 only in documents, pictures and run records, so no layout stage
+from signoff-6, and 90fd680 differs from b265b92 only in documents, pictures and run records, so no layout stage
 was rebuilt. The project's own checks and the hand-off check were not run again, since their inputs had not changed
 since signoff-6. Nothing was pending, and signoff/pending does not exist::
 
