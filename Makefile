@@ -41,6 +41,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 -include flow/flow.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 # targets of the layout flow, unless its fragment names others
 PLACED_DEF ?= $(BUILD)/layout/base/2_global_place.def
