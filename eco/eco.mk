@@ -34,3 +34,35 @@ $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/inputs.sha256: RTL_FILES = $(ECO_RTL_FILES
 
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL_FILES) FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),eco1 $(shell $(SYNTH_TOOL) --version))
+
+# the ECO stage on each routed revision of release 1.1, with the sign-off's parasitics of that layout; it writes
+# revision REVISION-eco1 beside it. The start is checked against the DEF that release 1.1 signed off.
+ECO_REVISIONS := base reduced
+ECO_LAYOUTS := $(foreach revision,$(ECO_REVISIONS),$(revision)-eco1)
+ECO_START_HASHES := eco/start.sha256
+
+define eco_revision
+$(BUILD)/layout/$(1)-eco1/8_final.sha256: $(BUILD)/layout/$(1)/8_final.sha256 \
+    $(call clock_parasitics,$(1))/$(CLOCK_SPEF_slow) FORCE
+	$$(call layout_stamp,$$(filter-out FORCE,$$^) $(LAYOUT_COMMON) flow/eco1.tcl flow/route_settings.tcl)
+
+$(BUILD)/layout/$(1)-eco1/8_final.odb: $(BUILD)/layout/$(1)-eco1/8_final.sha256 | $(BUILD)/layout/$(1)/8_final.odb
+	@mkdir -p $$(@D)/logs
+	ECO_START=$(BUILD)/layout/$(1) ECO_SPEF_DIR=$(call clock_parasitics,$(1)) LAYOUT_REVISION=$(1)-eco1 \
+	LAYOUT_BUILD=$$(@D) LAYOUT_NETLIST=$(BUILD)/eco/synth/$(TOP).v LAYOUT_SDC=$(LAYOUT_SDC) \
+	LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_RUN) flow/eco1.tcl > $$(@D)/logs/8_final.log 2>&1 || { tail -40 $$(@D)/logs/8_final.log; exit 1; }
+	@grep '^\(eco\|slack\|stage\):' $$(@D)/logs/8_final.log
+
+$(BUILD)/layout/$(1)-eco1/8_final.def $(BUILD)/layout/$(1)-eco1/8_final.v $(BUILD)/layout/$(1)-eco1/eco1_spares.txt: \
+    $(BUILD)/layout/$(1)-eco1/8_final.odb
+	@test -f $$@
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+.PHONY: eco-layout eco-start-check
+eco-layout: $(foreach layout,$(ECO_LAYOUTS),$(BUILD)/layout/$(layout)/8_final.def $(BUILD)/layout/$(layout)/$(TOP).gds)
+
+# both starts rebuilt equal to the routed DEF of release 1.1
+eco-start-check: $(foreach revision,$(ECO_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def)
+	sha256sum --check --strict $(ECO_START_HASHES)
