@@ -66,3 +66,13 @@ eco-layout: $(foreach layout,$(ECO_LAYOUTS),$(BUILD)/layout/$(layout)/8_final.de
 # both starts rebuilt equal to the routed DEF of release 1.1
 eco-start-check: $(foreach revision,$(ECO_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def)
 	sha256sum --check --strict $(ECO_START_HASHES)
+
+# kept-edge pins of each ECO revision, identical to its start
+.PHONY: check-kept-pins-eco
+check-kept-pins-eco: $(foreach revision,$(ECO_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def \
+    $(BUILD)/layout/$(revision)-eco1/8_final.def)
+	$(foreach revision,$(ECO_REVISIONS),tclsh checks/kept_pins.tcl $(BUILD)/layout/$(revision)/8_final.def \
+	    $(BUILD)/layout/$(revision)-eco1/8_final.def &&) true
+
+ECO_STEPS := eco-start-check eco-synth eco-layout
+OWN_CHECKS += $(foreach layout,$(ECO_LAYOUTS),check-layout-$(layout)) check-kept-pins-eco

@@ -6,6 +6,8 @@ set spef_dir $::env(ECO_SPEF_DIR)
 read_views
 read_db $start_dir/8_final.odb
 source $start_dir/settings.tcl
+file mkdir $build_dir
+file copy -force $start_dir/settings.tcl $build_dir/settings.tcl
 set block [ord::get_db_block]
 read_constraints
 set_layers
