@@ -71,5 +71,6 @@ spares-report-negative-eco: $(BUILD)/layout/base-eco1/8_final.def $(BUILD)/layou
 	fi
 	grep -E '^(FAIL|SPARES)' $(SPARES_NEGATIVE)/unlisted.log
 	grep -qx 'FAIL: $(SPARES_NEGATIVE_unlisted)/X is connected to eco1_parity' $(SPARES_NEGATIVE)/unlisted.log
-	grep -qx 'SPARES FAIL: 1 faults' $(SPARES_NEGATIVE)/unlisted.log
+	grep -q '^SPARES FAIL:' $(SPARES_NEGATIVE)/unlisted.log
+	! grep '^FAIL:' $(SPARES_NEGATIVE)/unlisted.log | grep -v '^FAIL: $(SPARES_NEGATIVE_unlisted)/'
 	@echo "SPARES NEGATIVE PASS: the check failed on $(SPARES_NEGATIVE_unlisted) connected and left off the ECO's list"

@@ -76,3 +76,9 @@ check-kept-pins-eco: $(foreach revision,$(ECO_REVISIONS),$(BUILD)/layout/$(revis
 
 ECO_STEPS := eco-start-check eco-synth eco-layout
 OWN_CHECKS += $(foreach layout,$(ECO_LAYOUTS),check-layout-$(layout)) check-kept-pins-eco
+
+# the changed nets and the used spares over the routed ECO revision
+$(BUILD)/layout/%-eco1/eco.png: $(BUILD)/layout/%-eco1/8_final.def flow/eco_image.tcl
+	ECO_IMAGE_NETS=$(@D)/eco1_nets.txt ECO_IMAGE_SPARES=$(@D)/eco1_spares.txt \
+	    $(call layout_picture,$<,$(@D)/eco_full.png,2400,Nets/Power false Nets/Ground false,flow/eco_image.tcl)
+	magick $(@D)/eco_full.png -resize 800x $@

@@ -164,6 +164,60 @@ proc clock_port {net} {
     return ""
 }
 
+# a net that carries the same signal as a net, through the buffers of its tree, has a free load within Liberty's
+# fanout limit and lies nearest a point
+set max_fanout 8
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc tap {net point} {
+    lassign $point x y
+    for {set source [driver $net]} {$source ne "NULL"} {set source [driver $net]} {
+        set inst [$source getInst]
+        if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    set best ""
+    set best_distance Inf
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue candidate]
+        set sinks {}
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            lappend sinks $inst
+            if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+        if {[loads $candidate] >= $::max_fanout || [llength $sinks] == 0} {
+            continue
+        }
+        lassign [mean_location $sinks] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no net of the tree of [$net getName] has a free load"
+    }
+    return $best
+}
+
 # spares: unused cells of a kind nearest a point
 set spare_used {}
 set spare_kept {}
@@ -280,11 +334,11 @@ set report_next [new_net eco1_overflow_report_next]
 attach $flop Q $report
 attach $flop D $report_next
 attach $hold_mux X $report_next
-attach $hold_mux A0 [pin_net $write_bit_1 Q]
+attach $hold_mux A0 [tap [pin_net $write_bit_1 Q] [location $hold_mux]]
 attach $hold_mux A1 $report
-attach $hold_mux S $hold_select
-attach $flop RESET_B [pin_net $run_enable RESET_B]
-attach $flop SCE [pin_net $run_enable SCE]
+attach $hold_mux S [tap $hold_select [location $hold_mux]]
+attach $flop RESET_B [tap [pin_net $run_enable RESET_B] [location $flop]]
+attach $flop SCE [tap [pin_net $run_enable SCE] [location $flop]]
 attach $flop SCD $run_q
 [lindex $chain_next 0] disconnect
 touch $run_q
@@ -292,12 +346,12 @@ touch $run_q
 
 # word bits: more = word 30 | report & overflow, parity = word 31 ^ (report & overflow & ~word 30)
 set report_n [new_net eco1_report_n]
-attach $report_gate A1 [pin_net $eta_overflow Q]
-attach $report_gate A2 [pin_net $phi_overflow Q]
+attach $report_gate A1 [tap [pin_net $eta_overflow Q] [location $report_gate]]
+attach $report_gate A2 [tap [pin_net $phi_overflow Q] [location $report_gate]]
 attach $report_gate B1 $report
 attach $report_gate Y $report_n
 set word_30_n [new_net eco1_word_30_n]
-attach $word_30_inverter A $word_30
+attach $word_30_inverter A [tap $word_30 [location $word_30_inverter]]
 attach $word_30_inverter Y $word_30_n
 set more [new_net eco1_more_than_two]
 attach $more_gate A $word_30_n
@@ -305,13 +359,13 @@ attach $more_gate B $report_n
 attach $more_gate Y $more
 set flip [new_net eco1_parity_flip]
 attach $flip_gate A $report_n
-attach $flip_gate B $word_30
+attach $flip_gate B [tap $word_30 [location $flip_gate]]
 attach $flip_gate Y $flip
 set word_31_n [new_net eco1_word_31_n]
-attach $word_31_inverter A $word_31
+attach $word_31_inverter A [tap $word_31 [location $word_31_inverter]]
 attach $word_31_inverter Y $word_31_n
 set parity [new_net eco1_parity]
-attach $parity_mux A0 $word_31
+attach $parity_mux A0 [tap $word_31 [location $parity_mux]]
 attach $parity_mux A1 $word_31_n
 attach $parity_mux S $flip
 attach $parity_mux X $parity
@@ -358,6 +412,11 @@ foreach name [lsort $spare_used] {
     puts $spare_file $name
 }
 close $spare_file
+set net_file [open $build_dir/eco1_nets.txt w]
+foreach name [lsort [lmap net $touched {$net getName}]] {
+    puts $net_file $name
+}
+close $net_file
 puts "stage: eco1, [llength $spare_used] spares used, [llength $touched] nets routed again: [lsort [lmap net $touched {$net getName}]]"
 
 # extracted wires for the stage's timing summary; the sign-off extracts its own
@@ -366,6 +425,16 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_final.spef
 read_spef $build_dir/8_final.spef
 report_stage 8_final
+
+# hold at both corners; a miss would need spare buffers on the changed nets, which this change did not, so the
+# stage stops rather than write a layout with one
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set hold [sta::worst_slack -min -scene $scene]
+    puts [format "eco: hold %.3f ns in scene %s" $hold $scene]
+    if {$hold < 0} {
+        error "eco: hold is missed in scene $scene"
+    }
+}
 
 save_stage 8_final def verilog
 write_verilog -include_pwr_gnd $build_dir/8_final_power.v
