@@ -1,0 +1,51 @@
+ECO_MODEL_PATCH := eco/model.patch
+ECO_MODEL_FILES := $(addprefix $(ECO_DIR)/model/,hoopoe_cm.py cases.py stimulus.py timeline.py)
+ECO_BENCH_PATCH := $(wildcard eco/bench.patch)
+ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ECO_BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_CASES := tests/cases/eco1
+ECO_CASE_RUNS := overflow
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+
+.PHONY: eco-model eco-tb eco-cases eco-bench eco-ci
+
+eco-model: $(ECO_MODEL_FILES)
+
+$(ECO_MODEL_FILES) &: $(wildcard model/*.py) $(ECO_MODEL_PATCH)
+	$(call eco_copy,model,$(ECO_MODEL_PATCH))
+	@test -z "$$(find $(ECO_DIR)/model -name '*.orig' -o -name '*.rej')"
+
+# the bench is copied as it is unless eco/bench.patch exists
+eco-tb: $(ECO_BENCH_FILES)
+
+$(ECO_BENCH_FILES) &: $(wildcard tb/*) $(ECO_BENCH_PATCH)
+	rm -rf $(ECO_DIR)/tb.new && mkdir -p $(ECO_DIR)/tb.new
+	cp -r tb/. $(ECO_DIR)/tb.new/
+	$(if $(ECO_BENCH_PATCH),patch -d $(ECO_DIR)/tb.new -p2 --no-backup-if-mismatch -s < $(ECO_BENCH_PATCH))
+	rm -rf $(ECO_DIR)/tb && mv $(ECO_DIR)/tb.new $(ECO_DIR)/tb
+	@test -z "$$(find $(ECO_DIR)/tb -name '*.orig' -o -name '*.rej')"
+
+# the cases of the ECO's own runs, which are committed; the release 1.1 cases stay as they are
+eco-cases: $(ECO_MODEL_FILES)
+	python3 $(ECO_DIR)/model/cases.py --out $(ECO_CASES) $(ECO_CASE_RUNS)
+
+$(ECO_BENCH_DIR)/obj/V$(BENCH_TOP): $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(BENCH_VERILATOR) --top $(BENCH_TOP) -Mdir $(ECO_BENCH_DIR)/obj $(ECO_RTL_FILES) $(ECO_BENCH_FILES) \
+	    $(BENCH_MODELS) > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(ECO_BENCH_DIR)/build.log; exit 1; }
+
+# every run of eco/design.json, release 1.1's included, on the patched RTL
+eco-bench: $(ECO_BENCH_DIR)/obj/V$(BENCH_TOP)
+	@test -n "$(ECO_BENCH_PLUSARGS)" || { echo "$(ECO_DESIGN) lists no bench runs"; exit 1; }
+	@failed=0; \
+	for entry in $(ECO_BENCH_PLUSARGS); do \
+	    plusargs="$${entry//,/ }"; \
+	    log=$(ECO_BENCH_DIR)/$$(echo "$${entry//+/}" | tr '=,/' '-__').log; \
+	    $(call bench_run,$<,$$plusargs,$$log); \
+	done; \
+	test $$failed -eq 0
+
+# what CI runs for the ECO copy
+eco-ci: $(ECO_RTL_FILES) $(ECO_MODEL_FILES) $(ECO_BENCH_FILES)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco1-function
