@@ -49,3 +49,31 @@ eco-bench: $(ECO_BENCH_DIR)/obj/V$(BENCH_TOP)
 # what CI runs for the ECO copy
 eco-ci: $(ECO_RTL_FILES) $(ECO_MODEL_FILES) $(ECO_BENCH_FILES)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco1-function
+
+# the overflow report reset to 1 or left without its reset, proved invisible at the outputs
+ECO_SURVIVOR_DIR := $(ECO_DIR)/survivors
+ECO_SURVIVOR_SBY := checks/survivors/overflow_report.sby
+ECO_SURVIVOR_SOURCES := $(ECO_SURVIVOR_SBY) checks/survivors/overflow_report_pair.sv checks/survivors/cells.v \
+                        checks/survivors/formal_steps.v $(ECO_RTL_FILES)
+
+.PHONY: eco-prove-survivors eco-prove-survivors-negative
+
+define eco_prove_task
+rm -rf $(ECO_SURVIVOR_DIR)/$(1); \
+timeout $(SURVIVOR_SECONDS) sby -d $(ECO_SURVIVOR_DIR)/$(1) $(ECO_SURVIVOR_SBY) $(1) > $(ECO_SURVIVOR_DIR)/$(1).log 2>&1; \
+status=$$(cat $(ECO_SURVIVOR_DIR)/$(1)/status 2>/dev/null | cut -d ' ' -f 1); \
+echo "$(1): $${status:-no status} after $$(grep -o 'Elapsed clock time.*' $(ECO_SURVIVOR_DIR)/$(1).log | tail -n 1)"; \
+test "$$status" = "$(2)"
+endef
+
+eco-prove-survivors: $(ECO_SURVIVOR_SOURCES)
+	@mkdir -p $(ECO_SURVIVOR_DIR)
+	@$(call eco_prove_task,overflow_reset,PASS)
+	@$(call eco_prove_task,overflow_no_reset,PASS)
+	@echo "SURVIVOR PROOFS PASS: overflow_reset overflow_no_reset"
+
+# the register also loaded only by writes that set bit 1, which leaves its reset value visible
+eco-prove-survivors-negative: $(ECO_SURVIVOR_SOURCES)
+	@mkdir -p $(ECO_SURVIVOR_DIR)
+	@$(call eco_prove_task,overflow_reset_visible,FAIL)
+	@echo "SURVIVOR NEGATIVE PASS: the visible change failed its proof"
