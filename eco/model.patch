@@ -7,7 +7,7 @@ diff -ruN a/model/cases.py b/model/cases.py
  import os
  import sys
  from dataclasses import replace
-@@ -926,8 +927,138 @@
+@@ -926,8 +927,143 @@
      return slot_run(5)
  
  
@@ -67,6 +67,7 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    run.settle(run.traffic)
 +    shapes = itertools.count()
 +    visible = [shape for shape in OVERFLOW_SHAPES if shape[0][0] > run.slots or shape[1][0] > run.slots]
++    reported = [shape for shape in visible if min(shape[0][1], shape[1][1]) == 0 or max(shape[0][1], shape[1][1]) <= 2]
 +
 +    def shaped():
 +        return shaped_frame(run, *OVERFLOW_SHAPES[next(shapes) % len(OVERFLOW_SHAPES)])
@@ -76,6 +77,10 @@ diff -ruN a/model/cases.py b/model/cases.py
 +        if index % 4 == 3:
 +            return run.traffic(busy=0.9)
 +        return shaped_frame(run, *visible[index % len(visible)])
++
++    # frames whose bit 30 is set by the report alone, so that each crossing shows the setting that it had
++    def decisive():
++        return shaped_frame(run, *reported[next(shapes) % len(reported)])
 +
 +    def every_shape(rounds):
 +        for _ in range(rounds * len(OVERFLOW_SHAPES)):
@@ -95,7 +100,7 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    run.crossing(example)
 +    for value in (3, 1, 3):
 +        run.register(cm.ADDRESS_RUN, value)
-+        run.settle(overflowing)
++        run.settle(decisive)
 +        every_shape(2)
 +        run.crossing(example)
 +
@@ -106,9 +111,9 @@ diff -ruN a/model/cases.py b/model/cases.py
 +        run.crossing(overflowing())
 +
 +    # both bits written together: stopped, started with the report, stopped with the report left on
-+    for value in (0, 3, 2, 3):
++    for value in (0, 3, 2, 3, 0, 3):
 +        run.register(cm.ADDRESS_RUN, value)
-+        run.settle(overflowing)
++        run.settle(decisive)
 +        for _ in range(20):
 +            run.crossing(overflowing())
 +
@@ -119,8 +124,8 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    start = run.cmd_after(clk_time(release)) + 6
 +    run.idle(2)
 +    run.register(cm.ADDRESS_RUN, 1, at=start)
-+    run.crossing(overflowing())
-+    run.settle(overflowing)
++    run.crossing(decisive())
++    run.settle(decisive)
 +    every_shape(1)
 +
 +    def accepted_first():
@@ -135,7 +140,7 @@ diff -ruN a/model/cases.py b/model/cases.py
 +
 +    # the report again after the reset
 +    run.register(cm.ADDRESS_RUN, 3)
-+    run.settle(overflowing)
++    run.settle(decisive)
 +    every_shape(1)
 +    run.fill(len(run.clk) + 40)
 +    return run
