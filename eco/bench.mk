@@ -77,3 +77,29 @@ eco-prove-survivors-negative: $(ECO_SURVIVOR_SOURCES)
 	@mkdir -p $(ECO_SURVIVOR_DIR)
 	@$(call eco_prove_task,overflow_reset_visible,FAIL)
 	@echo "SURVIVOR NEGATIVE PASS: the visible change failed its proof"
+
+# faults of the ECO's own logic, which the mutant draw does not reach: each is planted in a copy of the patched RTL,
+# and the overflow run must fail on it
+ECO_FAULTS := $(basename $(notdir $(wildcard eco/faults/*.patch)))
+ECO_FAULT_DIR := $(ECO_DIR)/faults
+ECO_FAULT_RUN := +test=eco1/overflow
+
+.PHONY: eco-bench-faults
+
+eco-bench-faults: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
+	@test -n "$(ECO_FAULTS)" || { echo "eco/faults holds no patch"; exit 1; }
+	@failed=0; \
+	for fault in $(ECO_FAULTS); do \
+	    copy=$(ECO_FAULT_DIR)/$$fault; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(ECO_DIR)/rtl $$copy/rtl; \
+	    patch -d $$copy/rtl -p4 -s --no-backup-if-mismatch < eco/faults/$$fault.patch || { failed=$$((failed + 1)); continue; }; \
+	    $(BENCH_VERILATOR) --top $(BENCH_TOP) -Mdir $$copy/obj $(patsubst $(ECO_DIR)/%,$$copy/%,$(ECO_RTL_FILES)) \
+	        $(ECO_BENCH_FILES) $(BENCH_MODELS) > $$copy/build.log 2>&1 || { echo "$$fault: build failed"; failed=$$((failed + 1)); continue; }; \
+	    $$copy/obj/V$(BENCH_TOP) $(ECO_FAULT_RUN) +period_ns=$(BENCH_PERIOD_NS) +verilator+quiet > $$copy/run.log 2>&1; \
+	    if grep -q "BENCH FAIL" $$copy/run.log; then \
+	        echo "$$fault: caught, $$(grep -m 1 'BENCH FAIL' $$copy/run.log)"; \
+	    else \
+	        echo "$$fault: NOT CAUGHT"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
