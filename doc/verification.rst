@@ -198,6 +198,95 @@ The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) o
 ``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94). The spare flops, named ``spare_*``, stand on no
 chain, since their scan inputs are tied, and the chain checks leave them out by that name.
 
+Overflow report (ECO 1)
+-----------------------
+
+The ECO revisions are verified on a patched copy of the RTL, model and bench under ``build/eco``, so that release
+1.1's files stay as they are. ``make eco-rtl eco-model eco-tb`` applies ``eco/rtl.patch`` and ``eco/model.patch`` to
+copies of ``rtl/`` and ``model/`` and copies ``tb/`` unchanged, since the bench reads any case below ``tests/cases``.
+The patched model keeps both bits of RUN and ORs the crossing's overflow bits into bit 30 while bit 1 is 1. Its
+generator adds the run ``overflow``, which ``make eco-cases`` writes into ``tests/cases/eco1/`` (deterministic).
+``eco/design.json`` lists the eleven runs of release 1.1 and ``eco1/overflow``, twelve runs, the most that the
+sign-off command takes. ``make eco-bench`` runs all of them on the patched RTL in Verilator.
+
+=====================  ==========================================================  ========================================
+run                    covers                                                      checks
+=====================  ==========================================================  ========================================
+release 1.1's runs     the eleven runs above, their cases unchanged                every output as in release 1.1
+``eco1/overflow``      twenty frame shapes, each with RUN bit 1 at 0 and at 1:     bits 30 and 31 of every word, the
+                       overflow in eta alone, in phi alone and in both, each       record's bits 31:0 equal to
+                       with and without more than two candidates, more than two    ``trig_data``, every other field as in
+                       candidates without overflow, and neither, with the          release 1.1, and no word while bit 0 is
+                       example of :doc:`interface` (``0xC000_0000``)               0
+\                      RUN written with 3, 1 and 3 in mid-traffic, then 0, 3, 2,   each crossing near a write against both
+                       3, 0 and 3, and a ``cmd_rst_n`` pulse with the report on    settings, and one crossing at which
+                                                                                   both bits change for all of them
+\                      a main reset with the report on, then a RUN write of 1      words with release 1.1's bits 30 and
+                       whose packet starts at the first command cycle that         31, and the report once RUN is written
+                       every allowed timing accepts, and crossings with            with 3 again
+                       overflow
+=====================  ==========================================================  ========================================
+
+Around each write the generator lets every crossing from 24 cycles before the packet's last word to the first one
+whose beat 0 arrives 60 cycles after it see either setting, and the bench narrows each write to one crossing from
+which both RUN bits apply. In that span the run sends only frames whose bit 30 the report alone sets, so that every
+crossing shows the setting it had. The generator checks the overflow bits and fired roads of each shape in the model
+before it uses the frame. It also checks that the RUN write after the main reset is accepted in every timing that
+the model allows, and that a packet one cycle earlier would not be, since the cycle before that is still held in one
+timing. That packet starts six ``cmd_clk`` edges after the first one that follows the ``clk`` edge of release.
+
+The ``packets`` run of release 1.1 writes RUN with bit 1 set (``0xFFFF_FFFF_FFFF_FFFE`` and
+``0x8000_0000_0000_0003``), but its palettes hold four centers in each projection, so no crossing overflows and its
+expectations hold for the ECO revisions. The patched model, run over every run of release 1.1, writes the same
+expectations line for line.
+
+``make eco-ci`` builds the copies and runs the sign-off command's ``lock``, ``design``, ``bench``, ``mutants`` and
+``coverage`` checks with ``signoff/hoopoe_cm_eco1.toml`` into ``build/signoff/eco1-function``. At commit b7bec27 it
+passed in 3 min 24 s on four cores, with the bars of release 1.1 met by the same figures. Release 1.1's column is
+its own configuration's run of ``mutants`` and ``coverage`` at commit bd37a43.
+
+===================  ===================  ===================
+figure               release 1.1          ECO copy
+===================  ===================  ===================
+lines                468 of 468           473 of 473
+branches             181 of 181           184 of 184
+mutants, all         29 of 30             29 of 30
+mutants, control     19 of 20             19 of 20
+survivors            12, 102              12, 102
+===================  ===================  ===================
+
+The draw holds no mutant of the ECO's logic, so eight faults of it are kept as patches in ``eco/faults/``. ``make
+eco-bench-faults`` plants each in a copy of the patched RTL and requires ``eco1/overflow`` to fail, which all eight
+did at commit b7bec27.
+
+=========================  ===================================================================
+patch                      fault
+=========================  ===================================================================
+``report_data_bit``        the report takes RUN data bit 0
+``report_eta_only``        only the eta overflow sets bit 30
+``report_phi_only``        only the phi overflow sets bit 30
+``report_late``            the report is taken at the start of the previous crossing
+``report_parity``          bit 31 is not corrected when the report sets bit 30
+``report_record``          the record keeps release 1.1's trigger word
+``report_ungated``         every overflow sets bit 30, whatever RUN bit 1 holds
+``report_write_never``     the report is never written
+=========================  ===================================================================
+
+A report that resets to 1 passes every run, since no word is issued until RUN is written again. ``make
+eco-prove-survivors`` proves that the report reset to 1, or without its reset, cannot be seen at the ports. The
+bench of ``checks/survivors/overflow_report.sby`` holds the patched register file and output formatter with every
+input free, and beside them the mutated register, driven by the original's write strobe and data, and a copy of the
+formatter that reads it. The output formatter is the report's only reader, and both modules take ``clk`` and the
+main reset, so the two modules stand for the whole block. Both start alike in a main reset, and k-induction over 8
+steps proves that the copy's outputs equal the original's, with the two reports asserted equal whenever run enable is
+1. ``make eco-prove-survivors-negative`` resets the copy to 1 and loads it only by writes that set bit 1, and ends
+with a counterexample at step 4. Each task takes about 1 s.
+
+Release 1.1's ``slots3`` to ``slots5`` runs pass on the patched RTL at 3, 4 and 5 slots (``make bench-slots`` with
+the copy's files). Not run on the copy: the four-state bench, the gate-level runs of the patched netlist, and
+``eco1/overflow`` at 3 and 5 slots. The sign-off configuration lists none of the faults above, so its ``faults``
+check does not plant them.
+
 Not covered
 -----------
 
