@@ -88,14 +88,14 @@ diff -ruN a/model/cases.py b/model/cases.py
 +            if run.random.random() < 0.3:
 +                run.crossing(run.traffic(busy=0.9))
 +
-+    # the example of the specification: six eta clusters, one phi cluster and no fired road
++    # six eta clusters, one phi cluster and no fired road
 +    example = shaped_frame(run, (6, 0), (1, 0))
 +    for report, word in ((0, 0), (1, 0xC000_0000)):
 +        result = directed_result(run, example, replace(run.settings, run=1 | report << 1))
 +        if result.word != word:
 +            raise ScenarioError(f"overflow: the example gives {result.word:08x} with overflow report {report}")
 +
-+    # every shape with the report off, then on, then off again, each write in mid-traffic
++    # every shape with the report off and on in turn, each write in mid-traffic
 +    every_shape(2)
 +    run.crossing(example)
 +    for value in (3, 1, 3):
@@ -110,7 +110,7 @@ diff -ruN a/model/cases.py b/model/cases.py
 +    for _ in range(30):
 +        run.crossing(overflowing())
 +
-+    # both bits written together: stopped, started with the report, stopped with the report left on
++    # run enable falling and rising with the report on
 +    for value in (0, 3, 2, 3, 0, 3):
 +        run.register(cm.ADDRESS_RUN, value)
 +        run.settle(decisive)
