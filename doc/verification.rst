@@ -257,7 +257,7 @@ survivors            12, 102              12, 102
 
 The draw holds no mutant of the ECO's logic, so eight faults of it are kept as patches in ``eco/faults/``. ``make
 eco-bench-faults`` plants each in a copy of the patched RTL and requires ``eco1/overflow`` to fail, which all eight
-did at commit b7bec27.
+did at commit b7bec27. Given the report reset to 1 in place of these, the target failed with that fault not caught.
 
 =========================  ===================================================================
 patch                      fault
