@@ -7,7 +7,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
 
 A second review of the plan, after the first sign-off, gave R12 to R15. R12 and R13 were faults of the design as
 built and were fixed in the specification, the model and the RTL. R14 and R15 were already handled by the sizing and
-by the interface specification, and each now has a check or directed test of its own.
+by the interface specification, and each now has a check or directed test of its own. The review of the plan's
+release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO revisions only.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +105,27 @@ by the interface specification, and each now has a check or directed test of its
      - Already handled in the interface specification. The lower code is dropped, the upper slot (higher center) on a
        tie, and all pairs are judged on the roads before any is dropped. The examples are now given there.
      - ``test=muons``: the examples at distance 4 in both projections, with the record's road codes checked
+   * - E1
+     - medium
+     - The reduced revision's timing views read 13.1 ps low at the slow corner against the hand-off check's 10 ps,
+       because of its clock tree, which a metal-only ECO keeps, so the check fails on ``reduced-eco1`` as planned.
+     - The hand-off check must pass every other item on both ECO revisions, and the view offset may stay, no larger
+       than release 1.1's, as an open item until the hand-off scripts remove its cause.
+     - ``make check-handoff`` on ``base-eco1`` and ``reduced-eco1``, with the offset in runs/release-1.2.rst
+   * - E2
+     - low
+     - The spare report fails on a ``spare_*`` cell with a connected output, and renaming a used spare out of the
+       pattern gives the frozen check as many cells added and removed as spares used, against a target of none.
+     - Used spares keep their names. The ECO stage lists the spares it uses, and the spare report of an ECO revision
+       leaves out exactly those.
+     - The frozen check's ``cells_added`` and ``cells_removed`` at 0 in the ECO configuration's whole runs, and
+       ``make spares-report-negative-eco``, which fails on ``base-eco1`` with one used spare left off the list
+   * - E3
+     - low
+     - After a main reset nothing is issued until RUN is written again, and that write sets bit 1 from its data, so a
+       mutant of bit 1's reset value survives the planned reset test.
+     - The reset value is specified as invisible at the ports. Equivalence holds the netlist's reset to the RTL's,
+       and the mutant is answered by a proof. The test is a main reset while bit 1 is 1, then a RUN write of 1 and
+       crossings with overflow, which must give release 1.1's bits 30 and 31.
+     - ``test=eco1/overflow`` on the patched copy, ``make eco-prove-survivors`` (the reset value set to 1 and the
+       reset removed, both proved invisible), and the equivalence and rtl checks of the ECO configuration

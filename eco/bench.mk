@@ -6,7 +6,6 @@ ECO_BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(entry.repl
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_CASES := tests/cases/eco1
 ECO_CASE_RUNS := overflow
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 
 .PHONY: eco-model eco-tb eco-cases eco-bench eco-ci
 

@@ -82,4 +82,7 @@ $(BUILD)/layout/%-eco1/eco.png: $(BUILD)/layout/%-eco1/8_final.def flow/eco_imag
 	ECO_IMAGE_NETS=$(@D)/eco1_nets.txt ECO_IMAGE_SPARES=$(@D)/eco1_spares.txt \
 	    $(call layout_picture,$<,$(@D)/eco_full.png,2400,Nets/Power false Nets/Ground false,flow/eco_image.tcl)
 	magick $(@D)/eco_full.png -resize 800x $@
+
 include eco/bench.mk
+
+ECO_CI_STEPS := eco-ci

@@ -98,3 +98,92 @@ min = 18
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# release 1.1's hand-made faults, planted in its RTL and carried into the patched copy
+[[fault]]
+patch = "tests/faults/share_eta_zero.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=muons"
+
+[[fault]]
+patch = "tests/faults/share_eta_count.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=muons"
+
+[[fault]]
+patch = "tests/faults/share_phi_zero.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=muons"
+
+[[fault]]
+patch = "tests/faults/share_phi_count.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=muons"
+
+[[fault]]
+patch = "tests/faults/tables_reset_value.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_data_bit.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_write_never.patch"
+build = "make eco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tables_write_always.patch"
+build = "make eco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tables_address.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=packets"
+
+[[fault]]
+patch = "tests/faults/tables_no_reset.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_record.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=reset_main"
+
+# faults of the overflow report's logic, which the mutant draw does not reach, planted in the patched copy
+[[fault]]
+patch = "eco/faults/report_data_bit.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_eta_only.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_late.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_parity.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_phi_only.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_record.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_ungated.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "eco/faults/report_write_never.patch"
+fails = "bench:run/test=overflow"
