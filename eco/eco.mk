@@ -86,3 +86,8 @@ $(BUILD)/layout/%-eco1/eco.png: $(BUILD)/layout/%-eco1/8_final.def flow/eco_imag
 include eco/bench.mk
 
 ECO_CI_STEPS := eco-ci
+
+# registers that the patched netlist adds, and those whose input cones it changes
+.PHONY: eco-diff
+eco-diff: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) checks/register_cones.py
+	python3 checks/register_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) | tee $(ECO_DIR)/diff.txt
