@@ -184,6 +184,31 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .def .v .lef \
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_files,$(revision)))
 
+# the late path to one port in the view writer's session and from the hand-off's netlist, pin by pin, as in
+# make handoff-port-path-reduced PORT='trig_data[28]'; the mode and corner are PORT_PATH_MODE and PORT_PATH_CORNER
+PORT_PATH_MODE ?= func
+PORT_PATH_CORNER ?= slow
+
+handoff-port-path-%: flow/views.tcl handoff/port_path.tcl handoff/compare_paths.tcl FORCE
+	@test -n "$(PORT)" || { echo "name the port: make $@ PORT=NAME"; exit 1; }
+	@$(MAKE) --no-print-directory $(addprefix $(HANDOFF_DIR)/$*/$(TOP),.v _$(PORT_PATH_CORNER).spef \
+	    _$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).sdc) $(BUILD)/layout/$*/8_final.odb
+	@mkdir -p $(HANDOFF_CHECK_DIR)/$*/path
+	LAYOUT_CORNER=$(PORT_PATH_CORNER) LAYOUT_VIEW_MODE=$(PORT_PATH_MODE) LAYOUT_REVISION=$* \
+	LAYOUT_BUILD=$(BUILD)/layout/$* LAYOUT_NETLIST=$(call layout_netlist,$*) LAYOUT_SDC=$(LAYOUT_SDC) \
+	LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) \
+	LAYOUT_VIEW_SPEF=$(HANDOFF_DIR)/$*/$(TOP)_$(PORT_PATH_CORNER).spef LAYOUT_VIEW_DIR=$(HANDOFF_CHECK_DIR)/$*/path \
+	LAYOUT_VIEW_PATH_PORT='$(PORT)' \
+	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_CHECK_DIR)/$*/path/writer.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*/path/writer.log; exit 1; }
+	PORT_PATH_FOLDER=$(HANDOFF_DIR)/$* PORT_PATH_MODE=$(PORT_PATH_MODE) PORT_PATH_CORNER=$(PORT_PATH_CORNER) \
+	PORT_PATH_PORT='$(PORT)' PORT_PATH_OUT=$(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
+	    sta -no_splash -exit handoff/port_path.tcl > $(HANDOFF_CHECK_DIR)/$*/path/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*/path/netlist.log; exit 1; }
+	tclsh handoff/compare_paths.tcl $(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
+	    $(HANDOFF_CHECK_DIR)/$*/path/path_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
+	    | tee $(HANDOFF_CHECK_DIR)/$*/path/compare_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt
+
 # pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs, as in
 # make handoff-pin-tables RUN=10 for base-10 and reduced-10
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl

@@ -51,6 +51,13 @@ if {[info exists ::env(LAYOUT_VIEW_DIR)]} {
     set views_dir $build_dir/views
 }
 file mkdir $views_dir
+
+# the late path to one port, stage by stage, when asked for
+if {[info exists ::env(LAYOUT_VIEW_PATH_PORT)]} {
+    source [file join $flow_dir .. handoff port_path.tcl]
+    write_port_path $::env(LAYOUT_VIEW_PATH_PORT) $views_dir/path_${mode}_$corner.txt
+}
+
 write_timing_model -library_name hoopoe_cm_${mode}_$corner -cell_name hoopoe_cm $views_dir/hoopoe_cm_${mode}_$corner.lib
 if {$mode eq "func" && $corner eq "typ"} {
     source $flow_dir/abstract.tcl
