@@ -68,6 +68,14 @@ pins                                           ``hoopoe_cm_func_CORNER.lib``    
 ``clk``, ``cmd_clk``                           minimum period and pulse width         minimum period and pulse width
 =============================================  =====================================  =====================================
 
+A view gives each clock pin as one capacitance and times its arcs from a ramp at the pin. In the reduced revision
+``clk`` runs about 325 um to its root buffer ``clkbuf_0_clk``, through 0.031 pF and 302 ohm at the slow corner
+(22 um, 0.0012 pF and 46 ohm in the base revision). A ramp sent down that wire reaches the buffer slower than the
+edge of a real driver does, so the reduced revision's views time every port as if ``clk`` arrived about 8 ps later
+than the netlist has it.
+``make handoff-port-path-REVISION PORT=NAME`` sets the path to one port in the view writer's session beside the
+netlist's timing, pin by pin (runs/views-1.rst).
+
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` high in the block's own timing. Its views leave both free, because
 the chip switches ``scan_en`` between shift and capture and drives ``test_mode`` for the whole test, and both need
 arcs there. Their arcs end at the scan enables, the clock gates' test enables and the resets that ``test_mode``

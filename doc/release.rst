@@ -124,7 +124,9 @@ No item of the sign-off is open, and signoff/pending holds no row. The following
 met or found weak, with their reasons.
 
 - Views of the reduced revision. Its slow-corner output setup slack through the views reads 13.1 ps below the
-  netlist's, and ``make check-handoff`` fails on it (item 2).
+  netlist's, and ``make check-handoff`` fails on it (item 2). About 8 ps of it come from the long wire between the
+  ``clk`` pin and its root buffer, which a view lumps at the pin, and the rest from the writer's delay on the
+  outputs' large nets, which the base revision shares (runs/views-1.rst).
 - Global routing. 8 and 11 tracks of overflow remain at the first global route (item 4). Detailed routing clears
   them.
 - Clock tree. The reduced revision's ``clk`` spread is 0.377 ns at the slow corner, above release 1.0's 0.267 ns,
