@@ -81,7 +81,7 @@ OWN_CHECKS += $(foreach layout,$(ECO_LAYOUTS),check-layout-$(layout)) check-kept
 $(BUILD)/layout/%-eco1/eco.png: $(BUILD)/layout/%-eco1/8_final.def flow/eco_image.tcl
 	ECO_IMAGE_NETS=$(@D)/eco1_nets.txt ECO_IMAGE_SPARES=$(@D)/eco1_spares.txt \
 	    $(call layout_picture,$<,$(@D)/eco_full.png,2400,Nets/Power false Nets/Ground false,flow/eco_image.tcl)
-	magick $(@D)/eco_full.png -resize 800x $@
+	magick $(@D)/eco_full.png -resize 400x -colors 64 $@
 
 include eco/bench.mk
 
