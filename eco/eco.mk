@@ -74,8 +74,8 @@ check-kept-pins-eco: $(foreach revision,$(ECO_REVISIONS),$(BUILD)/layout/$(revis
 	$(foreach revision,$(ECO_REVISIONS),tclsh checks/kept_pins.tcl $(BUILD)/layout/$(revision)/8_final.def \
 	    $(BUILD)/layout/$(revision)-eco1/8_final.def &&) true
 
-ECO_STEPS := eco-start-check eco-synth eco-layout
-OWN_CHECKS += $(foreach layout,$(ECO_LAYOUTS),check-layout-$(layout)) check-kept-pins-eco
+ECO_STEPS := eco-start-check eco-synth eco-layout eco-model eco-tb
+OWN_CHECKS += $(foreach layout,$(ECO_LAYOUTS),check-layout-$(layout)) check-kept-pins-eco eco-prove-survivors
 
 # the changed nets and the used spares over the routed ECO revision
 $(BUILD)/layout/%-eco1/eco.png: $(BUILD)/layout/%-eco1/8_final.def flow/eco_image.tcl
@@ -91,3 +91,21 @@ ECO_CI_STEPS := eco-ci
 .PHONY: eco-diff
 eco-diff: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) checks/register_cones.py
 	python3 checks/register_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) | tee $(ECO_DIR)/diff.txt
+
+# slack at the registers that the ECO changed, in each revision before and after it, with the sign-off's parasitics
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+eco_paths_spef = $(if $(filter slow,$(2)),$(call clock_parasitics,$(1))/$(CLOCK_SPEF_slow),$(call clock_parasitics,$(1))/$(CLOCK_SPEF_fast))
+
+.PHONY: eco-paths
+eco-paths: $(foreach revision,$(ECO_REVISIONS) $(ECO_LAYOUTS),$(foreach corner,slow fast,$(ECO_PATHS_DIR)/$(revision)_$(corner).txt))
+	@cat $^
+
+define eco_paths_rule
+$(ECO_PATHS_DIR)/$(1)_$(2).txt: $(BUILD)/layout/$(1)/8_final.odb $(call eco_paths_spef,$(1),$(2)) checks/eco_paths.tcl
+	@mkdir -p $$(@D)
+	ECO_PATHS_CORNER=$(2) ECO_PATHS_DB=$$< ECO_PATHS_MODE=func ECO_PATHS_SDC=$(LAYOUT_SDC) \
+	ECO_PATHS_SPEF=$$(word 2,$$^) $(PNR_RUN) checks/eco_paths.tcl > $$(@:.txt=.log) 2>&1 \
+	    || { tail -5 $$(@:.txt=.log); exit 1; }
+	grep '^eco paths:' $$(@:.txt=.log) | sed 's/^/$(1) /' > $$@
+endef
+$(foreach revision,$(ECO_REVISIONS) $(ECO_LAYOUTS),$(foreach corner,slow fast,$(eval $(call eco_paths_rule,$(revision),$(corner)))))
