@@ -1,9 +1,28 @@
 Integration notes
 =================
 
-hoopoe-cm is delivered as a hard block in two revisions, base and reduced. ``make handoff`` collects the files of each
-revision in ``build/handoff/REVISION/``, and ``make check-handoff`` checks them from that folder and the kit alone. This
-page lists what the files hold and what the chip level must provide and respect.
+hoopoe-cm is delivered as a hard block in two revisions, base and reduced. Release 1.2 delivers them as
+``base-eco1`` and ``reduced-eco1``, the routed layouts of release 1.1 with ECO 1 made in metal alone (`ECO 1`_).
+``make handoff`` collects the files of each revision in ``build/handoff/REVISION/``, and ``make check-handoff``
+checks them from that folder and the kit alone. This page lists what the files hold and what the chip level must
+provide and respect.
+
+ECO 1
+-----
+
+ECO 1 adds bit 1 of the RUN register, ``overflow_report``, which lets bit 30 of the trigger word also flag a
+crossing whose clusters overflowed a projection's slots (:doc:`interface`). Software that never sets the bit sees
+release 1.1's outputs exactly. For the chip the change is internal:
+
+- No cell was added, moved or removed, and no base layer changed. Eight spare cells (``eco1_spares.txt`` of the
+  ECO stage) were wired in with metal and vias on Metal1 to Metal5, and 23 nets were routed again.
+- Pins, outline, abstract and supply straps are those of release 1.1. Every pin of each ECO revision is identical to
+  its start (``make check-kept-pins-eco``).
+- The new register is a spare scan flop on ``clk``, which was already a sink of the tree, so the clock tree and its
+  figures are those of release 1.1. It stands on scan chain 1, right behind the run register, so that chain is one
+  flop longer (825 flops) and the chip's scan patterns must be generated from the ECO netlist.
+- The timing views and stand-alone constraints are written again from each ECO revision's sign-off, and the hand-off
+  check compares them as for release 1.1. The spares left are listed below.
 
 Hand-off files
 --------------
@@ -187,13 +206,17 @@ Spare cells
 Both revisions carry spare gates and scan flops for changes in metal alone (kinds and placement rule in
 :doc:`specification`). They are in the routed netlist, the DEF and the GDS like any other cell, with their inputs on
 tie cells and their outputs open, so a chip-level check of unloaded outputs will list them. Their names match
-``spare_*``. The flops are sinks of the block's own ``clk`` and ``cmd_clk`` trees and are on no scan chain.
+``spare_*``. The flops are sinks of the block's own ``clk`` and ``cmd_clk`` trees. The unused ones are on no scan
+chain, and ``spare_config_flop_2``, which holds the overflow report in the ECO revisions, is on chain 1.
 
 ``make spares-report`` lists the spares of each routed revision with their cell, group, clock and position in
 ``build/checks/spares/REVISION.txt``, and fails if any spare has a connected output, an input that is not tied, or a
-flop whose clock reaches neither clock port, so a spare that a change takes into use is renamed out of the
-pattern. ``make spares-report-negative`` shows the check failing on two copies of the routed base revision, one
-with a spare driving an input of the logic and one with a spare input left open.
+flop whose clock reaches neither clock port. A spare that an ECO takes into use keeps its name, so that the frozen
+check counts no cell added or removed. The ECO stage lists the spares it used (``eco1_spares.txt``), and the report of
+an ECO revision leaves out exactly those and requires each of them to drive a load. ``make spares-report-negative``
+shows the check failing on two copies of the routed base revision, one with a spare driving an input of the logic and
+one with a spare input left open, and ``make spares-report-negative-eco`` on ``base-eco1`` with one used spare left
+off the list.
 
 The logic groups follow each revision's own placement, so the layouts of release 1.1 have 221 spares (12 of them
 flops) in 19 groups in the base revision and 233 (13 flops) in 20 groups in the reduced one, with 77 and 82 tie
