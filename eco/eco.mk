@@ -109,3 +109,26 @@ $(ECO_PATHS_DIR)/$(1)_$(2).txt: $(BUILD)/layout/$(1)/8_final.odb $(call eco_path
 	grep '^eco paths:' $$(@:.txt=.log) | sed 's/^/$(1) /' > $$@
 endef
 $(foreach revision,$(ECO_REVISIONS) $(ECO_LAYOUTS),$(foreach corner,slow fast,$(eval $(call eco_paths_rule,$(revision),$(corner)))))
+
+# the ECO stage run again on the same inputs into a scratch folder must write the same DEF
+ECO_RERUN_DIR := $(ECO_DIR)/rerun
+same_def = { if test "$$(sha256sum < $(1))" = "$$(sha256sum < $(2))"; then echo "eco rerun: $(2) equals $(1)"; \
+    else echo "eco rerun: FAIL $(2) differs from $(1)"; false; fi; }
+
+.PHONY: eco-rerun-check eco-rerun-check-negative
+eco-rerun-check: $(foreach revision,$(ECO_REVISIONS),$(ECO_RERUN_DIR)/$(revision)-eco1/8_final.def)
+	$(foreach revision,$(ECO_REVISIONS),$(call same_def,$(BUILD)/layout/$(revision)-eco1/8_final.def,$(ECO_RERUN_DIR)/$(revision)-eco1/8_final.def) &&) true
+
+$(ECO_RERUN_DIR)/%-eco1/8_final.def: $(BUILD)/layout/%-eco1/8_final.def
+	@mkdir -p $(@D)
+	ECO_START=$(BUILD)/layout/$* ECO_SPEF_DIR=$(call clock_parasitics,$*) LAYOUT_REVISION=$*-eco1 \
+	LAYOUT_BUILD=$(@D) LAYOUT_NETLIST=$(ECO_SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+	LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) \
+	    $(PNR_RUN) flow/eco1.tcl > $(@D)/8_final.log 2>&1 || { tail -20 $(@D)/8_final.log; exit 1; }
+
+# the comparison must fail on the start, which differs from its ECO revision
+eco-rerun-check-negative: $(BUILD)/layout/base/8_final.def $(BUILD)/layout/base-eco1/8_final.def
+	@if $(call same_def,$(word 2,$^),$<); then echo "FAIL: the rerun check passed on two different DEFs"; exit 1; fi
+	@echo "ECO RERUN NEGATIVE PASS: the check failed on the start against its ECO revision"
+
+OWN_CHECKS += eco-rerun-check
