@@ -138,39 +138,47 @@ check at commit cca5b48 caught all eleven in 551 s on two cores.
 Own checks
 ----------
 
-=====================  ========================================================================================
-target                 what it checks
-=====================  ========================================================================================
-``check-scan``         traces the eight chains of the routed netlist of each revision (length and clock, every
-                       scan flop on exactly one chain) and shifts a pseudo-random pattern through all of them in
-                       ``shift`` conditions, expecting it at ``scan_out`` after exactly the chain's length
-``check-reset``        a four-state simulation of the RTL and of each routed netlist from an unknown start, which
-                       requires every output to be known and zero from the edge that samples ``rst_n`` low and
-                       known through 300 idle cycles after release
-``check-floorplan``    utilization over the L, keep-outs, pin sides, macro orientation, chains and routing layers
-                       on the placed design and the flow's settings, and the reduced outline's step count and
-                       utilization as the placed base revision predicts them
-``check-layout-*``     the same on each routed revision
-``check-kept-pins``    every pin on the west, north and notch edges identical in position and layer in both
-                       revisions, and the south pins in the same order and x positions
-``prove-survivors``    the proofs that the two surviving mutants cannot be seen at the ports (see `Mutants`_)
-``clock-report``       insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
-                       revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
-                       cells of each tree with the most detoured net on their way, and every SRAM clock no later
-                       than the earliest of its 64 read registers
-``check-handoff``      each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
-                       the handed-off netlist against the layout's own, every view of both modes linked and timed
-                       under a small top, the slack of every mode and corner within 10 ps of the sign-off report,
-                       the worst port slacks through the views within 10 ps of the netlist's, and the pin-access
-                       test below (doc/integration.rst)
-``spares-report``      lists the spare cells of each routed revision with cell, group, clock and position, and
-                       fails on a spare whose output is connected, whose input is not tied, or a spare flop on
-                       neither clock tree
-``check-pin-access``   each revision's abstract placed in a small top, with a net from every signal pin to a pin
-                       beside it on the top's edge, routed by the open router: every pin reached, no wire inside
-                       the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
-                       and takes the wire of ``hit_mark`` out of the routed top (doc/integration.rst)
-=====================  ========================================================================================
+=========================  ========================================================================================
+target                     what it checks
+=========================  ========================================================================================
+``check-scan``             traces the eight chains of the routed netlist of each revision (length and clock, every
+                           scan flop on exactly one chain) and shifts a pseudo-random pattern through all of them in
+                           ``shift`` conditions, expecting it at ``scan_out`` after exactly the chain's length
+``check-reset``            a four-state simulation of the RTL and of each routed netlist from an unknown start, which
+                           requires every output to be known and zero from the edge that samples ``rst_n`` low and
+                           known through 300 idle cycles after release
+``check-floorplan``        utilization over the L, keep-outs, pin sides, macro orientation, chains and routing layers
+                           on the placed design and the flow's settings, and the reduced outline's step count and
+                           utilization as the placed base revision predicts them
+``check-layout-*``         the same on each routed revision
+``check-kept-pins``        every pin on the west, north and notch edges identical in position and layer in both
+                           revisions, and the south pins in the same order and x positions
+``prove-survivors``        the proofs that the two surviving mutants cannot be seen at the ports (see `Mutants`_)
+``clock-report``           insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
+                           revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
+                           cells of each tree with the most detoured net on their way, and every SRAM clock no later
+                           than the earliest of its 64 read registers
+``check-handoff``          each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
+                           the handed-off netlist against the layout's own, every view of both modes linked and timed
+                           under a small top, the slack of every mode and corner within 10 ps of the sign-off report,
+                           the worst port slacks through the views within 10 ps of the netlist's, and the pin-access
+                           test below (doc/integration.rst)
+``spares-report``          lists the spare cells of each routed revision with cell, group, clock and position, and
+                           fails on a spare whose output is connected, whose input is not tied, or a spare flop on
+                           neither clock tree
+``check-pin-access``       each revision's abstract placed in a small top, with a net from every signal pin to a pin
+                           beside it on the top's edge, routed by the open router: every pin reached, no wire inside
+                           the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
+                           and takes the wire of ``hit_mark`` out of the routed top (doc/integration.rst)
+``eco-start-check``        the routed DEF of each release 1.1 revision, rebuilt, equal to the hash that release 1.1's
+                           sign-off recorded (``eco/start.sha256``)
+``check-kept-pins-eco``    every pin of each ECO revision identical to its start
+``eco-rerun-check``        the ECO stage run again on the same inputs into a scratch folder writes the same DEF
+``eco-prove-survivors``    the proofs that the overflow report's reset value cannot be seen at the ports (below)
+=========================  ========================================================================================
+
+The scan, reset, clock, spare and floorplan checks run on the ECO revisions as on the others. On an ECO revision the
+spare report leaves out the spares that the ECO stage lists as used and requires each of them to drive a load.
 
 One own check fails in release 1.1: ``make check-handoff`` on the reduced revision, whose slow-corner output setup
 slack through the views reads 13.1 ps below the netlist's, against the 10 ps allowed (runs/release-1.1.rst). It is
@@ -190,13 +198,16 @@ check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, ren
 the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
 netlist.
 ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves another's
-input open. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
+input open, and ``make spares-report-negative-eco`` leaves one used spare off the list of ``base-eco1``. ``make
+eco-rerun-check-negative`` compares the start's DEF with its ECO revision. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
 timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. A check that
 cannot run fails.
 
 The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
 ``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94). The spare flops, named ``spare_*``, stand on no
-chain, since their scan inputs are tied, and the chain checks leave them out by that name.
+chain, since their scan inputs are tied, and the chain checks leave them out by that name. In the ECO revisions
+``spare_config_flop_2`` holds the overflow report and stands on chain 1 behind the run register, so chain 1 has 825
+flops and 6,193 flops are on chains.
 
 Overflow report (ECO 1)
 -----------------------
@@ -283,9 +294,10 @@ steps proves that the copy's outputs equal the original's, with the two reports 
 with a counterexample at step 4. Each task takes about 1 s.
 
 Release 1.1's ``slots3`` to ``slots5`` runs pass on the patched RTL at 3, 4 and 5 slots (``make bench-slots`` with
-the copy's files). Not run on the copy: the four-state bench, the gate-level runs of the patched netlist, and
-``eco1/overflow`` at 3 and 5 slots. The sign-off configuration lists none of the faults above, so its ``faults``
-check does not plant them.
+the copy's files). The ECO configuration lists the eight faults above and release 1.1's eleven, which it plants in
+the RTL and carries into the copy by ``make eco-rtl``, so every whole run of an ECO revision plants all nineteen.
+Its whole runs also run the bench on the resynthesized patched netlist and on each ECO revision's routed netlist
+(``gatesim``). Not run on the copy: the four-state bench and ``eco1/overflow`` at 3 and 5 slots.
 
 Not covered
 -----------
