@@ -226,6 +226,14 @@ cells. The tables below are generated from the lists of those layouts (``make sp
 
 .. include:: spares_reduced.rst
 
+The ECO revisions leave out the eight spares that ECO 1 used, all of them in the configuration path's and the output
+formatter's groups. Their tables are generated from the lists of signoff-7 (``make spares-tables RUN=signoff-7
+CHECK_REVISIONS="base-eco1 reduced-eco1"``).
+
+.. include:: spares_base-eco1.rst
+
+.. include:: spares_reduced-eco1.rst
+
 Checks of the hand-off
 ----------------------
 

@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of hoopoe-cm ships ECO 1, the overflow report (RUN bit 1, :doc:`interface`), made in metal alone on
+both routed revisions of release 1.1 with its spare cells. The revisions are ``base-eco1`` and ``reduced-eco1``.
+Release 1.1 (commit 90fd680) is the frozen design: its RTL, flow, constraints and sign-off configuration are
+unchanged, and ``make signoff`` rebuilds its two routed layouts and checks their DEF hashes against release 1.1's
+before the ECO stage runs on them. Both ECO revisions were built from a clean checkout of commit b37a274 with an
+empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-7, runs/release-1.2.rst).
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Function. RUN bit 1 lets bit 30 of the trigger word also flag a crossing whose clusters overflowed either
+  projection's slots, with bit 31 keeping the parity even. With the bit at 0 every output is release 1.1's.
+- RTL, model, bench and cases. Patches in ``eco/`` that make applies to copies under ``build/eco``, with the
+  overflow run's cases in ``tests/cases/eco1/`` and the copy's design description ``eco/design.json``.
+- Layout. ``flow/eco1.tcl`` wires eight spares (a scan flop, two ``mux2``, an ``o21ai``, a ``nand2``, a ``nor2``
+  and two inverters) and routes 23 nets again. No cell is added, moved or removed, and no base layer changes
+  (runs/eco1-1.rst). The new register is on scan chain 1.
+- Sign-off. ``signoff/hoopoe_cm_eco1.toml`` signs off the ECO revisions, with a frozen table that starts at release
+  1.1's routed layout and the ECO's own goals.
+
+What ships
+~~~~~~~~~~
+
+``make handoff`` writes the files of release 1.1's list below for ``base-eco1`` and ``reduced-eco1`` into
+``build/handoff/REVISION/``. Against release 1.1 the abstract is the same but for the revision's name, the pins
+and outline are unchanged, and the timing views' tables at the slow and fast corners differ by at most 0.1 ps
+(base-eco1 against the base revision). The netlist has the new register and its logic on spare cells, the GDS and
+DEF the new wiring, and the parasitics and the sign-off report are the ECO revisions' own. The integration notes say
+what changed for the chip (:doc:`integration`, ECO 1).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures from signoff-7, with release 1.1's (signoff-6) in parentheses. Timing, utilization, IR drop and power are
+those of release 1.1, since the ECO changed no cell and touched no path near the worst.
+
+==========================================  ==========================  ===================  ===================
+target                                      requirement                 base-eco1 (1.1)      reduced-eco1 (1.1)
+==========================================  ==========================  ===================  ===================
+setup, slow corner, 250 ps uncertainty      met at 8.3167 ns            +1.090 (+1.090) ns   +1.140 (+1.140) ns
+setup, ECO target                           at least +0.9 ns            +1.090 ns            +1.140 ns
+hold, slow and fast corners                 met                         +0.027 (+0.027) ns   +0.065 (+0.065) ns
+latency, first beat to trigger word         18 cycles (ECO target)      18 cycles            18 cycles
+throughput                                  one frame every 3 cycles    3.000                3.000
+cells added, moved, removed                 none (ECO target)           0, 0, 0              0, 0, 0
+nets routed again                           reported                    25                   26
+utilization over the L core                 44% base, at most 48%       43.70% (43.70%)      47.92% (47.92%)
+static IR drop per rail                     at most 2%                  0.044% (0.044%)      0.066% (0.066%)
+DRC, LVS, antennas, router markers          none                        none                 none
+power, workload run                         reported                    29.63 (29.63) mW     29.58 (29.58) mW
+==========================================  ==========================  ===================  ===================
+
+The patched copy's bench, mutants and coverage meet release 1.1's bars with the same figures: 473 of 473 lines, 184
+of 184 branches, 29 of 30 mutants and 19 of 20 in control logic, and its nineteen faults are all caught.
+
+The items of the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+1. Records of release 1.1: done. The README's status gives what signoff-6 showed, and every record names the
+   releases by commit (9c80e4a and 90fd680), since tags do not reach a clone of the main branch.
+2. The change: done. :doc:`interface` specifies RUN bit 1 and the trigger word of the ECO revisions, with the
+   example of an overflowing crossing.
+3. RTL, model and bench: done. Patches in ``eco/`` for the RTL and the model, the bench copied as it is, the
+   overflow run in ``tests/cases/eco1/``, and every run of release 1.1 passing on the copy. The sign-off allows twelve
+   bench runs and release 1.1 has eleven, so the new cases are one run, ``eco1/overflow``, which holds every case of
+   the ECO (:doc:`verification`). CI runs the copy's source checks in about two and a half minutes more.
+4. The ECO stage: done, in metal alone. Eight spares, found by query, the register on scan chain 1, 23 nets routed
+   again, no hold repair needed, the same DEF on a rerun (runs/eco1-1.rst).
+5. Sign-off: done. Both ECO revisions signed off, with the frozen check's cells added, moved and removed at 0.
+6. Hand-off: done but for the known offset. ``make check-handoff`` passes every item on ``base-eco1`` and every item
+   but the view offset on ``reduced-eco1``, whose slow-corner views read 13.1 ps low, no more than release 1.1's
+   (review E1). The offset's cause was looked for in the hand-off scripts and found in the layout: the wire between
+   the ``clk`` pin and its root buffer, which a view lumps at the pin (runs/views-1.rst). It stays listed in
+   signoff/pending.
+
+Open items
+~~~~~~~~~~
+
+- Views of the reduced revisions. ``reduced-eco1`` keeps release 1.1's offset of 13.1 ps at the slow corner, and
+  ``make check-handoff`` fails on it. Removing it needs a root buffer beside the ``clk`` pin, a change of the base
+  layers that a metal-only ECO cannot make.
+- Hold repair with spare buffers is not scripted. The ECO stage stops on a hold miss, and none occurred.
+- The overflow run was run at four slots only, and the four-state bench was not run on the patched copy.
+- Every open item of release 1.1 below stands for the ECO revisions too, since their cells, placement and clock trees
+  are release 1.1's.
+
 Release 1.1
 -----------
 

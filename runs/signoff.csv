@@ -14,6 +14,21 @@ hoopoe_cm-base,setup_slack_ns,1.09019
 hoopoe_cm-base,synth_cells,25706
 hoopoe_cm-base,timed_endpoints,27351
 hoopoe_cm-base,wire_length_um,3.61884e+06
+hoopoe_cm-base-eco1,bench_cycles_per_frame,3
+hoopoe_cm-base-eco1,bench_latency_cycles,18
+hoopoe_cm-base-eco1,cell_area_um2,645703
+hoopoe_cm-base-eco1,core_area_um2,5.66178e+06
+hoopoe_cm-base-eco1,die_area_um2,5.74369e+06
+hoopoe_cm-base-eco1,excepted_endpoints,356
+hoopoe_cm-base-eco1,exceptions,16
+hoopoe_cm-base-eco1,hold_slack_ns,0.026733
+hoopoe_cm-base-eco1,max_delays_ns,8
+hoopoe_cm-base-eco1,period_ns,8.3167
+hoopoe_cm-base-eco1,power_mw,29.628
+hoopoe_cm-base-eco1,setup_slack_ns,1.09019
+hoopoe_cm-base-eco1,synth_cells,25703
+hoopoe_cm-base-eco1,timed_endpoints,27356
+hoopoe_cm-base-eco1,wire_length_um,3.62063e+06
 hoopoe_cm-reduced,bench_cycles_per_frame,3
 hoopoe_cm-reduced,bench_latency_cycles,18
 hoopoe_cm-reduced,cell_area_um2,649780
@@ -29,3 +44,18 @@ hoopoe_cm-reduced,setup_slack_ns,1.1397
 hoopoe_cm-reduced,synth_cells,25706
 hoopoe_cm-reduced,timed_endpoints,27351
 hoopoe_cm-reduced,wire_length_um,3.77206e+06
+hoopoe_cm-reduced-eco1,bench_cycles_per_frame,3
+hoopoe_cm-reduced-eco1,bench_latency_cycles,18
+hoopoe_cm-reduced-eco1,cell_area_um2,649780
+hoopoe_cm-reduced-eco1,core_area_um2,5.29797e+06
+hoopoe_cm-reduced-eco1,die_area_um2,5.37756e+06
+hoopoe_cm-reduced-eco1,excepted_endpoints,356
+hoopoe_cm-reduced-eco1,exceptions,16
+hoopoe_cm-reduced-eco1,hold_slack_ns,0.064778
+hoopoe_cm-reduced-eco1,max_delays_ns,8
+hoopoe_cm-reduced-eco1,period_ns,8.3167
+hoopoe_cm-reduced-eco1,power_mw,29.5838
+hoopoe_cm-reduced-eco1,setup_slack_ns,1.1397
+hoopoe_cm-reduced-eco1,synth_cells,25703
+hoopoe_cm-reduced-eco1,timed_endpoints,27356
+hoopoe_cm-reduced-eco1,wire_length_um,3.77447e+06
