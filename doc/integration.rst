@@ -22,7 +22,10 @@ release 1.1's outputs exactly. For the chip the change is internal:
   figures are those of release 1.1. It stands on scan chain 1, right behind the run register, so that chain is one
   flop longer (825 flops) and the chip's scan patterns must be generated from the ECO netlist.
 - The timing views and stand-alone constraints are written again from each ECO revision's sign-off, and the hand-off
-  check compares them as for release 1.1. The spares left are listed below.
+  check compares them as for release 1.1. Against release 1.1's base views the slow and fast tables of
+  ``base-eco1`` differ by at most 0.1 ps. The typical views lay out their tables differently and were compared
+  through the hand-off check only. The abstract differs only in the revision's name. The spares left are listed
+  below.
 
 Hand-off files
 --------------
