@@ -4,12 +4,13 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of hoopoe-cm ships ECO 1, the overflow report (RUN bit 1, :doc:`interface`), made in metal alone on
+Release 1.2 of hoopoe-cm is commit 9fa8440. It ships ECO 1, the overflow report (RUN bit 1, :doc:`interface`), made in metal alone on
 both routed revisions of release 1.1 with its spare cells. The revisions are ``base-eco1`` and ``reduced-eco1``.
 Release 1.1 (commit 90fd680) is the frozen design: its RTL, flow, constraints and sign-off configuration are
 unchanged, and ``make signoff`` rebuilds its two routed layouts and checks their DEF hashes against release 1.1's
 before the ECO stage runs on them. Both ECO revisions were built from a clean checkout of commit b37a274 with an
-empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-7, runs/release-1.2.rst).
+empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-7), and again with the release bars
+at commit 9fa8440, which differs from b37a274 only in documents, pictures and run records (runs/release-1.2.rst).
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~

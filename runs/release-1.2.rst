@@ -62,3 +62,20 @@ sets ``[decks] extra_rules = true``, and passed on both (5,141 s and 4,800 s)::
 
    PASS  drc          3 of 3 items passed, 5141 s
    PASS  drc          3 of 3 items passed, 4800 s
+
+release-1.2, the release bars
+-----------------------------
+
+After signoff-7's runs/signoff.csv was committed and the documents written, commit 9fa8440 was named release 1.2. In
+the same clone, checked out at that commit, ``make signoff-run SIGNOFF_FLAGS=--release`` ran the whole sign-off of
+each ECO revision with the release bars, against the committed record, in 47 minutes. The build folder was the
+clone's own from signoff-7, and 9fa8440 differs from b37a274 only in documents, pictures and run records, so no
+layout stage was rebuilt. The project's own checks and the hand-off check were not run again, since their inputs had
+not changed. signoff/pending holds the one row of the reduced revision's hand-off, a key of the project's own, which
+the sign-off does not judge::
+
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       19 of 19 items passed, 187 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hoopoe_cm-base-eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS hoopoe_cm-reduced-eco1: 32 passed; not applicable: rebuilt, levels

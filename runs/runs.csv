@@ -47,3 +47,5 @@ eco1-1-base,eco routed,1.083,0.00,0.073,,0,645703,43.70
 eco1-1-reduced,eco routed,1.130,0.00,0.080,,0,649780,47.92
 signoff-7-base-eco1,signed off,1.090,0.00,0.027,,0,645703,43.70
 signoff-7-reduced-eco1,signed off,1.140,0.00,0.065,,0,649780,47.92
+release-1.2-base-eco1,signed off,1.090,0.00,0.027,,0,645703,43.70
+release-1.2-reduced-eco1,signed off,1.140,0.00,0.065,,0,649780,47.92
