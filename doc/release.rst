@@ -87,7 +87,8 @@ Open items
   ``make check-handoff`` fails on it. Removing it needs a root buffer beside the ``clk`` pin, a change of the base
   layers that a metal-only ECO cannot make.
 - Hold repair with spare buffers is not scripted. The ECO stage stops on a hold miss, and none occurred.
-- The overflow run was run at four slots only, and the four-state bench was not run on the patched copy.
+- The overflow run was run at four slots only. The four-state bench of the patched copy (``make
+  eco-bench-four-state``) was added after the release and passed, but is not part of ``make signoff``.
 - Every open item of release 1.1 below stands for the ECO revisions too, since their cells, placement and clock trees
   are release 1.1's.
 

@@ -297,7 +297,9 @@ Release 1.1's ``slots3`` to ``slots5`` runs pass on the patched RTL at 3, 4 and 
 the copy's files). The ECO configuration lists the eight faults above and release 1.1's eleven, which it plants in
 the RTL and carries into the copy by ``make eco-rtl``, so every whole run of an ECO revision plants all nineteen.
 Its whole runs also run the bench on the resynthesized patched netlist and on each ECO revision's routed netlist
-(``gatesim``). Not run on the copy: the four-state bench and ``eco1/overflow`` at 3 and 5 slots.
+(``gatesim``). ``make eco-bench-four-state`` runs the copy's twelve runs in the four-state simulator, where all
+pass, and ``eco1/overflow`` fails there on release 1.1's RTL. It was added after release 1.2 and is not part of
+``make signoff``. Not run on the copy: ``eco1/overflow`` at 3 and 5 slots.
 
 Not covered
 -----------

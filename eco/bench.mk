@@ -102,3 +102,15 @@ eco-bench-faults: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# the copy's bench in the four-state simulator, with the runs and pass rule of release 1.1's
+eco-bench-four-state: RTL_FILES = $(ECO_RTL_FILES)
+eco-bench-four-state: BENCH_FILES = $(ECO_BENCH_FILES)
+eco-bench-four-state: BENCH_PLUSARGS = $(ECO_BENCH_PLUSARGS)
+eco-bench-four-state: FOUR_STATE_DIR = $(ECO_DIR)/four_state
+.PHONY: eco-bench-four-state
+eco-bench-four-state: $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_DIR)/four_state/test-eco1 bench-four-state
+
+# the log of a run named eco1/NAME lies in a folder of that name
+$(ECO_DIR)/four_state/test-eco1:
+	mkdir -p $@
