@@ -10,7 +10,7 @@ Release 1.1 (commit 90fd680) is the frozen design: its RTL, flow, constraints an
 unchanged, and ``make signoff`` rebuilds its two routed layouts and checks their DEF hashes against release 1.1's
 before the ECO stage runs on them. Both ECO revisions were built from a clean checkout of commit b37a274 with an
 empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-7), and again with the release bars
-at commit 9fa8440, which differs from b37a274 only in documents, pictures and run records (runs/release-1.2.rst).
+at commit 9fa8440, which differs from b37a274 only in documents, run records and the row of signoff/pending (runs/release-1.2.rst).
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~

@@ -69,7 +69,7 @@ release-1.2, the release bars
 After signoff-7's runs/signoff.csv was committed and the documents written, commit 9fa8440 was named release 1.2. In
 the same clone, checked out at that commit, ``make signoff-run SIGNOFF_FLAGS=--release`` ran the whole sign-off of
 each ECO revision with the release bars, against the committed record, in 47 minutes. The build folder was the
-clone's own from signoff-7, and 9fa8440 differs from b37a274 only in documents, pictures and run records, so no
+clone's own from signoff-7, and 9fa8440 differs from b37a274 only in documents, run records and the row of signoff/pending, so no
 layout stage was rebuilt. The project's own checks and the hand-off check were not run again, since their inputs had
 not changed. signoff/pending holds the one row of the reduced revision's hand-off, a key of the project's own, which
 the sign-off does not judge::
