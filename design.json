@@ -70,7 +70,8 @@
       "+test=packets",
       "+test=ranks",
       "+test=reset_cmd",
-      "+test=reset_main"
+      "+test=reset_main",
+      "+test=eco1/overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,7 +66,7 @@ class Settings:
         if address == ADDRESS_DELAY:
             return replace(self, delay=data & 0xFF)
         if address == ADDRESS_RUN:
-            return replace(self, run=data & 1)
+            return replace(self, run=data & 3)
         if address == ADDRESS_DECLUSTER:
             return replace(self, decluster=data & 0x7F)
         if address == ADDRESS_OVERLAP:
@@ -74,6 +74,12 @@ class Settings:
         if address == ADDRESS_TABLES:
             return replace(self, tables=data & 1)
         return self
+
+    def run_enable(self):
+        return self.run & 1
+
+    def overflow_report(self):
+        return self.run >> 1 & 1
 
     def noise_mask(self):
         strips = 0
@@ -253,7 +259,11 @@ def evaluate(frame, previous, settings, read_word, slots, withheld=None):
     first = make_candidate(first_pair, zones)
     second = make_candidate(second_pair, zones)
     count = max(len(eta_fired), len(phi_fired)) if eta_fired and phi_fired else 0
-    word = trigger_word(first, second, int(count > 2))
+    more = int(count > 2)
+    # overflow report, the ECO revisions' RUN bit 1
+    if settings.overflow_report():
+        more |= overflow[ETA] | overflow[PHI]
+    word = trigger_word(first, second, more)
     return Result(slots, tuple(tuple(row) for row in codes), tuple(overflow), first, second, count, word)
 
 

@@ -151,7 +151,7 @@ class Run(Timeline):
 
     def fits(self, frame, effective=False):
         options = self.recent_settings()
-        if not any(settings.run for settings in options):
+        if not any(settings.run_enable() for settings in options):
             return True
         for settings in options:
             strips = frame if effective else cm.delayed_frame(frame, self.previous_frame or 0, settings.delay)

@@ -5,7 +5,7 @@ import hoopoe_cm as cm
 
 CLK_NS = 8.3167
 CMD_NS = 24.95
-GENERATOR = "python3 model/cases.py"
+GENERATOR = "make eco-cases, from model/ with eco/model.patch"
 
 LATENCY_LIMIT = 24
 SETTLE_CYCLES = 60
@@ -483,7 +483,7 @@ class Timeline:
         self.events = events
 
     def combinations(self, uncertain, settings):
-        if not settings.run and not any(self.writes_run(command) for command in uncertain):
+        if not settings.run_enable() and not any(self.writes_run(command) for command in uncertain):
             return [[]]
         assignments = [[]]
         for command in uncertain:
@@ -573,7 +573,7 @@ class Timeline:
             if self.withholds(command, cls):
                 withheld = (projection, cls)
                 update = 1
-        if not settings.run:
+        if not settings.run_enable():
             return (0, 0, 0)
         if settings.delay:
             self.delays_used = True

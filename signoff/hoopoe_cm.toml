@@ -114,3 +114,36 @@ fails = "bench:run/test=reset_main"
 [[fault]]
 patch = "tests/faults/tables_record.patch"
 fails = "bench:run/test=reset_main"
+
+# the overflow report's hand-made faults (ECO 1 of release 1.2, now in the RTL)
+[[fault]]
+patch = "tests/faults/report_data_bit.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_eta_only.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_late.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_parity.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_phi_only.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_record.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_ungated.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/faults/report_write_never.patch"
+fails = "bench:run/test=overflow"
