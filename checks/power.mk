@@ -1,7 +1,7 @@
 POWER_DIR := $(BUILD)/power
 POWER_SCRIPT := checks/power_breakdown.py
 
-.PHONY: power-report power-report-negative
+.PHONY: power-report power-report-negative power-probe power-probe-negative
 
 # tables of one sign-off run's workload power, as in make power-report POWER_RUN=build/signoff/hoopoe_cm-base
 power-report: $(POWER_SCRIPT)
@@ -45,3 +45,39 @@ power-report-negative: $(POWER_SCRIPT)
 	cat $(POWER_NEGATIVE)/no_key.log
 	grep -qE '^POWER BREAKDOWN FAIL: .*/report.json: missing key clock_power_mw$$' $(POWER_NEGATIVE)/no_key.log
 	@echo "POWER NEGATIVE PASS: the breakdown failed on a truncated instances.tsv and on a missing report key"
+
+# SRAM reads per slot and threshold on the workload, from a probe bound into every slot pipeline of the RTL
+PROBE_DIR := $(POWER_DIR)/probe
+PROBE_SOURCE := checks/power_probe.sv
+PROBE_TEST := workload
+PROBE_SRAM_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(PROBE_DIR)/obj/V$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES) $(PROBE_SOURCE)
+	@mkdir -p $(PROBE_DIR)
+	$(BENCH_VERILATOR) --top $(BENCH_TOP) -Mdir $(@D) $(RTL_FILES) $(BENCH_FILES) $(PROBE_SOURCE) $(BENCH_MODELS) \
+	    > $(PROBE_DIR)/build.log 2>&1 || { tail -n 30 $(PROBE_DIR)/build.log; exit 1; }
+
+power-probe: $(PROBE_DIR)/obj/V$(BENCH_TOP) checks/power_probe.py $(POWER_SCRIPT)
+	rm -f $(PROBE_DIR)/$(PROBE_TEST).counts
+	@failed=0; \
+	$(call bench_run,$<,+test=$(PROBE_TEST) +power_probe=$(PROBE_DIR)/$(PROBE_TEST).counts,$(PROBE_DIR)/$(PROBE_TEST).log); \
+	test $$failed -eq 0
+	python3 checks/power_probe.py $(PROBE_DIR)/$(PROBE_TEST).counts --liberty $(PROBE_SRAM_LIBERTY) \
+	    --period-ns $(BENCH_PERIOD_NS) --out $(PROBE_DIR)/$(PROBE_TEST).rst
+
+# the tabulation must fail on counts that hold no crossing and no read, and on a file without the probe's lines
+power-probe-negative: checks/power_probe.py
+	@mkdir -p $(PROBE_DIR)
+	test -s $(PROBE_DIR)/$(PROBE_TEST).counts || { echo "run make power-probe first"; exit 1; }
+	sed -E 's/ (crossings|reads) [0-9]+/ \1 0/' $(PROBE_DIR)/$(PROBE_TEST).counts > $(PROBE_DIR)/zero.counts
+	grep -v '^power probe:' $(PROBE_DIR)/$(PROBE_TEST).counts > $(PROBE_DIR)/empty.counts || true
+	@for case in zero empty; do \
+	    if python3 checks/power_probe.py $(PROBE_DIR)/$$case.counts --liberty $(PROBE_SRAM_LIBERTY) \
+	            --period-ns $(BENCH_PERIOD_NS) --out $(PROBE_DIR)/$$case.rst > $(PROBE_DIR)/$$case.out 2>&1; then \
+	        echo "FAIL: the probe table passed $$case.counts"; exit 1; \
+	    fi; \
+	    cat $(PROBE_DIR)/$$case.out; \
+	done
+	grep -qE '^POWER PROBE FAIL: .*zero.counts: the probe counted no crossing$$' $(PROBE_DIR)/zero.out
+	grep -qE '^POWER PROBE FAIL: .*empty.counts: the probe printed nothing$$' $(PROBE_DIR)/empty.out
+	@echo "POWER PROBE NEGATIVE PASS: the table failed on counts of zero and on a file without counts"
