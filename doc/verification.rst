@@ -184,10 +184,12 @@ One own check fails in release 1.1: ``make check-handoff`` on the reduced revisi
 slack through the views reads 13.1 ps below the netlist's, against the 10 ps allowed (runs/release-1.1.rst). It is
 kept as it is and listed as open in doc/release.rst.
 
-Two scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
+Four scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
 gives each unit's cell area by floorplan region and the longest net at each SRAM, and ``make timing-paths`` with
 ``make timing-record`` writes the five worst setup and hold paths of each revision at each corner into a run record
-(runs/timing-signoff-4.rst).
+(runs/timing-signoff-4.rst). ``make power-report POWER_RUN=FOLDER`` breaks the workload power of one sign-off run
+down by unit, cell class, load enable and clock tree level, and ``make power-probe`` counts the SRAM reads of the
+workload per slot and threshold in the RTL bench (runs/power-1.rst).
 
 Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop,
 ``make check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
@@ -200,8 +202,10 @@ netlist.
 ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves another's
 input open, and ``make spares-report-negative-eco`` leaves one used spare off the list of ``base-eco1``. ``make
 eco-rerun-check-negative`` compares the start's DEF with its ECO revision. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
-timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. A check that
-cannot run fails.
+timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. ``make
+power-report-negative`` cuts instances.tsv inside a line and takes ``clock_power_mw`` out of report.json, and
+``make power-probe-negative`` gives the probe's table counts of zero and a file without counts. A check that cannot
+run fails.
 
 The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
 ``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94). The spare flops, named ``spare_*``, stand on no
