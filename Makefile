@@ -7,10 +7,6 @@ TOP := hoopoe_cm
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# the sign-off configuration of a revision: REVISION-eco1 is ECO 1 on release 1.1's routed REVISION
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
-signoff_config = $(if $(filter %-eco1,$(1)),$(ECO_SIGNOFF_CONFIG) -D revision=$(1:-eco1=),$(SIGNOFF_CONFIG) -D revision=$(1))
-
 # design sources, listed once in design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
@@ -45,7 +41,6 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 -include flow/flow.mk
 -include tb/bench.mk
 -include checks/checks.mk
--include eco/eco.mk
 
 # targets of the layout flow, unless its fragment names others
 PLACED_DEF ?= $(BUILD)/layout/base/2_global_place.def
@@ -58,8 +53,8 @@ OWN_CHECKS ?=
 # the equivalence check takes the placed netlist, which the layout flow builds
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
-CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative $(ECO_CI_STEPS)
-SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(ECO_STEPS) $(OWN_CHECKS) signoff-run check-handoff
+CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
+SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run check-handoff
 
 .PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean
 
@@ -91,20 +86,21 @@ ci:
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# one whole run at a time, since each takes most of the machine; release 1.2 ships the ECO revisions, and release
-# 1.1's revisions run with SIGNOFF_REVISIONS="base reduced"
-SIGNOFF_REVISIONS ?= base-eco1 reduced-eco1
+# one whole run at a time, since each takes most of the machine
+SIGNOFF_REVISIONS ?= base reduced
 SIGNOFF_FLAGS ?=
 
 signoff-run:
 	status=0; \
-	$(foreach revision,$(SIGNOFF_REVISIONS),signoff run $(call signoff_config,$(revision)) $(SIGNOFF_FLAGS) || status=1;) \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    signoff run $(SIGNOFF_CONFIG) -D revision=$$revision $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	exit $$status
 
 # hand-off of each revision: GDS, routed DEF with the pin placement, netlist, the parasitics that its sign-off run
 # timed, Liberty views written from them, the abstract, a stand-alone SDC for each mode and corner, and the report
 # of that run (timing, IR drop, measured latency)
-HANDOFF_REVISIONS ?= base-eco1 reduced-eco1
+HANDOFF_REVISIONS ?= base reduced
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -173,7 +169,7 @@ $(HANDOFF_DIR)/$(1)/$(TOP)_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(TOP)_$(3).spef $
 	    || { tail -20 $(HANDOFF_DIR)/logs/$(1)/sdc_$(2)_$(3).log; exit 1; }
 endef
 
-$(foreach revision,base reduced base-eco1 reduced-eco1,$(eval $(call handoff_revision,$(revision))) \
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))) \
     $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner))) \
         $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(revision),$(mode),$(corner))) \
             $(eval $(call handoff_view,$(revision),$(mode),$(corner))))))

@@ -17,7 +17,7 @@ clock_check = CLOCK_REVISION=$(strip $(1)) CLOCK_CORNER=$(strip $(2)) CLOCK_DB=$
 define clock_revision
 $(call clock_parasitics,$(1))/$(CLOCK_SPEF_slow) $(call clock_parasitics,$(1))/$(CLOCK_SPEF_fast) &: \
     $(BUILD)/layout/$(1)/8_final.def
-	signoff run $(call signoff_config,$(1)) --only parasitics --out $(BUILD)/signoff/parasitics-$(1)
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(1) --only parasitics --out $(BUILD)/signoff/parasitics-$(1)
 endef
 
 define clock_corner

@@ -1,23 +1,16 @@
 SPARES_DIR := $(CHECK_DIR)/spares
 SPARES_SCRIPT := checks/spares.tcl
 
-# $(1) layout DEF, $(2) list to write, $(3) the spares that an ECO lists as used; the log sits beside the list
-spares_check = SPARES_DEF=$(strip $(1)) SPARES_LIST=$(strip $(2)) SPARES_USED=$(strip $(3)) \
-    openroad -no_splash -exit $(SPARES_SCRIPT) > $(basename $(strip $(2))).log 2>&1 \
-    && grep -qx 'SPARES PASS' $(basename $(strip $(2))).log
+# $(1) layout DEF, $(2) list to write; the log sits beside the list
+spares_check = SPARES_DEF=$(strip $(1)) SPARES_LIST=$(strip $(2)) openroad -no_splash -exit $(SPARES_SCRIPT) \
+    > $(basename $(strip $(2))).log 2>&1 && grep -qx 'SPARES PASS' $(basename $(strip $(2))).log
 
 $(SPARES_DIR)/%.txt: $(BUILD)/layout/%/8_final.def $(SPARES_SCRIPT)
 	@mkdir -p $(@D)
 	$(call spares_check,$<,$@) || { grep -E '^(FAIL|Error|SPARES)' $(basename $@).log; rm -f $@; exit 1; }
 	@grep '^spares:' $(basename $@).log
 
-# an ECO revision, whose used spares are left out of the list
-$(SPARES_DIR)/%-eco1.txt: $(BUILD)/layout/%-eco1/8_final.def $(BUILD)/layout/%-eco1/eco1_spares.txt $(SPARES_SCRIPT)
-	@mkdir -p $(@D)
-	$(call spares_check,$<,$@,$(word 2,$^)) || { grep -E '^(FAIL|Error|SPARES)' $(basename $@).log; rm -f $@; exit 1; }
-	@grep '^spares:' $(basename $@).log
-
-.PHONY: spares-report spares-report-negative spares-report-negative-eco spares-tables
+.PHONY: spares-report spares-report-negative spares-tables
 OWN_CHECKS += spares-report
 
 spares-report: $(foreach revision,$(CHECK_REVISIONS),$(SPARES_DIR)/$(revision).txt)
@@ -57,20 +50,3 @@ spares-tables: $(foreach revision,$(CHECK_REVISIONS),$(SPARES_DIR)/$(revision).t
 	for revision in $(CHECK_REVISIONS); do \
 	    tclsh checks/spares_table.tcl $(SPARES_DIR)/$$revision.txt doc/spares_$$revision.rst $$revision $(RUN) || exit 1; \
 	done
-
-# an ECO revision whose list of used spares lacks one of them, which is then a connected spare that nobody listed
-SPARES_NEGATIVE_unlisted := spare_output_mux2_0
-
-spares-report-negative-eco: $(BUILD)/layout/base-eco1/8_final.def $(BUILD)/layout/base-eco1/eco1_spares.txt \
-    $(SPARES_SCRIPT)
-	@mkdir -p $(SPARES_NEGATIVE)
-	grep -qx '$(SPARES_NEGATIVE_unlisted)' $(word 2,$^)
-	grep -vx '$(SPARES_NEGATIVE_unlisted)' $(word 2,$^) > $(SPARES_NEGATIVE)/unlisted_used.txt
-	@if $(call spares_check,$<,$(SPARES_NEGATIVE)/unlisted.txt,$(SPARES_NEGATIVE)/unlisted_used.txt); then \
-	    echo "FAIL: the spare check passed with $(SPARES_NEGATIVE_unlisted) connected and unlisted"; exit 1; \
-	fi
-	grep -E '^(FAIL|SPARES)' $(SPARES_NEGATIVE)/unlisted.log
-	grep -qx 'FAIL: $(SPARES_NEGATIVE_unlisted)/X is connected to eco1_parity' $(SPARES_NEGATIVE)/unlisted.log
-	grep -q '^SPARES FAIL:' $(SPARES_NEGATIVE)/unlisted.log
-	! grep '^FAIL:' $(SPARES_NEGATIVE)/unlisted.log | grep -v '^FAIL: $(SPARES_NEGATIVE_unlisted)/'
-	@echo "SPARES NEGATIVE PASS: the check failed on $(SPARES_NEGATIVE_unlisted) connected and left off the ECO's list"

@@ -42,39 +42,7 @@ proc clock_port {net} {
     return ""
 }
 
-# spares that an ECO took into use, each of which must drive a load and is left out of the list
-set used {}
-if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
-    set file [open $::env(SPARES_USED)]
-    foreach line [split [read $file] \n] {
-        if {[string trim $line] ne ""} {
-            lappend used [string trim $line]
-        }
-    }
-    close $file
-    if {[llength $used] == 0} {
-        fail "the list of used spares $::env(SPARES_USED) is empty"
-    }
-}
-foreach name $used {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match spare_* $name]} {
-        fail "$name is listed as a used spare but is no spare of the layout"
-        continue
-    }
-    set drives 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-            set drives 1
-        }
-    }
-    if {!$drives} {
-        fail "$name is listed as a used spare but drives nothing"
-    }
-}
-
-# every other spare: its outputs open, its inputs on tie cells (reset high, the rest low), a flop's clock on a tree
+# every spare: its outputs open, its inputs on tie cells (reset high, the rest low), a flop's clock on a tree
 set spares {}
 set ties 0
 foreach inst [$block getInsts] {
@@ -85,9 +53,6 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $tie_levels $master]} {
         incr ties
-        continue
-    }
-    if {$name in $used} {
         continue
     }
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
@@ -153,8 +118,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 foreach kind [lsort [dict keys $kinds]] {
     puts [format "spares: %-32s %4d" $kind [dict get $kinds $kind]]
 }
-puts [format "spares: %d cells in %d groups, %d tie cells, %d used" [llength $spares] [dict size $groups] $ties \
-    [llength $used]]
+puts [format "spares: %d cells in %d groups, %d tie cells" [llength $spares] [dict size $groups] $ties]
 
 if {[llength $failures] > 0} {
     puts "SPARES FAIL: [llength $failures] faults"

@@ -47,7 +47,7 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	@failed=0; \
 	for entry in $(BENCH_PLUSARGS); do \
 	    plusargs="$${entry//,/ }"; \
-	    log=$(BENCH_DIR)/$$(echo "$${entry//+/}" | tr '=,' '-_').log; \
+	    log=$(BENCH_DIR)/$$(echo "$${entry//+/}" | tr '=,/' '-__').log; \
 	    $(call bench_run,$<,$$plusargs,$$log); \
 	done; \
 	test $$failed -eq 0
