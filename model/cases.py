@@ -942,6 +942,10 @@ OVERFLOW_SHAPES = [
 
 
 class OverflowRun(Run):
+    # the run's case files are locked as release 1.2 wrote them, with its generator's name
+    subfolder = "eco1"
+    generator = "make eco-cases, from model/ with eco/model.patch"
+
     def __init__(self, *arguments, **options):
         super().__init__(*arguments, **options)
         self.after_finalize = []
