@@ -11,7 +11,7 @@ bench-four-state:
 	@failed=0; \
 	for entry in $(BENCH_PLUSARGS); do \
 	    plusargs="$${entry//,/ }"; \
-	    log=$(FOUR_STATE_DIR)/$$(echo "$${entry//+/}" | tr '=,' '-_').log; \
+	    log=$(FOUR_STATE_DIR)/$$(echo "$${entry//+/}" | tr '=,/' '-__').log; \
 	    $(call bench_run,$(FOUR_STATE_SIM),$$plusargs,$$log); \
 	done; \
 	test $$failed -eq 0
