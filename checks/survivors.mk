@@ -1,18 +1,19 @@
 SURVIVOR_DIR := $(CHECK_DIR)/survivors
 SURVIVOR_SBY := checks/survivors/survivors.sby
+REPORT_SBY := checks/survivors/overflow_report.sby
 SURVIVOR_SECONDS := 1800
-SURVIVOR_SOURCES := $(SURVIVOR_SBY) checks/survivors/cells.v checks/survivors/formal_steps.v \
+SURVIVOR_SOURCES := $(SURVIVOR_SBY) $(REPORT_SBY) checks/survivors/cells.v checks/survivors/formal_steps.v \
                     checks/survivors/window_loads_apart.sv checks/survivors/window_gate_pair.sv \
-                    checks/survivors/ready_reset_pair.sv $(RTL_FILES)
+                    checks/survivors/ready_reset_pair.sv checks/survivors/overflow_report_pair.sv $(RTL_FILES)
 
 .PHONY: prove-survivors prove-survivors-negative
 
 OWN_CHECKS += prove-survivors
 
-# one proof task: $(1) task, $(2) the status it must end with
+# one proof task: $(1) task, $(2) the status it must end with, $(3) its script if not the mutants' own
 define prove_task
 rm -rf $(SURVIVOR_DIR)/$(1); \
-timeout $(SURVIVOR_SECONDS) sby -d $(SURVIVOR_DIR)/$(1) $(SURVIVOR_SBY) $(1) > $(SURVIVOR_DIR)/$(1).log 2>&1; \
+timeout $(SURVIVOR_SECONDS) sby -d $(SURVIVOR_DIR)/$(1) $(or $(3),$(SURVIVOR_SBY)) $(1) > $(SURVIVOR_DIR)/$(1).log 2>&1; \
 status=$$(cat $(SURVIVOR_DIR)/$(1)/status 2>/dev/null | cut -d ' ' -f 1); \
 echo "$(1): $${status:-no status} after $$(grep -o 'Elapsed clock time.*' $(SURVIVOR_DIR)/$(1).log | tail -n 1)"; \
 test "$$status" = "$(2)"
@@ -33,16 +34,22 @@ $(SURVIVOR_DIR)/window_crossbar_visible.v: rtl/window_crossbar.v
 	    -e '/u_window_gate (/,/);/s/\.enable(offset_ready),/.enable(start),/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
+# the overflow report (RUN bit 1) is also proved reset to 1 and without its reset, since no bench run can show its
+# reset value: a RUN write follows every main reset before a word is issued. Its negative run loads the report only
+# by writes that set bit 1.
 prove-survivors: $(SURVIVOR_DIR)/window_crossbar_mutant.v $(SURVIVOR_SOURCES)
 	@mkdir -p $(SURVIVOR_DIR)
 	@$(call prove_task,window_control,PASS)
 	@$(call prove_task,window_gate,PASS)
 	@$(call prove_task,ready_reset,PASS)
-	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset"
+	@$(call prove_task,overflow_reset,PASS,$(REPORT_SBY))
+	@$(call prove_task,overflow_no_reset,PASS,$(REPORT_SBY))
+	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset overflow_reset overflow_no_reset"
 
 # the same proofs with a visible change in place of each survivor must end with a counterexample
 prove-survivors-negative: $(SURVIVOR_DIR)/window_crossbar_visible.v $(SURVIVOR_SOURCES)
 	@mkdir -p $(SURVIVOR_DIR)
 	@$(call prove_task,window_gate_visible,FAIL)
 	@$(call prove_task,ready_reset_visible,FAIL)
-	@echo "SURVIVOR NEGATIVE PASS: both visible changes failed their proofs"
+	@$(call prove_task,overflow_reset_visible,FAIL,$(REPORT_SBY))
+	@echo "SURVIVOR NEGATIVE PASS: the three visible changes failed their proofs"
