@@ -260,7 +260,7 @@ def evaluate(frame, previous, settings, read_word, slots, withheld=None):
     second = make_candidate(second_pair, zones)
     count = max(len(eta_fired), len(phi_fired)) if eta_fired and phi_fired else 0
     more = int(count > 2)
-    # overflow report, the ECO revisions' RUN bit 1
+    # overflow report, RUN bit 1
     if settings.overflow_report():
         more |= overflow[ETA] | overflow[PHI]
     word = trigger_word(first, second, more)
