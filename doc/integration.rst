@@ -1,31 +1,9 @@
 Integration notes
 =================
 
-hoopoe-cm is delivered as a hard block in two revisions, base and reduced. Release 1.2 delivers them as
-``base-eco1`` and ``reduced-eco1``, the routed layouts of release 1.1 with ECO 1 made in metal alone (`ECO 1`_).
-``make handoff`` collects the files of each revision in ``build/handoff/REVISION/``, and ``make check-handoff``
-checks them from that folder and the kit alone. This page lists what the files hold and what the chip level must
-provide and respect.
-
-ECO 1
------
-
-ECO 1 adds bit 1 of the RUN register, ``overflow_report``, which lets bit 30 of the trigger word also flag a
-crossing whose clusters overflowed a projection's slots (:doc:`interface`). Software that never sets the bit sees
-release 1.1's outputs exactly. For the chip the change is internal:
-
-- No cell was added, moved or removed, and no base layer changed. Eight spare cells (``eco1_spares.txt`` of the
-  ECO stage) were wired in with metal and vias on Metal1 to Metal5, and 23 nets were routed again.
-- Pins, outline, abstract and supply straps are those of release 1.1. Every pin of each ECO revision is identical to
-  its start (``make check-kept-pins-eco``).
-- The new register is a spare scan flop on ``clk``, which was already a sink of the tree, so the clock tree and its
-  figures are those of release 1.1. It stands on scan chain 1, right behind the run register, so that chain is one
-  flop longer (825 flops) and the chip's scan patterns must be generated from the ECO netlist.
-- The timing views and stand-alone constraints are written again from each ECO revision's sign-off, and the hand-off
-  check compares them as for release 1.1. Against release 1.1's base views the slow and fast tables of
-  ``base-eco1`` differ by at most 0.1 ps. The typical views lay out their tables differently and were compared
-  through the hand-off check only. The abstract differs only in the revision's name. The spares left are listed
-  below.
+hoopoe-cm is delivered as a hard block in two revisions, base and reduced. ``make handoff`` collects the files of
+each revision in ``build/handoff/REVISION/``, and ``make check-handoff`` checks them from that folder and the kit
+alone. This page lists what the files hold and what the chip level must provide and respect.
 
 Hand-off files
 --------------
@@ -167,6 +145,15 @@ unlocked. Once it is locked, a register write takes at most two crossings and a 
 and a sender paced to these never overflows the FIFO. Dropped packets are counted
 in the readout record.
 
+Overflow report
+---------------
+
+Release 1.3 has the overflow report (RUN bit 1, :doc:`interface`) in the RTL. It is synthesized, scanned and laid out
+with the rest of the block, and no spare cell is used for it. Its outputs are those of release 1.2 at the same cycle.
+Release 1.2 delivered the block as ``base-eco1`` and ``reduced-eco1``, the routed layouts of release 1.1 with the
+report made in metal alone from eight spare cells. Those revisions, their spare tables and their longer scan chain 1
+belong to release 1.2 (commit 9fa8440).
+
 Power
 -----
 
@@ -209,17 +196,14 @@ Spare cells
 Both revisions carry spare gates and scan flops for changes in metal alone (kinds and placement rule in
 :doc:`specification`). They are in the routed netlist, the DEF and the GDS like any other cell, with their inputs on
 tie cells and their outputs open, so a chip-level check of unloaded outputs will list them. Their names match
-``spare_*``. The flops are sinks of the block's own ``clk`` and ``cmd_clk`` trees. The unused ones are on no scan
-chain, and ``spare_config_flop_2``, which holds the overflow report in the ECO revisions, is on chain 1.
+``spare_*``. The flops are sinks of the block's own ``clk`` and ``cmd_clk`` trees and stand on no scan chain.
 
 ``make spares-report`` lists the spares of each routed revision with their cell, group, clock and position in
 ``build/checks/spares/REVISION.txt``, and fails if any spare has a connected output, an input that is not tied, or a
-flop whose clock reaches neither clock port. A spare that an ECO takes into use keeps its name, so that the frozen
-check counts no cell added or removed. The ECO stage lists the spares it used (``eco1_spares.txt``), and the report of
-an ECO revision leaves out exactly those and requires each of them to drive a load. ``make spares-report-negative``
-shows the check failing on two copies of the routed base revision, one with a spare driving an input of the logic and
-one with a spare input left open, and ``make spares-report-negative-eco`` on ``base-eco1`` with one used spare left
-off the list.
+flop whose clock reaches neither clock port. A spare that a change in metal takes into use must keep its name, so
+that a frozen check counts no cell added or removed, and the report must then leave out the spares that the change
+lists as used, as release 1.2's did. ``make spares-report-negative`` shows the check failing on two copies of
+the routed base revision, one with a spare driving an input of the logic and one with a spare input left open.
 
 The logic groups follow each revision's own placement, so the layouts of release 1.1 have 221 spares (12 of them
 flops) in 19 groups in the base revision and 233 (13 flops) in 20 groups in the reduced one, with 77 and 82 tie
@@ -228,14 +212,6 @@ cells. The tables below are generated from the lists of those layouts (``make sp
 .. include:: spares_base.rst
 
 .. include:: spares_reduced.rst
-
-The ECO revisions leave out the eight spares that ECO 1 used, all of them in the configuration path's and the output
-formatter's groups. Their tables are generated from the lists of signoff-7 (``make spares-tables RUN=signoff-7
-CHECK_REVISIONS="base-eco1 reduced-eco1"``).
-
-.. include:: spares_base-eco1.rst
-
-.. include:: spares_reduced-eco1.rst
 
 Checks of the hand-off
 ----------------------

@@ -6,10 +6,6 @@ hoopoe-cm receives one frame of 640 strip hits per bunch crossing in three beats
 record per crossing. It is configured by packets on the command stream. This page states what is seen at the ports and
 in the registers, and is the reference for the testbench and the reference model.
 
-Release 1.2 adds the ECO revisions ``base-eco1`` and ``reduced-eco1``, which are the routed revisions of release 1.1
-changed in metal alone. They differ from release 1.1 only by the overflow report (`Overflow report`_), and this page
-states which revision has what wherever they differ.
-
 Ports
 -----
 
@@ -123,12 +119,12 @@ bits       field
 22:17      second candidate eta strip
 28:23      second candidate phi strip
 29         second candidate overlap
-30         more than two candidates, or, in the ECO revisions with overflow report on, an overflow
+30         more than two candidates, or an overflow while the overflow report is on
 31         parity, set so that the word holds an even number of ones
 =========  =========================================================================
 
-In release 1.1 bit 30 is the more-than-two bit of step 9. In the ECO revisions it is that bit ORed with the overflow
-report of the crossing (`Overflow report`_), and bit 31 is the parity of the word so formed.
+Bit 30 is the more-than-two bit of step 9 ORed with the overflow report of the crossing (`Overflow report`_), and
+bit 31 is the parity of the word so formed.
 
 Readout record
 --------------
@@ -208,23 +204,24 @@ address       name        reset              bits
 ============  ==========  =================  ====================================================
 0x000-0x009   NOISE       0                  word ``a`` masks strips ``64*a`` to ``64*a+63``, bit ``i`` for strip ``64*a+i``
 0x010         DELAY       0                  7:0, bit ``l`` delays layer ``l`` by one crossing
-0x011         RUN         0                  0, run enable; 1, overflow report (ECO revisions only)
+0x011         RUN         0                  0, run enable; 1, overflow report
 0x012         DECLUSTER   0                  6:0, declustering distance ``D`` in half-strips
 0x013         OVERLAP     0x7F00_7F00        6:0 ``eta_low``, 14:8 ``eta_high``, 22:16 ``phi_low``, 30:24 ``phi_high``
 0x014         TABLES      1                  0, the slots of a projection may hold different mask tables
 ============  ==========  =================  ====================================================
 
-The noise-mask words and registers other than these bits ignore the rest of the data. Release 1.1 ignores RUN bit 1.
+The noise-mask words and registers other than these bits ignore the rest of the data.
 
 Overflow report
 ---------------
 
-In the ECO revisions RUN bit 1, ``overflow_report``, lets the trigger word show that a crossing may have lost a
-muon. For crossing ``n`` let ``o`` be 1 when the eta overflow bit or the phi overflow bit of its readout record
-(bits ``32+4N`` and ``32+4N+1``) is 1. When the word of crossing ``n`` is issued at edge ``k + L`` (`Output timing`_)
-and ``overflow_report`` is 1 at that edge, bit 30 of its trigger word is the more-than-two bit of step 9 ORed with
-``o``, and bit 31 makes the parity of the word even again. Bits 31:0 of the readout record carry the same word.
-When ``overflow_report`` is 0 at that edge, the word and the record are exactly those of release 1.1.
+RUN bit 1, ``overflow_report``, lets the trigger word show that a crossing may have lost a muon. For crossing ``n``
+let ``o`` be 1 when the eta overflow bit or the phi overflow bit of its readout record (bits ``32+4N`` and
+``32+4N+1``) is 1. When the word of crossing ``n`` is issued at edge ``k + L`` (`Output timing`_) and
+``overflow_report`` is 1 at that edge, bit 30 of its trigger word is the more-than-two bit of step 9 ORed with ``o``,
+and bit 31 makes the parity of the word even again. Bits 31:0 of the readout record carry the same word. When
+``overflow_report`` is 0 at that edge, bit 30 is the more-than-two bit alone, and the word and the record are those
+of release 1.1.
 
 Both RUN bits are set by one write and are sampled at the same edge, so a crossing that is issued is issued with the
 overflow report of the same RUN write. ``overflow_report`` follows the rule of every register write (`Registers`_).
@@ -233,8 +230,12 @@ unchanged. The reset value cannot be seen at the ports, since no word is issued 
 write sets bit 1 as well.
 
 For example, a crossing with six eta clusters, two more than the four eta slots, one phi cluster and no fired road
-has a count of 0, so its release 1.1 word is zero. With ``overflow_report`` at 1 its word reads ``0xC000_0000``, bit
-30 for the overflow and bit 31 for the parity.
+has a count of 0, so its word is zero while ``overflow_report`` is 0. With ``overflow_report`` at 1 its word reads
+``0xC000_0000``, bit 30 for the overflow and bit 31 for the parity.
+
+RUN bit 1 is part of the RTL from release 1.3. Release 1.2 added it as ECO 1, in metal alone, to the routed
+revisions of release 1.1 (``base-eco1`` and ``reduced-eco1``), and its behaviour is unchanged from release 1.2, at
+the same cycle. Release 1.1 ignores RUN bit 1.
 
 Mask tables
 -----------

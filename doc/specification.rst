@@ -87,6 +87,13 @@ may then disagree. The sequencer's state is lost with the reset, so the block ca
 TABLES flag is therefore set by every main reset and cleared only by a command, and the readout record shows it in
 every crossing until software has written the tables again and cleared it.
 
+RUN bit 1, the overflow report of :doc:`interface`, is a register of its own
+(``u_config.u_registers.overflow_report``), loaded from write-data bit 1 whenever RUN is written and cleared by the
+main reset. Its only reader is the output formatter. While the report is set, the formatter ORs the sorter's two
+overflow flags into bit 30 of the word and flips the parity bit 31 when that sets bit 30. Both bits are formed in
+front of the output registers (``trig_data[31:30]`` and ``rdo_data[31:30]``), so the word leaves at the same cycle as
+without the report. The report came with release 1.2's ECO 1 and is part of the RTL from release 1.3.
+
 Sizing
 ------
 
@@ -352,53 +359,15 @@ particular. A gated register can also keep its free clock and hold its value thr
 its own output back while the enable is low. A spare flop is on no scan chain, so a register made from one is not scanned unless the change also
 stitches its ``SCD`` and ``SCE`` into a chain.
 
-ECO 1, the overflow report
---------------------------
+Release 1.2's ECO 1
+-------------------
 
-Release 1.2 changes the function in metal alone, by the overflow report of :doc:`interface`. The RTL of release 1.1
-is frozen, so the change is a patch (``eco/rtl.patch``) that make applies to a copy of the RTL under
-``build/eco/rtl`` (``make eco-rtl``). The copy is synthesized as release 1.1 was (``make eco-synth``), and its
-netlist differs from release 1.1's in one register and the input cones of four others (``make eco-diff``):
-
-==============================================  ==============================================================
-register                                        change
-==============================================  ==============================================================
-``u_config.u_registers.overflow_report``        new, loaded from write-data bit 1 when RUN is written, cleared
-                                                by the main reset
-``u_output.trig_data[30]``, ``rdo_data[30]``    also read ``overflow_report`` and the sorter's two overflow
-                                                flags
-``u_output.trig_data[31]``, ``rdo_data[31]``    also read those and the sorter's bit 30, for the parity
-==============================================  ==============================================================
-
-``flow/eco1.tcl`` builds that change in each routed database of release 1.1 (``make eco-layout``) and writes the
-revisions ``base-eco1`` and ``reduced-eco1`` beside it. It reads the sign-off's parasitics of its start, finds
-every object by query, and uses eight spare cells that release 1.1 placed:
-
-- the register is the spare scan flop on ``clk`` nearest the run register, with the spare ``mux2`` nearest it
-  feeding its output back while RUN is not written, and its reset taken from the main reset tree;
-- bit 30 is ``word30 | report & (eta | phi)``, made of an ``o21ai`` (the inverted report term), an ``inv1`` and a
-  ``nand2``;
-- the parity bit is ``word31 ^ (report & (eta | phi) & ~word30)``, since bit 30 only ever rises. There is no XOR
-  among the spare kinds, so a ``nor2`` forms the flip and a ``mux2`` selects ``word31`` or its inverse from an
-  ``inv4``;
-- the four output registers' input cones take the two new nets in place of the sorter's bits 30 and 31.
-
-Each input that the change adds is taken from the net of its signal's buffer tree that lies nearest the spare and
-still has a load free within Liberty's fanout limit of 8. The changed nets lose their wires and are routed again
-incrementally, and the router cures antennas with metal jumpers alone. The stage stops if a cell was added,
-removed or moved, if the fill finds a gap, or if hold is missed at either corner, since hold repair with spare
-buffers is not scripted. No run needed it. The spares keep their names, and the stage lists those it used in
-``eco1_spares.txt``, which the spare report leaves out of its list.
-
-The new register is put on a scan chain in metal alone. It follows the run register on its chain: its ``SCD``
-takes the run register's output, its ``SCE`` the run register's scan-enable net, and the next register of the chain
-takes its output in place of the run register's. That chain grows by one flop.
-
-The ECO revisions have their own sign-off configuration, ``signoff/hoopoe_cm_eco1.toml``. It includes the locked
-limits file unchanged, names the patched copy's design description (``eco/design.json``) and its synthesized
-netlist, and its frozen table starts at the routed database of release 1.1 and keeps ports, pins, outline,
-base layers, placement and the clock tree, whose sinks already held the spare flop. Its goals are the ECO's own
-targets: no cell added, removed or moved, setup slack of at least 0.9 ns, hold met, and a latency of 18 cycles.
+This note applies to release 1.2 only. Release 1.2 made the overflow report as ECO 1, in metal alone on the routed
+revisions of release 1.1 (``base-eco1`` and ``reduced-eco1``), with eight of their spare cells: a scan flop and a
+``mux2`` for the register, and an ``o21ai``, an ``inv1``, a ``nand2``, a ``nor2``, a ``mux2`` and an ``inv4`` for
+bits 30 and 31. The flop was stitched into scan chain 1 behind the run register. Its patches, ECO stage and
+sign-off configuration are kept at commit 9fa8440 (runs/eco1-1.rst). Release 1.3 synthesizes the report with the
+rest of the RTL and uses no spare cell for it.
 
 Timing budgets
 --------------

@@ -16,26 +16,29 @@ correlated with crossings by the crossing-number field of the readout record. Wh
 exact crossing of a command open, the generator lists every allowed outcome and the bench narrows each command to the
 crossings that agree with what it has seen.
 
-===============  ===============================================================================================
-run              contents
-===============  ===============================================================================================
-``workload``     a new track pattern in every crossing for hundreds of crossings, the throughput figure and the
-                 activity for power
-``clusters``     clusters at the strip edges, wide clusters, more clusters than slots, dense frames
-``marker``       markers missing or out of place after lock, crossings still evaluated and flagged
-``mask_update``  mask writes while triggers run, every confirm strip hit while a slot is withheld, back-to-back writes
-``mixed``        random traffic with commands, every feature at once
-``muons``        the two-muon case of the review, two muons on one road in either projection, one road a side,
-                 three eta roads with one phi road and with none, three- and four-muon cases for the
-                 more-than-two flag, and the declustering examples of the specification in both projections
-``noise_delay``  noise masks and layer delays of one crossing
-``packets``      malformed and cut packets, a full FIFO before lock, a packet just after the first pop
-``ranks``        full mask tables, clusters on both sides of every group boundary of the cluster ranks, and four
-                 cluster starts in one group above none or one
-``reset_cmd``    ``cmd_rst_n`` in mid-packet and at many phases around pushes, packets at E1 to E3 after release
-``reset_main``   ``rst_n`` in mid-traffic, through a mask write and its hold time, resets of 1 to 3 cycles, and
-                 resets that stop a changed mask write, followed by its rewrite and the TABLES register
-===============  ===============================================================================================
+=================  ===============================================================================================
+run                contents
+=================  ===============================================================================================
+``workload``       a new track pattern in every crossing for hundreds of crossings, the throughput figure and the
+                   activity for power
+``clusters``       clusters at the strip edges, wide clusters, more clusters than slots, dense frames
+``marker``         markers missing or out of place after lock, crossings still evaluated and flagged
+``mask_update``    mask writes while triggers run, every confirm strip hit while a slot is withheld, back-to-back writes
+``mixed``          random traffic with commands, every feature at once
+``muons``          the two-muon case of the review, two muons on one road in either projection, one road a side,
+                   three eta roads with one phi road and with none, three- and four-muon cases for the
+                   more-than-two flag, and the declustering examples of the specification in both projections
+``noise_delay``    noise masks and layer delays of one crossing
+``packets``        malformed and cut packets, a full FIFO before lock, a packet just after the first pop
+``ranks``          full mask tables, clusters on both sides of every group boundary of the cluster ranks, and four
+                   cluster starts in one group above none or one
+``reset_cmd``      ``cmd_rst_n`` in mid-packet and at many phases around pushes, packets at E1 to E3 after release
+``reset_main``     ``rst_n`` in mid-traffic, through a mask write and its hold time, resets of 1 to 3 cycles, and
+                   resets that stop a changed mask write, followed by its rewrite and the TABLES register
+``eco1/overflow``  the overflow report (RUN bit 1): twenty frame shapes, each with the report off and on, RUN
+                   written in mid-traffic, a ``cmd_rst_n`` pulse with the report on, and a main reset with the
+                   report on followed by a RUN write of 1
+=================  ===============================================================================================
 
 Each run writes TABLES with 0 after its start-up, so that the tables-differ bit of the readout record then marks mask
 writes only, and the runs with main resets check records with TABLES at 1 after each reset. Wherever TABLES is 0 in
@@ -49,10 +52,27 @@ The bench narrows these pairs by what it sees. The specification does not say wh
 ``reset_main`` places its resets where the present design had written one, two or three slots, and the bench accepts
 any allowed split.
 
+The ``eco1/overflow`` run sends the overflow in eta alone, in phi alone and in both, each with and without more than
+two candidates, more than two candidates without overflow, and neither, with the example of :doc:`interface`
+(``0xC000_0000``). The bench checks bits 30 and 31 of every word and requires the record's bits 31:0 to equal
+``trig_data``. The generator checks the overflow bits and fired roads of each shape in the model before it uses the
+frame. Around each RUN write it lets every crossing from 24 cycles before the packet's last word to the first one
+whose beat 0 arrives 60 cycles after it see either setting, and the bench narrows each write to one crossing from
+which both RUN bits apply. In that span the run sends only frames whose bit 30 the report alone sets, so that every
+crossing shows the setting it had. After the main reset, which comes while bit 1 is 1, the RUN write of 1 starts at
+the first command cycle that every allowed timing accepts, and the generator checks that a packet one cycle earlier
+would not be accepted. The words that follow must not show the report until RUN is written with 3 again. The
+``packets`` run also writes RUN with bit 1 set, but its palettes hold four centers in each projection, so none of its
+crossings overflows.
+
+The case files of ``eco1/overflow`` are locked as release 1.2 wrote them from its patched model, first line
+included. The model now carries that change, and ``make cases`` writes every case file again byte for byte (45 files).
+
 Every run with layer delays at zero prints the worst latency it saw, and the workload prints the cycles per checked
-frame. The runs of commit b78bbaa gave 18 cycles and 3.000 cycles per frame. The eleven runs take about 2 s
-together in Verilator. ``make bench-four-state`` runs them in the four-state simulator, and ``make bench-slots``
-elaborates the RTL and runs a short case at 3, 4 and 5 slots.
+frame. The runs of commit b78bbaa gave 18 cycles and 3.000 cycles per frame, and the twelve runs of commit 8f982b6
+gave the same. The twelve runs take about 2 s together in Verilator. ``make bench-four-state`` runs them in the
+four-state simulator, where all twelve passed at commit 8f982b6 in 17 s and ``eco1/overflow`` failed with the fault
+``report_ungated`` planted. ``make bench-slots`` elaborates the RTL and runs a short case at 3, 4 and 5 slots.
 
 Mutants
 -------
@@ -60,10 +80,14 @@ Mutants
 The sign-off draw of mutants at commit b78bbaa caught 29 of 30 over all modules and 19 of 20 in control logic, and the
 runs reach 468 of 468 lines and 181 of 181 branches. A carry term of the cluster finder's rank adder, drawn after the
 shared-road and TABLES changes, survived until the ranks run sent four cluster starts in one group. The draws at
-commits 56ddfde and 7fcbbef again caught 29 of 30 and 19 of 20. Mutants that show only when a clock gate's test enable
-rises are set aside, since ``test_mode`` and ``scan_en`` are held low in functional operation.
+commits 56ddfde and 7fcbbef again caught 29 of 30 and 19 of 20, and so did the draw at commit 8f982b6, with the
+overflow report in the RTL, whose runs reach 473 of 473 lines and 184 of 184 branches. It left the same two survivors
+and proved one mutant equivalent (``phi_slot[2].u_crossbar.offset_ready`` never reset). Mutants that show only when a
+clock gate's test enable rises are set aside, since ``test_mode`` and ``scan_en`` are held low in functional
+operation.
 
-Two survivors are left, and ``make prove-survivors`` proves that neither can be seen at the ports.
+Two survivors are left, and ``make prove-survivors`` proves that neither can be seen at the ports. It also proves
+the same of the overflow report's reset value, which no bench run can show (below).
 
 ======  =========================================================  ====================================================
 mutant  change                                                     reason the ports cannot show it
@@ -105,35 +129,66 @@ gate change failing the road code after 23 steps and the held ``ready`` failing 
 equivalence tool was tried first, from a main reset. It compares the SRAMs at their pins and so reported the idle
 address of mutant 102 as a difference, and it gave no answer on mutant 12 within its budget (see ``tools/``).
 
+The overflow report's only reader is the output formatter. After a main reset no word is issued until RUN is written
+again, and that write loads the report from its data, so a report that resets to 1, or has no reset, passes every
+run. The draw holds no mutant of that register, but one that left it without its reset would survive. The tasks
+``overflow_reset`` and ``overflow_no_reset`` of ``checks/survivors/overflow_report.sby`` hold the register file and
+the output formatter of ``rtl/`` with every input free, and beside them the mutated register, driven by the
+original's write strobe and data, and a copy of the formatter that reads it. Both modules take ``clk`` and the main
+reset, so the two stand for the whole block. Both start alike in a main reset, and k-induction over 8 steps proves
+that the copy's outputs equal the original's, with the two reports asserted equal whenever run enable is 1. The
+negative task ``overflow_reset_visible`` resets the copy to 1 and loads it only by writes that set bit 1, and ends
+with a counterexample at step 4.
+
+At commit 4007923 ``make prove-survivors`` passed in 207 s: ``window_control`` in 8 s, ``window_gate`` in 24 s,
+``ready_reset`` in 169 s, and the two report tasks in 1 s each. ``make prove-survivors-negative`` passed in 430 s,
+with ``ready_reset_visible`` taking 384 s. The two ran side by side, which is why they took longer than at commit
+f6a9183.
+
 Faults
 ------
 
-The draw holds no mutant of the sorter's shared-road flags or of the TABLES register, so eleven faults of them are kept
-as patches in ``tests/faults/`` and listed in the sign-off configuration. Its faults check plants each patch in a copy
-of the project and requires the named bench run to turn from pass to fail. Each patch was also applied by hand to a
-copy and run through the whole bench, with the results below.
+The draw holds no mutant of the sorter's shared-road flags, of the TABLES register or of the overflow report, so
+nineteen faults of them are kept as patches in ``tests/faults/`` and listed in the sign-off configuration. Its
+faults check plants each patch in a copy of the project and requires the named bench run to turn from pass to fail.
+Each patch was also applied by hand to a copy and run through the whole bench, at commit 8f982b6 with its twelve
+runs, with the results below.
 
-========================  ====================================================  ================  ==========================
-patch                     fault                                                 named run         runs that fail
-========================  ====================================================  ================  ==========================
-``share_eta_zero``        ``share_eta`` stuck at 0                              ``muons``         all eleven
-``share_eta_count``       ``share_eta`` also set with two fired eta roads       ``muons``         all eleven
-``share_phi_zero``        ``share_phi`` stuck at 0                              ``muons``         all eleven
-``share_phi_count``       ``share_phi`` set only from three fired eta roads     ``muons``         all eleven
-``tables_reset_value``    TABLES resets to 0                                    ``reset_main``    ``marker``, ``reset_main``
-``tables_data_bit``       TABLES takes data bit 1                               ``reset_main``    ``reset_main``
-``tables_write_never``    TABLES write enable stuck at 0                        any               all eleven
-``tables_write_always``   TABLES write enable stuck at 1                        any               all eleven
-``tables_address``        TABLES decoded from address bits 3:0 alone            ``packets``       ``packets``
-``tables_no_reset``       TABLES without its reset                              ``reset_main``    ``marker``, ``reset_main``
-``tables_record``         TABLES left out of the record's tables-differ bit     ``reset_main``    ``marker``, ``reset_main``
-========================  ====================================================  ================  ==========================
+=======================  ==================================================  =================  ==================================
+patch                    fault                                               named run          runs that fail
+=======================  ==================================================  =================  ==================================
+``share_eta_zero``       ``share_eta`` stuck at 0                            ``muons``          all twelve
+``share_eta_count``      ``share_eta`` also set with two fired eta roads     ``muons``          all twelve
+``share_phi_zero``       ``share_phi`` stuck at 0                            ``muons``          all twelve
+``share_phi_count``      ``share_phi`` set only from three fired eta roads   ``muons``          all twelve
+``tables_reset_value``   TABLES resets to 0                                  ``reset_main``     ``marker``, ``reset_main``,
+                                                                                                ``eco1/overflow``
+``tables_data_bit``      TABLES takes data bit 1                             ``reset_main``     ``reset_main``
+``tables_write_never``   TABLES write enable stuck at 0                      any                all twelve
+``tables_write_always``  TABLES write enable stuck at 1                      any                all twelve
+``tables_address``       TABLES decoded from address bits 3:0 alone          ``packets``        ``packets``
+``tables_no_reset``      TABLES without its reset                            ``reset_main``     ``marker``, ``reset_main``,
+                                                                                                ``eco1/overflow``
+``tables_record``        TABLES left out of the record's tables-differ bit   ``reset_main``     ``marker``, ``reset_main``,
+                                                                                                ``eco1/overflow``
+``report_data_bit``      the report takes RUN data bit 0                     ``eco1/overflow``  all but ``marker`` and ``packets``
+``report_eta_only``      only the eta overflow sets bit 30                   ``eco1/overflow``  ``eco1/overflow``
+``report_phi_only``      only the phi overflow sets bit 30                   ``eco1/overflow``  ``eco1/overflow``
+``report_late``          the report taken at the previous crossing's start   ``eco1/overflow``  ``eco1/overflow``
+``report_parity``        bit 31 not corrected when the report sets bit 30    ``eco1/overflow``  ``eco1/overflow``
+``report_record``        the record keeps the word without the report        ``eco1/overflow``  ``eco1/overflow``
+``report_ungated``       every overflow sets bit 30, whatever bit 1 holds    ``eco1/overflow``  all but ``marker`` and ``packets``
+``report_write_never``   the report is never written                         ``eco1/overflow``  ``eco1/overflow``
+=======================  ==================================================  =================  ==================================
 
 The partial decode of the TABLES address passed every run at first, because no run wrote an address that shares bits
 3:0 with TABLES while data bit 0 was set. The packets run now writes NOISE word 4 with bit 0 set and every unlisted
 address one bit away from 0x014, and fails on that fault. A first wrong count of ``share_eta``, set from one fired phi
 road up, passed every run and is equivalent, since with one fired road a side the phi road is excluded anyway. The faults
-check at commit cca5b48 caught all eleven in 551 s on two cores.
+check at commit cca5b48 caught all eleven in 551 s on two cores, and at commit 4007923 all nineteen in 503 s on four.
+The report faults were written for release 1.2's patched copy and moved to ``tests/faults/`` with their paths rewritten
+to ``rtl/``. ``report_data_bit`` and ``report_ungated`` also fail every run in which a projection overflows while words are
+issued.
 
 Own checks
 ----------
@@ -153,7 +208,8 @@ target                     what it checks
 ``check-layout-*``         the same on each routed revision
 ``check-kept-pins``        every pin on the west, north and notch edges identical in position and layer in both
                            revisions, and the south pins in the same order and x positions
-``prove-survivors``        the proofs that the two surviving mutants cannot be seen at the ports (see `Mutants`_)
+``prove-survivors``        the proofs that the two surviving mutants and the overflow report's reset value cannot be
+                           seen at the ports (see `Mutants`_)
 ``clock-report``           insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
                            revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
                            cells of each tree with the most detoured net on their way, and every SRAM clock no later
@@ -170,15 +226,7 @@ target                     what it checks
                            beside it on the top's edge, routed by the open router: every pin reached, no wire inside
                            the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
                            and takes the wire of ``hit_mark`` out of the routed top (doc/integration.rst)
-``eco-start-check``        the routed DEF of each release 1.1 revision, rebuilt, equal to the hash that release 1.1's
-                           sign-off recorded (``eco/start.sha256``)
-``check-kept-pins-eco``    every pin of each ECO revision identical to its start
-``eco-rerun-check``        the ECO stage run again on the same inputs into a scratch folder writes the same DEF
-``eco-prove-survivors``    the proofs that the overflow report's reset value cannot be seen at the ports (below)
 =========================  ========================================================================================
-
-The scan, reset, clock, spare and floorplan checks run on the ECO revisions as on the others. On an ECO revision the
-spare report leaves out the spares that the ECO stage lists as used and requires each of them to drive a load.
 
 One own check fails in release 1.1: ``make check-handoff`` on the reduced revision, whose slow-corner output setup
 slack through the views reads 13.1 ps below the netlist's, against the 10 ps allowed (runs/release-1.1.rst). It is
@@ -191,119 +239,35 @@ gives each unit's cell area by floorplan region and the longest net at each SRAM
 down by unit, cell class, load enable and clock tree level, and ``make power-probe`` counts the SRAM reads of the
 workload per slot and threshold in the RTL bench (runs/power-1.rst).
 
-Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop,
-``make check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
-reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%.
-``make prove-survivors-negative`` puts visible changes in place of the two survivors. ``make clock-report-negative``
-takes one SRAM clock pin off its net and, in a second copy, puts it behind four delay cells. ``make
-check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract, removes
-the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
-netlist.
-``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves another's
-input open, and ``make spares-report-negative-eco`` leaves one used spare off the list of ``base-eco1``. ``make
-eco-rerun-check-negative`` compares the start's DEF with its ECO revision. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and ``make
-timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. ``make
-power-report-negative`` cuts instances.tsv inside a line and takes ``clock_power_mw`` out of report.json, and
-``make power-probe-negative`` gives the probe's table counts of zero and a file without counts. A check that cannot
-run fails.
+Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop, ``make
+check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
+reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%. ``make
+prove-survivors-negative`` puts visible changes in place of the two survivors and of the overflow report. ``make
+clock-report-negative`` takes one SRAM clock pin off its net and, in a second copy, puts it behind four delay cells.
+``make check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract,
+removes the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
+netlist. ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves
+another's input open. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and
+``make timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. ``make
+power-report-negative`` cuts instances.tsv inside a line and takes ``clock_power_mw`` out of report.json, and ``make
+power-probe-negative`` gives the probe's table counts of zero and a file without counts. ``make
+check-release-pins-negative`` moves the ``clk`` pin of a copy of the base DEF by 0.48 um. A check that cannot run fails.
 
 The routed netlist of both revisions has chains of 824 flops (0 to 5), 822 (6) on ``clk`` and 426 (7) on
 ``cmd_clk``, with all 6,192 flops on a chain (placement of commit 29c6c94). The spare flops, named ``spare_*``, stand on no
-chain, since their scan inputs are tied, and the chain checks leave them out by that name. In the ECO revisions
-``spare_config_flop_2`` holds the overflow report and stands on chain 1 behind the run register, so chain 1 has 825
-flops and 6,193 flops are on chains.
+chain, since their scan inputs are tied, and the chain checks leave them out by that name. With the overflow report
+in the RTL, the placed design of commit 8f982b6 in CI has 6,193 flops on chains, 823 of them on chain 6. Its routed
+revisions have not been built yet.
 
-Overflow report (ECO 1)
------------------------
+Overflow report in release 1.2
+------------------------------
 
-The ECO revisions are verified on a patched copy of the RTL, model and bench under ``build/eco``, so that release
-1.1's files stay as they are. ``make eco-rtl eco-model eco-tb`` applies ``eco/rtl.patch`` and ``eco/model.patch`` to
-copies of ``rtl/`` and ``model/`` and copies ``tb/`` unchanged, since the bench reads any case below ``tests/cases``.
-The patched model keeps both bits of RUN and ORs the crossing's overflow bits into bit 30 while bit 1 is 1. Its
-generator adds the run ``overflow``, which ``make eco-cases`` writes into ``tests/cases/eco1/`` (deterministic).
-``eco/design.json`` lists the eleven runs of release 1.1 and ``eco1/overflow``, twelve runs, the most that the
-sign-off command takes. ``make eco-bench`` runs all of them on the patched RTL in Verilator.
-
-=====================  ==========================================================  ========================================
-run                    covers                                                      checks
-=====================  ==========================================================  ========================================
-release 1.1's runs     the eleven runs above, their cases unchanged                every output as in release 1.1
-``eco1/overflow``      twenty frame shapes, each with RUN bit 1 at 0 and at 1:     bits 30 and 31 of every word, the
-                       overflow in eta alone, in phi alone and in both, each       record's bits 31:0 equal to
-                       with and without more than two candidates, more than two    ``trig_data``, every other field as in
-                       candidates without overflow, and neither, with the          release 1.1, and no word while bit 0 is
-                       example of :doc:`interface` (``0xC000_0000``)               0
-\                      RUN written with 3, 1 and 3 in mid-traffic, then 0, 3, 2,   each crossing near a write against both
-                       3, 0 and 3, and a ``cmd_rst_n`` pulse with the report on    settings, and one crossing at which
-                                                                                   both bits change for all of them
-\                      a main reset with the report on, then a RUN write of 1      words with release 1.1's bits 30 and
-                       whose packet starts at the first command cycle that         31, and the report once RUN is written
-                       every allowed timing accepts, and crossings with            with 3 again
-                       overflow
-=====================  ==========================================================  ========================================
-
-Around each write the generator lets every crossing from 24 cycles before the packet's last word to the first one
-whose beat 0 arrives 60 cycles after it see either setting, and the bench narrows each write to one crossing from
-which both RUN bits apply. In that span the run sends only frames whose bit 30 the report alone sets, so that every
-crossing shows the setting it had. The generator checks the overflow bits and fired roads of each shape in the model
-before it uses the frame. It also checks that the RUN write after the main reset is accepted in every timing that
-the model allows, and that a packet one cycle earlier would not be, since the cycle before that is still held in one
-timing. That packet starts six ``cmd_clk`` edges after the first one that follows the ``clk`` edge of release.
-
-The ``packets`` run of release 1.1 writes RUN with bit 1 set (``0xFFFF_FFFF_FFFF_FFFE`` and
-``0x8000_0000_0000_0003``), but its palettes hold four centers in each projection, so no crossing overflows and its
-expectations hold for the ECO revisions. The patched model, run over every run of release 1.1, writes the same
-expectations line for line.
-
-``make eco-ci`` builds the copies and runs the sign-off command's ``lock``, ``design``, ``bench``, ``mutants`` and
-``coverage`` checks with ``signoff/hoopoe_cm_eco1.toml`` into ``build/signoff/eco1-function``. At commit b7bec27 it
-passed in 3 min 24 s on four cores, with the bars of release 1.1 met by the same figures. Release 1.1's column is
-its own configuration's run of ``mutants`` and ``coverage`` at commit bd37a43.
-
-===================  ===================  ===================
-figure               release 1.1          ECO copy
-===================  ===================  ===================
-lines                468 of 468           473 of 473
-branches             181 of 181           184 of 184
-mutants, all         29 of 30             29 of 30
-mutants, control     19 of 20             19 of 20
-survivors            12, 102              12, 102
-===================  ===================  ===================
-
-The draw holds no mutant of the ECO's logic, so eight faults of it are kept as patches in ``eco/faults/``. ``make
-eco-bench-faults`` plants each in a copy of the patched RTL and requires ``eco1/overflow`` to fail, which all eight
-did at commit b7bec27. Given the report reset to 1 in place of these, the target failed with that fault not caught.
-
-=========================  ===================================================================
-patch                      fault
-=========================  ===================================================================
-``report_data_bit``        the report takes RUN data bit 0
-``report_eta_only``        only the eta overflow sets bit 30
-``report_phi_only``        only the phi overflow sets bit 30
-``report_late``            the report is taken at the start of the previous crossing
-``report_parity``          bit 31 is not corrected when the report sets bit 30
-``report_record``          the record keeps release 1.1's trigger word
-``report_ungated``         every overflow sets bit 30, whatever RUN bit 1 holds
-``report_write_never``     the report is never written
-=========================  ===================================================================
-
-A report that resets to 1 passes every run, since no word is issued until RUN is written again. ``make
-eco-prove-survivors`` proves that the report reset to 1, or without its reset, cannot be seen at the ports. The
-bench of ``checks/survivors/overflow_report.sby`` holds the patched register file and output formatter with every
-input free, and beside them the mutated register, driven by the original's write strobe and data, and a copy of the
-formatter that reads it. The output formatter is the report's only reader, and both modules take ``clk`` and the
-main reset, so the two modules stand for the whole block. Both start alike in a main reset, and k-induction over 8
-steps proves that the copy's outputs equal the original's, with the two reports asserted equal whenever run enable is
-1. ``make eco-prove-survivors-negative`` resets the copy to 1 and loads it only by writes that set bit 1, and ends
-with a counterexample at step 4. Each task takes about 1 s.
-
-Release 1.1's ``slots3`` to ``slots5`` runs pass on the patched RTL at 3, 4 and 5 slots (``make bench-slots`` with
-the copy's files). The ECO configuration lists the eight faults above and release 1.1's eleven, which it plants in
-the RTL and carries into the copy by ``make eco-rtl``, so every whole run of an ECO revision plants all nineteen.
-Its whole runs also run the bench on the resynthesized patched netlist and on each ECO revision's routed netlist
-(``gatesim``). ``make eco-bench-four-state`` runs the copy's twelve runs in the four-state simulator, where all
-pass, and ``eco1/overflow`` fails there on release 1.1's RTL. It was added after release 1.2 and is not part of
-``make signoff``. Not run on the copy: ``eco1/overflow`` at 3 and 5 slots.
+Release 1.2 verified the overflow report (ECO 1) on a patched copy of the RTL, model and bench under ``build/eco``,
+with its own design description and sign-off configuration, so that release 1.1's files stayed as they were. Commit
+9fa8440 holds that copy's make rules and figures. In release 1.3 the report is part of ``rtl/`` and ``model/``,
+``eco1/overflow`` is an ordinary run of ``design.json``, its eight faults are listed in ``signoff/hoopoe_cm.toml`` and
+its proofs are part of ``make prove-survivors``. The RTL at commit 8f982b6 gives the figures that the copy gave at
+commit b7bec27: 473 lines, 184 branches, 29 of 30 and 19 of 20 mutants, and survivors 12 and 102.
 
 Not covered
 -----------
@@ -311,6 +275,7 @@ Not covered
 - The own checks run without delays. Shift timing and hold are left to the sign-off timing of mode ``shift``.
 - ``test_mode`` and ``scan_en`` under functional traffic, and ``scan_out`` in ``func``, are not tested.
 - The SRAMs are not scanned and have no built-in self-test path here. Their BIST pins are tied inactive.
+- ``eco1/overflow`` runs at the default of four slots only, not at 3 and 5.
 - The survivor proofs cover the default of four slots, with the clock gate cell and the SRAM taken from models
   written for them.
 - The slots that a main reset leaves with the new word of a mask write are checked only against the range that the
