@@ -70,6 +70,28 @@ keep = ["ports", "logic"]
 except = ["spare_*"]
 reason = "the spare cells are added by the layout after the scanned netlist is written; their inputs are tied and their outputs open"
 
+# release 1.3: the workload power 10% below release 1.2's lower figure (29.58 mW), and the margins that release 1.2
+# held: setup at the floor of a later metal-only change, hold met, latency unchanged
+[[goal]]
+figure = "power_mw"
+max = 26.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.9
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 18
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 18
+
 # hand-made faults of the sorter's shared-road flags and of the TABLES register, which the mutant draw does not reach
 [[fault]]
 patch = "tests/faults/share_eta_zero.patch"
