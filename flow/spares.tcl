@@ -1,14 +1,14 @@
-# gates of each group; their 23 inputs take three tie cells
+# gates of each group; their 33 inputs take five tie cells
 set spare_gates {
     a22oi sg13g2_a22oi_1 1
-    o21ai sg13g2_o21ai_1 1
+    o21ai sg13g2_o21ai_1 2
     nand2 sg13g2_nand2_1 2
-    nor2  sg13g2_nor2_1  1
+    nor2  sg13g2_nor2_1  2
     a21oi sg13g2_a21oi_1 1
-    mux2  sg13g2_mux2_1  1
-    inv1  sg13g2_inv_1   1
+    mux2  sg13g2_mux2_1  2
+    inv1  sg13g2_inv_1   2
     inv4  sg13g2_inv_4   1
-    buf2  sg13g2_buf_2   1
+    buf2  sg13g2_buf_2   2
     buf4  sg13g2_buf_4   1
 }
 set spare_flop sg13g2_sdfrbpq_1
