@@ -157,6 +157,9 @@ module ready_reset_pair (
                     assume (eta_slot[s].u_slot.u_window_gate.u_cell.enable_latch ==
                             dut.eta_slot[s].u_slot.u_window_gate.u_cell.enable_latch);
                     assume (eta_slot[s].u_slot.u_sram.read_data == dut.eta_slot[s].u_slot.u_sram.read_data);
+                    assume (eta_slot[s].u_slot.u_sram.read_done == dut.eta_slot[s].u_slot.u_sram.read_done);
+                    assume (eta_slot[s].u_slot.u_sram.u_read_gate.u_cell.enable_latch ==
+                            dut.eta_slot[s].u_slot.u_sram.u_read_gate.u_cell.enable_latch);
                 end
             end
 
@@ -220,6 +223,9 @@ module ready_reset_pair (
                 assert (eta_slot[s].u_slot.u_window_gate.u_cell.enable_latch ==
                         dut.eta_slot[s].u_slot.u_window_gate.u_cell.enable_latch);
                 assert (eta_slot[s].u_slot.u_sram.read_data == dut.eta_slot[s].u_slot.u_sram.read_data);
+                assert (eta_slot[s].u_slot.u_sram.read_done == dut.eta_slot[s].u_slot.u_sram.read_done);
+                assert (eta_slot[s].u_slot.u_sram.u_read_gate.u_cell.enable_latch ==
+                        dut.eta_slot[s].u_slot.u_sram.u_read_gate.u_cell.enable_latch);
                 assert (eta_slot[s].u_slot.u_coincidence.code == dut.eta_slot[s].u_slot.u_coincidence.code);
             end
         end

@@ -89,6 +89,9 @@ module window_gate_pair (
             assume (u_slot.u_window_gate.u_cell.enable_latch ==
                     dut.phi_slot[1].u_slot.u_window_gate.u_cell.enable_latch);
             assume (u_slot.u_sram.read_data == dut.phi_slot[1].u_slot.u_sram.read_data);
+            assume (u_slot.u_sram.read_done == dut.phi_slot[1].u_slot.u_sram.read_done);
+            assume (u_slot.u_sram.u_read_gate.u_cell.enable_latch ==
+                    dut.phi_slot[1].u_slot.u_sram.u_read_gate.u_cell.enable_latch);
         end
     end
 
@@ -137,6 +140,9 @@ module window_gate_pair (
         assert (u_slot.u_window_gate.u_cell.enable_latch ==
                 dut.phi_slot[1].u_slot.u_window_gate.u_cell.enable_latch);
         assert (u_slot.u_sram.read_data == dut.phi_slot[1].u_slot.u_sram.read_data);
+        assert (u_slot.u_sram.read_done == dut.phi_slot[1].u_slot.u_sram.read_done);
+        assert (u_slot.u_sram.u_read_gate.u_cell.enable_latch ==
+                dut.phi_slot[1].u_slot.u_sram.u_read_gate.u_cell.enable_latch);
     end
 `endif
 
