@@ -4,7 +4,8 @@ REPORT_SBY := checks/survivors/overflow_report.sby
 SURVIVOR_SECONDS := 1800
 SURVIVOR_SOURCES := $(SURVIVOR_SBY) $(REPORT_SBY) checks/survivors/cells.v checks/survivors/formal_steps.v \
                     checks/survivors/window_loads_apart.sv checks/survivors/window_gate_pair.sv \
-                    checks/survivors/ready_reset_pair.sv checks/survivors/overflow_report_pair.sv $(RTL_FILES)
+                    checks/survivors/ready_reset_pair.sv checks/survivors/finder_ready_pair.sv \
+                    checks/survivors/overflow_report_pair.sv $(RTL_FILES)
 
 .PHONY: prove-survivors prove-survivors-negative
 
@@ -34,22 +35,42 @@ $(SURVIVOR_DIR)/window_crossbar_visible.v: rtl/window_crossbar.v
 	    -e '/u_window_gate (/,/);/s/\.enable(offset_ready),/.enable(start),/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
+# the eta finder's stage1_ready without its reset, loaded from start at every edge
+$(SURVIVOR_DIR)/cluster_finder_mutant.v: rtl/cluster_finder.v
+	@mkdir -p $(@D)
+	sed -e 's/^module cluster_finder #(/module cluster_finder_mutant #(/' -e '/stage1_ready <= 1.b0;/d' \
+	    -e '/stage1_ready <= start;/d' -e '/^    reg  stage1_ready;$$/a\
+	\
+	    always @(posedge clk) begin\
+	        stage1_ready <= start;\
+	    end' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 8
+
+# a visible change of the same register for the negative run: it holds its value through a main reset
+$(SURVIVOR_DIR)/cluster_finder_visible.v: rtl/cluster_finder.v
+	@mkdir -p $(@D)
+	sed -e 's/^module cluster_finder #(/module cluster_finder_mutant #(/' -e '/stage1_ready <= 1.b0;/d' $< > $@
+	test $$(diff $< $@ | grep -c '^[<>]') -eq 3
+
 # the overflow report (RUN bit 1) is also proved reset to 1 and without its reset, since no bench run can show its
 # reset value: a RUN write follows every main reset before a word is issued. Its negative run loads the report only
 # by writes that set bit 1.
-prove-survivors: $(SURVIVOR_DIR)/window_crossbar_mutant.v $(SURVIVOR_SOURCES)
+prove-survivors: $(SURVIVOR_DIR)/window_crossbar_mutant.v $(SURVIVOR_DIR)/cluster_finder_mutant.v $(SURVIVOR_SOURCES)
 	@mkdir -p $(SURVIVOR_DIR)
 	@$(call prove_task,window_control,PASS)
 	@$(call prove_task,window_gate,PASS)
 	@$(call prove_task,ready_reset,PASS)
+	@$(call prove_task,finder_reset,PASS)
 	@$(call prove_task,overflow_reset,PASS,$(REPORT_SBY))
 	@$(call prove_task,overflow_no_reset,PASS,$(REPORT_SBY))
-	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset overflow_reset overflow_no_reset"
+	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset finder_reset overflow_reset overflow_no_reset"
 
 # the same proofs with a visible change in place of each survivor must end with a counterexample
-prove-survivors-negative: $(SURVIVOR_DIR)/window_crossbar_visible.v $(SURVIVOR_SOURCES)
+prove-survivors-negative: $(SURVIVOR_DIR)/window_crossbar_visible.v $(SURVIVOR_DIR)/cluster_finder_visible.v \
+    $(SURVIVOR_SOURCES)
 	@mkdir -p $(SURVIVOR_DIR)
 	@$(call prove_task,window_gate_visible,FAIL)
 	@$(call prove_task,ready_reset_visible,FAIL)
+	@$(call prove_task,finder_reset_visible,FAIL)
 	@$(call prove_task,overflow_reset_visible,FAIL,$(REPORT_SBY))
-	@echo "SURVIVOR NEGATIVE PASS: the three visible changes failed their proofs"
+	@echo "SURVIVOR NEGATIVE PASS: the four visible changes failed their proofs"

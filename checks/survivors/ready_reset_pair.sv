@@ -99,6 +99,7 @@ module ready_reset_pair (
     ) u_declustering (
         .clk(dut.u_declustering.clk),
         .rst_n(dut.u_declustering.rst_n),
+        .test_enable(dut.u_declustering.test_enable),
         .start(mutant_ready),
         .eta_center(dut.u_declustering.eta_center),
         .phi_center(dut.u_declustering.phi_center),
@@ -140,6 +141,14 @@ module ready_reset_pair (
             assume (u_declustering.phi_road_q == dut.u_declustering.phi_road_q);
             assume (u_declustering.eta_code == dut.u_declustering.eta_code);
             assume (u_declustering.phi_code == dut.u_declustering.phi_code);
+            assume (u_declustering.u_context_gate.u_cell.enable_latch ==
+                    dut.u_declustering.u_context_gate.u_cell.enable_latch);
+            assume (u_declustering.u_near_gate.u_cell.enable_latch ==
+                    dut.u_declustering.u_near_gate.u_cell.enable_latch);
+            assume (u_declustering.u_road_gate.u_cell.enable_latch ==
+                    dut.u_declustering.u_road_gate.u_cell.enable_latch);
+            assume (u_declustering.u_code_gate.u_cell.enable_latch ==
+                    dut.u_declustering.u_code_gate.u_cell.enable_latch);
         end
     end
 
@@ -150,9 +159,13 @@ module ready_reset_pair (
                     assume (eta_slot[s].u_crossbar.offset0 == dut.eta_slot[s].u_crossbar.offset0);
                     assume (eta_slot[s].u_crossbar.offset1 == dut.eta_slot[s].u_crossbar.offset1);
                     assume (eta_slot[s].u_crossbar.window == dut.eta_slot[s].u_crossbar.window);
+                    assume (eta_slot[s].u_crossbar.u_offset_gate.u_cell.enable_latch ==
+                            dut.eta_slot[s].u_crossbar.u_offset_gate.u_cell.enable_latch);
                     assume (eta_slot[s].u_crossbar.u_window_gate.u_cell.enable_latch ==
                             dut.eta_slot[s].u_crossbar.u_window_gate.u_cell.enable_latch);
                     assume (eta_slot[s].u_slot.sram_address == dut.eta_slot[s].u_slot.sram_address);
+                    assume (eta_slot[s].u_slot.u_address_gate.u_cell.enable_latch ==
+                            dut.eta_slot[s].u_slot.u_address_gate.u_cell.enable_latch);
                     assume (eta_slot[s].u_slot.window_q == dut.eta_slot[s].u_slot.window_q);
                     assume (eta_slot[s].u_slot.u_window_gate.u_cell.enable_latch ==
                             dut.eta_slot[s].u_slot.u_window_gate.u_cell.enable_latch);
@@ -196,6 +209,14 @@ module ready_reset_pair (
         assert (u_declustering.phi_near == dut.u_declustering.phi_near);
         assert (u_declustering.eta_road_q == dut.u_declustering.eta_road_q);
         assert (u_declustering.phi_road_q == dut.u_declustering.phi_road_q);
+        assert (u_declustering.u_context_gate.u_cell.enable_latch ==
+                dut.u_declustering.u_context_gate.u_cell.enable_latch);
+        assert (u_declustering.u_near_gate.u_cell.enable_latch ==
+                dut.u_declustering.u_near_gate.u_cell.enable_latch);
+        assert (u_declustering.u_road_gate.u_cell.enable_latch ==
+                dut.u_declustering.u_road_gate.u_cell.enable_latch);
+        assert (u_declustering.u_code_gate.u_cell.enable_latch ==
+                dut.u_declustering.u_code_gate.u_cell.enable_latch);
     end
 
     generate

@@ -82,9 +82,13 @@ module window_gate_pair (
             assume (u_crossbar.offset0 == dut.phi_slot[1].u_crossbar.offset0);
             assume (u_crossbar.offset1 == dut.phi_slot[1].u_crossbar.offset1);
             assume (u_crossbar.window == dut.phi_slot[1].u_crossbar.window);
+            assume (u_crossbar.u_offset_gate.u_cell.enable_latch ==
+                    dut.phi_slot[1].u_crossbar.u_offset_gate.u_cell.enable_latch);
             assume (u_crossbar.u_window_gate.u_cell.enable_latch ==
                     dut.phi_slot[1].u_crossbar.u_window_gate.u_cell.enable_latch);
             assume (u_slot.sram_address == dut.phi_slot[1].u_slot.sram_address);
+            assume (u_slot.u_address_gate.u_cell.enable_latch ==
+                    dut.phi_slot[1].u_slot.u_address_gate.u_cell.enable_latch);
             assume (u_slot.window_q == dut.phi_slot[1].u_slot.window_q);
             assume (u_slot.u_window_gate.u_cell.enable_latch ==
                     dut.phi_slot[1].u_slot.u_window_gate.u_cell.enable_latch);
@@ -124,6 +128,8 @@ module window_gate_pair (
         assert (u_crossbar.offset0 == dut.phi_slot[1].u_crossbar.offset0);
         assert (u_crossbar.offset1 == dut.phi_slot[1].u_crossbar.offset1);
         assert (u_crossbar.offset_ready == dut.phi_slot[1].u_crossbar.offset_ready);
+        assert (u_crossbar.u_offset_gate.u_cell.enable_latch ==
+                dut.phi_slot[1].u_crossbar.u_offset_gate.u_cell.enable_latch);
         assert (u_crossbar.u_window_gate.u_cell.enable_latch == u_crossbar.offset_ready);
         if (clk || !u_crossbar.offset_ready) begin
             assert (u_crossbar.window == dut.phi_slot[1].u_crossbar.window);
@@ -131,6 +137,8 @@ module window_gate_pair (
         assert (u_slot.address_beat == dut.phi_slot[1].u_slot.address_beat);
         assert (u_slot.data_beat == dut.phi_slot[1].u_slot.data_beat);
         assert (u_slot.sram_address == dut.phi_slot[1].u_slot.sram_address);
+        assert (u_slot.u_address_gate.u_cell.enable_latch ==
+                dut.phi_slot[1].u_slot.u_address_gate.u_cell.enable_latch);
         assert (u_slot.sram_enable == dut.phi_slot[1].u_slot.sram_enable);
         assert (u_slot.sram_write == dut.phi_slot[1].u_slot.sram_write);
         assert (u_slot.sram_read == dut.phi_slot[1].u_slot.sram_read);
