@@ -5,7 +5,7 @@ SURVIVOR_SECONDS := 1800
 SURVIVOR_SOURCES := $(SURVIVOR_SBY) $(REPORT_SBY) checks/survivors/cells.v checks/survivors/formal_steps.v \
                     checks/survivors/window_loads_apart.sv checks/survivors/window_gate_pair.sv \
                     checks/survivors/ready_reset_pair.sv checks/survivors/finder_ready_pair.sv \
-                    checks/survivors/overflow_report_pair.sv $(RTL_FILES)
+                    checks/survivors/overflow_report_pair.sv checks/survivors/window_enable_pair.sv $(RTL_FILES)
 
 .PHONY: prove-survivors prove-survivors-negative
 
@@ -32,7 +32,15 @@ $(SURVIVOR_DIR)/window_crossbar_mutant.v: rtl/window_crossbar.v
 $(SURVIVOR_DIR)/window_crossbar_visible.v: rtl/window_crossbar.v
 	@mkdir -p $(@D)
 	sed -e 's/^module window_crossbar (/module window_crossbar_mutant (/' \
-	    -e '/u_window_gate (/,/);/s/\.enable(offset_ready),/.enable(start),/' $< > $@
+	    -e '/u_window_gate (/,/);/s/\.enable(offset_ready & valid),/.enable(start \& valid),/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+# the window gate of eta slot 0's crossbar enabled by valid alone, so that the window loads in every cycle of a
+# valid slot
+$(SURVIVOR_DIR)/window_crossbar_enable.v: rtl/window_crossbar.v
+	@mkdir -p $(@D)
+	sed -e 's/^module window_crossbar (/module window_crossbar_mutant (/' \
+	    -e '/u_window_gate (/,/);/s/\.enable(offset_ready & valid),/.enable(1'"'"'b1 \& valid),/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
 # the eta finder's stage1_ready without its reset, loaded from start at every edge
@@ -55,15 +63,17 @@ $(SURVIVOR_DIR)/cluster_finder_visible.v: rtl/cluster_finder.v
 # the overflow report (RUN bit 1) is also proved reset to 1 and without its reset, since no bench run can show its
 # reset value: a RUN write follows every main reset before a word is issued. Its negative run loads the report only
 # by writes that set bit 1.
-prove-survivors: $(SURVIVOR_DIR)/window_crossbar_mutant.v $(SURVIVOR_DIR)/cluster_finder_mutant.v $(SURVIVOR_SOURCES)
+prove-survivors: $(SURVIVOR_DIR)/window_crossbar_mutant.v $(SURVIVOR_DIR)/cluster_finder_mutant.v \
+    $(SURVIVOR_DIR)/window_crossbar_enable.v $(SURVIVOR_SOURCES)
 	@mkdir -p $(SURVIVOR_DIR)
 	@$(call prove_task,window_control,PASS)
 	@$(call prove_task,window_gate,PASS)
 	@$(call prove_task,ready_reset,PASS)
 	@$(call prove_task,finder_reset,PASS)
+	@$(call prove_task,window_enable,PASS)
 	@$(call prove_task,overflow_reset,PASS,$(REPORT_SBY))
 	@$(call prove_task,overflow_no_reset,PASS,$(REPORT_SBY))
-	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset finder_reset overflow_reset overflow_no_reset"
+	@echo "SURVIVOR PROOFS PASS: window_control window_gate ready_reset finder_reset window_enable overflow_reset overflow_no_reset"
 
 # the same proofs with a visible change in place of each survivor must end with a counterexample
 prove-survivors-negative: $(SURVIVOR_DIR)/window_crossbar_visible.v $(SURVIVOR_DIR)/cluster_finder_visible.v \
@@ -72,5 +82,6 @@ prove-survivors-negative: $(SURVIVOR_DIR)/window_crossbar_visible.v $(SURVIVOR_D
 	@$(call prove_task,window_gate_visible,FAIL)
 	@$(call prove_task,ready_reset_visible,FAIL)
 	@$(call prove_task,finder_reset_visible,FAIL)
+	@$(call prove_task,window_enable_visible,FAIL)
 	@$(call prove_task,overflow_reset_visible,FAIL,$(REPORT_SBY))
-	@echo "SURVIVOR NEGATIVE PASS: the four visible changes failed their proofs"
+	@echo "SURVIVOR NEGATIVE PASS: the five visible changes failed their proofs"

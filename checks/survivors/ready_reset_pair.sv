@@ -64,6 +64,7 @@ module ready_reset_pair (
                 .rst_n(dut.eta_slot[s].u_crossbar.rst_n),
                 .test_enable(dut.eta_slot[s].u_crossbar.test_enable),
                 .start(mutant_ready),
+                .valid(dut.eta_slot[s].u_crossbar.valid),
                 .center(dut.eta_slot[s].u_crossbar.center),
                 .confirm0(dut.eta_slot[s].u_crossbar.confirm0),
                 .confirm1(dut.eta_slot[s].u_crossbar.confirm1),
@@ -155,6 +156,12 @@ module ready_reset_pair (
         end
     end
 
+    // proved on the original alone by the task window_control
+    always @* begin
+        assume (!(dut.eta_slot[0].u_slot.start && (dut.eta_slot[0].u_slot.address_beat[0] ||
+                                                   dut.eta_slot[0].u_slot.address_beat[1])));
+    end
+
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot_start
             always @* begin
@@ -226,7 +233,7 @@ module ready_reset_pair (
         for (s = 0; s < 4; s = s + 1) begin : slot_state
             always @* begin
                 assert (eta_slot[s].u_crossbar.offset_ready == dut.eta_slot[s].u_crossbar.offset_ready);
-                if (dut.eta_slot[s].u_crossbar.offset_ready) begin
+                if (dut.eta_slot[s].u_crossbar.offset_ready && dut.eta_slot[s].u_crossbar.valid) begin
                     assert (eta_slot[s].u_crossbar.offset0 == dut.eta_slot[s].u_crossbar.offset0);
                     assert (eta_slot[s].u_crossbar.offset1 == dut.eta_slot[s].u_crossbar.offset1);
                 end

@@ -44,6 +44,7 @@ module window_gate_pair (
         .rst_n(dut.phi_slot[1].u_crossbar.rst_n),
         .test_enable(dut.phi_slot[1].u_crossbar.test_enable),
         .start(dut.phi_slot[1].u_crossbar.start),
+        .valid(dut.phi_slot[1].u_crossbar.valid),
         .center(dut.phi_slot[1].u_crossbar.center),
         .confirm0(dut.phi_slot[1].u_crossbar.confirm0),
         .confirm1(dut.phi_slot[1].u_crossbar.confirm1),
@@ -133,8 +134,8 @@ module window_gate_pair (
         assert (u_crossbar.offset_ready == dut.phi_slot[1].u_crossbar.offset_ready);
         assert (u_crossbar.u_offset_gate.u_cell.enable_latch ==
                 dut.phi_slot[1].u_crossbar.u_offset_gate.u_cell.enable_latch);
-        assert (u_crossbar.u_window_gate.u_cell.enable_latch == u_crossbar.offset_ready);
-        if (clk || !u_crossbar.offset_ready) begin
+        assert (u_crossbar.u_window_gate.u_cell.enable_latch == (u_crossbar.offset_ready & u_crossbar.valid));
+        if (clk || !(u_crossbar.offset_ready & u_crossbar.valid)) begin
             assert (u_crossbar.window == dut.phi_slot[1].u_crossbar.window);
         end
         assert (u_slot.address_beat == dut.phi_slot[1].u_slot.address_beat);

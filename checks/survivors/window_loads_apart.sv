@@ -55,4 +55,10 @@ module window_loads_apart (
         assert (!(dut.phi_slot[1].u_crossbar.offset_ready && dut.phi_slot[1].u_slot.address_beat[1]));
     end
 
+    // eta slot 0 starts at most once in three cycles
+    always @* begin
+        assert (!(dut.eta_slot[0].u_slot.start && (dut.eta_slot[0].u_slot.address_beat[0] ||
+                                                   dut.eta_slot[0].u_slot.address_beat[1])));
+    end
+
 endmodule
