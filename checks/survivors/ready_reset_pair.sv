@@ -57,7 +57,6 @@ module ready_reset_pair (
     generate
         for (s = 0; s < 4; s = s + 1) begin : eta_slot
             wire [63:0] window;
-            wire        window_hit;
 
             window_crossbar u_crossbar (
                 .clk(dut.eta_slot[s].u_crossbar.clk),
@@ -68,8 +67,7 @@ module ready_reset_pair (
                 .center(dut.eta_slot[s].u_crossbar.center),
                 .confirm0(dut.eta_slot[s].u_crossbar.confirm0),
                 .confirm1(dut.eta_slot[s].u_crossbar.confirm1),
-                .window(window),
-                .window_hit(window_hit)
+                .window(window)
             );
 
             slot_pipeline u_slot (
@@ -83,7 +81,6 @@ module ready_reset_pair (
                 .pivot0(dut.eta_slot[s].u_slot.pivot0),
                 .pivot1(dut.eta_slot[s].u_slot.pivot1),
                 .window(window),
-                .window_hit(window_hit),
                 .mask_address(dut.eta_slot[s].u_slot.mask_address),
                 .mask_data(dut.eta_slot[s].u_slot.mask_data),
                 .code(mutant_road[2*s +: 2])

@@ -37,7 +37,6 @@ module window_enable_pair (
     // mutant crossbar of eta slot 0, whose window loads in every cycle of a valid slot, and its slot, on the
     // original's inputs
     wire [63:0] mutant_window;
-    wire        mutant_window_hit;
     wire [1:0]  mutant_code;
 
     window_crossbar_mutant u_crossbar (
@@ -49,8 +48,7 @@ module window_enable_pair (
         .center(dut.eta_slot[0].u_crossbar.center),
         .confirm0(dut.eta_slot[0].u_crossbar.confirm0),
         .confirm1(dut.eta_slot[0].u_crossbar.confirm1),
-        .window(mutant_window),
-        .window_hit(mutant_window_hit)
+        .window(mutant_window)
     );
 
     slot_pipeline u_slot (
@@ -64,7 +62,6 @@ module window_enable_pair (
         .pivot0(dut.eta_slot[0].u_slot.pivot0),
         .pivot1(dut.eta_slot[0].u_slot.pivot1),
         .window(mutant_window),
-        .window_hit(mutant_window_hit),
         .mask_address(dut.eta_slot[0].u_slot.mask_address),
         .mask_data(dut.eta_slot[0].u_slot.mask_data),
         .code(mutant_code)

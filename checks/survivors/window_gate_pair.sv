@@ -36,7 +36,6 @@ module window_gate_pair (
 
     // mutant crossbar of phi slot 1 and its slot, on the original's inputs
     wire [63:0] mutant_window;
-    wire        mutant_window_hit;
     wire [1:0]  mutant_code;
 
     window_crossbar_mutant u_crossbar (
@@ -48,8 +47,7 @@ module window_gate_pair (
         .center(dut.phi_slot[1].u_crossbar.center),
         .confirm0(dut.phi_slot[1].u_crossbar.confirm0),
         .confirm1(dut.phi_slot[1].u_crossbar.confirm1),
-        .window(mutant_window),
-        .window_hit(mutant_window_hit)
+        .window(mutant_window)
     );
 
     slot_pipeline u_slot (
@@ -63,7 +61,6 @@ module window_gate_pair (
         .pivot0(dut.phi_slot[1].u_slot.pivot0),
         .pivot1(dut.phi_slot[1].u_slot.pivot1),
         .window(mutant_window),
-        .window_hit(mutant_window_hit),
         .mask_address(dut.phi_slot[1].u_slot.mask_address),
         .mask_data(dut.phi_slot[1].u_slot.mask_data),
         .code(mutant_code)
