@@ -73,6 +73,17 @@ three thresholds. The design latency is 18 cycles from beat 0 at the pins to the
 limit of 24. The six spare cycles are held for transport registers that the floorplan may need between the framer
 region and the far SRAMs. No threshold stage can be added, since each slot reads exactly one threshold per beat.
 
+The SRAM's read registers load only in the cycle after a read, since the macro's output changes only at an edge with
+``A_MEN`` and ``A_REN`` high. Every threshold of an occupied slot is read, also when its window holds no hit. Skipping
+the reads of thresholds 1 and 2 for an empty window (threshold 0 is read before the window exists) cost more in the
+window's OR than it saved in the SRAMs on the workload (runs/power-2.rst).
+
+A slot without a cluster, or withheld for a mask write, keeps its crossbar offsets and both window registers, and its
+SRAM stays off. Its pivot-layer bits are loaded in every crossing, with the allocator's zeros, and with both pivot
+bits at 0 no more than two of the four layers can agree, so it reads code 0 although its window and read data are
+those of an older crossing. The declustering takes the codes without the valid flags, so the pivot bits must never be
+held with the window. ``make prove-idle-slot`` proves this (see :doc:`verification`).
+
 Configuration path
 ------------------
 
@@ -230,10 +241,19 @@ most eight sinks, because the kit's fanout limit of 8 binds clock nets too. ``cm
 the configuration path. The placer spreads that path's 426 ``cmd_clk`` registers over about 1.3 by 1.1 mm in the
 middle of the L, away from the notch, so this tree has 6 to 7 levels against 10 for ``clk``.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``.
-There are 40. On ``clk`` they serve the registers of each beat, the layer delay and frame registers of the pivot and
-confirm strips, the window registers of every slot and crossbar, the configuration registers, the mask-write word and
-the FIFO read word. On ``cmd_clk`` they serve the four FIFO entries and the packet assembler.
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``,
+so that every register is clocked in scan shift. There are 81. On ``clk`` they serve the registers of each beat, the
+layer delay and frame registers of the pivot and confirm strips, the window registers of every slot and crossbar, the
+configuration registers, the mask-write word and the FIFO read word. Every other group of eight or more registers
+that load together has a gate in place of its load multiplexers: the three stages of each cluster finder, the slot
+registers of each allocator, the offsets of each crossbar, the SRAM address of each slot, the four steps of the
+declustering, the three stages of the sorter, the crossing number and the output words. Registers with an
+asynchronous reset keep it behind their gate. The read registers of each SRAM have a gate opened by a register of the
+read strobe that the macro sampled. On ``cmd_clk`` the gates serve the four FIFO entries and the packet assembler.
+
+The gate of an SRAM's read registers delays their clock, which adds to the setup margin of the SRAM read. It must
+stand at the centroid of those 64 registers, because the SRAM clock pin must still arrive before the earliest of them
+(below) and a gate far from its registers leaves most of the gated branch on the free clock.
 
 An SRAM clock may arrive earlier than its read registers, never later, since the SRAM read path leaves the least
 slack. The rule is checked at the slow and at the fast corner, with the sign-off's parasitics for that corner and

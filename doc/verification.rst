@@ -86,41 +86,70 @@ and proved one mutant equivalent (``phi_slot[2].u_crossbar.offset_ready`` never 
 clock gate's test enable rises are set aside, since ``test_mode`` and ``scan_en`` are held low in functional
 operation.
 
-Two survivors are left, and ``make prove-survivors`` proves that neither can be seen at the ports. It also proves
-the same of the overflow report's reset value, which no bench run can show (below).
+Release 1.3's power changes rewrote the load enables of most pipeline registers, so the draw moved with them. The
+table gives the function checks of the sign-off command (``--only lock,design,bench,mutants,coverage``) after each
+change. Every line and branch was covered in each run. The branch count fell where a gate took the place of an
+enable.
 
-======  =========================================================  ====================================================
-mutant  change                                                     reason the ports cannot show it
-======  =========================================================  ====================================================
-12      the clock at pin CLK of the window gate of                 the window loads at the falling edge, half a cycle
-        ``phi_slot[1].u_crossbar`` inverted                        early, and the slot reads it a cycle later
-102     ``u_eta_allocator.ready`` without its reset                it can stay high in the first cycle of a main reset,
-                                                                   when its readers with a reset are held and those
-                                                                   without one are loaded again before they are read
-======  =========================================================  ====================================================
+Every survivor is proved invisible at the ports by ``make prove-survivors``, which proves the same of the overflow
+report's reset value, which no bench run can show (below).
 
-Each proof is a SymbiYosys run of ``checks/survivors/survivors.sby`` on a bench that holds the original design once and,
-beside it, a copy of the mutated part driven by the original's own signals through hierarchical names. For mutant 12
-that part is the mutated crossbar and a second copy of its slot. For mutant 102 it is the register without reset and a
-second copy of every reader of the eta slots' start: four crossbars, four slots and the declustering. Both start alike
-in a main reset, with any contents in the registers that have none. In every step the copy's outputs must equal the
-original's, namely the SRAM pins while the SRAM is enabled and the slot's road code (12), or the SRAM pins and the
-declustering outputs (102). The rest of the design then sees the same signals, so the mutant's ports equal the
-original's from any main reset on. The copy's SRAM is taken to read what the original's reads. This holds because
-both start with the same words, the proof requires their pins to agree while enabled, and the kit's model of the macro
-does nothing while ``A_MEN`` is low.
+=========  ===========================================  ==========  ==========  =====  ========
+commit     change                                       all         control     lines  branches
+=========  ===========================================  ==========  ==========  =====  ========
+ebf4c21    ECO 1 folded in (release 1.2's function)     29 of 30    19 of 20    473    184
+963af01    SRAM read registers behind a gate            30 of 30    19 of 20    475    184
+1f95fa5    gates for groups that share an enable        30 of 30    18 of 20    463    149
+5a58019    reads of empty windows skipped               30 of 30    18 of 20    463    150
+1be2613    offsets and windows of idle slots held       30 of 30    17 of 20    463    150
+c456bc5    every threshold read again (5a58019 undone)  30 of 30    17 of 20    463    149
+=========  ===========================================  ==========  ==========  =====  ========
+
+The control figure falls below release 1.2's 19 of 20 because the draw now holds three survivors where release 1.2's
+held one. None can change an output, but the command's own proof left each undecided within its time. The bench
+cannot be extended, so each survivor has a proof instead. ``make prove-survivors`` proves that none of the mutants
+below can be seen at the ports. Mutant 12 is release 1.2's draw and is no longer drawn, and its proof is kept.
+
+==========  ======================================================  ====================================================
+mutant      change                                                  reason the ports cannot show it
+==========  ======================================================  ====================================================
+12          the clock at pin CLK of the window gate of              the window loads at the falling edge, half a cycle
+            ``phi_slot[1].u_crossbar`` inverted                     early, and the slot reads it a cycle later
+102, 100,   ``u_eta_allocator.ready`` without its reset             it can stay high in the first cycle of a main reset,
+101                                                                 when its readers with a reset are held and those
+                                                                    without one are loaded again before they are read
+106, 107    ``u_eta_finder.stage1_ready`` without its reset         it can stay high in the first cycle of a main reset
+                                                                    and load the second stage, whose registers are
+                                                                    loaded again before the third stage reads them
+93          ``offset_ready`` stuck at 1 in the window gate enable   the window then loads in every cycle of a valid
+            of ``eta_slot[0].u_crossbar``                           slot, but holds the right window in the cycle
+                                                                    before the slot's window register takes it
+==========  ======================================================  ====================================================
+
+Each proof is a SymbiYosys run of ``checks/survivors/survivors.sby`` on a bench that holds the original design once
+and, beside it, a copy of the mutated part driven by the original's own signals through hierarchical names. For
+mutants 12 and 93 that part is the mutated crossbar and a second copy of its slot. For the allocator's ``ready`` it
+is the register without reset and a second copy of every reader of the eta slots' start: four crossbars, four slots
+and the declustering. For the finder's ``stage1_ready`` it is a copy of the eta finder with that register without
+reset. Both start alike in a main reset, with any contents in the registers that have none. In every step the copy's
+outputs must equal the original's, namely the SRAM pins while the SRAM is enabled and the slot's road code (12 and
+93), the SRAM pins and the declustering outputs (``ready``), or the finder's outputs (``stage1_ready``). The rest of
+the design then sees the same signals, so the mutant's ports equal the original's from any main reset on. The copy's
+SRAM is taken to read what the original's reads. This holds because both start with the same words, the proof
+requires their pins to agree while enabled, and the kit's model of the macro does nothing while ``A_MEN`` is low.
 
 The bench steps in half cycles of ``clk``, with the kit's clock gate modelled as its latch and AND gate, and with
 ``scan_en`` and ``test_mode`` at 0. Frame data, cluster centers and the outputs of the configuration path are free
-inputs, which only widens what the design can receive. No logic of ``cmd_clk`` is left in either cone, and the
-script fails if some enters it, since a step on every edge of ``clk`` would then leave behaviour out.
-Mutant 12 also relies on the window and the slot's window register never loading at one edge, which the task
-``window_control`` proves on the original alone by property-directed reachability. The two comparisons are proved by
-k-induction over 8 steps, with the registers that the copies share asserted equal as well.
+inputs, which only widens what the design can receive. No logic of ``cmd_clk`` is left in either cone, and the script
+fails if some enters it, since a step on every edge of ``clk`` would then leave behaviour out. Mutant 12 also relies
+on the window and the slot's window register never loading at one edge, and mutant 93 and the allocator's ``ready``
+on the eta slots starting at most once in three cycles. The task ``window_control`` proves both on the original alone
+by property-directed reachability. The comparisons are proved by k-induction over 8 steps, with the registers that
+the copies share asserted equal as well.
 
 ``make prove-survivors-negative`` runs the same benches with a visible change in place of each survivor: the window
-gate enabled by ``start``, so that the window is loaded with the previous offset, and ``ready`` held instead of cleared
-through a main reset. Both must end with a counterexample.
+gate enabled by ``start`` (for mutants 12 and 93), so that the window is loaded with the previous offset, and
+``ready`` or ``stage1_ready`` held instead of cleared through a main reset. Each must end with a counterexample.
 
 At commit f6a9183 ``make prove-survivors`` passed in 133 s: ``window_control`` in 3 s, ``window_gate`` in 11 s and
 ``ready_reset`` in 116 s, at the default of four slots. The negative runs search 40 steps without the shared-state
@@ -140,10 +169,25 @@ that the copy's outputs equal the original's, with the two reports asserted equa
 negative task ``overflow_reset_visible`` resets the copy to 1 and loads it only by writes that set bit 1, and ends
 with a counterexample at step 4.
 
-At commit 4007923 ``make prove-survivors`` passed in 207 s: ``window_control`` in 8 s, ``window_gate`` in 24 s,
-``ready_reset`` in 169 s, and the two report tasks in 1 s each. ``make prove-survivors-negative`` passed in 430 s,
-with ``ready_reset_visible`` taking 384 s. The two ran side by side, which is why they took longer than at commit
-f6a9183.
+At commit c456bc5 ``make prove-survivors`` passed in 99 s: ``window_control`` in 3 s, ``window_gate`` in 8 s,
+``ready_reset`` in 58 s, ``finder_reset`` in 16 s and ``window_enable`` in 8 s, and the two report tasks, added later, in 1 s each at commit 4007923. ``make prove-survivors-negative``
+passed in 177 s, with counterexamples after 23 steps (both window gates), 14 (``ready``) and 15 (``stage1_ready``).
+
+Idle slots
+----------
+
+A slot without a cluster, or withheld for a mask write, keeps its crossbar offsets and both window registers, and its
+SRAM is off (:doc:`specification`). Its code is then 0 only because its pivot bits reload in every crossing.
+``make prove-idle-slot`` proves on the whole design that every crossing in which ``phi_slot[1]`` has no cluster, or
+is withheld, ends with code 0. The bench ``checks/idle_slot/idle_slot_code.sv`` follows each start of the slot through
+the six edges to its final code and asserts the code there. It runs on the survivor proofs' models of the clock gate
+and the SRAM, with the same free inputs, so any crossing may withhold any slot and the SRAM may read any word.
+
+The task ``prove`` is property-directed reachability from a main reset. The task ``reach`` covers the two sequences
+of interest, a road of code 3 followed by an idle crossing of the same slot and by a withheld one, and reaches both
+in 33 steps. ``make prove-idle-slot-negative`` holds the pivot bits with the window, loading them only while the slot
+is valid, and must end with a counterexample. At commit c456bc5 ``prove`` passed in 44 s and ``reach`` in 27 s, and
+the negative run failed the code after 33 steps in 20 s, with the slot firing again on its old window and read data.
 
 Faults
 ------
@@ -208,8 +252,9 @@ target                     what it checks
 ``check-layout-*``         the same on each routed revision
 ``check-kept-pins``        every pin on the west, north and notch edges identical in position and layer in both
                            revisions, and the south pins in the same order and x positions
-``prove-survivors``        the proofs that the two surviving mutants and the overflow report's reset value cannot be
+``prove-survivors``        the proofs that the surviving mutants and the overflow report's reset value cannot be
                            seen at the ports (see `Mutants`_)
+``prove-idle-slot``        an idle or withheld slot ends its crossing with code 0 (see `Idle slots`_)
 ``clock-report``           insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
                            revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
                            cells of each tree with the most detoured net on their way, and every SRAM clock no later
@@ -242,7 +287,8 @@ workload per slot and threshold in the RTL bench (runs/power-1.rst).
 Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop, ``make
 check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
 reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%. ``make
-prove-survivors-negative`` puts visible changes in place of the two survivors and of the overflow report. ``make
+prove-survivors-negative`` puts visible changes in place of the survivors and of the overflow report, and ``make
+prove-idle-slot-negative`` holds an idle slot's pivot bits with its window. ``make
 clock-report-negative`` takes one SRAM clock pin off its net and, in a second copy, puts it behind four delay cells.
 ``make check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract,
 removes the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
@@ -276,7 +322,8 @@ Not covered
 - ``test_mode`` and ``scan_en`` under functional traffic, and ``scan_out`` in ``func``, are not tested.
 - The SRAMs are not scanned and have no built-in self-test path here. Their BIST pins are tied inactive.
 - ``eco1/overflow`` runs at the default of four slots only, not at 3 and 5.
-- The survivor proofs cover the default of four slots, with the clock gate cell and the SRAM taken from models
-  written for them.
+- The survivor proofs and the idle-slot proof cover the default of four slots, with the clock gate cell and the SRAM
+  taken from models written for them. The idle-slot proof covers one slot, ``phi_slot[1]``, since every slot is an
+  instance of the same modules.
 - The slots that a main reset leaves with the new word of a mask write are checked only against the range that the
   reset's timing allows, since the specification does not fix it for crossings in flight.
