@@ -49,3 +49,8 @@ signoff-7-base-eco1,signed off,1.090,0.00,0.027,,0,645703,43.70
 signoff-7-reduced-eco1,signed off,1.140,0.00,0.065,,0,649780,47.92
 release-1.2-base-eco1,signed off,1.090,0.00,0.027,,0,645703,43.70
 release-1.2-reduced-eco1,signed off,1.140,0.00,0.065,,0,649780,47.92
+power-2-c1,gds,1.182,0.00,0.085,9,,648091,43.75
+power-2-c12,gds,1.095,0.00,0.076,64,,632431,43.38
+power-2-c123,gds,1.063,0.00,0.079,62,,639647,43.55
+power-2-c1234,gds,1.331,0.00,0.078,179,,640382,43.57
+power-2-c124,gds,1.144,0.00,0.075,8,,634846,43.44
