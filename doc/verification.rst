@@ -170,8 +170,9 @@ negative task ``overflow_reset_visible`` resets the copy to 1 and loads it only 
 with a counterexample at step 4.
 
 At commit c456bc5 ``make prove-survivors`` passed in 99 s: ``window_control`` in 3 s, ``window_gate`` in 8 s,
-``ready_reset`` in 58 s, ``finder_reset`` in 16 s and ``window_enable`` in 8 s, and the two report tasks, added later, in 1 s each at commit 4007923. ``make prove-survivors-negative``
+``ready_reset`` in 58 s, ``finder_reset`` in 16 s and ``window_enable`` in 8 s. ``make prove-survivors-negative``
 passed in 177 s, with counterexamples after 23 steps (both window gates), 14 (``ready``) and 15 (``stage1_ready``).
+The two report tasks took 1 s each at commit 4007923.
 
 Idle slots
 ----------
