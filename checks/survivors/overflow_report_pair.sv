@@ -55,6 +55,7 @@ module overflow_report_pair (
     ) u_output (
         .clk(clk),
         .rst_n(rst_n),
+        .test_enable(1'b0),
         .start(start),
         .run_enable(run_enable),
         .overflow_report(overflow_report),
@@ -107,6 +108,7 @@ module overflow_report_pair (
     ) u_mutant_output (
         .clk(u_output.clk),
         .rst_n(u_output.rst_n),
+        .test_enable(1'b0),
         .start(u_output.start),
         .run_enable(u_output.run_enable),
         .overflow_report(mutant_report),
