@@ -1,41 +1,56 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_place
 
-# A buffer beside each clock pin drives the tree. Without it the tree builder put its root buffer at the middle of
-# the level below, 950 um from the clk pin, and the pin carried that wire's 0.11 pF, which a lumped pin load in the
-# timing views cannot stand for and the chip's driver would see whole. The buffer goes in ahead of the tree, so that
-# the tree builder balances the sinks behind it.
-set dbu [$block getDbUnitsPerMicron]
-set pin_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-foreach port {clk cmd_clk} {
-    set port_net [[$block findBTerm $port] getNet]
-    set buffer [odb::dbInst_create $block $pin_buffer clkbuf_pin_$port]
-    set wire [odb::dbNet_create $block clknet_pin_$port]
-    $wire setSigType CLOCK
-    foreach load [$port_net getITerms] {
-        $load disconnect
-        $load connect $wire
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $wire
-    set pin [[$block findBTerm $port] getBBox]
-    $buffer setLocation [expr {round(($notch_x - $margin_x) * $dbu) - 2 * [$pin_buffer getWidth]}] [$pin yMin]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$buffer getName] beside the $port pin drives [llength [$wire getITerms]] pins"
-}
+source $flow_dir/clock_trunk.tcl
 global_connect
 detailed_placement
 
-# clock tree from the notch pins over the L, SRAM clock pins included; IHP's fanout limit of 8 binds the leaves
+# Trees below each region driver and each clock gate, none on the trunk: with -clk_nets the tree builder builds
+# nothing behind a gate, and with a gate's net in the list it rebuilds the whole clock from its pin. The SRAM
+# clocks join their taps after the tree, since the builder counts them into the skew that it holds.
+set_cts_config -skip_nets [concat $clock_ports [lmap net $distribution_nets {$net getName}]]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -balance_levels
+    -sink_clustering_size 8 -sink_clustering_max_diameter 200
+dict for {iterm net} $tap_pins {
+    $iterm connect $net
+}
 
+# A tree net that still joins pins north of row N to pins in the south channel must pass a gap of row N and the
+# strip by the notch at up to twice its span, which the tree builder took for a straight wire. Such a net takes
+# the trunk's rule and layers, and the largest buffer drives it.
+set crossing_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net in $distribution_nets || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set sides {}
+    foreach iterm [$net getITerms] {
+        set region [region_of [pin_point $iterm]]
+        dict set sides [expr {$region eq "north_west" ? "north" : [string match channel_* $region] ? "south" : "west"}] 1
+    }
+    if {[dict exists $sides north] && [dict exists $sides south]} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+            $driver swapMaster $trunk_master
+        }
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend crossing_nets [$net getName]
+    }
+}
+if {[llength $crossing_nets] > 0} {
+    set_net_routing -layers Metal4-Metal5 $crossing_nets
+}
+puts "clock: [llength $crossing_nets] tree nets cross the SRAM stack: $crossing_nets"
 detailed_placement
 
 # port budgets now count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
+set balance_estimate {estimate_parasitics -placement}
+set balance_new_buffers 1
+source $flow_dir/clock_balance.tcl
+detailed_placement
 estimate_parasitics -placement
 report_stage 4_cts_tree
 

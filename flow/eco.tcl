@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 6_route
 
-# timing on the extracted routes
+# Timing on the extracted routes, with the cut resistances of the kit's technology LEF, which the sign-off's
+# extraction takes: the platform's estimate values are a tenth of them, and the clock trunk changes layer often.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_eco_routed.spef
@@ -16,6 +20,13 @@ proc cell_list {} {
 set cells_before [cell_list]
 remove_fillers
 global_route -start_incremental
+
+# the clock's branches and groups evened out again on the extracted wires, by the sizes of the tree's buffers
+# alone, which keeps every pin and wire of the tree
+set balance_estimate {}
+set balance_new_buffers 0
+source $flow_dir/clock_balance.tcl
+
 repair_design_free
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.02

@@ -39,10 +39,10 @@ define layout_revision
 $(call layout_stage,1_floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(1))
 $(call layout_stage,2_global_place,flow/place.tcl flow/pair_region.tcl flow/scan_stitch.tcl flow/spares.tcl,1_floorplan,$(1))
 $(call layout_stage,3_place,flow/repair.tcl,2_global_place,$(1))
-$(call layout_stage,4_cts,flow/cts.tcl,3_place,$(1))
+$(call layout_stage,4_cts,flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl,3_place,$(1))
 $(call layout_stage,5_global_route,flow/global_route.tcl flow/route_settings.tcl,4_cts,$(1))
 $(call layout_stage,6_route,flow/route.tcl,5_global_route,$(1))
-$(call layout_stage,7_eco,flow/eco.tcl,6_route,$(1))
+$(call layout_stage,7_eco,flow/eco.tcl flow/clock_balance.tcl,6_route,$(1))
 $(call layout_stage,8_final,flow/finish.tcl,7_eco,$(1))
 
 $(BUILD)/layout/$(1)/2_global_place.def $(BUILD)/layout/$(1)/2_global_place.v $(BUILD)/layout/$(1)/2_scan.v: \
