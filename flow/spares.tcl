@@ -1,4 +1,4 @@
-# gates of each group; their 33 inputs take five tie cells
+# gates of each group; their 32 inputs take four tie cells
 set spare_gates {
     a22oi sg13g2_a22oi_1 1
     o21ai sg13g2_o21ai_1 2
@@ -8,7 +8,7 @@ set spare_gates {
     mux2  sg13g2_mux2_1  2
     inv1  sg13g2_inv_1   2
     inv4  sg13g2_inv_4   1
-    buf2  sg13g2_buf_2   2
+    buf2  sg13g2_buf_2   1
     buf4  sg13g2_buf_4   1
 }
 set spare_flop sg13g2_sdfrbpq_1
