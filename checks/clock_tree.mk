@@ -42,25 +42,29 @@ clock-report: $(CLOCK_REPORTS)
 	@grep -h '^clock:' $(CLOCK_REPORTS:.rpt=.log)
 	@echo "CLOCK REPORT PASS: $(CHECK_REVISIONS) at $(CLOCK_CORNERS)"
 
-# in scratch copies of the base revision, one SRAM clock pin is taken off its net, and then put behind four delay
-# cells; the check must fail on that SRAM in both
+# in scratch copies of the base revision, the first SRAM's clock pin is taken off its net, put behind four delay
+# cells, and moved to a tree net that reaches it under 0.10 ns before its earliest read register; the check must
+# fail on that SRAM in all three
 CLOCK_NEGATIVE := $(CLOCK_DIR)/negative
-CLOCK_NEGATIVE_SRAM := phi_slot[2].u_slot.u_sram.u_macro
 
 clock-report-negative: $(BUILD)/layout/base/8_final.odb $(call clock_parasitics,base)/$(CLOCK_SPEF_slow) \
     $(CLOCK_INPUTS) checks/clock_tree_negative.tcl
 	@mkdir -p $(CLOCK_NEGATIVE)
-	@for fault in open late; do \
-	    NEGATIVE_DB=$< NEGATIVE_SRAM='$(CLOCK_NEGATIVE_SRAM)' NEGATIVE_FAULT=$$fault \
+	@for fault in open late close; do \
+	    NEGATIVE_DB=$< NEGATIVE_FAULT=$$fault NEGATIVE_SDC=$(LAYOUT_SDC) NEGATIVE_SPEF=$(word 2,$^) \
 	    NEGATIVE_OUTPUT=$(CLOCK_NEGATIVE)/$$fault.odb $(PNR_RUN) checks/clock_tree_negative.tcl \
 	        > $(CLOCK_NEGATIVE)/$$fault.odb.log 2>&1 || { tail -20 $(CLOCK_NEGATIVE)/$$fault.odb.log; exit 1; }; \
+	    grep '^negative:' $(CLOCK_NEGATIVE)/$$fault.odb.log || true; \
 	    if $(call clock_check,negative-$$fault,slow,$(CLOCK_NEGATIVE)/$$fault.odb,$(word 2,$^),\
 	        $(CLOCK_NEGATIVE)/$$fault.rpt); then \
 	        echo "FAIL: the clock check passed with the SRAM clock pin $$fault"; exit 1; \
 	    fi; \
 	    grep -E '^(FAIL|clock):' $(CLOCK_NEGATIVE)/$$fault.log; \
 	done
-	grep -qxF 'FAIL: $(CLOCK_NEGATIVE_SRAM)/A_CLK has no arrival' $(CLOCK_NEGATIVE)/open.log
-	grep -qE '^FAIL: $(subst [,\[,$(subst ],\],$(CLOCK_NEGATIVE_SRAM))) clock arrives at [0-9.]+ ns, [0-9.]+ ns after its earliest read register$$' \
-	    $(CLOCK_NEGATIVE)/late.log
-	@echo "CLOCK NEGATIVE PASS: the check failed on $(CLOCK_NEGATIVE_SRAM) with its clock open and made late"
+	sram=$$(sed 's/[][]/\\&/g' $(CLOCK_NEGATIVE)/open.odb.sram); \
+	grep -qx "FAIL: $$sram/A_CLK has no arrival" $(CLOCK_NEGATIVE)/open.log && \
+	grep -qE "^FAIL: $$sram clock arrives at [0-9.]+ ns, [0-9.]+ ns after its earliest read register$$" \
+	    $(CLOCK_NEGATIVE)/late.log && \
+	grep -qE "^FAIL: $$sram clock arrives at [0-9.]+ ns, only 0\.0[0-9]+ ns before its earliest read register, under 0\.10 ns$$" \
+	    $(CLOCK_NEGATIVE)/close.log
+	@echo "CLOCK NEGATIVE PASS: the check failed on $$(cat $(CLOCK_NEGATIVE)/open.odb.sram) with its clock open, made late and brought within 0.10 ns of its readers"

@@ -204,6 +204,7 @@ if {[llength $faults] == $leaf_faults} {
 }
 
 # each SRAM clock against the registers that capture its read data, found from its A_DOUT pins
+set sram_margin 0.10
 set macros [get_cells -quiet * -filter "ref_name == $sram_master"]
 if {[llength $macros] != $sram_count} {
     fail "[llength $macros] instances of $sram_master, not $sram_count"
@@ -263,15 +264,20 @@ foreach macro $macros {
         continue
     }
 
-    # the rule: the SRAM clock arrives no later than the earliest of its read registers
+    # the rule: the SRAM clock arrives at least the bound before the earliest of its read registers
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
     set margin [expr {$earliest - $sram_arrival}]
     if {$least_margin eq "" || $margin < $least_margin} {
         set least_margin $margin
     }
-    if {$sram_arrival <= $earliest} {
+    if {$margin >= $sram_margin} {
         set order "earlier than all"
+    } elseif {$margin >= 0} {
+        set order "UNDER the bound"
+        incr sram_later
+        fail [format "%s clock arrives at %.3f ns, only %.3f ns before its earliest read register, under %.2f ns" \
+            $name $sram_arrival $margin $sram_margin]
     } else {
         set order [expr {$sram_arrival > $latest ? "LATER than all" : "LATER than some"}]
         incr sram_later
@@ -364,6 +370,148 @@ if {[llength $lines] == 1 + [dict size $gates]} {
     section "clock gates" $lines
 }
 
+# The distribution ahead of the trees, found by the flow's cell names: pin buffers, the trunk's splits and turns,
+# the region drivers with the registers below each, the SRAM taps and the balancing buffers.
+proc tree_registers {net} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+            lappend pins $pin
+        } else {
+            set output [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == output"]
+            if {[llength $output] == 1} {
+                lappend pins {*}[tree_registers [get_nets -quiet -of_objects $output]]
+            }
+        }
+    }
+    return $pins
+}
+set lines [list [format "%-34s  %-14s  %-14s  %8s  %8s  %9s  %s" cell kind "place um" "in ns" "out ns" "slew ns" \
+    "registers below, earliest to latest ns"]]
+set kinds {clkbuf_pin_* "pin buffer" clkbuf_split_* "trunk split" clkbuf_trunk_* "trunk turn" \
+    clkbuf_cross_* "stack crossing" clkbuf_far_* "far side" clkbuf_region_* "region driver" clkbuf_tap_* "SRAM tap" \
+    clkbuf_balance_* "balancing"}
+set distribution_count 0
+foreach {pattern kind} $kinds {
+    foreach cell [lsort [lmap object [get_cells -quiet $pattern] {get_full_name $object}]] {
+        set inst [get_cells $cell]
+        set db_inst [$block findInst $cell]
+        lassign [$db_inst getLocation] x y
+        set input [get_pins $cell/A]
+        set output [get_pins $cell/X]
+        set below ""
+        if {$kind eq "region driver"} {
+            set values {}
+            foreach pin [tree_registers [get_nets -of_objects $output]] {
+                set value [arrival $pin]
+                if {$value ne ""} {
+                    lappend values $value
+                }
+            }
+            if {[llength $values] > 0} {
+                set below [format "%d, %.3f to %.3f" [llength $values] [tcl::mathfunc::min {*}$values] \
+                    [tcl::mathfunc::max {*}$values]]
+            }
+        }
+        set in [arrival $input]
+        set out [arrival $output]
+        if {$in eq "" || $out eq ""} {
+            fail "distribution cell $cell has no arrival"
+            continue
+        }
+        lappend lines [format "%-34s  %-14s  %-14s  %8.3f  %8.3f  %9.3f  %s" $cell \
+            "$kind [get_name [get_property $inst liberty_cell]]" \
+            [format "%.0f, %.0f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $in $out \
+            [get_property $input slew_max_rise] $below]
+        incr distribution_count
+    }
+}
+if {[llength [get_cells -quiet clkbuf_region_*]] == 0} {
+    fail "no region driver (clkbuf_region_*) in the layout"
+} elseif {$distribution_count == [llength $lines] - 1} {
+    section "clock distribution ahead of the trees" $lines
+}
+
+# Clock nets routed round the SRAM stack. A net's span is the rectilinear spanning tree of its pins; its route
+# may pass a gap of row N, the strip by the notch or the west end of row N on its way, and a longer route, by
+# more than the bound, has gone round the stack.
+set detour_bound 250.0
+proc spanning_tree {points} {
+    set count [llength $points]
+    set total 0
+    set reached [lrepeat $count 0]
+    set distance [lrepeat $count Inf]
+    lset reached 0 1
+    set current 0
+    for {set step 1} {$step < $count} {incr step} {
+        lassign [lindex $points $current] cx cy
+        set best -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $reached $i]} {
+                continue
+            }
+            lassign [lindex $points $i] x y
+            lset distance $i [expr {min([lindex $distance $i], abs($x - $cx) + abs($y - $cy))}]
+            if {$best < 0 || [lindex $distance $i] < [lindex $distance $best]} {
+                set best $i
+            }
+        }
+        lset reached $best 1
+        set total [expr {$total + [lindex $distance $best]}]
+        set current $best
+    }
+    return $total
+}
+set detours {}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    incr clock_nets
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            fail "clock net [$net getName] has no route"
+        }
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[[$iterm getInst] getBBox] ll] x y
+        }
+        lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+    }
+    set routed [expr {[$wire getLength] / double($dbu)}]
+    set span [expr {[spanning_tree $points] / double($dbu)}]
+    lappend detours [list [$net getName] $routed $span [expr {$routed - $span}]]
+}
+set detours [lsort -real -decreasing -index 3 $detours]
+set detoured_count 0
+set lines [list [format "%-46s  %9s  %7s  %9s" net "routed um" "span um" "excess um"]]
+foreach entry $detours {
+    lassign $entry name routed span excess
+    if {$excess > $detour_bound} {
+        incr detoured_count
+        fail [format "clock net %s is routed %.0f um for a span of %.0f um, round the SRAM stack" $name $routed $span]
+    }
+}
+foreach entry [lrange $detours 0 4] {
+    lappend lines [format "%-46s  %9.0f  %7.0f  %9.0f" {*}$entry]
+}
+if {$clock_nets == 0} {
+    fail "no clock net in the database"
+} else {
+    lappend lines [format "%d clock nets, %d over the bound of %.0f um" $clock_nets $detoured_count $detour_bound]
+    section "clock nets furthest over their span" $lines
+}
+
 # the report, which must hold every section
 set required {
     "insertion delay at the register clock pins"
@@ -373,6 +521,8 @@ set required {
     "tree buffers"
     "levels from the clock port, clock gates counted"
     "clock gates"
+    "clock distribution ahead of the trees"
+    "clock nets furthest over their span"
 }
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "Clock tree of revision $::env(CLOCK_REVISION) ($::env(CLOCK_DB)), corner $corner"
@@ -392,15 +542,20 @@ foreach name $required {
 close $report
 
 set clk {0 0 0}
+set cmd_clk {0 0 0}
 if {[info exists insertion] && [dict exists $insertion clk]} {
     set clk [dict get $insertion clk]
+}
+if {[info exists insertion] && [dict exists $insertion cmd_clk]} {
+    set cmd_clk [dict get $insertion cmd_clk]
 }
 if {$least_margin eq ""} {
     set least_margin 0.0
 }
-puts [format "clock: %s %s, clk %.3f to %.3f ns (mean %.3f), %d of %d SRAM clocks no later than their earliest read register (least margin %.3f ns), worst tree slew %.3f ns, %d faults" \
-    $::env(CLOCK_REVISION) $corner [lindex $clk 0] [lindex $clk 2] [lindex $clk 1] \
-    [expr {$sram_rows - $sram_later}] $sram_count $least_margin $worst_slew [llength $faults]]
+puts [format "clock: %s %s, clk %.3f to %.3f ns (spread %.3f, mean %.3f), cmd_clk spread %.3f ns, %d of %d SRAM clocks at least %.2f ns before their earliest read register (least margin %.3f ns), worst tree slew %.3f ns, %d clock nets round the SRAM stack, %d faults" \
+    $::env(CLOCK_REVISION) $corner [lindex $clk 0] [lindex $clk 2] [expr {[lindex $clk 2] - [lindex $clk 0]}] \
+    [lindex $clk 1] [expr {[lindex $cmd_clk 2] - [lindex $cmd_clk 0]}] [expr {$sram_rows - $sram_later}] \
+    $sram_count $sram_margin $least_margin $worst_slew $detoured_count [llength $faults]]
 if {[llength $faults] > 0} {
     exit 1
 }
