@@ -232,14 +232,94 @@ each rail (24 mV at 1.2 V). The block is one level, so it takes the whole allowa
 Clock tree
 ----------
 
-``clk`` enters at the notch's west edge and is balanced over the L from there, with the SRAM clock pins in the same
-tree. A ``sg13g2_buf_16`` beside each clock pin (``clkbuf_pin_clk``, ``clkbuf_pin_cmd_clk``) drives the tree, so the
-pin carries one buffer input and a short wire. Without it the tree builder put the root buffer of ``clk`` at the
-middle of the level below, 950 um from the pin, and the pin carried 0.11 pF of wire, which a lumped pin load in the
-timing views cannot stand for. The tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells, with leaf clusters of at
-most eight sinks, because the kit's fanout limit of 8 binds clock nets too. ``cmd_clk`` has a tree of its own over
-the configuration path. The placer spreads that path's 426 ``cmd_clk`` registers over about 1.3 by 1.1 mm in the
-middle of the L, away from the notch, so this tree has 6 to 7 levels against 10 for ``clk``.
+``clk`` and ``cmd_clk`` enter at the notch's west edge. Each pin drives one ``sg13g2_buf_16`` placed against it
+(``clkbuf_pin_clk``, ``clkbuf_pin_cmd_clk``), so the pin's net is about 20 um of wire to one buffer input, which the
+lumped pin load of the timing views stands for. From the pin buffer a trunk runs to one driver per sink region, and
+the tree builder balances each region's sinks below its driver. The builder never sees the pin nets or the trunk.
+``flow/clock_trunk.tcl`` finds every macro, gate, sink and SRAM clock pin by query, so the same script serves both
+revisions and a netlist with more clock gates.
+
+Regions
+~~~~~~~
+
+The SRAM stack of row N and the pair parts the south channel from the north-west gap. North-south wires pass it only
+west of row N, at the 9.6 um gaps of row N, or in the strip between the pair and the notch, so the regions are drawn
+along it. A sink belongs to the region of its place, except that the registers which capture an SRAM's read data
+join the SRAM's region, so that an SRAM and its 64 read registers always hang on one driver.
+
+===================  =============================================================  ==============================
+region               sinks                                                          reached from the pin buffer
+===================  =============================================================  ==============================
+west                 west of row N, and above row N west of the pair                west end of the north-west gap
+south channel, west  south of row N's top, east of its west end, west of the split  through the split's gap
+south channel, east  the same, east of the split                                    through the split's gap
+north-west gap       above row N, east of the pair's west edge                      straight
+configuration path   every ``cmd_clk`` sink                                         west end of the north-west gap
+===================  =============================================================  ==============================
+
+The south channel is split at the middle of the gap of row N that parts its ``clk`` sinks most evenly, never through
+a macro. In both revisions that is the gap from 1,429.12 to 1,438.56 um, at x = 1,433.84 um. Column 0's two SRAMs lie
+west of it, and the four of columns 1 and 2 east of it. The split at the middle of the centre SRAM would part that
+SRAM's read registers. Each region driver (``clkbuf_region_*``, a ``sg13g2_buf_16``) stands at the centroid of the
+registers of its region, gated ones included.
+
+Trunk
+~~~~~
+
+Beside the pin buffer a split buffer (``clkbuf_split_*``) drives one leg for each way. The channel's leg runs down
+the strip by the notch, along the 9 um channel and through the split's gap to a point two rows below it. The west
+leg runs along the north-west gap to its west end, and the third goes straight to the north-west gap's driver. At
+the end of a leg a turn buffer (``clkbuf_trunk_*``) for each region drives the short net to the region's driver and
+SRAM taps, or the leg on to it. Every region driver thus has the same three buffers ahead of it. The trunk's nets
+are routed on Metal4 and Metal5, over the SRAMs' blockage, with the rule ``clock_trunk`` of twice the width and
+spacing. The legs are 480 to 1,190 um long. The sign-off's extraction gives them 0.11 fF/um and up to 0.9 kOhm, of
+which the cuts of 20 Ohm at each change of layer are most. A ``sg13g2_buf_16`` keeps the slew at the end of each leg
+to 0.04 to 0.16 ns at the slow corner, against the 0.30 ns allowed inside the trees, and the trunk to 0.45 to 0.52
+ns of the insertion delay.
+
+A clock gate whose registers lie on both sides of the stack reaches those on its far side by a leg of its own, from
+a buffer below the split's gap (``clkbuf_cross_*``) to one at the north-west gap's corner by the strip
+(``clkbuf_far_*``), on the trunk's rule and layers. A tree net across the stack is planned by the builder as a
+straight wire and routed round the pair, at up to 1.4 times its span, and its leaves come late. In both revisions
+the crossbar window gate of ``eta_slot[3]`` has such registers, and in the base revision the mask-write gate too.
+
+Trees and balance
+~~~~~~~~~~~~~~~~~
+
+Below every region driver and clock gate the tree builder clusters the sinks by eight at most within 200 um, because
+the kit's fanout limit of 8 binds clock nets too, and builds from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. Each clock gate is first moved to the centroid of its registers. The builder balances each
+region on its own and leaves sibling branches up to 0.2 ns apart, and branches behind gates up to 0.15 ns off the
+rest of their region, so the flow evens the clock out by delay measured at the slow corner
+(``flow/clock_balance.tcl``):
+
+1. From the leaves up, a branch that ends 30 ps or more before its latest sibling takes the slowest buffer size that
+   keeps it no later than that sibling and its loads' slew within 0.16 ns. Where the slew stops it short, a
+   balancing buffer (``clkbuf_balance_*``) goes in ahead of the branch.
+2. A region whose latest register is 30 ps or more early against the latest of its clock gets a slower turn buffer,
+   and then balancing buffers ahead of its driver. The branch behind each gate is brought up in the same way.
+3. Both steps run on placement estimates after the tree, and again in the ECO stage on the extracted routes, with
+   the kit's cut resistances, by buffer sizes alone. A size may overshoot the latest arrival by 10 ps at most.
+
+The platform's estimate values take a cut as 2 Ohm where the kit and the sign-off take 20 Ohm, so a trunk balanced
+on the estimate alone left the short leg to the north-west gap 0.07 ns early at sign-off. The sign-off's extraction
+also reads the trunk's wide wires with 1.3 to 1.5 times the resistance that the flow's extraction gives them, while
+the other nets agree within 1%, so the regions differ by up to 0.1 ns more at sign-off than the balance saw.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM's ``A_CLK`` is driven by a tap of its own (``clkbuf_tap_*``, a ``sg13g2_buf_8``) beside its region's
+driver, on the driver's input net, so the SRAM clock passes one stage where its read registers pass the driver, the
+levels of the tree and any gate or balancing buffer. A tap drives 240 to 970 um of wire, up to 88 fF, into one pin.
+The SRAM read path and the hold of the SRAM inputs need the SRAM clock early. Its rising arrival at ``A_CLK`` must
+come at least 0.10 ns before the earliest arrival at the 64 registers that its ``A_DOUT`` pins reach, at the slow
+and at the fast corner, with the sign-off's parasitics for that corner and without the constraints' derates. The
+taps give 0.78 to 0.92 ns at the slow corner and 0.31 to 0.38 ns at the fast one, since every cell is about 2.2
+times faster there. The SRAM inputs pay the same lead in setup, where their paths from the registers keep over 1.3
+ns. ``make clock-report`` applies the rule to both routed revisions and fails otherwise. ``make
+clock-report-negative`` shows it failing on copies of the base revision with the first SRAM's clock pin taken off
+its net, put behind four delay cells, and moved to a tree net that reaches it 0.049 ns before its read registers.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``,
 so that every register is clocked in scan shift. There are 81. On ``clk`` they serve the registers of each beat, the
@@ -255,59 +335,45 @@ The gate of an SRAM's read registers delays their clock, which adds to the setup
 stand at the centroid of those 64 registers, because the SRAM clock pin must still arrive before the earliest of them
 (below) and a gate far from its registers leaves most of the gated branch on the free clock.
 
-An SRAM clock may arrive earlier than its read registers, never later, since the SRAM read path leaves the least
-slack. The rule is checked at the slow and at the fast corner, with the sign-off's parasitics for that corner and
-without the constraints' derates: the rising arrival at each SRAM's ``A_CLK`` must be no later than the earliest
-arrival at the 64 registers that its ``A_DOUT`` pins reach. ``make clock-report`` applies it to both routed revisions
-and fails otherwise. ``make clock-report-negative`` shows it failing on a copy of the base revision with one SRAM
-clock pin taken off its net, and on one with that pin behind four delay cells.
+Figures
+~~~~~~~
 
-The figures below come from ``make clock-report`` on the layouts of release 1.1 (runs/release-1.1.rst). The margin is
-the earliest read register's arrival minus the SRAM's, and the spread is the latest register arrival minus the
-earliest. The layout's own nominal SPEF gives 7 to 13% less insertion delay than the sign-off's parasitics used here.
+The figures come from ``make clock-report`` on the layouts of run clock-tree-3 (runs/clock-tree-3.rst), with the
+sign-off's parasitics. The spread is the latest register arrival minus the earliest, and the margin is the earliest
+read register's arrival minus the SRAM's.
 
 ==========================================  ==============  ==============  ==============  ==============
 figure, ns                                  base slow       base fast       reduced slow    reduced fast
 ==========================================  ==============  ==============  ==============  ==============
-``clk`` insertion delay, min                1.691           0.766           2.071           0.925
-``clk`` insertion delay, mean               1.748           0.817           2.172           0.988
-``clk`` insertion delay, max                2.080           1.053           2.448           1.147
-``clk`` spread                              0.389           0.287           0.377           0.222
-``cmd_clk`` insertion delay, min            1.121           0.509           0.924           0.398
-``cmd_clk`` insertion delay, mean           1.139           0.520           0.938           0.417
-``cmd_clk`` insertion delay, max            1.210           0.552           0.950           0.424
-``cmd_clk`` spread                          0.088           0.043           0.026           0.026
-SRAM ``A_CLK`` arrivals                     1.047 to 1.450  0.509 to 0.689  1.460 to 1.778  0.687 to 0.875
-least SRAM margin on its read registers     0.274           0.119           0.363           0.138
-worst slew at a register or SRAM clock pin  0.129           0.050           0.096           0.042
-worst slew inside the trees                 0.342           0.236           0.401           0.282
+``clk`` insertion delay, min                1.477           0.605           1.475           0.621
+``clk`` insertion delay, mean               1.564           0.699           1.578           0.698
+``clk`` insertion delay, max                1.644           0.759           1.661           0.779
+``clk`` spread                              0.167           0.154           0.187           0.159
+``cmd_clk`` insertion delay, mean           1.176           0.526           1.130           0.504
+``cmd_clk`` spread                          0.042           0.029           0.047           0.015
+SRAM ``A_CLK`` arrivals                     0.617 to 0.715  0.273 to 0.358  0.612 to 0.724  0.270 to 0.358
+least SRAM margin on its read registers     0.847           0.329           0.781           0.307
+worst slew at a register or SRAM clock pin  0.186           0.068           0.138           0.063
+worst slew inside the trees                 0.195           0.097           0.214           0.103
 ==========================================  ==============  ==============  ==============  ==============
 
-All eight SRAM clocks arrive ahead of their read registers in both revisions at both corners. Levels count the
-cells from the clock port to the deepest register, clock gates and the pin buffer included. The SRAM clock pins lie
-8 levels deep in both revisions. The registers include the spare flops.
+The spread is bounded by 0.20 ns for ``clk`` and 0.10 ns for ``cmd_clk`` at the slow corner, and the slew inside the
+trees by 0.30 ns there. Levels count the cells from the clock port to the deepest register, clock gates and the pin
+buffer included. The SRAM clock pins lie 4 levels deep. The counts include the trunk, taps and balancing buffers.
 
-==========  ===========  =======  ======  =====  =====  ======  =====
-revision    clock        buffers  buf_16  buf_8  buf_4  levels  gates
-==========  ===========  =======  ======  =====  =====  ======  =====
-base        ``clk``      1,151    86      293    772    10      35
-base        ``cmd_clk``  107      26      61     20     7       5
-reduced     ``clk``      1,225    71      232    922    10      35
-reduced     ``cmd_clk``  104      24      75     5      6       5
-==========  ===========  =======  ======  =====  =====  ======  =====
+==========  ===========  =======  ======  =====  =====  =====  =====  ======
+revision    clock        buffers  buf_16  buf_8  buf_4  buf_2  buf_1  levels
+==========  ===========  =======  ======  =====  =====  =====  =====  ======
+base        ``clk``      1,062    75      280    675    25     7      10
+base        ``cmd_clk``  91       24      65     2      0      0      8
+reduced     ``clk``      1,072    71      215    764    15     7      11
+reduced     ``cmd_clk``  90       25      64     1      0      0      8
+==========  ===========  =======  ======  =====  =====  =====  =====  ======
 
-The latest sinks are those whose tree net must cross the SRAM stack of row N and the pair. The tree builder plans
-each net as a straight wire, but the router can only take it through a gap of row N or round its west end, at two to
-four times its span, so the leaves behind it come late (runs/clock-tree-2.rst). In release 1.0 the latest ``clk``
-sinks of the base revision were the 64 window registers behind ``eta_slot[3].u_slot``'s gate, whose registers lay on
-both sides of the stack, and the spread was 0.548 ns at the slow corner. With the pair's slots held in their gap
-during placement (runs/congestion-2.rst) those registers stay on one side. The latest leaves of release 1.1 hang on
-other detoured branches: in the base revision seven leaves behind ``clknet_7_46__f_clknet_pin_clk``, routed
-2,194 um for a span of 753 um (spread 0.389 ns), and in the reduced revision a frame register behind the framer's
-confirm gate and the leaves behind ``clknet_3_1__f_clknet_pin_clk``, routed 3,270 um for 1,360 um (spread
-0.377 ns). No setting of the tree builder removed the detours in both revisions, so the tree settings are those of
-release 1.0, and ``make clock-report`` lists the five latest leaves of each tree with the net on their way that runs
-furthest over its span.
+No clock net may be routed round the SRAM stack. ``make clock-report`` fails on a clock net whose route is more than
+250 um longer than the rectilinear spanning tree of its pins. A route through a passage beside the net adds under
+200 um here, where a way round the pair or the end of row N adds over 1 mm. The longest excess is 183 um in both
+revisions, on a tree net of the crossbar window gate of ``eta_slot[3]``.
 
 Scan
 ----
