@@ -420,5 +420,6 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $distribution_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers Metal4-Metal5 [lmap net $distribution_nets {$net getName}]
+set ::clock_layer_nets [lmap net $distribution_nets {$net getName}]
+hook clock_layers
 set_dont_touch [get_cells [lmap inst $distribution_cells {$inst getName}]]

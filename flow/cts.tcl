@@ -38,9 +38,8 @@ foreach net [$block getNets] {
         lappend crossing_nets [$net getName]
     }
 }
-if {[llength $crossing_nets] > 0} {
-    set_net_routing -layers Metal4-Metal5 $crossing_nets
-}
+set ::clock_layer_nets $crossing_nets
+hook clock_layers
 puts "clock: [llength $crossing_nets] tree nets cross the SRAM stack: $crossing_nets"
 detailed_placement
 
