@@ -144,11 +144,10 @@ way round the pair. In the base revision the north-west gap's registers now end 
 channel's east region last (up to 1.644 ns), where the ECO stage's extraction had them within 30 ps. The difference
 lies in the trunk's wide wires, as the next paragraph shows. The reduced revision keeps 0.013 ns of the 0.20 ns. All runs repeat exactly: ``make`` gave the same DEF as the last try (hashes 52135df4 and 65f12b27).
 
-Two later variants were measured and not kept. A buffer of its own at the centroid of each region's registers on
-no gate, so that the balance could delay them apart from the gates, gave 0.192 ns in the base revision. The ECO stage
-extracting the routed DEF in the open timer, as the sign-off does, gave 0.155 / 0.186 ns. The router's extraction
-gives two trunk legs 0.54 kOhm each where the open timer's gives 0.73 and 0.81 kOhm on the same DEF, and the other
-nets agree within 1%, so this is where the sign-off's view of the trunk differs from the flow's.
+Later variants were measured and not kept (see the next section). The ECO stage extracting the routed DEF in the
+open timer, as the sign-off does, gave 0.155 / 0.186 ns. The router's extraction gives two trunk legs 0.54 kOhm each
+where the open timer's gives 0.73 and 0.81 kOhm on the same DEF, and the other nets agree within 1%, so this is
+where the sign-off's view of the trunk differs from the flow's.
 
 A netlist with more clock gates
 -------------------------------
@@ -171,8 +170,22 @@ flow's setup slack, ns                    +1.624        +1.656
 
 Its earliest registers are free ones of the channel's west region, on one branch of the tree builder that ends about
 0.15 ns before the rest of that free group. The balance evens groups by their latest register and sibling branches
-by size, and neither reached that branch. The bound of 0.20 ns is therefore not met on that netlist, and the
-balance inside the groups is the next work.
+by size, and neither reached that branch. Four changes were tried on the base revision of both netlists, and none
+was kept:
+
+==================================================================  ===============  ================
+change                                                              spread, ebf4c21  spread, 81 gates
+==================================================================  ===============  ================
+none (this run)                                                     0.167            0.254
+registers on no gate on a buffer of their own, balanced as a group  0.192            0.219
+ECO stage extracting in the open timer, as the sign-off does        0.155            0.254
+sibling branches evened after the groups, up to three buffers each  0.167            0.326
+leaves more than 0.14 ns early slowed or delayed to the latest      0.167            0.228
+==================================================================  ===============  ================
+
+The last one touched no leaf of the first netlist, and on the second resized or added 94 buffers at the tree stage and
+resized 334 in the ECO stage, with the slew inside the trees up to 0.275 ns. The bound of 0.20 ns is therefore not met
+on that netlist, and the balance inside the groups is the next work.
 
 Not run
 -------
