@@ -229,6 +229,45 @@ power pins. The chip feeds them from TopMetal2. Over each SRAM, Metal5 straps cr
 Metal5 tracks between them for east-west signals. The notch has no grid. Static IR drop is at most 2% of the supply on
 each rail (24 mV at 1.2 V). The block is one level, so it takes the whole allowance.
 
+Workload power
+~~~~~~~~~~~~~~
+
+The sign-off computes the power of the routed netlist at the typical corner, with its own parasitics and the activity
+of its simulation of the bench run ``test=workload`` at 8.3167 ns. Release 1.2 drew 29.63 mW (base) and 29.58 mW
+(reduced). Release 1.3 is held to 26.6 mW, 10% below the lower of the two, and its clock figure (the clock tree's
+buffers and gates) to 20% below release 1.2's, at most 6.49 mW (base) and 6.37 mW (reduced). The first is a goal of
+``signoff/hoopoe_cm.toml``. The second differs between the revisions and is judged in the release record.
+
+Clocking dominated release 1.2 (runs/power-1.rst). Internal power was 78% of the total, and most of it was drawn at
+the clock pins of registers on every edge that reached them. A register on the free clock cost about 5.7 uW whether
+its data moved or not, and one behind a gate that opened every third cycle about 1.4 uW. The 968 registers with a
+load multiplexer and the 922 without an enable that stood on the free clock drew 10.3 mW between them, the tree's
+buffers 8.0 mW, the SRAMs 3.2 mW and the logic 1.9 mW. The measures below were chosen from that breakdown, and each
+was measured on a base layout of its own (runs/power-2.rst):
+
+=================================================  ==========  ================  ===============================
+measure                                            gain, mW    synthesized area  note
+=================================================  ==========  ================  ===============================
+SRAM read registers behind a gate opened after a   2.78        +915 um2          the macro's output changes only
+read                                                                             at a read
+a gate in place of the load multiplexers of each   4.26        -16,734 um2       33 gates, one per enable
+group of eight or more registers
+idle or withheld slots hold their crossbar         2.26        +108 um2          pivot bits still reload
+offsets and windows
+reads of thresholds 1 and 2 skipped for an empty   -0.09       +2,586 um2        reverted, since 96% of those
+window                                                                           reads have a hit in the window
+the planned clock distribution (`Clock tree`_)     see below                     fewer buffers, no detours
+=================================================  ==========  ================  ===============================
+
+The workload fills a slot in only 14 to 28% of crossings, so holding the windows of idle slots saves nearly as much
+as gating the enable groups. Downsizing after routing was estimated at 0.2 mW at most, within the spread between two
+layouts, and was not made. The framer's delay lines (640 registers, about 1.2 mW) load in every crossing although
+the workload sets no layer delay. Holding them while their delay is off would change their contents when a delay is
+switched on, so they stay as they are.
+
+The power changes freed area, which went first to spare cells (`Spare cells`_). The base revision's utilization then
+stands a little below the aim of 43.50 to 43.77% (see `Floorplan`_), with the cause given in the release notes.
+
 Clock tree
 ----------
 
