@@ -111,19 +111,27 @@ set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set planned [expr {100.0 * ($final_cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.2f%% of the L core (%.0f um2), %.0f um2 of cells, %.0f um2 of macros; planned %.2f%%" \
     $used $core_area $cell_area $macro_area $planned]
-# the base band ends at the requirement's 44%; the reduced revision's 48% is judged on that revision and predicted
-# from the base below
+# the base revision may not pass the requirement's 44%, and its aim starts at 43.50%, which keeps the reduced
+# revision near its 48% limit; a figure below the aim is reported, since area that the design frees is never padded
+# back (the reduced revision's 48% is judged on that revision and predicted from the base below)
 if {$revision eq "base"} {
-    set band {43.5 44.0}
+    set aim 43.5
+    set high 44.0
 } else {
-    set band {0 48.0}
+    set aim 0
+    set high 48.0
 }
-lassign $band low high
-if {$planned < $low || $planned > $high} {
-    fail [format "planned utilization %.2f%% is outside %s to %s%%" $planned $low $high]
+if {$planned > $high} {
+    fail [format "planned utilization %.2f%% is above %s%%" $planned $high]
 }
-if {$used > $high || ($final && $used < $low)} {
-    fail [format "utilization %.2f%% is outside %s to %s%%" $used [expr {$final ? $low : 0}] $high]
+if {$used > $high} {
+    fail [format "utilization %.2f%% is above %s%%" $used $high]
+}
+foreach {label figure} [list planned $planned [expr {$final ? "routed" : "placed"}] $used] {
+    if {$figure < $aim} {
+        puts [format "note: %s utilization %.2f%% is below the aim of %s%%, against the requirement's %s%%" \
+            $label $figure $aim $high]
+    }
 }
 source [file join [file dirname [info script]] outline_rule.tcl]
 set core_width [expr {$core_east - $core_west}]
