@@ -8,7 +8,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in ``design.json``.
 A second review of the plan, after the first sign-off, gave R12 to R15. R12 and R13 were faults of the design as
 built and were fixed in the specification, the model and the RTL. R14 and R15 were already handled by the sizing and
 by the interface specification, and each now has a check or directed test of its own. The review of the plan's
-release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO revisions only.
+release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO revisions of that release. The review
+of release 1.3's plan, power recovery and a planned clock distribution, gave P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,9 @@ release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO r
        because of its clock tree, which a metal-only ECO keeps, so the check fails on ``reduced-eco1`` as planned.
      - The hand-off check must pass every other item on both ECO revisions, and the view offset may stay, no larger
        than release 1.1's, as an open item until the hand-off scripts remove its cause.
-     - ``make check-handoff`` on ``base-eco1`` and ``reduced-eco1``, with the offset in runs/release-1.2.rst
+     - ``make check-handoff`` on ``base-eco1`` and ``reduced-eco1``, with the offset in runs/release-1.2.rst; closed in
+       release 1.3 by the buffer against each clock pin, with ``make check-handoff`` passing on both revisions
+       (runs/release-1.3.rst)
    * - E2
      - low
      - The spare report fails on a ``spare_*`` cell with a connected output, and renaming a used spare out of the
@@ -119,7 +122,8 @@ release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO r
      - Used spares keep their names. The ECO stage lists the spares it uses, and the spare report of an ECO revision
        leaves out exactly those.
      - The frozen check's ``cells_added`` and ``cells_removed`` at 0 in the ECO configuration's whole runs, and
-       ``make spares-report-negative-eco``, which fails on ``base-eco1`` with one used spare left off the list
+       ``make spares-report-negative-eco``, which fails on ``base-eco1`` with one used spare left off the list (both
+       at release 1.2, commit 9fa8440; release 1.3 has the change in its RTL and uses no spare)
    * - E3
      - low
      - After a main reset nothing is issued until RUN is written again, and that write sets bit 1 from its data, so a
@@ -127,5 +131,47 @@ release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO r
      - The reset value is specified as invisible at the ports. Equivalence holds the netlist's reset to the RTL's,
        and the mutant is answered by a proof. The test is a main reset while bit 1 is 1, then a RUN write of 1 and
        crossings with overflow, which must give release 1.1's bits 30 and 31.
-     - ``test=eco1/overflow`` on the patched copy, ``make eco-prove-survivors`` (the reset value set to 1 and the
-       reset removed, both proved invisible), and the equivalence and rtl checks of the ECO configuration
+     - ``test=eco1/overflow``, now a run of ``design.json``, and the tasks ``overflow_reset`` and
+       ``overflow_no_reset`` of ``make prove-survivors`` (the reset value set to 1 and the reset removed, both proved
+       invisible), with the equivalence and rtl checks of every whole run
+   * - P1
+     - serious
+     - The reduced core is 0.9139 of the base core, so a base revision at 43.9% already fills 48.04% of the reduced
+       core, and the power changes can free more area than separates release 1.1 from 43.50%, which a frozen outline
+       cannot take back.
+     - The base band is 43.50% to about 43.77%. Every power change states its area, freed area goes first to spare
+       cells up to 1% of the cells, and a base figure below 43.50% is reported against 44% with its cause.
+     - The area columns of runs/power-2.rst, the spare count of ``flow/spares.tcl`` (16 gates a group), and ``make
+       check-floorplan`` and ``make check-layout-base check-layout-reduced`` in signoff-8 (base 43.43%, planned 43.13%, below the
+       aim and reported against 44%; reduced 47.75%)
+   * - P2
+     - serious
+     - Holding an idle slot's pivot bits with its window lets a slot that fired in one crossing fire again in the next,
+       idle or withheld, on its old window and read data, since declustering takes the codes without the valid flag.
+     - An idle or withheld slot holds only its crossbar offsets and window registers. Its pivot bits reload in every
+       crossing, so it reads code 0.
+     - ``make prove-idle-slot`` (a slot that fired with code 3 and is idle, or withheld, in the next crossing ends
+       with code 0, both sequences reached) and ``make prove-idle-slot-negative``, which holds the pivot bits too and
+       fails
+   * - P3
+     - serious
+     - A split of the south channel at x = 1,831 um runs through row N's centre SRAMs, and a tree balanced to one
+       arrival puts each SRAM at the mean, later than the earliest of its 64 read registers, so the SRAM read and the
+       hold of the SRAM inputs lose their margin.
+     - The channel is split at a gap of row N, so each SRAM and its read registers share a region, and each
+       ``A_CLK`` is tapped above the leaves with an early margin of at least 0.10 ns at both corners.
+     - ``make clock-report`` with that bound on both revisions at both corners (least margins
+       0.828 and 0.348 ns on the base revision, 1.074 and 0.453 ns on the reduced one, slow and fast), and ``make
+       clock-report-negative``, which fails a margin under 0.10 ns
+   * - P4
+     - minor
+     - Threshold 0 is read before its window exists, so skipping its read for an empty window would move a cycle.
+     - Only the reads of thresholds 1 and 2 are skipped, with the window's OR formed at the crossbar.
+     - runs/power-2.rst, change 3: the skip was built that way and measured. It cut the SRAM reads by 2.6% and the
+       SRAM power by 0.163 mW, but cost more in the OR trees and the tree, so it was reverted (commit 262b1c2)
+   * - P5
+     - minor
+     - A setup floor of +0.5 ns would give away the margin of releases 1.1 and 1.2, and a later metal-only change,
+       whose floor is +0.9 ns, would fail before it started.
+     - The floor is +0.9 ns.
+     - The goal ``setup_slack_ns`` of at least 0.9 in ``signoff/hoopoe_cm.toml``, met in signoff-8 (+1.595 ns on the base revision and +1.695 ns on the reduced one)

@@ -105,20 +105,26 @@ insertion delay and spread below when it balances its own registers against the 
 block's constraints count from the mean arrival at its registers, which is the arrival at the pin plus the mean
 insertion delay.
 
-The figures come from ``make clock-report`` on the layouts of release 1.1, with the sign-off's parasitics for each
-corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the spread is the latest
-arrival minus the earliest. The largest insertion delay is 2.448 ns on ``clk`` (reduced, slow), and the largest
-spread 0.389 ns (base, slow). Each clock pin drives one ``sg13g2_buf_16`` beside it, which drives the tree.
+The figures come from ``make clock-report`` on the layouts of release 1.3 (signoff-8), with the sign-off's
+parasitics for each corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the
+spread is the latest arrival minus the earliest. The largest insertion delay is 1.876 ns on ``clk`` (reduced, slow),
+against 2.448 ns in release 1.2, and the largest spread 0.328 ns (reduced, slow). Each clock pin drives one
+``sg13g2_buf_16`` placed against it, which drives the block's trunk, so the pin sees one buffer input and about 20 um
+of wire in both revisions.
 
 ==========  ======  =====================  ===========  =====================  ===========
 revision    corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
                     max (ns)               spread (ns)  mean, max (ns)         spread (ns)
 ==========  ======  =====================  ===========  =====================  ===========
-base        slow    1.691, 1.748, 2.080    0.389        1.121, 1.139, 1.210    0.088
-base        fast    0.766, 0.817, 1.053    0.287        0.509, 0.520, 0.552    0.043
-reduced     slow    2.071, 2.172, 2.448    0.377        0.924, 0.938, 0.950    0.026
-reduced     fast    0.925, 0.988, 1.147    0.222        0.398, 0.417, 0.424    0.026
+base        slow    1.530, 1.662, 1.785    0.255        1.161, 1.176, 1.233    0.073
+base        fast    0.664, 0.756, 0.817    0.153        0.519, 0.526, 0.553    0.034
+reduced     slow    1.549, 1.776, 1.876    0.328        1.122, 1.135, 1.149    0.027
+reduced     fast    0.692, 0.782, 0.833    0.141        0.492, 0.508, 0.516    0.024
 ==========  ======  =====================  ===========  =====================  ===========
+
+Release 1.3 changes these figures and the timing views against release 1.2, while the pins, the outline and the
+constraints stay as they were. A chip that balanced its registers against release 1.2's insertion delay must take the
+new means above, which are 0.09 to 0.40 ns lower at the slow corner, and read the new views and parasitics.
 
 Beat alignment
 --------------
@@ -205,9 +211,12 @@ that a frozen check counts no cell added or removed, and the report must then le
 lists as used, as release 1.2's did. ``make spares-report-negative`` shows the check failing on two copies of
 the routed base revision, one with a spare driving an input of the logic and one with a spare input left open.
 
-The logic groups follow each revision's own placement, so the layouts of release 1.1 have 221 spares (12 of them
-flops) in 19 groups in the base revision and 233 (13 flops) in 20 groups in the reduced one, with 77 and 82 tie
-cells. The tables below are generated from the lists of those layouts (``make spares-tables RUN=release-1.1``).
+Each group holds 15 gates (an ``a22oi``, two ``o21ai``, two ``nand2``, two ``nor2``, an ``a21oi``, two ``mux2``, two
+``inv_1``, an ``inv_4``, a ``buf_2`` and a ``buf_4``) and, in the logic and configuration groups, a flop. The logic
+groups follow each revision's own placement, so the layouts of release 1.3 have 297 spares (12 of them flops) in 19
+groups in the base revision and 313 (13 flops) in 20 groups in the reduced one, with 97 and 103 tie cells, about 0.9%
+and 1.0% of the cells. The tables below are generated from the lists of those layouts (``make spares-tables
+RUN=signoff-8``).
 
 .. include:: spares_base.rst
 

@@ -1,6 +1,106 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of hoopoe-cm lays out both outlines anew from the RTL, with ECO 1 (the overflow report) folded in, a clock
+distribution planned from the floorplan, and power changes made at the causes that the breakdown of release 1.2
+showed. Every port and register behaves as in release 1.2, at the same cycle, and the locked bench of release 1.2
+passes unchanged. Both revisions were built from a clean checkout of commit 2c90a67 with an empty build folder and
+signed off by ``make signoff`` with ``--record`` (signoff-8), and the release bars run at the release commit, which
+differs from 2c90a67 only in documents, pictures, run records and signoff/pending (runs/release-1.3.rst).
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- Function. None at the ports. RUN bit 1 moved from the ECO patches into ``rtl/`` and ``model/``, and the overflow
+  run ``eco1/overflow`` is the twelfth bench run of ``design.json``. Its eight faults joined the main configuration's.
+- RTL, for power (runs/power-2.rst). The SRAM read registers stand behind a gate that opens only after a read, 33
+  gates take the place of the load multiplexers of every group of eight or more registers that share an enable, and
+  a slot without a cluster, or withheld for a mask write, holds its crossbar offsets and windows while its pivot bits
+  reload. The skipped reads of empty windows were built, measured and reverted. There are 81 clock gates, against 40.
+- Clock (runs/clock-tree-3.rst). A buffer against each clock pin, a trunk on Metal4 and Metal5 at twice the width
+  and spacing to one driver per sink region, the south channel split at a gap of row N, a tap for each SRAM clock
+  ahead of its region's tree, each gate at its registers' centroid, and the branches evened out by measured delay.
+- Spares. 15 gates a group in place of 11, 297 and 313 spares (0.92% and 0.97% of the cells).
+- Checks. ``make clock-report`` holds each SRAM clock 0.10 ns ahead of its read registers and fails a clock net
+  routed round the stack. ``make check-release-pins`` holds every pin to release 1.2's. ``make prove-idle-slot``
+  proves that an idle or withheld slot reads code 0. ``make power-report`` and ``make power-probe`` measure the
+  workload power. The floorplan check reports a base figure below the aim of 43.50% against the requirement's 44%.
+- Sign-off. ``signoff/hoopoe_cm.toml`` has the goals of this release: workload power at most 26.6 mW, setup slack at
+  least +0.9 ns, hold met and a latency of 18 cycles. The ECO configuration and its patches left ``make signoff``.
+
+What ships
+~~~~~~~~~~
+
+``make handoff`` writes release 1.1's list of files for the base and reduced revisions. The pins are those of release
+1.2 in position and layer (``make check-release-pins``), and so is the outline. The netlist, GDS, DEF, parasitics and timing views are new, and the integration notes give the new clock
+figures and power (:doc:`integration`).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures from signoff-8 and the project's own checks of the same layouts, with release 1.2's (signoff-7) beside
+them.
+
+==========================================  =========================  ==================  ==================  ==================  ==================
+target                                      requirement                base 1.3            base 1.2            reduced 1.3         reduced 1.2
+==========================================  =========================  ==================  ==================  ==================  ==================
+workload power (sign-off)                   at most 26.6 mW            20.04 mW            29.63 mW            20.47 mW            29.58 mW
+clock power (sign-off)                      20% below release 1.2's    5.60 mW (-31%)      8.12 mW             5.94 mW (-25%)      7.97 mW
+setup, slow corner                          at least +0.9 ns           +1.595 ns           +1.090 ns           +1.695 ns           +1.140 ns
+hold, slow and fast corners                 met                        +0.076 ns           +0.027 ns           +0.069 ns           +0.065 ns
+``clk`` spread, slow corner                 at most 0.20 ns            0.255 ns (missed)   0.389 ns            0.328 ns (missed)   0.377 ns
+``cmd_clk`` spread, slow corner             at most 0.10 ns            0.073 ns            0.088 ns            0.027 ns            0.026 ns
+slew inside the trees, slow corner          at most 0.30 ns            0.185 ns            0.342 ns            0.192 ns            0.401 ns
+SRAM clock early margin, slow and fast      at least 0.10 ns           0.828, 0.348 ns     0.274, 0.119 ns     1.074, 0.453 ns     0.363, 0.138 ns
+clock nets round the SRAM stack             none                       none                several             none                several
+hand-off check                              passes                     passes (6.2 ps)     passes              passes (4.6 ps)     fails (13.1 ps)
+utilization over the L core                 43.50 to 43.77% / 48%      43.43% (below aim)  43.70%              47.75%              47.92%
+pins against release 1.2                    identical                  354 identical       reference           354 identical       reference
+spare cells                                 at least 221 / 233         297 (0.92%)         221                 313 (0.98%)         233
+first global-route overflow                 at most 8 / 11 tracks      8 tracks            8 tracks            135 (missed)        11 tracks
+static IR drop per rail                     at most 2%                 0.123%              0.044%              0.121%              0.066%
+latency, throughput                         18 cycles, 3.000           18, 3.000           18, 3.000           18, 3.000           18, 3.000
+DRC, LVS, antennas, router markers          none                       none                none                none                none
+==========================================  =========================  ==================  ==================  ==================  ==================
+
+The function checks of signoff-8 covered 463 of 463 lines and 149 of 149 branches and caught 30 of 30 mutants and
+17 of 20 in control logic, against release 1.2's 473, 184, 29 of 30 and 19 of 20. The branch count fell where a
+gate took the place of an enable, and the draw of mutants moved with the RTL. Each of the three control survivors
+(the allocator's ``ready`` and the finder's ``stage1_ready`` without their resets, and the crossbar's window gate
+enabled by ``valid`` alone) is proved invisible at the ports by ``make prove-survivors``. All nineteen faults were
+caught. The sign-off's clock skew figure is 0.254 and 0.328 ns.
+
+Open items
+~~~~~~~~~~
+
+1. ``clk`` spread: missed. 0.255 ns (base) and 0.328 ns (reduced) against 0.20 ns at the slow corner. The
+   distribution met it on the netlist with 40 gates (0.167 and 0.187 ns, runs/clock-tree-3.rst), but with the 81
+   gates of the power changes a free branch of the channel's west region ends about 0.15 ns before the rest. Four
+   changes of the balance were tried, and the best reached 0.219 ns. It is listed in signoff/pending, and balancing
+   inside the gated groups is the next work.
+2. First global-route overflow of the reduced revision: missed. 135 tracks against 11, in the strip between the
+   pair and the notch, where the pair's crossbar windows meet the trunk's channel leg, which takes twice the width
+   and spacing there. A leg across the stack on the ordinary rule gave 250 tracks in a trial, so it was not kept.
+   The base revision overflows by 8, and detailed routing ends with no marker in both. It is listed in
+   signoff/pending.
+3. Base utilization: 43.43%, below the aim of 43.50 to 43.77%, reported against the requirement's 44%. The power
+   changes cut the cell area by 11,345 um2 against release 1.2, net of the 76 spares added, the spares took what 1%
+   of the cells allows, and the design is not padded (review P1).
+4. Control mutants: 17 of 20, against 19 of 20 in release 1.2, with every survivor proved invisible at the ports.
+5. The eight SRAM address gates save nothing, since the address loads in every beat, and cost 0.046 mW. They were
+   not removed.
+6. The static IR drop rose from 0.044% to 0.123% (base) and from 0.066% to 0.121% (reduced), far below 2%. Its
+   cause was not looked for.
+7. The sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's, so the trunk's double
+   spacing is the router's alone.
+8. Left from earlier releases: metal density is not checked, the IR figure is the block's own drop, the survivor and
+   idle-slot proofs cover four slots, and ``eco1/overflow`` runs at four slots only.
+9. The decks' extra rules are outside the whole runs. They run apart on the layouts of signoff-8
+   (runs/release-1.3.rst).
+
 Release 1.2
 -----------
 

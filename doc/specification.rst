@@ -156,7 +156,8 @@ two exceptions. The cells of the pair's two slots are fenced into the gap betwee
 and a soft blockage keeps cells out of a strip 85 um wide along the west end of row N, from 50 um below row N up to
 the pair, where every route between the channel and the pair turns. The table gives where the logic lands (``make
 floorplan-units`` on the base revision of run congestion-2, built without the spare cells, after placement repair).
-The channel between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM.
+For this table the channel between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM. The
+clock regions split it instead at a gap of row N (`Clock tree`_).
 
 =======================  ===========  =======  ==============================================================
 region                   cell area    density  contents
@@ -256,11 +257,14 @@ idle or withheld slots hold their crossbar         2.26        +108 um2         
 offsets and windows
 reads of thresholds 1 and 2 skipped for an empty   -0.09       +2,586 um2        reverted, since 96% of those
 window                                                                           reads have a hit in the window
-the planned clock distribution (`Clock tree`_)     see below                     fewer buffers, no detours
+the planned clock distribution (`Clock tree`_)     0.72        fewer buffers     on release 1.2's netlist
 =================================================  ==========  ================  ===============================
 
 The workload fills a slot in only 14 to 28% of crossings, so holding the windows of idle slots saves nearly as much
-as gating the enable groups. Downsizing after routing was estimated at 0.2 mW at most, within the spread between two
+as gating the enable groups. The planned clock distribution was measured on release 1.2's netlist with its 40 gates,
+where it cut the clock figure from 8.12 to 7.40 mW (base, runs/clock-tree-3.rst), and not apart on the final netlist.
+Release 1.3 draws 20.04 mW (base) and 20.47 mW (reduced), with clock figures of 5.60 and 5.94 mW (signoff-8), 32%
+and 31% below release 1.2 in total and 31% and 25% in the clock figure. Downsizing after routing was estimated at 0.2 mW at most, within the spread between two
 layouts, and was not made. The framer's delay lines (640 registers, about 1.2 mW) load in every crossing although
 the workload sets no layer delay. Holding them while their delay is off would change their contents when a delay is
 switched on, so they stay as they are.
@@ -377,23 +381,26 @@ stand at the centroid of those 64 registers, because the SRAM clock pin must sti
 Figures
 ~~~~~~~
 
-The figures come from ``make clock-report`` on the layouts of run clock-tree-3 (runs/clock-tree-3.rst), with the
+The figures come from ``make clock-report`` on the layouts of release 1.3 (signoff-8, runs/release-1.3.rst), with the
 sign-off's parasitics. The spread is the latest register arrival minus the earliest, and the margin is the earliest
-read register's arrival minus the SRAM's.
+read register's arrival minus the SRAM's. On the netlist of release 1.2 with its 40 gates the same distribution gave
+a ``clk`` spread of 0.167 and 0.187 ns (runs/clock-tree-3.rst). The 81 gates of the power changes leave a free
+branch of the channel's west region about 0.15 ns early, which the balance does not reach, so release 1.3 misses the
+bound of 0.20 ns (see below).
 
 ==========================================  ==============  ==============  ==============  ==============
 figure, ns                                  base slow       base fast       reduced slow    reduced fast
 ==========================================  ==============  ==============  ==============  ==============
-``clk`` insertion delay, min                1.477           0.605           1.475           0.621
-``clk`` insertion delay, mean               1.564           0.699           1.578           0.698
-``clk`` insertion delay, max                1.644           0.759           1.661           0.779
-``clk`` spread                              0.167           0.154           0.187           0.159
-``cmd_clk`` insertion delay, mean           1.176           0.526           1.130           0.504
-``cmd_clk`` spread                          0.042           0.029           0.047           0.015
-SRAM ``A_CLK`` arrivals                     0.617 to 0.715  0.273 to 0.358  0.612 to 0.724  0.270 to 0.358
-least SRAM margin on its read registers     0.847           0.329           0.781           0.307
-worst slew at a register or SRAM clock pin  0.186           0.068           0.138           0.063
-worst slew inside the trees                 0.195           0.097           0.214           0.103
+``clk`` insertion delay, min                1.530           0.664           1.549           0.692
+``clk`` insertion delay, mean               1.662           0.756           1.776           0.782
+``clk`` insertion delay, max                1.785           0.817           1.876           0.833
+``clk`` spread                              0.255           0.153           0.328           0.141
+``cmd_clk`` insertion delay, mean           1.176           0.526           1.135           0.508
+``cmd_clk`` spread                          0.073           0.034           0.027           0.024
+SRAM ``A_CLK`` arrivals                     0.563 to 0.770  0.248 to 0.400  0.566 to 0.715  0.248 to 0.358
+least SRAM margin on its read registers     0.828           0.348           1.074           0.453
+worst slew at a register or SRAM clock pin  0.168           0.082           0.154           0.073
+worst slew inside the trees                 0.185           0.109           0.192           0.095
 ==========================================  ==============  ==============  ==============  ==============
 
 The spread is bounded by 0.20 ns for ``clk`` and 0.10 ns for ``cmd_clk`` at the slow corner, and the slew inside the
@@ -403,16 +410,16 @@ buffer included. The SRAM clock pins lie 4 levels deep. The counts include the t
 ==========  ===========  =======  ======  =====  =====  =====  =====  ======
 revision    clock        buffers  buf_16  buf_8  buf_4  buf_2  buf_1  levels
 ==========  ===========  =======  ======  =====  =====  =====  =====  ======
-base        ``clk``      1,062    75      280    675    25     7      10
-base        ``cmd_clk``  91       24      65     2      0      0      8
-reduced     ``clk``      1,072    71      215    764    15     7      11
-reduced     ``cmd_clk``  90       25      64     1      0      0      8
+base        ``clk``      1,134    91      283    725    24     11     11
+base        ``cmd_clk``  89       25      63     1      0      0      8
+reduced     ``clk``      1,240    92      172    947    20     9      12
+reduced     ``cmd_clk``  86       27      58     1      0      0      8
 ==========  ===========  =======  ======  =====  =====  =====  =====  ======
 
 No clock net may be routed round the SRAM stack. ``make clock-report`` fails on a clock net whose route is more than
-250 um longer than the rectilinear spanning tree of its pins. A route through a passage beside the net adds under
-200 um here, where a way round the pair or the end of row N adds over 1 mm. The longest excess is 183 um in both
-revisions, on a tree net of the crossbar window gate of ``eta_slot[3]``.
+250 um longer than the rectilinear spanning tree of its pins. A route through a passage beside the net adds under 200
+um here, where a way round the pair or the end of row N adds over 1 mm. In signoff-8 the largest excess is 74 um
+(base) and 56 um (reduced), on the trunk's channel leg.
 
 Scan
 ----
@@ -466,13 +473,14 @@ limit. Outputs are left open. The gates and the tie cells are marked dont-touch,
 remove nor resize them. The flops are not, because the tree builder stops on a clock sink that may not be touched.
 They have no timing path, since their data input is constant and their output open, so repair leaves them alone.
 
-The layout carries about 0.6% of its cells as spares. At about 1% (354 spares with 24
-flops, 5,802 um2 with their ties, run spares-1) the routed base revision reached 43.89%, and the reduced revision
-predicted from it 48.03%, above the limit of 48%. Each flop adds to the clock tree and its hold repair besides its
-own area, so flops stand only in the logic groups and the configuration path's group. Utilization counts the
-spares in both revisions. The base outline's aim of 43.5 to 43.7% was set without them, so the floorplan check takes
-the base revision up to the requirement's 44%, while the reduced revision's 48% is judged on its own layout and
-predicted from the base (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
+Release 1.3 carries about 1% of its cells as spares, 297 in the base revision (0.92%) and 313 in the reduced one
+(0.98%), with 15 gates a group (4,293 and 4,549 um2 with their ties). Release 1.1 had 11 gates a group, about 0.6%,
+because at about 1% (354 spares with 24 flops, 5,802 um2, run spares-1) the reduced revision was predicted at
+48.03%. The power changes of release 1.3 freed more area than the larger groups take, which is where freed area goes
+first (review P1). Each flop adds to the clock tree and its hold repair besides its own area, so flops stand only
+in the logic groups and the configuration path's group. Utilization counts the spares in both revisions. The floorplan
+check fails a base revision above the requirement's 44% and reports one below the aim of 43.50%, while the reduced
+revision's 48% is judged on its own layout and predicted from the base (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
 
 A spare flop's ``CLK`` is already a sink of the ``clk`` or ``cmd_clk`` tree, on the leaf net that the tree builder
 chose for it, so a change that needs a register of that clock only rewires ``D`` and ``Q`` and keeps the clock.

@@ -56,3 +56,5 @@ power-2-c1234,gds,1.331,0.00,0.078,179,,640382,43.57
 power-2-c124,gds,1.144,0.00,0.075,8,,634846,43.44
 clock-tree-3-base,gds,1.531,0.00,0.082,6,0,642532,43.62
 clock-tree-3-reduced,gds,1.322,0.00,0.085,9,0,644527,47.78
+signoff-8-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
+signoff-8-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
