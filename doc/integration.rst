@@ -168,6 +168,10 @@ with VSS 50.4 um west of VDD. The pin tables at the end of this page give their 
 edge end at the notch, and those west of it run to the north edge. The notch carries no grid and is free for the link
 transmitter and clock generator.
 
+The block draws 20.04 mW (base) and 20.47 mW (reduced) on the workload at 8.3167 ns, typical corner, where
+release 1.2 drew 29.63 and 29.58 mW (signoff-8, the sign-off's ``power_mw``). The chip's power budget and grid may
+take the lower figure, and the static drop of the block's own grid is 0.123% and 0.121% at that power.
+
 TopMetal2 belongs to the chip. Its grid must cross every strap of both nets with straps of its own, joined to them by
 TopVia2, since the block has no other supply connection. The sign-off's drop figure takes each TopMetal1 strap as held
 at the supply over its whole length, and the block's limit of 2% of the supply applies at its own pins. Any drop in
