@@ -4,12 +4,13 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 of hoopoe-cm lays out both outlines anew from the RTL, with ECO 1 (the overflow report) folded in, a clock
-distribution planned from the floorplan, and power changes made at the causes that the breakdown of release 1.2
-showed. Every port and register behaves as in release 1.2, at the same cycle, and the locked bench of release 1.2
-passes unchanged. Both revisions were built from a clean checkout of commit 2c90a67 with an empty build folder and
-signed off by ``make signoff`` with ``--record`` (signoff-8), and the release bars run at the release commit, which
-differs from 2c90a67 only in documents, pictures, run records and signoff/pending (runs/release-1.3.rst).
+Release 1.3 of hoopoe-cm is commit 3bce1b2. It lays out both outlines anew from the RTL, with ECO 1 (the overflow
+report) folded in, a clock distribution planned from the floorplan, and power changes made at the causes that the
+breakdown of release 1.2 showed. Every port and register behaves as in release 1.2, at the same cycle, and the locked
+bench of release 1.2 passes unchanged. Both revisions were built from a clean checkout of commit 2c90a67 with an empty
+build folder and signed off by ``make signoff`` with ``--record`` (signoff-8), and again with the release bars at
+commit 3bce1b2, which differs from 2c90a67 only in documents, pictures, run records and signoff/pending
+(runs/release-1.3.rst).
 
 What changed from 1.2
 ~~~~~~~~~~~~~~~~~~~~~
@@ -98,8 +99,8 @@ Open items
    spacing is the router's alone.
 8. Left from earlier releases: metal density is not checked, the IR figure is the block's own drop, the survivor and
    idle-slot proofs cover four slots, and ``eco1/overflow`` runs at four slots only.
-9. The decks' extra rules are outside the whole runs. They run apart on the layouts of signoff-8
-   (runs/release-1.3.rst).
+9. The decks' extra rules are outside the whole runs. They passed apart on the layouts of signoff-8 (4,415 s and
+   4,142 s, runs/release-1.3.rst).
 
 Release 1.2
 -----------

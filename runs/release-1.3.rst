@@ -69,15 +69,26 @@ CI, ``bash .ci/run`` with an empty environment on a fresh clone of commit 2c90a6
 The release bars
 ----------------
 
-``make signoff-run SIGNOFF_FLAGS=--release`` runs at the release commit on the layouts of signoff-8. Its result is
-added here when it ends.
+``make signoff-run SIGNOFF_FLAGS=--release`` ran at commit 3bce1b2 on the layouts of signoff-8, in the same clone, in 43 minutes.
+That commit differs from 2c90a67 only in documents, pictures, run records, runs/signoff.csv and signoff/pending.
+Both revisions got SIGNOFF PASS with 32 checks, the record check against the renewed runs/signoff.csv included::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hoopoe_cm-base: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS hoopoe_cm-reduced: 32 passed; not applicable: rebuilt, levels
+
+Commit 3bce1b2 is release 1.3. ``bash .ci/run`` with an empty environment passed its 7 steps there in 6 min 11 s,
+with the extra rules below running beside it.
 
 The decks' extra rules
 ----------------------
 
-The sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells. They run apart on the layouts
-of signoff-8, with ``--only drc`` and a copy of ``signoff/hoopoe_cm.toml`` that sets ``extra_rules = true``. Their
-result is added here when they end.
+The sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells. They ran apart on the layouts
+of signoff-8, with ``--only drc`` and a copy of ``signoff/hoopoe_cm.toml`` that sets ``extra_rules = true``, kept in
+the build folder. Both passed::
+
+   PASS  drc          3 of 3 items passed, 4415 s      (base)
+   PASS  drc          3 of 3 items passed, 4142 s      (reduced)
 
 Not run
 -------

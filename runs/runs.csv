@@ -58,3 +58,5 @@ clock-tree-3-base,gds,1.531,0.00,0.082,6,0,642532,43.62
 clock-tree-3-reduced,gds,1.322,0.00,0.085,9,0,644527,47.78
 signoff-8-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
 signoff-8-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
+release-1.3-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
+release-1.3-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
