@@ -314,17 +314,43 @@ the strip by the notch, along the 9 um channel and through the split's gap to a 
 leg runs along the north-west gap to its west end, and the third goes straight to the north-west gap's driver. At
 the end of a leg a turn buffer (``clkbuf_trunk_*``) for each region drives the short net to the region's driver and
 SRAM taps, or the leg on to it. Every region driver thus has the same three buffers ahead of it. The trunk's nets
-are routed on Metal4 and Metal5, over the SRAMs' blockage, with the rule ``clock_trunk`` of twice the width and
-spacing. The legs are 480 to 1,190 um long. The sign-off's extraction gives them 0.11 fF/um and up to 0.9 kOhm, of
-which the cuts of 20 Ohm at each change of layer are most. A ``sg13g2_buf_16`` keeps the slew at the end of each leg
-to 0.04 to 0.16 ns at the slow corner, against the 0.30 ns allowed inside the trees, and the trunk to 0.45 to 0.52
-ns of the insertion delay.
+are routed on Metal4 and Metal5, over the SRAMs' blockage, with the rule ``clock_trunk``, which doubles the kit's
+width and spacing everywhere but at their pins (`Trunk rule`_). The legs are 480 to 1,190 um long. The sign-off's
+extraction gives them 0.11 fF/um and up to 0.9 kOhm, of which the cuts of 20 Ohm at each change of layer are most. A
+``sg13g2_buf_16`` keeps the slew at the end of each leg to 0.04 to 0.16 ns at the slow corner, against the 0.30 ns
+allowed inside the trees, and the trunk to 0.45 to 0.52 ns of the insertion delay.
 
 A clock gate whose registers lie on both sides of the stack reaches those on its far side by a leg of its own, from
 a buffer below the split's gap (``clkbuf_cross_*``) to one at the north-west gap's corner by the strip
 (``clkbuf_far_*``), on the trunk's rule and layers. A tree net across the stack is planned by the builder as a
 straight wire and routed round the pair, at up to 1.4 times its span, and its leaves come late. In both revisions
 the crossbar window gate of ``eta_slot[3]`` has such registers, and in the base revision the mask-write gate too.
+
+Trunk rule
+~~~~~~~~~~
+
+The rule ``clock_trunk`` sets twice the technology LEF's minimum width and spacing on every routing layer. The
+trunk's 20 nets carry it in both revisions: the net from each pin buffer to its split buffers, the four legs, the
+five nets from a turn buffer to its region's driver, the eight SRAM taps and the stack crossing.
+
+==================  ========  ==========
+layer               width um  spacing um
+==================  ========  ==========
+Metal1              0.32      0.36
+Metal2 to Metal5    0.40      0.42
+==================  ========  ==========
+
+The router holds the rule along the trunk's wires but not where they enter a pin. The rule names no via, so each
+pin is reached by a stack of the kit's single-cut vias, from Metal1 at a cell or Metal2 at an SRAM up to Metal4 or
+Metal5, and the router draws up to 2.1 um of wire beside the pin at the layer's own width of 0.20 um. These shapes
+keep the technology LEF's spacing alone, which the sign-off checks, and come as close as 0.20 um to the cell's own
+obstructions on Metal1 and 0.215 um to other nets on Metal3. A shape counts as at a pin when it lies within the box
+of a pin of its net grown by 4 um on every side. Every other shape of a trunk net, the metal of its vias included,
+must be at least as wide as the rule and at least the rule's spacing from every shape of another net, special
+wiring, pin or obstruction on its layer. ``make check-trunk-rule`` measures both on each routed revision, lists
+every shortfall at a pin and fails on any other (runs/trunk-rule-1.rst). ``make check-trunk-rule-negative`` shows
+it failing on copies of the base revision with the longest trunk wire narrowed to 0.20 um and with a wire of
+another net 0.32 um beside it.
 
 Trees and balance
 ~~~~~~~~~~~~~~~~~
