@@ -60,3 +60,5 @@ signoff-8-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
 signoff-8-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
 release-1.3-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
 release-1.3-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
+trunk-rule-1-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
+trunk-rule-1-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
