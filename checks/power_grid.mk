@@ -26,7 +26,7 @@ $(GRID_DIR)/$(1)_$(2).rpt: $(call grid_signoff,$(1))/ir/$(2).current.csv $(call 
 endef
 $(foreach revision,$(CHECK_REVISIONS),$(foreach net,$(GRID_NETS),$(eval $(call grid_current_rule,$(revision),$(net)))))
 
-.PHONY: grid-current grid-current-negative
+.PHONY: grid-current grid-current-negative ir-worst
 OWN_CHECKS += grid-current
 
 # every grid segment and via of both rails against the technology LEF's DC current density
@@ -75,3 +75,13 @@ grid-current-negative: $(GRID_NEGATIVE_CURRENT) $(GRID_NEGATIVE_DEF) $(GRID_SCRI
 	@echo "GRID CURRENT NEGATIVE PASS: the check failed on a raised current, a segment off the grid, a cut line" \
 	    "and a narrowed rail"
 
+# the worst drop of each rail, by span of rail between its feeds, with the power drawn on the span
+IR_WORST_COUNT := 5
+
+ir-worst: checks/ir_worst.py
+	@mkdir -p $(GRID_DIR)
+	@for revision in $(CHECK_REVISIONS); do for net in $(GRID_NETS); do \
+	    echo "== $$revision $$net"; \
+	    python3 checks/ir_worst.py $(call grid_signoff,$$revision) --net $$net --count $(IR_WORST_COUNT) \
+	        | tee $(GRID_DIR)/ir_$${revision}_$$net.txt || exit 1; \
+	done; done
