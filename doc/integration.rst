@@ -171,6 +171,16 @@ transmitter and clock generator.
 The block draws 20.04 mW (base) and 20.47 mW (reduced) on the workload at 8.3167 ns, typical corner, where
 release 1.2 drew 29.63 and 29.58 mW (signoff-8, the sign-off's ``power_mw``). The chip's power budget and grid may
 take the lower figure, and the static drop of the block's own grid is 0.123% and 0.121% at that power.
+The worst drop lies on VSS under the split buffers of the ``clk`` trunk by the notch's west edge, where the grid's
+largest current against the technology LEF's DC limit also flows (signoff-8, runs/ir-1.rst and
+runs/grid-current-1.rst).
+
+==========  ==========  ==========  ==================================
+revision    VDD drop    VSS drop    largest current against DC limit
+==========  ==========  ==========  ==================================
+base        0.798 mV    1.480 mV    0.185 (Metal1 rail)
+reduced     0.627 mV    1.455 mV    0.182 (Metal1 rail)
+==========  ==========  ==========  ==================================
 
 TopMetal2 belongs to the chip. Its grid must cross every strap of both nets with straps of its own, joined to them by
 TopVia2, since the block has no other supply connection. The sign-off's drop figure takes each TopMetal1 strap as held

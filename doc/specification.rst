@@ -228,7 +228,9 @@ Power
 The grid has Metal1 followpin rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's
 power pins. The chip feeds them from TopMetal2. Over each SRAM, Metal5 straps cross its Metal4 supply pins and leave
 Metal5 tracks between them for east-west signals. The notch has no grid. Static IR drop is at most 2% of the supply on
-each rail (24 mV at 1.2 V). The block is one level, so it takes the whole allowance.
+each rail (24 mV at 1.2 V). The block is one level, so it takes the whole allowance. Release 1.3 drops at most 1.480 mV
+(0.123%, base) and 1.455 mV (0.121%, reduced), on VSS, and no segment or via of its grid carries more than 0.185 of
+the technology LEF's DC current density (signoff-8, runs/ir-1.rst and runs/grid-current-1.rst).
 
 Workload power
 ~~~~~~~~~~~~~~
