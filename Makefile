@@ -49,12 +49,14 @@ PLACE_TARGET ?= $(PLACED_DEF)
 FLOORPLAN_CHECK ?= check-floorplan
 FINAL_TARGETS ?= $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
 OWN_CHECKS ?=
+# checks that read the sign-off's own files, after its run
+SIGNOFF_CHECKS ?=
 
 # the equivalence check takes the placed netlist, which the layout flow builds
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
 CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
-SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run check-handoff
+SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run $(SIGNOFF_CHECKS) check-handoff
 
 .PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean
 

@@ -27,7 +27,7 @@ endef
 $(foreach revision,$(CHECK_REVISIONS),$(foreach net,$(GRID_NETS),$(eval $(call grid_current_rule,$(revision),$(net)))))
 
 .PHONY: grid-current grid-current-negative ir-worst
-OWN_CHECKS += grid-current
+SIGNOFF_CHECKS += grid-current
 
 # every grid segment and via of both rails against the technology LEF's DC current density
 grid-current: $(foreach revision,$(CHECK_REVISIONS),$(foreach net,$(GRID_NETS),$(GRID_DIR)/$(revision)_$(net).rpt))
