@@ -3,7 +3,15 @@ set ::clock_tree_built 1
 load_stage 4_cts
 
 source $flow_dir/route_settings.tcl
+file delete -force $build_dir/reports/congestion.rpt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+# the first route's report is kept, since the later incremental routes write over it; a route without overflow
+# writes none
+if {[file exists $build_dir/reports/congestion.rpt]} {
+    file copy -force $build_dir/reports/congestion.rpt $build_dir/reports/congestion_first.rpt
+} else {
+    close [open $build_dir/reports/congestion_first.rpt w]
+}
 estimate_parasitics -global_routing
 report_stage 5_global_route_first
 
