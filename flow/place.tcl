@@ -3,8 +3,10 @@ load_stage 1_floorplan
 source $flow_dir/pair_region.tcl
 
 # Every net between the south channel and the pair turns round the west end of row N, so a soft blockage keeps
-# the cells out of a strip 85 um wide along that end, from 50 um below row N up to the pair, and leaves its tracks
-# to the routes.
+# the cells out of a corridor along that end, from below row N up to the pair, and leaves its tracks to the routes.
+# The reduced revision's channel is 121 um lower for the same logic, and nearly all of its first global route's
+# overflow lay within 130 um west of that end and 100 um below row N, so its corridor is that wide and reaches that
+# far down (runs/strip-1.rst).
 set row_n {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master && $inst ni $pair_srams
@@ -14,8 +16,10 @@ foreach inst [$block getInsts] {
 }
 set row_n_west [tcl::mathfunc::min {*}[lmap box $row_n {$box xMin}]]
 set row_n_south [tcl::mathfunc::min {*}[lmap box $row_n {$box yMin}]]
-set corridor [odb::dbBlockage_create $block [expr {$row_n_west - round(85 * $dbu)}] \
-    [expr {$row_n_south - round(50 * $dbu)}] $row_n_west [[$lower getBBox] yMax]]
+set corridor_width [expr {$revision eq "reduced" ? 130 : 85}]
+set corridor_below [expr {$revision eq "reduced" ? 100 : 50}]
+set corridor [odb::dbBlockage_create $block [expr {$row_n_west - round($corridor_width * $dbu)}] \
+    [expr {$row_n_south - round($corridor_below * $dbu)}] $row_n_west [[$lower getBBox] yMax]]
 $corridor setSoft
 
 # The cells fill a fifth of the free core. A density of 0.4 spreads them over about half of it, where 0.5 packed
