@@ -27,8 +27,13 @@ proc group_of {iterm} {
     return [list [$iterm getNet] $group]
 }
 
+# the stage after the tree finds the tree's own balancing buffers in place, so new names count on from theirs
 set balance_count 0
 proc balance_buffer {pins} {
+    while {[$::block findInst clkbuf_balance_$::balance_count] ne "NULL"
+            || [$::block findNet clknet_balance_$::balance_count] ne "NULL"} {
+        incr ::balance_count
+    }
     set input [[lindex $pins 0] getNet]
     set output [odb::dbNet_create $::block clknet_balance_$::balance_count]
     $output setSigType CLOCK
@@ -282,6 +287,85 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     puts "clock: balance round $round, [dict size $ends] groups, latest clk arrival\
         [format %.3f [lindex [dict get $latest clk] 0]] ns, $added buffers added, $resized resized"
     if {$added + $resized == 0} {
+        break
+    }
+}
+
+# Early branches. The steps above aim the latest register of each branch and group at the latest of its clock, so
+# a branch whose registers spread widely keeps its earliest ones where the builder left them, 0.15 ns or more
+# ahead of the rest. From each region driver down, a branch whose earliest register lies more than the window
+# before the latest of its clock is delayed at its root as far as its own latest register allows: a slower size
+# first, then a balancing buffer ahead of it where the stage may add cells. A branch without that room is searched
+# below in the same way, so the delay goes in at the highest node that holds only early registers.
+set balance_window 0.15
+set balance_lift_rounds 3
+
+proc earliest_of {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc lift_branch {iterm floor latest} {
+    set inst [$iterm getInst]
+    set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+    set output [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
+    set pins [registers_of $output]
+    if {[llength $pins] == 0 || [earliest_of $pins] >= $floor} {
+        return
+    }
+    if {$latest - [latest_of $pins] >= $::balance_step} {
+        set master [$inst getMaster]
+        if {!$gate && (![$inst isDoNotTouch] || [string match clkbuf_balance_* [$inst getName]])} {
+            fit_size $inst $pins $latest
+            incr ::lift_resized [expr {[$inst getMaster] ne $master}]
+        }
+        if {[earliest_of $pins] < $floor && $::balance_lift_buffers} {
+            set buffer [balance_buffer [list $iterm]]
+            {*}$::balance_estimate
+            if {[lindex [fit_size $buffer $pins $latest] 0] > $::balance_overshoot} {
+                remove_balance_buffer $buffer
+                {*}$::balance_estimate
+            } else {
+                $buffer setDoNotTouch 1
+                incr ::lift_added
+            }
+        }
+    }
+    if {[earliest_of $pins] >= $floor} {
+        return
+    }
+    foreach load [$output getITerms] {
+        set master [[[$load getInst] getMaster] getName]
+        if {[$load isInputSignal] && ([string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1")} {
+            lift_branch $load $floor $latest
+        }
+    }
+}
+
+for {set round 0} {$round < $balance_lift_rounds} {incr round} {
+    {*}$balance_estimate
+    set changed 0
+    foreach clock {clk cmd_clk} {
+        set lift_added 0
+        set lift_resized 0
+        set pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+                lappend pins $pin
+            }
+        }
+        set latest [latest_of $pins]
+        set floor [expr {$latest - $balance_window}]
+        set earliest [earliest_of $pins]
+        foreach net [$block getNets] {
+            if {[string match clknet_region_${clock}_* [$net getName]]} {
+                lift_branch [[[$net getFirstOutput] getInst] findITerm A] $floor $latest
+            }
+        }
+        puts [format "clock: lift round %d, %s from %.3f to %.3f ns before, %d buffers added, %d resized" $round \
+            $clock $earliest $latest $lift_added $lift_resized]
+        incr changed [expr {$lift_added + $lift_resized}]
+    }
+    if {$changed == 0} {
         break
     }
 }

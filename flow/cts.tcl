@@ -48,6 +48,7 @@ set ::clock_tree_built 1
 read_constraints
 set balance_estimate {estimate_parasitics -placement}
 set balance_new_buffers 1
+set balance_lift_buffers 1
 source $flow_dir/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -21,11 +21,30 @@ set cells_before [cell_list]
 remove_fillers
 global_route -start_incremental
 
-# the clock's branches and groups evened out again on the extracted wires, by the sizes of the tree's buffers
-# alone, which keeps every pin and wire of the tree
+# The clock is evened out again on the extracted wires. Branches and groups keep every pin and wire of the tree
+# and change buffer sizes alone, while an early branch may take a balancing buffer at its root, whose two short
+# nets the incremental route below joins. The sign-off times the slow corner with 1.12 times the extracted
+# capacitance, which puts its register clocks 0.05 ns later on average than this extraction and up to 0.08 ns
+# later one by one. With the same factor the two agree within 0.02 ns, so the balance reads a copy of the
+# parasitics scaled so, and the repairs read the extraction itself.
+set signoff_slow_capacitance 1.12
+set routed [open $build_dir/7_eco_routed.spef]
+set parasitics [read $routed]
+close $routed
+if {[regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $signoff_slow_capacitance PF" parasitics] != 1} {
+    error "no capacitance unit of 1 PF in $build_dir/7_eco_routed.spef"
+}
+set scaled [open $build_dir/7_eco_balance.spef w]
+puts -nonewline $scaled $parasitics
+close $scaled
+unset parasitics
+read_spef $build_dir/7_eco_balance.spef
+
 set balance_estimate {}
 set balance_new_buffers 0
+set balance_lift_buffers 1
 source $flow_dir/clock_balance.tcl
+read_spef $build_dir/7_eco_routed.spef
 
 repair_design_free
 repair_timing -setup -skip_pin_swap
