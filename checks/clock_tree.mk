@@ -43,14 +43,15 @@ clock-report: $(CLOCK_REPORTS)
 	@echo "CLOCK REPORT PASS: $(CHECK_REVISIONS) at $(CLOCK_CORNERS)"
 
 # in scratch copies of the base revision, the first SRAM's clock pin is taken off its net, put behind four delay
-# cells, and moved to a tree net that reaches it under 0.10 ns before its earliest read register; the check must
-# fail on that SRAM in all three
+# cells, and moved to a tree net that reaches it under 0.10 ns before its earliest read register, and the first
+# register of clk is put behind two delay cells; the check must fail on that SRAM in the first three and on the
+# spread of clk in the last
 CLOCK_NEGATIVE := $(CLOCK_DIR)/negative
 
 clock-report-negative: $(BUILD)/layout/base/8_final.odb $(call clock_parasitics,base)/$(CLOCK_SPEF_slow) \
     $(CLOCK_INPUTS) checks/clock_tree_negative.tcl
 	@mkdir -p $(CLOCK_NEGATIVE)
-	@for fault in open late close; do \
+	@for fault in open late close spread; do \
 	    NEGATIVE_DB=$< NEGATIVE_FAULT=$$fault NEGATIVE_SDC=$(LAYOUT_SDC) NEGATIVE_SPEF=$(word 2,$^) \
 	    NEGATIVE_OUTPUT=$(CLOCK_NEGATIVE)/$$fault.odb $(PNR_RUN) checks/clock_tree_negative.tcl \
 	        > $(CLOCK_NEGATIVE)/$$fault.odb.log 2>&1 || { tail -20 $(CLOCK_NEGATIVE)/$$fault.odb.log; exit 1; }; \
@@ -66,5 +67,6 @@ clock-report-negative: $(BUILD)/layout/base/8_final.odb $(call clock_parasitics,
 	grep -qE "^FAIL: $$sram clock arrives at [0-9.]+ ns, [0-9.]+ ns after its earliest read register$$" \
 	    $(CLOCK_NEGATIVE)/late.log && \
 	grep -qE "^FAIL: $$sram clock arrives at [0-9.]+ ns, only 0\.0[0-9]+ ns before its earliest read register, under 0\.10 ns$$" \
-	    $(CLOCK_NEGATIVE)/close.log
-	@echo "CLOCK NEGATIVE PASS: the check failed on $$(cat $(CLOCK_NEGATIVE)/open.odb.sram) with its clock open, made late and brought within 0.10 ns of its readers"
+	    $(CLOCK_NEGATIVE)/close.log && \
+	grep -qE "^FAIL: clk spread [0-9.]+ ns at the slow corner, over its bound of 0\.20 ns$$" $(CLOCK_NEGATIVE)/spread.log
+	@echo "CLOCK NEGATIVE PASS: the check failed on $$(cat $(CLOCK_NEGATIVE)/open.odb.sram) with its clock open, made late and brought within 0.10 ns of its readers, and on the spread of clk with $$(cat $(CLOCK_NEGATIVE)/spread.odb.register) behind delay cells"

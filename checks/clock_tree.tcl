@@ -84,7 +84,8 @@ if {[llength $others] > 0} {
     fail "[llength $others] pins on the clock trees are neither register clocks nor tree cells, first [lindex $others 0]"
 }
 
-# insertion delay at the register clock pins, macros apart
+# insertion delay at the register clock pins, macros apart, and the bound on the spread of clk
+set spread_bounds {slow {clk 0.20}}
 set lines [list [format "%-8s  %9s  %7s  %7s  %7s  %9s" clock registers "min ns" "mean ns" "max ns" "spread ns"]]
 foreach clock $clocks {
     set values {}
@@ -114,6 +115,10 @@ foreach clock $clocks {
     dict set insertion $clock [list $low $mean $high]
     lappend lines [format "%-8s  %9d  %7.3f  %7.3f  %7.3f  %9.3f" $clock [llength $values] $low $mean $high \
         [expr {$high - $low}]]
+    if {[dict exists $spread_bounds $corner $clock] && $high - $low > [dict get $spread_bounds $corner $clock]} {
+        fail [format "%s spread %.3f ns at the %s corner, over its bound of %.2f ns" $clock [expr {$high - $low}] \
+            $corner [dict get $spread_bounds $corner $clock]]
+    }
 }
 if {[llength $lines] == 1 + [llength $clocks]} {
     section "insertion delay at the register clock pins" $lines
@@ -201,6 +206,61 @@ foreach clock $clocks {
 }
 if {[llength $faults] == $leaf_faults} {
     section "latest leaf cells" $lines
+}
+
+# the earliest and latest registers of each clock, with their way from the port: the region driver, the clock gate
+# nearest above and the buffers below the driver
+set end_count 3
+set end_faults [llength $faults]
+set lines [list [format "%-8s  %-64s  %7s  %-12s  %-32s  %7s  %s" clock register "ns" "place um" "region driver" \
+    buffers gate]]
+foreach clock $clocks {
+    if {![dict exists $register_arrivals $clock]} {
+        continue
+    }
+    set ordered [lsort -real -index 0 [dict get $register_arrivals $clock]]
+    foreach entry [concat [lrange $ordered 0 [expr {$end_count - 1}]] [lrange $ordered end-[expr {$end_count - 1}] end]] {
+        lassign $entry value pin
+        set db_inst [$block findInst [get_full_name [get_property $pin instance]]]
+        lassign [$db_inst getLocation] x y
+        set driver none
+        set gate none
+        set buffers 0
+        set at $pin
+        while {$driver eq "none"} {
+            set output [get_pins -quiet -of_objects [get_nets -of_objects $at] -filter "direction == output"]
+            if {[llength $output] != 1} {
+                fail "[get_full_name $pin] has no region driver on its way from $clock"
+                break
+            }
+            set inst [get_property $output instance]
+            set name [get_full_name $inst]
+            if {[string match clkbuf_region_* $name]} {
+                set driver $name
+            } elseif {[get_property [get_property $inst liberty_cell] is_clock_gate]} {
+                if {$gate eq "none"} {
+                    set gate $name
+                }
+            } else {
+                incr buffers
+            }
+            set at ""
+            foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+                if {[dict exists $tree_pin_names [get_full_name $input]]} {
+                    set at $input
+                }
+            }
+            if {$at eq ""} {
+                fail "tree cell $name has no clock input on the $clock tree"
+                break
+            }
+        }
+        lappend lines [format "%-8s  %-64s  %7.3f  %-12s  %-32s  %7d  %s" $clock [get_full_name $pin] $value \
+            [format "%.0f, %.0f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] $driver $buffers $gate]
+    }
+}
+if {[llength $faults] == $end_faults} {
+    section "earliest and latest registers" $lines
 }
 
 # each SRAM clock against the registers that capture its read data, found from its A_DOUT pins
@@ -516,6 +576,7 @@ if {$clock_nets == 0} {
 set required {
     "insertion delay at the register clock pins"
     "latest leaf cells"
+    "earliest and latest registers"
     "SRAM clock against its read registers"
     "worst clock slew"
     "tree buffers"

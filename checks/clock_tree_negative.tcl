@@ -21,7 +21,8 @@ set pin [get_pins [string map {[ \\[ ] \\]} [$macro getName]]/A_CLK]
 
 # open: the SRAM clock pin is taken off its net; late: a chain of delay cells is put ahead of it; close: the pin
 # moves to the clock net whose driver's arrival lies nearest 0.05 ns before the earliest read register, so the
-# SRAM clock comes early, but by less than the 0.10 ns bound
+# SRAM clock comes early, but by less than the 0.10 ns bound; spread: the first register of clk by name is put
+# behind two delay cells, far behind every other register
 switch $::env(NEGATIVE_FAULT) {
     open {
         $clock_pin disconnect
@@ -79,11 +80,33 @@ switch $::env(NEGATIVE_FAULT) {
         puts [format "negative: %s/A_CLK moved to %s, %.3f ns against %.3f ns at its earliest read register" \
             [$macro getName] [$net getName] $value $earliest]
     }
+    spread {
+        read_sdc $::env(NEGATIVE_SDC)
+        set registers [lsort [lmap register [all_registers -clock clk -clock_pins] {
+            expr {[get_property [get_property $register instance] is_memory] ? [continue] : [get_full_name $register]}
+        }]]
+        if {[llength $registers] == 0} {
+            error "no register on clk"
+        }
+        set register [get_pins [lindex $registers 0]]
+        set inst [$block findInst [get_full_name [get_property $register instance]]]
+        set location [lmap value [$inst getOrigin] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+        for {set i 0} {$i < 2} {incr i} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $register -location $location \
+                -buffer_name negative_delay -net_name negative_clock
+        }
+        set handle [open $::env(NEGATIVE_OUTPUT).register w]
+        puts $handle [get_full_name $register]
+        close $handle
+        puts "negative: [get_full_name $register] behind two delay cells"
+    }
     default {
         error "unknown fault $::env(NEGATIVE_FAULT)"
     }
 }
-set handle [open $::env(NEGATIVE_OUTPUT).sram w]
-puts $handle [get_full_name [get_property $pin instance]]
-close $handle
+if {$::env(NEGATIVE_FAULT) ne "spread"} {
+    set handle [open $::env(NEGATIVE_OUTPUT).sram w]
+    puts $handle [get_full_name [get_property $pin instance]]
+    close $handle
+}
 write_db $::env(NEGATIVE_OUTPUT)
