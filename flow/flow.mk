@@ -96,7 +96,7 @@ $(BUILD)/layout/%/routed.png: $(BUILD)/layout/%/8_final.odb flow/image.tcl
 	magick $(@D)/routed_full.png -resize 640x $@
 
 $(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_image.tcl flow/route_settings.tcl
-	$(call layout_picture,$(@D)/4_cts.def,$(@D)/congestion_full.png,2000,,flow/congestion_image.tcl)
+	LAYOUT_REVISION=$* $(call layout_picture,$(@D)/4_cts.def,$(@D)/congestion_full.png,2000,,flow/congestion_image.tcl)
 	magick $(@D)/congestion_full.png -resize 800x $@
 
 # the clock distribution over the routed base revision, for the specification: the trunk's nets, and rings that
