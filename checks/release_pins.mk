@@ -1,6 +1,7 @@
-# every signal pin of a routed revision identical in layer, shape and place to release 1.2's revision of the same
-# outline; checks/pins holds those pins, written by checks/release_pins.tcl from release 1.2's routed DEFs
-RELEASE_PINS_LABEL := release-1.2
+# every signal pin of a routed revision identical in layer, shape and place to release 1.3's revision of the same
+# outline; checks/pins holds those pins, written by checks/release_pins.tcl from release 1.3's routed DEFs (commit
+# 3bce1b2, whose pins equal release 1.2's)
+RELEASE_PINS_LABEL := release-1.3
 RELEASE_PINS_REVISIONS := base reduced
 
 .PHONY: check-release-pins check-release-pins-negative
