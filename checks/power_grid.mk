@@ -85,3 +85,20 @@ ir-worst: checks/ir_worst.py
 	    python3 checks/ir_worst.py $(call grid_signoff,$$revision) --net $$net --count $(IR_WORST_COUNT) \
 	        | tee $(GRID_DIR)/ir_$${revision}_$$net.txt || exit 1; \
 	done; done
+
+# ir-worst on a scratch copy of the base revision's sign-off files with one line of the instance powers cut short,
+# and the strip table on the placed database, which holds no global routes: each must fail
+IR_NEGATIVE := $(GRID_DIR)/negative/ir
+.PHONY: ir-worst-negative
+
+ir-worst-negative: checks/ir_worst.py
+	@rm -rf $(IR_NEGATIVE) && mkdir -p $(IR_NEGATIVE)/ir $(IR_NEGATIVE)/power
+	cp $(call grid_signoff,base)/ir/VSS.log $(call grid_signoff,base)/ir/VSS.voltage.csv \
+	    $(call grid_signoff,base)/ir/VSS.current.csv $(IR_NEGATIVE)/ir/
+	awk 'NR == 100 { sub(/\t[^\t]*$$/, "") } { print }' $(call grid_signoff,base)/power/instances.tsv \
+	    > $(IR_NEGATIVE)/power/instances.tsv
+	@if python3 checks/ir_worst.py $(IR_NEGATIVE) --net VSS --count 1 > $(IR_NEGATIVE)/cut.log 2>&1; then \
+	    echo "FAIL: ir-worst passed a cut line"; exit 1; \
+	fi
+	grep -E '^IR WORST FAIL: .*instances\.tsv:100: unparsed line' $(IR_NEGATIVE)/cut.log
+	@echo "IR WORST NEGATIVE PASS: the report failed on a cut line of the instance powers"

@@ -258,8 +258,16 @@ target                     what it checks
 ``prove-idle-slot``        an idle or withheld slot ends its crossing with code 0 (see `Idle slots`_)
 ``clock-report``           insertion delay, spread, slew, buffers, levels and gates of both clock trees of each routed
                            revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
-                           cells of each tree with the most detoured net on their way, and every SRAM clock no later
-                           than the earliest of its 64 read registers
+                           cells of each tree with the most detoured net on their way, the three earliest and latest
+                           registers of each clock with their region driver and gate, every SRAM clock at least
+                           0.10 ns before the earliest of its 64 read registers, and the ``clk`` spread at the slow
+                           corner within 0.20 ns
+``check-overflow``         the first global route's overflow of each revision, from the congestion report that the
+                           global route stage keeps of it, against 8 tracks (base) and 11 (reduced), with the 50 um
+                           squares that hold most of it
+``check-trunk-rule``       every shape of a net on the trunk's rule in each routed revision at least the rule's width
+                           and the rule's spacing from other nets, obstructions and pins on its layer, away from 4 um
+                           of its own pins, with every shortfall at a pin listed (runs/trunk-rule-1.rst)
 ``check-handoff``          each revision's hand-off folder alone with the kit: the abstract against the routed DEF,
                            the handed-off netlist against the layout's own, every view of both modes linked and timed
                            under a small top, the slack of every mode and corner within 10 ps of the sign-off report,
@@ -272,25 +280,41 @@ target                     what it checks
                            beside it on the top's edge, routed by the open router: every pin reached, no wire inside
                            the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
                            and takes the wire of ``hit_mark`` out of the routed top (doc/integration.rst)
+``grid-current``           every segment and via of both supply grids of each revision, with the currents that the
+                           sign-off's IR run writes but does not judge, against the technology LEF's DC current
+                           density, with the worst ratio per layer and via layer (runs/grid-current-1.rst). It runs
+                           after the sign-off in ``make signoff``, since it reads that run's files
 =========================  ========================================================================================
 
 One own check fails in release 1.1: ``make check-handoff`` on the reduced revision, whose slow-corner output setup
 slack through the views reads 13.1 ps below the netlist's, against the 10 ps allowed (runs/release-1.1.rst). It is
 kept as it is and listed as open in doc/release.rst.
 
-Four scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
+Six scripts measure rather than judge, and fail only when they cannot read their input. ``make floorplan-units``
 gives each unit's cell area by floorplan region and the longest net at each SRAM, and ``make timing-paths`` with
 ``make timing-record`` writes the five worst setup and hold paths of each revision at each corner into a run record
 (runs/timing-signoff-4.rst). ``make power-report POWER_RUN=FOLDER`` breaks the workload power of one sign-off run
 down by unit, cell class, load enable and clock tree level, and ``make power-probe`` counts the SRAM reads of the
-workload per slot and threshold in the RTL bench (runs/power-1.rst).
+workload per slot and threshold in the RTL bench (runs/power-1.rst). ``make strip-table`` gives the tracks, the
+global routing capacity and the nets whose guides cross the strip by the notch, the passage above row N, row N's
+gap and the flank west of row N on each layer, with the trunk nets there and the cell density beside them
+(runs/strip-1.rst), and ``make ir-worst`` lists the instances with the largest static drop of one sign-off run and
+where they sit (runs/ir-1.rst).
 
 Each was seen to fail once on a bad input. ``make check-scan-negative`` cuts chain 3 at its 401st flop, ``make
 check-reset-negative`` removes the reset of ``trig_data``, and ``make check-outline-negative`` gives the
 reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed and 43.5% becomes 48.3%. ``make
 prove-survivors-negative`` puts visible changes in place of the survivors and of the overflow report, and ``make
 prove-idle-slot-negative`` holds an idle slot's pivot bits with its window. ``make
-clock-report-negative`` takes one SRAM clock pin off its net and, in a second copy, puts it behind four delay cells.
+clock-report-negative`` takes one SRAM clock pin off its net, puts it behind four delay cells in a second copy and
+moves it to a tree net within 0.10 ns of its read registers in a third, and puts the first ``clk`` register behind
+two delay cells in a fourth, where the spread bound fails. ``make check-overflow-negative`` raises one edge of the
+base revision's report past the limit and cuts a block short, ``make check-trunk-rule-negative`` narrows the longest
+trunk wire to 0.20 um and puts a wire of another net 0.32 um beside it, and ``make grid-current-negative`` raises the
+Metal1 segment with the most current tenfold, moves it onto the other rail, cuts its line short and narrows the rail
+under it to 0.04 um. ``make strip-table-negative`` runs the strip table on the placed base revision, which holds no
+global routes, and ``make ir-worst-negative`` cuts one line of the instance powers in a copy of the base revision's
+sign-off files.
 ``make check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract,
 removes the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
 netlist. ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves
