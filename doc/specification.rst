@@ -153,11 +153,23 @@ The SRAMs stand in three groups. Row S holds three along the south edge, MX with
 edge. Row N holds three with their top edges at the top of the south leg, R0 with pins south. The north-west pair
 stands against the notch's west edge, R0 above and MX below. The logic is placed by timing at a density of 0.4, with
 two exceptions. The cells of the pair's two slots are fenced into the gap between the pair during global placement,
-and a soft blockage keeps cells out of a strip 85 um wide along the west end of row N, from 50 um below row N up to
-the pair, where every route between the channel and the pair turns. The table gives where the logic lands (``make
+and a soft blockage keeps cells out of a corridor along the west end of row N, up to the pair, where most routes
+between the channel and the pair turn. The corridor is 85 um wide and starts 50 um below row N in the base
+revision, and 130 um wide from 100 um below row N in the reduced one, whose channel is 121 um lower for the same
+logic and whose first global route overflowed there (runs/strip-1.rst). The table gives where the logic lands (``make
 floorplan-units`` on the base revision of run congestion-2, built without the spare cells, after placement repair).
 For this table the channel between rows S and N is split at x = 1,831 um, the middle of row N's centre SRAM. The
 clock regions split it instead at a gap of row N (`Clock tree`_).
+
+The SRAMs block Metal1 to Metal4, so a net crosses row N only at its two gaps of 9.44 um or west of it, and reaches
+the pair's gap from row N's gap by the notch through the 9 um passage above row N and the strip of 9.92 um between
+the pair and the notch. Metal5 over the SRAMs is open, but a net reaches it only where the layers below are, in a
+gap or along an SRAM's edge. In the reduced revision global routing is kept off Metal5 over the SRAMs of row N and
+the pair, but for the gcell rows along their north and south edges, because its first route took nets up into the
+mouth of row N's gap by the notch only to climb onto that lane, and they took the tracks that the crossing nets
+need (runs/strip-1.rst). The base revision keeps the lane, which carries nets that would otherwise crowd its
+narrower corridor. The first global route overflows by 6 tracks (base) and 4 tracks (reduced), against targets of 8
+and 11 (``make check-overflow``, on the layouts of commit c73e6e4).
 
 =======================  ===========  =======  ==============================================================
 region                   cell area    density  contents
@@ -369,13 +381,24 @@ rest of their region, so the flow evens the clock out by delay measured at the s
    balancing buffer (``clkbuf_balance_*``) goes in ahead of the branch.
 2. A region whose latest register is 30 ps or more early against the latest of its clock gets a slower turn buffer,
    and then balancing buffers ahead of its driver. The branch behind each gate is brought up in the same way.
-3. Both steps run on placement estimates after the tree, and again in the ECO stage on the extracted routes, with
-   the kit's cut resistances, by buffer sizes alone. A size may overshoot the latest arrival by 10 ps at most.
+3. Both steps aim the latest register of each branch at the latest of its clock, so a branch whose registers
+   spread widely keeps its earliest ones early. From each region driver down, a branch whose earliest register lies
+   more than 0.15 ns before the latest of its clock is then delayed at its root as far as its own latest register
+   allows: by a slower size, then by a balancing buffer ahead of it. A branch without that room is searched below in
+   the same way, so the delay goes in at the highest node that holds only early registers. Branches are found by
+   their measured arrival, not by name (runs/clock-tree-4.rst).
+4. All steps run on placement estimates after the tree, and again in the ECO stage on the extracted routes, with the
+   kit's cut resistances. There the first two steps change buffer sizes alone, and the third may add a balancing
+   buffer at a branch's root, whose two short nets the stage's incremental route joins. A size may overshoot the
+   latest arrival by 10 ps at most.
 
 The platform's estimate values take a cut as 2 Ohm where the kit and the sign-off take 20 Ohm, so a trunk balanced
 on the estimate alone left the short leg to the north-west gap 0.07 ns early at sign-off. The sign-off's extraction
-also reads the trunk's wide wires with 1.3 to 1.5 times the resistance that the flow's extraction gives them, while
-the other nets agree within 1%, so the regions differ by up to 0.1 ns more at sign-off than the balance saw.
+also reads the trunk's wide wires with 1.3 to 1.5 times the resistance that the flow's extraction gives them, and
+takes the capacitance at 1.12 times nominal at the slow corner. The flow's extraction is nominal, and put the
+registers about 0.05 ns earlier than the sign-off on release 1.3's layouts. The ECO stage's balance therefore reads a
+copy of the extracted parasitics with the capacitance scaled by 1.12, which agrees with the sign-off within 5 ps on
+the mean, and the repairs that follow read the extraction itself.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -386,11 +409,13 @@ levels of the tree and any gate or balancing buffer. A tap drives 240 to 970 um 
 The SRAM read path and the hold of the SRAM inputs need the SRAM clock early. Its rising arrival at ``A_CLK`` must
 come at least 0.10 ns before the earliest arrival at the 64 registers that its ``A_DOUT`` pins reach, at the slow
 and at the fast corner, with the sign-off's parasitics for that corner and without the constraints' derates. The
-taps give 0.78 to 0.92 ns at the slow corner and 0.31 to 0.38 ns at the fast one, since every cell is about 2.2
+taps give 0.92 to 1.20 ns at the slow corner and 0.38 to 0.49 ns at the fast one, since every cell is about 2.2
 times faster there. The SRAM inputs pay the same lead in setup, where their paths from the registers keep over 1.3
 ns. ``make clock-report`` applies the rule to both routed revisions and fails otherwise. ``make
 clock-report-negative`` shows it failing on copies of the base revision with the first SRAM's clock pin taken off
-its net, put behind four delay cells, and moved to a tree net that reaches it 0.049 ns before its read registers.
+its net, put behind four delay cells, and moved to a tree net that reaches it 0.050 ns before its read registers.
+The same check bounds the ``clk`` spread by 0.20 ns at the slow corner, and the negative run fails it on a copy
+with the first ``clk`` register by name put behind two delay cells.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable from ``scan_en`` or ``test_mode``,
 so that every register is clocked in scan shift. There are 81. On ``clk`` they serve the registers of each beat, the
@@ -409,26 +434,25 @@ stand at the centroid of those 64 registers, because the SRAM clock pin must sti
 Figures
 ~~~~~~~
 
-The figures come from ``make clock-report`` on the layouts of release 1.3 (signoff-8, runs/release-1.3.rst), with the
+The figures come from ``make clock-report`` on the layouts of release 1.4 (signoff-9, runs/release-1.4.rst), with the
 sign-off's parasitics. The spread is the latest register arrival minus the earliest, and the margin is the earliest
-read register's arrival minus the SRAM's. On the netlist of release 1.2 with its 40 gates the same distribution gave
-a ``clk`` spread of 0.167 and 0.187 ns (runs/clock-tree-3.rst). The 81 gates of the power changes leave a free
-branch of the channel's west region about 0.15 ns early, which the balance does not reach, so release 1.3 misses the
-bound of 0.20 ns (see below).
+read register's arrival minus the SRAM's. Release 1.3 left a free branch about 0.15 ns early in each revision, in
+the west region (base) and the channel's east region (reduced), and missed the bound with 0.255 and 0.328 ns. The
+third step of the balance lifts such branches (runs/clock-tree-4.rst).
 
 ==========================================  ==============  ==============  ==============  ==============
 figure, ns                                  base slow       base fast       reduced slow    reduced fast
 ==========================================  ==============  ==============  ==============  ==============
-``clk`` insertion delay, min                1.530           0.664           1.549           0.692
-``clk`` insertion delay, mean               1.662           0.756           1.776           0.782
-``clk`` insertion delay, max                1.785           0.817           1.876           0.833
-``clk`` spread                              0.255           0.153           0.328           0.141
-``cmd_clk`` insertion delay, mean           1.176           0.526           1.135           0.508
-``cmd_clk`` spread                          0.073           0.034           0.027           0.024
-SRAM ``A_CLK`` arrivals                     0.563 to 0.770  0.248 to 0.400  0.566 to 0.715  0.248 to 0.358
-least SRAM margin on its read registers     0.828           0.348           1.074           0.453
-worst slew at a register or SRAM clock pin  0.168           0.082           0.154           0.073
-worst slew inside the trees                 0.185           0.109           0.192           0.095
+``clk`` insertion delay, min                1.626           0.681           1.734           0.715
+``clk`` insertion delay, mean               1.717           0.760           1.827           0.800
+``clk`` insertion delay, max                1.782           0.790           1.891           0.838
+``clk`` spread                              0.155           0.109           0.158           0.123
+``cmd_clk`` insertion delay, mean           1.176           0.527           1.132           0.507
+``cmd_clk`` spread                          0.079           0.038           0.018           0.025
+SRAM ``A_CLK`` arrivals                     0.560 to 0.756  0.247 to 0.360  0.562 to 0.725  0.248 to 0.356
+least SRAM margin on its read registers     0.916           0.379           1.056           0.435
+worst slew at a register or SRAM clock pin  0.150           0.071           0.169           0.085
+worst slew inside the trees                 0.181           0.103           0.221           0.102
 ==========================================  ==============  ==============  ==============  ==============
 
 The spread is bounded by 0.20 ns for ``clk`` and 0.10 ns for ``cmd_clk`` at the slow corner, and the slew inside the
@@ -438,16 +462,16 @@ buffer included. The SRAM clock pins lie 4 levels deep. The counts include the t
 ==========  ===========  =======  ======  =====  =====  =====  =====  ======
 revision    clock        buffers  buf_16  buf_8  buf_4  buf_2  buf_1  levels
 ==========  ===========  =======  ======  =====  =====  =====  =====  ======
-base        ``clk``      1,134    91      283    725    24     11     11
+base        ``clk``      1,166    92      281    755    27     11     11
 base        ``cmd_clk``  89       25      63     1      0      0      8
-reduced     ``clk``      1,240    92      172    947    20     9      12
-reduced     ``cmd_clk``  86       27      58     1      0      0      8
+reduced     ``clk``      1,275    94      229    909    16     27     13
+reduced     ``cmd_clk``  83       73      9      1      0      0      8
 ==========  ===========  =======  ======  =====  =====  =====  =====  ======
 
 No clock net may be routed round the SRAM stack. ``make clock-report`` fails on a clock net whose route is more than
 250 um longer than the rectilinear spanning tree of its pins. A route through a passage beside the net adds under 200
-um here, where a way round the pair or the end of row N adds over 1 mm. In signoff-8 the largest excess is 74 um
-(base) and 56 um (reduced), on the trunk's channel leg.
+um here, where a way round the pair or the end of row N adds over 1 mm. In signoff-9 the largest excess is 59 um
+(base), on the trunk's channel leg, and 157 um (reduced), on a tree net of 692 um span in the channel.
 
 Scan
 ----
