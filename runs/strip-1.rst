@@ -181,3 +181,13 @@ Not done, and left
 - Moving the trunk off gap 1 (through TopMetal1 over row N, or round the west end) was not tried: the lane was the
   larger user of the gap, and the legs were one track of nine there.
 - Each figure is from one draw unless a seed is named.
+
+Picture
+-------
+
+The congestion of a global route of the reduced revision after the clock tree, with this release's route settings,
+as ``make build/layout/reduced/congestion.png`` (flow/congestion_image.tcl) draws it on the layout of commit
+c73e6e4. Red marks the most used gcells. The darkest spots lie west of row N's west end and below the pair's west
+end, and the channel between rows S and N is crowded west of its middle.
+
+.. image:: ../doc/images/layout_congestion_reduced.png
