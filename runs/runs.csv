@@ -62,3 +62,14 @@ release-1.3-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
 release-1.3-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
 trunk-rule-1-base,signed off,1.595,0.00,0.076,8,0,634358,43.43
 trunk-rule-1-reduced,signed off,1.695,0.00,0.069,135,0,643290,47.75
+strip-1-a-reduced,global route,0.764,0.00,0.098,69,,643949,47.77
+strip-1-b-reduced,global route,1.838,0.00,0.089,77,,642760,47.74
+strip-1-c-reduced,global route,1.770,0.00,0.085,8,,636778,47.58
+strip-1-c-reduced-seed2,global route,1.126,0.00,0.090,14,,633783,47.50
+strip-1-c-base,global route,1.702,0.00,0.094,9,,631099,43.35
+strip-1-d-reduced,global route,1.725,0.00,0.087,10,,635866,47.56
+strip-1-d-reduced-seed2,global route,0.426,0.00,0.095,14,,634692,47.53
+strip-1-e-reduced,global route,1.729,0.00,0.090,84,,636424,47.57
+strip-1-e-base,global route,-0.017,-0.02,0.081,11,,631471,43.36
+strip-1-kept-base,global route,1.642,0.00,0.096,6,,630918,43.35
+strip-1-kept-reduced,global route,1.725,0.00,0.093,4,,636121,47.56
