@@ -123,3 +123,20 @@ Not checked
 - The sign-off holds every TopMetal1 strap at the supply over its whole length, so the drop in the straps and in the
   chip's TopMetal2 is not part of these figures.
 - No layout was changed, so the effect of moving the split buffers or the taps is an expectation only.
+
+Release 1.4
+-----------
+
+The layouts of release 1.4 (commit c73e6e4, the same as signoff-9 builds) keep the split buffers where they were,
+since the trunk is unchanged. ``make ir-worst`` on the dev sign-off of those layouts gives the same cause on VSS in
+both revisions, and on VDD the SRAM taps of the channel's east region::
+
+   ir worst: VSS: worst drop 1.441 mV at clkbuf_split_clk_west                                   (base)
+   1.441 mV  clkbuf_split_clk_west (sg13g2_buf_16, 30.8 uW) at (1492.08, 1451.91), rail y 1451.52 from x 1444.80
+     to 1503.58, fed at x 1444.80 (63.5 uA), 93.7 uW on that span
+   ir worst: VSS: worst drop 1.439 mV at clkbuf_split_clk_west                                   (reduced)
+   ir worst: VDD: worst drop 0.766 mV at clkbuf_tap_phi_slot_2                                   (base)
+   ir worst: VDD: worst drop 0.604 mV at clkbuf_tap_phi_slot_2                                   (reduced)
+
+The drops are 0.120% of the supply on both revisions, and the grid current check passes with a largest ratio of
+0.194 (runs/grid-current-1.rst, ``make grid-current``). The buffers were not moved, for the reason given under Grid.
