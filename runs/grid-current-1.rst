@@ -140,3 +140,16 @@ Not checked
   technology LEF gives none.
 - The check reads only the LEF's plain ``AVERAGE`` value. A layer whose limit is a table by width or cut area would
   stop it with a failure.
+
+Release 1.4
+-----------
+
+``make grid-current`` ran in ``make signoff`` on the sign-off of this release's layouts (commit c73e6e4) and passed::
+
+   grid current: base VDD: worst ratio 0.1371 on Metal1 (cell pins) at (286.7950, 729.5400), 269853 segments, 0 over the limit
+   grid current: base VSS: worst ratio 0.1775 on Metal1 (grid) at (1443.8400, 1451.5200), 264918 segments, 0 over the limit
+   grid current: reduced VDD: worst ratio 0.1938 on Metal1 (cell pins) at (2008.6600, 526.0900), 256565 segments, 0 over the limit
+   grid current: reduced VSS: worst ratio 0.1805 on Metal1 (grid) at (1444.8000, 1451.5200), 251434 segments, 0 over the limit
+
+The largest ratio is 0.194, on the Metal1 pin of the SRAM tap ``clkbuf_tap_phi_slot_2`` of the reduced revision, and
+every via layer stays below 0.015. The grid is unchanged.
