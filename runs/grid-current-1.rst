@@ -151,5 +151,5 @@ Release 1.4
    grid current: reduced VDD: worst ratio 0.1938 on Metal1 (cell pins) at (2008.6600, 526.0900), 256565 segments, 0 over the limit
    grid current: reduced VSS: worst ratio 0.1805 on Metal1 (grid) at (1444.8000, 1451.5200), 251434 segments, 0 over the limit
 
-The largest ratio is 0.194, on the Metal1 pin of the SRAM tap ``clkbuf_tap_phi_slot_2`` of the reduced revision, and
+The largest ratio is 0.194, on a cell's Metal1 supply pin at (2,008.7, 526.1) um in the reduced revision, and
 every via layer stays below 0.015. The grid is unchanged.
