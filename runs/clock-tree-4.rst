@@ -100,9 +100,9 @@ the routes had been drawn for the tree without them, and came out worse on both 
 were not run on attempts 1 and 3, and their setup and hold after the ECO stage were not kept. Attempt 2 was kept
 (commit 431b5b1).
 
-The second way that the issue proposed, the free registers of a region built as subtrees whose target latency
-equals the gated groups', was not tried: attempt 2 met the bound on both revisions with room, and it would change
-the tree builder's input rather than the balance.
+Another way, the free registers of a region built as subtrees whose target latency equals the gated groups', was
+not tried: attempt 2 met the bound on both revisions with room, and it would change the tree builder's input rather
+than the balance.
 
 After: this release
 -------------------

@@ -46,8 +46,9 @@ base        8      4         0      3    1
 reduced     135    92        30     3    10
 ==========  =====  ========  =====  ===  =====
 
-The issue's figure of 86% in the strip came from the last route of stage 5, after repair, which wrote over the first
-route's report: 294 tracks, 166 in the strip and 113 at the west end. The first route's report is now kept beside it.
+The figure of 86% in the strip in runs/release-1.3.rst came from the last route of stage 5, after repair, which
+wrote over the first route's report: 294 tracks, 166 in the strip and 113 at the west end. The first route's report
+is now kept beside it.
 
 The strip's table
 -----------------
