@@ -105,10 +105,10 @@ insertion delay and spread below when it balances its own registers against the 
 block's constraints count from the mean arrival at its registers, which is the arrival at the pin plus the mean
 insertion delay.
 
-The figures come from ``make clock-report`` on the layouts of release 1.3 (signoff-8), with the sign-off's
+The figures come from ``make clock-report`` on the layouts of release 1.4 (signoff-9), with the sign-off's
 parasitics for each corner and without derates. They are taken at the register clock pins, the SRAMs apart, and the
-spread is the latest arrival minus the earliest. The largest insertion delay is 1.876 ns on ``clk`` (reduced, slow),
-against 2.448 ns in release 1.2, and the largest spread 0.328 ns (reduced, slow). Each clock pin drives one
+spread is the latest arrival minus the earliest. The largest insertion delay is 1.891 ns on ``clk`` (reduced, slow),
+against 1.876 ns in release 1.3, and the largest spread 0.158 ns (reduced, slow). Each clock pin drives one
 ``sg13g2_buf_16`` placed against it, which drives the block's trunk, so the pin sees one buffer input and about 20 um
 of wire in both revisions.
 
@@ -116,15 +116,16 @@ of wire in both revisions.
 revision    corner  ``clk`` min, mean,     ``clk``      ``cmd_clk`` min,       ``cmd_clk``
                     max (ns)               spread (ns)  mean, max (ns)         spread (ns)
 ==========  ======  =====================  ===========  =====================  ===========
-base        slow    1.530, 1.662, 1.785    0.255        1.161, 1.176, 1.233    0.073
-base        fast    0.664, 0.756, 0.817    0.153        0.519, 0.526, 0.553    0.034
-reduced     slow    1.549, 1.776, 1.876    0.328        1.122, 1.135, 1.149    0.027
-reduced     fast    0.692, 0.782, 0.833    0.141        0.492, 0.508, 0.516    0.024
+base        slow    1.626, 1.717, 1.782    0.155        1.162, 1.176, 1.241    0.079
+base        fast    0.681, 0.760, 0.790    0.109        0.519, 0.527, 0.557    0.038
+reduced     slow    1.734, 1.827, 1.891    0.158        1.122, 1.132, 1.141    0.018
+reduced     fast    0.715, 0.800, 0.838    0.123        0.489, 0.507, 0.514    0.025
 ==========  ======  =====================  ===========  =====================  ===========
 
-Release 1.3 changes these figures and the timing views against release 1.2, while the pins, the outline and the
-constraints stay as they were. A chip that balanced its registers against release 1.2's insertion delay must take the
-new means above, which are 0.09 to 0.40 ns lower at the slow corner, and read the new views and parasitics.
+Release 1.4 changes these figures and the timing views against release 1.3, while the pins, the outline and the
+constraints stay as they were. The mean ``clk`` insertion delay is 0.055 ns (base) and 0.051 ns (reduced) later at
+the slow corner, and the spread is under 0.16 ns in both. A chip that balanced its registers against release 1.3
+must take the new means above and read the new views and parasitics.
 
 Beat alignment
 --------------
@@ -168,19 +169,19 @@ with VSS 50.4 um west of VDD. The pin tables at the end of this page give their 
 edge end at the notch, and those west of it run to the north edge. The notch carries no grid and is free for the link
 transmitter and clock generator.
 
-The block draws 20.04 mW (base) and 20.47 mW (reduced) on the workload at 8.3167 ns, typical corner, where
-release 1.2 drew 29.63 and 29.58 mW (signoff-8, the sign-off's ``power_mw``). The chip's power budget and grid may
-take the lower figure, and the static drop of the block's own grid is 0.123% and 0.121% at that power.
-The worst drop lies on VSS under the split buffers of the ``clk`` trunk by the notch's west edge, where the grid's
-largest current against the technology LEF's DC limit also flows (signoff-8, runs/ir-1.rst and
-runs/grid-current-1.rst).
+The block draws 20.20 mW (base) and 20.58 mW (reduced) on the workload at 8.3167 ns, typical corner, where
+release 1.3 drew 20.04 and 20.47 mW (signoff-9, the sign-off's ``power_mw``). The chip's power budget and grid may
+take the higher figure, and the static drop of the block's own grid is 0.120% on both revisions at that power.
+The worst drop lies on VSS under the split buffers of the ``clk`` trunk by the notch's west edge, three
+``sg13g2_buf_16`` on one rail fed from its west end (runs/ir-1.rst). No segment or via of the grid carries more than
+0.194 of the technology LEF's DC current density (signoff-9, ``make grid-current``, runs/grid-current-1.rst).
 
-==========  ==========  ==========  ==================================
+==========  ==========  ==========  ========================================
 revision    VDD drop    VSS drop    largest current against DC limit
-==========  ==========  ==========  ==================================
-base        0.798 mV    1.480 mV    0.185 (Metal1 rail)
-reduced     0.627 mV    1.455 mV    0.182 (Metal1 rail)
-==========  ==========  ==========  ==================================
+==========  ==========  ==========  ========================================
+base        0.766 mV    1.441 mV    0.178 (Metal1 rail, VSS)
+reduced     0.604 mV    1.439 mV    0.194 (Metal1 at cell pins, VDD)
+==========  ==========  ==========  ========================================
 
 TopMetal2 belongs to the chip. Its grid must cross every strap of both nets with straps of its own, joined to them by
 TopVia2, since the block has no other supply connection. The sign-off's drop figure takes each TopMetal1 strap as held
@@ -227,10 +228,10 @@ the routed base revision, one with a spare driving an input of the logic and one
 
 Each group holds 15 gates (an ``a22oi``, two ``o21ai``, two ``nand2``, two ``nor2``, an ``a21oi``, two ``mux2``, two
 ``inv_1``, an ``inv_4``, a ``buf_2`` and a ``buf_4``) and, in the logic and configuration groups, a flop. The logic
-groups follow each revision's own placement, so the layouts of release 1.3 have 297 spares (12 of them flops) in 19
+groups follow each revision's own placement, so the layouts of release 1.4 have 297 spares (12 of them flops) in 19
 groups in the base revision and 313 (13 flops) in 20 groups in the reduced one, with 97 and 103 tie cells, about 0.9%
 and 1.0% of the cells. The tables below are generated from the lists of those layouts (``make spares-tables
-RUN=signoff-8``).
+RUN=signoff-9``).
 
 .. include:: spares_base.rst
 

@@ -1,6 +1,107 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of hoopoe-cm lays out both outlines again from the netlist of release 1.3 and closes the three targets
+that release 1.3 left in signoff/pending, each at its cause. The RTL, the constraints, the pins and the locked bench
+are release 1.3's, and no RTL changed. Both revisions were built from a clean checkout of commit 4d57f68 with
+an empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-9), and the release bars run on
+the commit that adds these notes, which differs from 4d57f68 only in documents, pictures and run records
+(runs/release-1.4.rst). Release 1.3 is rebuilt from its own commit, 3bce1b2, by ``make signoff``.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- Clock (runs/clock-tree-4.rst). The balance delays each early branch at its root, found from each region driver
+  down by its measured arrival: a slower size first, then a balancing buffer. The ECO stage balances on the
+  extracted parasitics with the capacitance scaled by the sign-off's slow-corner factor of 1.12, so that it sees
+  what the sign-off sees. The ``clk`` spread at the slow corner falls from 0.255 and 0.328 ns to 0.155 and 0.158 ns.
+- Routing of the reduced revision (runs/strip-1.rst). Its corridor at the west end of row N is 130 um wide from
+  100 um below row N, and global routing keeps off Metal5 over the SRAMs of row N and the pair, a lane that nets
+  reached only by climbing through row N's gap by the notch. The first global route overflows by 4 tracks, against
+  135. The base revision is unchanged and overflows by 6.
+- Checks. ``make clock-report`` bounds the ``clk`` spread by 0.20 ns and lists each clock's earliest and latest
+  registers. ``make check-overflow`` sums the first global route's overflow against 8 and 11 tracks, from the report
+  that the global route stage now keeps. ``make check-trunk-rule`` measures the trunk's rule on the routed wires
+  (runs/trunk-rule-1.rst), and ``make grid-current`` compares every grid segment and via with the technology LEF's
+  DC current density from the sign-off's segment currents (runs/grid-current-1.rst). ``make strip-table`` and
+  ``make ir-worst`` measure. Each has a negative run. ``make check-release-pins`` compares with release 1.3's pins.
+- Specification. The trunk rule's subsection says where the router keeps the rule and where it tapers at pins, in
+  place of release 1.3's "twice the width and spacing" everywhere.
+
+What ships
+~~~~~~~~~~
+
+``make handoff`` writes release 1.3's list of files for the base and reduced revisions. The pins and the outline are
+those of release 1.3 (``make check-release-pins``). The netlist, GDS, DEF, parasitics and timing views are new, and
+the integration notes give the new clock, power, IR and grid figures (:doc:`integration`).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures from signoff-9 and the project's own checks of the same layouts, with release 1.3's (signoff-8) beside them.
+
+==========================================  =========================  ==================  ==================  ==================  ==================
+target                                      requirement                base 1.4            base 1.3            reduced 1.4         reduced 1.3
+==========================================  =========================  ==================  ==================  ==================  ==================
+``clk`` spread, slow corner                 at most 0.20 ns            0.155 ns            0.255 ns (missed)   0.158 ns            0.328 ns (missed)
+first global-route overflow                 at most 8 / 11 tracks      6 tracks            8 tracks            4 tracks            135 (missed)
+grid current against the LEF's DC limits    within                     0.178 of the limit  not measured        0.194 of the limit  not measured
+workload power (sign-off)                   at most 26.6 mW            20.20 mW            20.04 mW            20.58 mW            20.47 mW
+clock power (sign-off)                      within 5% of 1.3's         5.78 mW (+3.2%)     5.60 mW             6.07 mW (+2.2%)     5.94 mW
+setup, slow corner                          at least +0.9 ns           +1.586 ns           +1.595 ns           +1.269 ns           +1.695 ns
+hold, slow and fast corners                 met                        +0.087 ns           +0.076 ns           +0.049 ns           +0.069 ns
+``cmd_clk`` spread, slow corner             at most 0.10 ns            0.079 ns            0.073 ns            0.018 ns            0.027 ns
+slew inside the trees, slow corner          at most 0.30 ns            0.181 ns            0.185 ns            0.221 ns            0.192 ns
+SRAM clock early margin, slow and fast      at least 0.10 ns           0.916, 0.379 ns     0.828, 0.348 ns     1.056, 0.435 ns     1.074, 0.453 ns
+clock nets round the SRAM stack             none                       none                none                none                none
+hand-off check                              passes                     passes (6.3 ps)     passes (6.2 ps)     passes (10.9 ps)    passes (4.6 ps)
+static IR drop per rail                     at most 2%                 0.120%              0.123%              0.120%              0.121%
+pins against release 1.3                    identical                  354 identical       354 (to 1.2)        354 identical       354 (to 1.2)
+spare cells                                 at least 297 / 313         297 (0.93%)         297 (0.92%)         313 (0.96%)         313 (0.98%)
+utilization over the L core                 as 1.3 / at most 48%       43.37% (below aim)  43.43% (below aim)  47.65%              47.75%
+latency, throughput                         18 cycles, 3.000           18, 3.000           18, 3.000           18, 3.000           18, 3.000
+DRC, LVS, antennas, router markers          none                       none                none                none                none
+==========================================  =========================  ==================  ==================  ==================  ==================
+
+The function checks are those of release 1.3's RTL and bench: 463 of 463 lines, 149 of 149 branches, 30 of 30
+mutants and 17 of 20 in control logic, each of the three control survivors proved invisible at the ports by ``make
+prove-survivors``, and all nineteen faults caught. The sign-off's clock skew figure is 0.156 and 0.158 ns.
+
+The reduced revision's setup slack fell from +1.695 to +1.269 ns. Its worst path runs from
+``u_framer.pivot_frame[20]`` to ``u_eta_finder.first_strip[8]`` through a ``nor2_1`` and a ``nor3_1`` that each drive
+about 250 um of wire in the channel's west end, at x 458 to 647 um, with slews of 0.86 and 1.49 ns at the sign-off.
+The flow's own extraction gives the whole revision +1.671 ns, since its capacitance is nominal where the sign-off's
+slow corner takes 1.12 times it, and the repairs act on negative slack only. It stays above the +0.9 ns floor and was
+not changed.
+
+Open items
+~~~~~~~~~~
+
+1. Base utilization: 43.37%, below the aim of 43.50 to 43.77%, reported against the requirement's 44% as in release
+   1.3 (review P1). The design is not padded.
+2. Control mutants: 17 of 20, as in release 1.3, with every survivor proved invisible at the ports.
+3. The first global route still overflows by 6 (base) and 4 (reduced) tracks: 2 at the west end of row N, 2 at
+   row N's gap by the notch and 2 elsewhere in the base revision, and 3 at the west end and 1 elsewhere in the
+   reduced one. Detailed routing ends with no marker, and the sign-off's routing and DRC checks pass.
+4. The flow's own extraction gives the reduced revision a worst setup slack 0.40 ns above the sign-off's (+1.671
+   against +1.269 ns). The ECO stage's balance reads the sign-off's capacitance, but its repairs do not.
+5. The sign-off holds nets with a non-default rule to the LEF's spacing, not to the rule's. ``make check-trunk-rule``
+   measures the rule on the routed wires and lists the shortfalls at pins, where the router tapers.
+6. The static drop's largest share lies under three trunk buffers on one VSS rail by the ``clk`` pin, fed from one
+   end (runs/ir-1.rst). It is 0.12% of the supply against 2%, so the buffers and the grid were not changed.
+7. The hand-off check bounds the worst slack of each port group through the views by 10 ps of the netlist's (4.8
+   and 4.3 ps), not each port. Single ports come within 6.3 ps (base) and 10.9 ps (reduced), where release 1.3's
+   came within 6.2 and 4.6 ps. The largest is the setup of ``scan_in[4]`` of the reduced revision at the slow
+   corner, 10.9 ps pessimistic through the view with 3.0 ns of slack, and its hold reads 8.5 ps optimistic with
+   0.98 ns of slack. Release 1.3's documents gave the single-port figure as the check's own.
+8. Left from earlier releases: metal density is not checked, the IR figure is the block's own drop, the survivor and
+   idle-slot proofs cover four slots, and the overflow run of the bench runs at four slots only.
+9. The decks' extra rules are outside the whole runs. They passed apart on layouts equal to signoff-9's (4,263 s and
+   3,986 s, runs/release-1.4.rst).
+
 Release 1.3
 -----------
 

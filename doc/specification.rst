@@ -239,10 +239,13 @@ Power
 
 The grid has Metal1 followpin rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's
 power pins. The chip feeds them from TopMetal2. Over each SRAM, Metal5 straps cross its Metal4 supply pins and leave
-Metal5 tracks between them for east-west signals. The notch has no grid. Static IR drop is at most 2% of the supply on
-each rail (24 mV at 1.2 V). The block is one level, so it takes the whole allowance. Release 1.3 drops at most 1.480 mV
-(0.123%, base) and 1.455 mV (0.121%, reduced), on VSS, and no segment or via of its grid carries more than 0.185 of
-the technology LEF's DC current density (signoff-8, runs/ir-1.rst and runs/grid-current-1.rst).
+Metal5 tracks between them for east-west signals, which the reduced revision's global routing leaves unused over row
+N and the pair (`Floorplan`_). The notch has no grid. Static IR drop is at most 2% of the supply on each rail (24 mV
+at 1.2 V). The block is one level, so it takes the whole allowance. Release 1.4 drops at most 1.441 mV (0.120%, base)
+and 1.439 mV (0.120%, reduced), on VSS under the three split buffers of the ``clk`` trunk, which share one rail fed
+from its west end (runs/ir-1.rst), and no segment or via of its grid carries more than 0.194 of the technology LEF's
+DC current density (signoff-9, ``make grid-current``, runs/grid-current-1.rst). Release 1.3 dropped 1.480 and 1.455
+mV.
 
 Workload power
 ~~~~~~~~~~~~~~
@@ -277,8 +280,11 @@ the planned clock distribution (`Clock tree`_)     0.72        fewer buffers    
 The workload fills a slot in only 14 to 28% of crossings, so holding the windows of idle slots saves nearly as much
 as gating the enable groups. The planned clock distribution was measured on release 1.2's netlist with its 40 gates,
 where it cut the clock figure from 8.12 to 7.40 mW (base, runs/clock-tree-3.rst), and not apart on the final netlist.
-Release 1.3 draws 20.04 mW (base) and 20.47 mW (reduced), with clock figures of 5.60 and 5.94 mW (signoff-8), 32%
-and 31% below release 1.2 in total and 31% and 25% in the clock figure. Downsizing after routing was estimated at 0.2 mW at most, within the spread between two
+Release 1.3 drew 20.04 mW (base) and 20.47 mW (reduced), with clock figures of 5.60 and 5.94 mW (signoff-8), 32%
+and 31% below release 1.2 in total and 31% and 25% in the clock figure. Release 1.4 draws 20.20 and 20.58 mW, with
+clock figures of 5.78 and 6.07 mW (signoff-9), 3.2% and 2.2% above release 1.3's, with 32 and 35 more ``clk`` tree
+buffers from the lift of early branches (`Clock tree`_). The target for the clock figure is within 5% of release
+1.3's. Downsizing after routing was estimated at 0.2 mW at most, within the spread between two
 layouts, and was not made. The framer's delay lines (640 registers, about 1.2 mW) load in every crossing although
 the workload sets no layer delay. Holding them while their delay is off would change their contents when a delay is
 switched on, so they stay as they are.

@@ -1,19 +1,19 @@
 name,figure,value
 hoopoe_cm-base,bench_cycles_per_frame,3
 hoopoe_cm-base,bench_latency_cycles,18
-hoopoe_cm-base,cell_area_um2,634358
+hoopoe_cm-base,cell_area_um2,632030
 hoopoe_cm-base,core_area_um2,5.66178e+06
 hoopoe_cm-base,die_area_um2,5.74369e+06
 hoopoe_cm-base,excepted_endpoints,356
 hoopoe_cm-base,exceptions,16
-hoopoe_cm-base,hold_slack_ns,0.075615
+hoopoe_cm-base,hold_slack_ns,0.086652
 hoopoe_cm-base,max_delays_ns,8
 hoopoe_cm-base,period_ns,8.3167
-hoopoe_cm-base,power_mw,20.0375
-hoopoe_cm-base,setup_slack_ns,1.59499
+hoopoe_cm-base,power_mw,20.2047
+hoopoe_cm-base,setup_slack_ns,1.58565
 hoopoe_cm-base,synth_cells,23788
 hoopoe_cm-base,timed_endpoints,27466
-hoopoe_cm-base,wire_length_um,3.55805e+06
+hoopoe_cm-base,wire_length_um,3.55719e+06
 hoopoe_cm-base-eco1,bench_cycles_per_frame,3
 hoopoe_cm-base-eco1,bench_latency_cycles,18
 hoopoe_cm-base-eco1,cell_area_um2,645703
@@ -31,19 +31,19 @@ hoopoe_cm-base-eco1,timed_endpoints,27356
 hoopoe_cm-base-eco1,wire_length_um,3.62063e+06
 hoopoe_cm-reduced,bench_cycles_per_frame,3
 hoopoe_cm-reduced,bench_latency_cycles,18
-hoopoe_cm-reduced,cell_area_um2,643290
+hoopoe_cm-reduced,cell_area_um2,639623
 hoopoe_cm-reduced,core_area_um2,5.29797e+06
 hoopoe_cm-reduced,die_area_um2,5.37756e+06
 hoopoe_cm-reduced,excepted_endpoints,356
 hoopoe_cm-reduced,exceptions,16
-hoopoe_cm-reduced,hold_slack_ns,0.069493
+hoopoe_cm-reduced,hold_slack_ns,0.049199
 hoopoe_cm-reduced,max_delays_ns,8
 hoopoe_cm-reduced,period_ns,8.3167
-hoopoe_cm-reduced,power_mw,20.4734
-hoopoe_cm-reduced,setup_slack_ns,1.69513
+hoopoe_cm-reduced,power_mw,20.5828
+hoopoe_cm-reduced,setup_slack_ns,1.26867
 hoopoe_cm-reduced,synth_cells,23788
 hoopoe_cm-reduced,timed_endpoints,27466
-hoopoe_cm-reduced,wire_length_um,3.71365e+06
+hoopoe_cm-reduced,wire_length_um,3.65478e+06
 hoopoe_cm-reduced-eco1,bench_cycles_per_frame,3
 hoopoe_cm-reduced-eco1,bench_latency_cycles,18
 hoopoe_cm-reduced-eco1,cell_area_um2,649780
