@@ -169,8 +169,8 @@ with VSS 50.4 um west of VDD. The pin tables at the end of this page give their 
 edge end at the notch, and those west of it run to the north edge. The notch carries no grid and is free for the link
 transmitter and clock generator.
 
-The block draws 20.20 mW (base) and 20.58 mW (reduced) on the workload at 8.3167 ns, typical corner, where
-release 1.3 drew 20.04 and 20.47 mW (signoff-9, the sign-off's ``power_mw``). The chip's power budget and grid may
+The block draws 20.20 mW (base) and 20.58 mW (reduced) on the workload at 8.3167 ns, typical corner (signoff-9,
+the sign-off's ``power_mw``), where release 1.3 drew 20.04 and 20.47 mW (signoff-8). The chip's power budget and grid may
 take the higher figure, and the static drop of the block's own grid is 0.120% on both revisions at that power.
 The worst drop lies on VSS under the split buffers of the ``clk`` trunk by the notch's west edge, three
 ``sg13g2_buf_16`` on one rail fed from its west end (runs/ir-1.rst). No segment or via of the grid carries more than
