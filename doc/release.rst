@@ -4,11 +4,12 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of hoopoe-cm lays out both outlines again from the netlist of release 1.3 and closes the three targets
-that release 1.3 left in signoff/pending, each at its cause. The RTL, the constraints, the pins and the locked bench
-are release 1.3's, and no RTL changed. Both revisions were built from a clean checkout of commit 4d57f68 with
-an empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-9), and the release bars run on
-the commit that adds these notes, which differs from 4d57f68 only in documents, pictures and run records
+Release 1.4 of hoopoe-cm is commit eff47e1. It lays out both outlines again from the netlist of release 1.3 and
+closes the three targets that release 1.3 left in signoff/pending, each at its cause. The RTL, the constraints, the
+pins and the locked bench are release 1.3's, and no RTL changed. Both revisions were built from a clean checkout of
+commit 4d57f68 with an empty build folder and signed off by ``make signoff`` with ``--record`` (signoff-9), and
+again with the release bars at commit eff47e1, which differs from 4d57f68 only in documents, pictures, run records
+and runs/signoff.csv. Both revisions got SIGNOFF PASS with 32 checks there, the record check included
 (runs/release-1.4.rst). Release 1.3 is rebuilt from its own commit, 3bce1b2, by ``make signoff``.
 
 What changed from 1.3

@@ -77,6 +77,20 @@ figure is 0.156 and 0.158 ns.
 
 CI, ``bash .ci/run`` with an empty environment on a fresh clone of commit 4d57f68, passed its 7 steps in 4 min 40 s.
 
+The release bars
+----------------
+
+``make signoff-run SIGNOFF_FLAGS=--release`` ran at commit eff47e1 on the layouts of signoff-9, in the same clone, in
+43 minutes. That commit differs from 4d57f68 only in documents, pictures, run records and runs/signoff.csv. Both
+revisions got SIGNOFF PASS with 32 checks, the record check against the renewed runs/signoff.csv included::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hoopoe_cm-base: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS hoopoe_cm-reduced: 32 passed; not applicable: rebuilt, levels
+
+Commit eff47e1 is release 1.4. ``bash .ci/run`` with an empty environment on a fresh clone of it passed its 7
+steps in 4 min 43 s.
+
 The decks' extra rules
 ----------------------
 
