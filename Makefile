@@ -3,14 +3,27 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-TOP := hoopoe_cm
+# the design that a call builds: hoopoe_cm, at NUM_SLOTS = 4 in the revisions base and reduced, by default, or the
+# derivative hoopoe_cm5, at NUM_SLOTS = 5 in one outline, as in make DESIGN=hoopoe_cm5 TARGET; each has its own
+# design description, build folder and sign-off configuration
+DESIGN ?= hoopoe_cm
+ifeq ($(DESIGN),hoopoe_cm)
+DESIGN_FILE := design.json
 BUILD := build
+else ifeq ($(DESIGN),hoopoe_cm5)
+DESIGN_FILE := design_cm5.json
+BUILD := build/cm5
+else
+$(error DESIGN is hoopoe_cm or hoopoe_cm5, not $(DESIGN))
+endif
+export DESIGN
+TOP := $(DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# design sources, listed once in design.json
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# design sources, listed once in the design description
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json lists no RTL files)
+$(error $(DESIGN_FILE) lists no RTL files)
 endif
 
 export PDK_ROOT ?= /opt/pdk

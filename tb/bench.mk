@@ -1,11 +1,12 @@
-BENCH_DIR := build/bench
-BENCH_TOP := hoopoe_cm_tb
-BENCH_FILES := tb/hoopoe_cm_tb.sv tb/hoopoe_cm_bench.sv
+DESIGN_FILE ?= design.json
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 BENCH_PERIOD_NS := 8.3167
 BENCH_THREADS := 4
 SLOT_SIZES := 3 4 5
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 PDK_ROOT ?= /opt/pdk
 BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -14,7 +15,7 @@ BENCH_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
                 $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 # runs as design.json lists them, one word each, with commas for the spaces inside an entry
-BENCH_PLUSARGS ?= $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("design.json"))["bench"]["plusargs"]))' 2> /dev/null)
+BENCH_PLUSARGS ?= $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' 2> /dev/null)
 
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                    +define+FUNCTIONAL -j $(BENCH_THREADS)
@@ -43,7 +44,7 @@ define bench_run
 endef
 
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
-	@test -n "$(BENCH_PLUSARGS)" || { echo "design.json lists no bench runs"; exit 1; }
+	@test -n "$(BENCH_PLUSARGS)" || { echo "$(DESIGN_FILE) lists no bench runs"; exit 1; }
 	@failed=0; \
 	for entry in $(BENCH_PLUSARGS); do \
 	    plusargs="$${entry//,/ }"; \
