@@ -220,6 +220,33 @@ handoff-port-path-%: flow/views.tcl handoff/port_path.tcl handoff/compare_paths.
 	    $(HANDOFF_CHECK_DIR)/$*/path/path_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
 	    | tee $(HANDOFF_CHECK_DIR)/$*/path/compare_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt
 
+# the setup slack of one input port with the chip's driver on the port, on its clock, on both or on neither, from
+# the hand-off's netlist and through its view, as in make handoff-input-drive-reduced PORT='scan_in[4]'; the ideal
+# ramps take the slews that the driver gives in the netlist's session
+INPUT_DRIVE_CLOCK ?= clk
+
+handoff-input-drive-%: handoff/input_drive.tcl FORCE
+	@test -n "$(PORT)" || { echo "name the port: make $@ PORT=NAME"; exit 1; }
+	@test -f $(HANDOFF_CHECK_DIR)/$*/$(TOP)_top_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).v \
+	    || { echo "no small top in $(HANDOFF_CHECK_DIR)/$*: run make check-handoff-$* first"; exit 1; }
+	@mkdir -p $(HANDOFF_CHECK_DIR)/$*/drive
+	@slews=$$(INPUT_DRIVE_FOLDER=$(HANDOFF_DIR)/$* INPUT_DRIVE_WORK=$(HANDOFF_CHECK_DIR)/$* INPUT_DRIVE_SOURCE=netlist \
+	    INPUT_DRIVE_MODE=$(PORT_PATH_MODE) INPUT_DRIVE_CORNER=$(PORT_PATH_CORNER) INPUT_DRIVE_PORT='$(PORT)' \
+	    INPUT_DRIVE_CLOCK=$(INPUT_DRIVE_CLOCK) INPUT_DRIVE_TOP=$(TOP) INPUT_DRIVE_CASE=both INPUT_DRIVE_SLEWS="0 0" \
+	    sta -no_splash -exit handoff/input_drive.tcl 2>&1 | sed -nE 's/.*port slew ([0-9.]+) ns, clock slew ([0-9.]+) ns.*/\1 \2/p'); \
+	test -n "$$slews" || { echo "no slews from the netlist's session"; exit 1; }; \
+	for case in both port clock ideal; do \
+	    for source in netlist view; do \
+	        tool=$$([ $$source = netlist ] && echo sta || echo openroad); \
+	        INPUT_DRIVE_FOLDER=$(HANDOFF_DIR)/$* INPUT_DRIVE_WORK=$(HANDOFF_CHECK_DIR)/$* INPUT_DRIVE_SOURCE=$$source \
+	        INPUT_DRIVE_MODE=$(PORT_PATH_MODE) INPUT_DRIVE_CORNER=$(PORT_PATH_CORNER) INPUT_DRIVE_PORT='$(PORT)' \
+	        INPUT_DRIVE_CLOCK=$(INPUT_DRIVE_CLOCK) INPUT_DRIVE_TOP=$(TOP) INPUT_DRIVE_CASE=$$case INPUT_DRIVE_SLEWS="$$slews" \
+	            $$tool -no_splash -exit handoff/input_drive.tcl > $(HANDOFF_CHECK_DIR)/$*/drive/$${case}_$$source.log 2>&1; \
+	        grep '^input drive:' $(HANDOFF_CHECK_DIR)/$*/drive/$${case}_$$source.log \
+	            || { tail -5 $(HANDOFF_CHECK_DIR)/$*/drive/$${case}_$$source.log; exit 1; }; \
+	    done; \
+	done
+
 # pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs, as in
 # make handoff-pin-tables RUN=10 for base-10 and reduced-10
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl

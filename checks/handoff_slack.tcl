@@ -89,8 +89,8 @@ dict for {pair expected} $pairs {
         $mode $corner $setup [dict get $expected setup] $hold [dict get $expected hold] $crossings $unannotated $verdict]
 
     # the same mode and corner through the view under the small top: every port timed on both sides or on
-    # neither, cmd_rst_n on neither, and the worst slack of the inputs and of the outputs against the netlist's,
-    # the outputs' also against the report's
+    # neither, cmd_rst_n on neither, each port's slack and the worst slack of the inputs and of the outputs against
+    # the netlist's, the outputs' also against the report's
     set view_ports $work/view_${mode}_[lindex [split $corner _] 0].txt
     if {![file exists $netlist_ports] || ![file exists $view_ports]} {
         puts "handoff views: FAIL $mode $corner has no port slacks [expr {[file exists $netlist_ports] ? "through the view, see the link log" : "from the netlist, see $log"}]"
@@ -120,6 +120,10 @@ dict for {pair expected} $pairs {
                     [expr {$netlist_slack eq "-" ? "none" : "$netlist_slack ns"}] [expr {$view_slack eq "-" ? "none" : "$view_slack ns"}]]
             } else {
                 set port_largest [expr {max($port_largest, abs($view_slack - $netlist_slack))}]
+                if {abs($view_slack - $netlist_slack) > $tolerance} {
+                    lappend faults [format "%s %s %.4f ns through the view, %.4f ns from the netlist, %.2f ps apart" \
+                        $port $side $view_slack $netlist_slack [expr {1000 * abs($view_slack - $netlist_slack)}]]
+                }
                 foreach source {netlist view} value [list $netlist_slack $view_slack] {
                     if {![dict exists $worst "$group $side $source"] || $value < [dict get $worst "$group $side $source"]} {
                         dict set worst "$group $side $source" $value
