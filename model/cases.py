@@ -6,15 +6,15 @@ from dataclasses import replace
 
 import hoopoe_cm as cm
 from stimulus import ETA, MASK_RADIUS, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
-from timeline import FLAG_WORKLOAD, ScenarioError, clk_time
+from timeline import FLAG_WORKLOAD, GENERATOR, ScenarioError, clk_time
 
 
 def overlap_zones(eta_low, eta_high, phi_low, phi_high):
     return eta_low | eta_high << 8 | phi_low << 16 | phi_high << 24
 
 
-def workload():
-    run = Run("workload", seed=11, cmd_offset_ns=2.0)
+def workload(slots=4):
+    run = Run("workload", slots=slots, seed=11, cmd_offset_ns=2.0)
     run.figures |= FLAG_WORKLOAD
     palettes = ([3, 8, 16, 20, 24, 33, 41, 46, 56, 63, 74, 86, 97, 104, 115, 123],
                 [0, 6, 14, 22, 30, 35, 44, 52, 61, 69, 77, 84, 90, 95, 112, 126])
@@ -28,9 +28,11 @@ def workload():
     return run
 
 
-def clusters():
-    run = Run("clusters", seed=12, cmd_offset_ns=5.5)
+def clusters(slots=4):
+    run = Run("clusters", slots=slots, seed=12, cmd_offset_ns=5.5)
     palettes = ([0, 1, 3, 4, 8, 12, 49, 63, 79, 107, 123, 125, 126], [0, 4, 8, 12, 40, 63, 106, 123, 125, 126])
+    # the dense frames start with a cluster at every other strip, one per slot
+    palettes = tuple(sorted(set(palette) | {4 * slot for slot in range(slots)}) for palette in palettes)
     run.start(palettes, [(cm.ADDRESS_DECLUSTER, 2)])
     run.settle(run.traffic)
 
@@ -169,8 +171,8 @@ def clusters():
     return run
 
 
-def muons():
-    run = Run("muons", seed=13, cmd_offset_ns=3.3)
+def muons(slots=4):
+    run = Run("muons", slots=slots, seed=13, cmd_offset_ns=3.3)
     palettes = ([20, 24, 30, 34, 40, 44, 48, 50, 60, 90, 100, 104, 126], [0, 16, 20, 24, 40, 44, 48, 50, 90, 94, 120])
     run.start(palettes)
 
@@ -303,8 +305,8 @@ def declustering_examples(run):
             run.crossing(run.traffic(busy=0.9))
 
 
-def noise_delay():
-    run = Run("noise_delay", seed=14, cmd_offset_ns=6.8)
+def noise_delay(slots=4):
+    run = Run("noise_delay", slots=slots, seed=14, cmd_offset_ns=6.8)
     palettes = ([4, 10, 16, 26, 40, 52, 70, 84, 98, 112, 126], [0, 8, 18, 30, 44, 56, 72, 86, 100, 114, 124])
     run.start(palettes)
     run.settle(run.traffic)
@@ -354,8 +356,8 @@ def probe_frame(run, projection, center, position, bends):
     raise ScenarioError(f"{run.name}: no probe frame for center {center}")
 
 
-def mask_update():
-    run = Run("mask_update", seed=15, cmd_offset_ns=7.7)
+def mask_update(slots=4):
+    run = Run("mask_update", slots=slots, seed=15, cmd_offset_ns=7.7)
     palettes = ([6, 18, 30, 42, 54, 66, 78, 90], [8, 20, 32, 44, 56, 68, 80, 92])
     run.start(palettes)
     run.settle(run.traffic)
@@ -419,8 +421,8 @@ def withheld_frame(run, projection):
     raise ScenarioError(f"{run.name}: no frame that fills every {'phi' if projection else 'eta'} slot")
 
 
-def packets():
-    run = Run("packets", seed=16, cmd_offset_ns=0.9)
+def packets(slots=4):
+    run = Run("packets", slots=slots, seed=16, cmd_offset_ns=0.9)
     palettes = ([14, 40, 70, 100], [12, 44, 76, 108])
 
     # the fifo holds four commands until the lock, so the last two packets before it are dropped
@@ -503,8 +505,8 @@ def packets():
     return run
 
 
-def reset_main():
-    run = Run("reset_main", seed=17, cmd_offset_ns=4.6)
+def reset_main(slots=4):
+    run = Run("reset_main", slots=slots, seed=17, cmd_offset_ns=4.6)
     palettes = ([16, 36, 64, 92], [18, 40, 70, 96])
     zones = overlap_zones(8, 120, 10, 118)
     run.start(palettes, [(cm.ADDRESS_OVERLAP, zones), (cm.ADDRESS_DECLUSTER, 6)])
@@ -665,8 +667,8 @@ def after_lock(run, cycles):
     return run.cmd_after(clk_time(len(run.clk) + cycles)) - 1 - cm.PAYLOAD_WORDS
 
 
-def reset_cmd():
-    run = Run("reset_cmd", seed=18, cmd_offset_ns=1.4)
+def reset_cmd(slots=4):
+    run = Run("reset_cmd", slots=slots, seed=18, cmd_offset_ns=1.4)
     palettes = ([12, 34, 60, 90], [14, 38, 62, 88])
 
     # waiting commands outlive a command reset
@@ -729,8 +731,8 @@ def reset_cmd():
     return run
 
 
-def marker():
-    run = Run("marker", seed=19, cmd_offset_ns=6.1)
+def marker(slots=4):
+    run = Run("marker", slots=slots, seed=19, cmd_offset_ns=6.1)
     palettes = ([20, 50, 80, 110], [22, 52, 82, 112])
     run.start(palettes, [(cm.ADDRESS_OVERLAP, overlap_zones(30, 100, 30, 100))])
     run.settle(run.traffic)
@@ -803,8 +805,8 @@ def window_sweep(run, rounds):
     return covered
 
 
-def mixed():
-    run = Run("mixed", seed=20, cmd_offset_ns=2.7)
+def mixed(slots=4):
+    run = Run("mixed", slots=slots, seed=20, cmd_offset_ns=2.7)
     palettes = ([2, 9, 14, 26, 31, 38, 50, 58, 66, 72, 96, 118], [4, 16, 21, 28, 39, 46, 60, 70, 84, 91, 104, 122])
     run.start(palettes, [(cm.ADDRESS_DECLUSTER, 4)])
     run.settle(run.traffic)
@@ -859,8 +861,8 @@ def rank_clusters(rng, group, below, crossing, inside):
     return clusters
 
 
-def ranks():
-    run = Run("ranks", seed=21, cmd_offset_ns=8.4)
+def ranks(slots=4):
+    run = Run("ranks", slots=slots, seed=21, cmd_offset_ns=8.4)
     every = list(range(cm.MAX_CENTER + 1))
     run.start((every, every))
     run.settle(run.traffic)
@@ -981,8 +983,8 @@ def shaped_frame(run, eta, phi):
     raise ScenarioError(f"{run.name}: no frame with eta {eta} and phi {phi}")
 
 
-def overflow():
-    run = OverflowRun("overflow", seed=40, cmd_offset_ns=5.1)
+def overflow(slots=4):
+    run = OverflowRun("overflow", slots=slots, seed=40, cmd_offset_ns=5.1)
     run.start(OVERFLOW_PALETTES, [(cm.ADDRESS_OVERLAP, overlap_zones(20, 110, 20, 110))])
     run.settle(run.traffic)
     shapes = itertools.count()
@@ -1069,20 +1071,32 @@ def overflow():
 RUNS = [workload, clusters, muons, noise_delay, mask_update, packets, reset_main, reset_cmd, marker, mixed, ranks,
         slots3, slots4, slots5, overflow]
 
+# the derivative's bench runs, at its own number of slots
+DERIVATIVE_RUNS = [workload, clusters, muons, noise_delay, mask_update, packets, reset_main, reset_cmd, marker, mixed,
+                   ranks, overflow]
+
 
 
 
 def main():
     parser = argparse.ArgumentParser(description="write the bench's stimulus and expectations")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--slots", type=int, default=4, help="slots per projection; 5 gives the derivative's runs")
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for build in RUNS:
+    derivative = arguments.slots != 4
+    for build in DERIVATIVE_RUNS if derivative else RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
         try:
-            run = build()
+            if derivative:
+                run = build(arguments.slots)
+                # every run of the derivative lies in its own folder, under one generator
+                run.subfolder = ""
+                run.generator = f"{GENERATOR} --slots {arguments.slots}"
+            else:
+                run = build()
             run.finalize()
         except ScenarioError as error:
             sys.exit(f"error: {error}")

@@ -22,8 +22,15 @@ BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
 
 .PHONY: cases bench bench-slots
 
+# the derivative's runs at five slots, in their own folder
+ifeq ($(DESIGN),hoopoe_cm5)
+CASES_FLAGS := --slots 5 --out tests/cases/cm5
+else
+CASES_FLAGS := --out tests/cases
+endif
+
 cases:
-	python3 model/cases.py --out tests/cases
+	python3 model/cases.py $(CASES_FLAGS)
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
