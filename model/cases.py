@@ -5,7 +5,7 @@ import sys
 from dataclasses import replace
 
 import hoopoe_cm as cm
-from stimulus import ETA, MASK_RADIUS, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
+from stimulus import ETA, MASK_RADIUS, PACKET_CYCLES, PHI, Frame, Run, cluster_span, mask_word, track_position, widths
 from timeline import FLAG_WORKLOAD, GENERATOR, ScenarioError, clk_time
 
 
@@ -423,7 +423,8 @@ def withheld_frame(run, projection):
 
 def packets(slots=4):
     run = Run("packets", slots=slots, seed=16, cmd_offset_ns=0.9)
-    palettes = ([14, 40, 70, 100], [12, 44, 76, 108])
+    # one center per slot
+    palettes = ([14, 40, 70, 100, 124][:slots], [12, 44, 76, 108, 124][:slots])
 
     # the fifo holds four commands until the lock, so the last two packets before it are dropped
     def pre_lock():
@@ -507,7 +508,8 @@ def packets(slots=4):
 
 def reset_main(slots=4):
     run = Run("reset_main", slots=slots, seed=17, cmd_offset_ns=4.6)
-    palettes = ([16, 36, 64, 92], [18, 40, 70, 96])
+    # one center per slot
+    palettes = ([16, 36, 64, 92, 118][:slots], [18, 40, 70, 96, 120][:slots])
     zones = overlap_zones(8, 120, 10, 118)
     run.start(palettes, [(cm.ADDRESS_OVERLAP, zones), (cm.ADDRESS_DECLUSTER, 6)])
     run.settle(run.traffic)
@@ -669,7 +671,8 @@ def after_lock(run, cycles):
 
 def reset_cmd(slots=4):
     run = Run("reset_cmd", slots=slots, seed=18, cmd_offset_ns=1.4)
-    palettes = ([12, 34, 60, 90], [14, 38, 62, 88])
+    # one center per slot
+    palettes = ([12, 34, 60, 90, 116][:slots], [14, 38, 62, 88, 114][:slots])
 
     # waiting commands outlive a command reset
     def pre_lock():
@@ -733,7 +736,8 @@ def reset_cmd(slots=4):
 
 def marker(slots=4):
     run = Run("marker", slots=slots, seed=19, cmd_offset_ns=6.1)
-    palettes = ([20, 50, 80, 110], [22, 52, 82, 112])
+    # one center per slot
+    palettes = ([20, 50, 80, 110, 124][:slots], [22, 52, 82, 112, 126][:slots])
     run.start(palettes, [(cm.ADDRESS_OVERLAP, overlap_zones(30, 100, 30, 100))])
     run.settle(run.traffic)
     patterns = [(0, 0, 0), (1, 1, 0), (1, 0, 1), (0, 1, 0), (0, 0, 1), (1, 1, 1), (0, 1, 1)]
@@ -948,15 +952,6 @@ class OverflowRun(Run):
     subfolder = "eco1"
     generator = "make eco-cases, from model/ with eco/model.patch"
 
-    def __init__(self, *arguments, **options):
-        super().__init__(*arguments, **options)
-        self.after_finalize = []
-
-    def finalize(self):
-        super().finalize()
-        for check in self.after_finalize:
-            check()
-
 
 def shaped_frame(run, eta, phi):
     """A frame whose projections have the given numbers of clusters and of fired roads."""
@@ -981,6 +976,16 @@ def shaped_frame(run, eta, phi):
         if fired == [eta[1], phi[1]] and list(result.overflow) == overflow:
             return value
     raise ScenarioError(f"{run.name}: no frame with eta {eta} and phi {phi}")
+
+
+def accepted_first(run, start, what):
+    """Fails unless the packet that starts at a command cycle is accepted, and a packet one cycle earlier might not be,
+    by every timing of the resets that the model allows."""
+    outcomes = [run.held_edges(*variant) for variant in [(0, 0, 3), (1, 0, 4), (2, 1, 5)]]
+    if any(held[start - 1] for held in outcomes) or not any(held[start - 2] for held in outcomes):
+        raise ScenarioError(f"{run.name}: {what} is not at the first accepted cycle")
+    if not any(command.packet.start == start and not command.maybe and not command.lost for command in run.commands):
+        raise ScenarioError(f"{run.name}: {what} is not accepted")
 
 
 def overflow(slots=4):
@@ -1050,15 +1055,7 @@ def overflow(slots=4):
     run.settle(decisive)
     every_shape(1)
 
-    def accepted_first():
-        outcomes = [run.held_edges(*variant) for variant in [(0, 0, 3), (1, 0, 4), (2, 1, 5)]]
-        if any(held[start - 1] for held in outcomes) or not any(held[start - 2] for held in outcomes):
-            raise ScenarioError("overflow: the RUN write after the reset is not at the first accepted cycle")
-        if not any(command.packet.start == start and not command.maybe and not command.lost
-                   for command in run.commands):
-            raise ScenarioError("overflow: the RUN write after the reset is not accepted")
-
-    run.after_finalize.append(accepted_first)
+    run.after_finalize.append(lambda: accepted_first(run, start, "the RUN write after the reset"))
 
     # the report again after the reset
     run.register(cm.ADDRESS_RUN, 3)
@@ -1066,6 +1063,147 @@ def overflow(slots=4):
     every_shape(1)
     run.fill(len(run.clk) + 40)
     return run
+
+
+def full_frame(run, projection, center, position, count=None):
+    """A frame with one cluster in every slot of the projection, or count clusters, the given center at the given
+    rank."""
+    count = count or run.slots
+    palette = run.palette(projection)
+    lower = [value for value in palette if value < center]
+    upper = [value for value in palette if value > center]
+    if position > len(lower) or count - 1 - position > len(upper):
+        raise ScenarioError(f"{run.name}: no {count} clusters with center {center} at rank {position}")
+    for _ in range(400):
+        frame = Frame()
+        centers = sorted(run.random.sample(lower, position) + [center] + run.random.sample(upper, count - 1 - position))
+        spans = [cluster_span(value, min(widths(value))) for value in centers]
+        if any(spans[index + 1][0] <= spans[index][1] + 1 for index in range(count - 1)):
+            continue
+        for value in centers:
+            if value == center:
+                run.add_track(frame, projection, center, width=min(widths(center)), bend=run.random.randrange(-7, 8),
+                              confirms=run.random.choice([(1, 1), (1, 1), (1, 0), (0, 1)]))
+            else:
+                run.random_track(frame, projection, value, width=min(widths(value)))
+        other = run.palette(1 - projection)
+        run.random_clusters(frame, 1 - projection, other, run.random.randrange(1, run.slots + 3))
+        if run.fits(frame.value()):
+            return frame.value()
+    raise ScenarioError(f"{run.name}: no frame that fills every {'phi' if projection else 'eta'} slot")
+
+
+def ranks_around(run, projection, center, count):
+    palette = run.palette(projection)
+    below = sum(1 for value in palette if value < center)
+    above = len(palette) - 1 - below
+    return [rank for rank in range(count) if rank <= below and count - 1 - rank <= above]
+
+
+def full_mask_writes(run):
+    """Mask writes in mid-traffic while every slot of the projection holds a cluster, or one cluster more."""
+    run.settle(run.traffic)
+    for index in range(6):
+        projection = index % 2
+        palette = run.palette(projection)
+        center = palette[(len(palette) - 1 + index // 2 % 2) // 2]
+        address = index // 2 << 7 | center
+        position = track_position(center) - cm.window_start(center)
+        toggled = 0
+        for bit in range(position - 6, position + 7):
+            if 0 <= bit < 32 and run.random.random() < 0.6:
+                toggled |= 1 << bit | 1 << (bit + 32)
+        run.mask(projection, address, run.table[(projection, address)] ^ toggled)
+        for step in range(50):
+            count = run.slots + (step % 4 == 3)
+            ranks = ranks_around(run, projection, center, count)
+            run.crossing(full_frame(run, projection, center, ranks[step % len(ranks)], count))
+    run.settle(run.traffic)
+
+
+def full_overflow(run):
+    """Crossings with a cluster in every slot of both projections, and with one to three clusters more, under the
+    overflow report off and on."""
+    slots = run.slots
+    shapes = [((slots, slots), (slots, slots)), ((slots, 1), (slots, 0)), ((slots, 0), (slots, 2)),
+              ((slots + 1, slots), (slots + 1, slots)), ((slots + 1, 0), (slots + 1, 0)), ((slots + 2, 2), (slots + 1, 1)),
+              ((slots + 3, 1), (slots, 0)), ((slots, 2), (slots + 3, 0)), ((slots + 1, 1), (slots, slots)),
+              ((slots + 2, 0), (2, 1)), ((1, 1), (slots + 1, 0))]
+    for value in (1, 3, 1, 3):
+        run.register(cm.ADDRESS_RUN, value)
+        run.settle(lambda: run.traffic(busy=0.9))
+        for eta, phi in shapes + shapes:
+            run.crossing(shaped_frame(run, eta, phi))
+            if run.random.random() < 0.5:
+                run.crossing(run.traffic(busy=0.9))
+
+
+def full_main_resets(run):
+    """Main resets in mid-traffic, with a cluster in every slot and a mask write of an unchanged word running over the
+    slots; beat 0 of a crossing comes at the first edge that can take it and a RUN write at the first command cycle
+    that is sure to be accepted."""
+    for index in range(6):
+        projection = index % 2
+        palette = run.palette(projection)
+        center = palette[index % len(palette)]
+        address = index % 3 << 7 | center
+        busy = lambda: full_frame(run, projection, center, palette.index(center), len(palette))
+        packet = run.mask(projection, address, run.table[(projection, address)])
+        run.fill(run.effective_edge(packet) + 6 + 4 * index, busy)
+        run.partial(busy(), index % 3)
+        run.reset(2 + index % 3)
+        release = len(run.clk)
+        run.idle(1)
+        run.crossing(busy())
+        start = run.cmd_after(clk_time(release)) + 6
+        run.register(cm.ADDRESS_RUN, 1, at=start)
+        run.after_finalize.append(lambda start=start: accepted_first(run, start, "the RUN write after a main reset"))
+        run.settle(busy)
+        run.register(cm.ADDRESS_TABLES, 0)
+        run.settle(busy)
+        for _ in range(20):
+            run.crossing(busy())
+
+
+def full_command_resets(run):
+    """Command resets in mid-traffic that cut a RUN write, each followed by a mask write whose header is the first
+    word that the assembler accepts, while every slot of the projection holds a cluster."""
+    run.settle(run.traffic)
+    for index in range(6):
+        projection = index % 2
+        palette = run.palette(projection)
+        center = palette[(index + 1) % len(palette)]
+        address = index % 3 << 7 | center
+        busy = lambda: full_frame(run, projection, center, palette.index(center), len(palette))
+        cut = run.send(cm.register_packet(cm.ADDRESS_RUN, 0))
+        fall = cut.start + 1 + index % 3
+        rise = run.cmd_pulse(run.cmd_time(fall) - 6.0, 24.95 * (cut.end - fall + index % 2))
+        data = mask_word(run.random, center, index % 3) ^ run.table[(projection, address)]
+        run.mask(projection, address, data, at=rise + 2)
+        run.after_finalize.append(lambda start=rise + 2: accepted_first(run, start, "the mask write after a command reset"))
+        run.settle(busy)
+        for _ in range(20):
+            run.crossing(busy())
+
+
+def queued_mask_writes(run):
+    """Mask writes back to back, so that commands wait in the FIFO, in bursts of five that leave the read pointer at
+    each of its eight values in turn."""
+    run.settle(run.traffic)
+    for _ in range(8):
+        for index in range(5):
+            projection = index % 2
+            palette = run.palette(projection)
+            address = index % 3 << 7 | palette[index % len(palette)]
+            run.mask(projection, address, run.table[(projection, address)], spacing=PACKET_CYCLES)
+        run.settle()
+        for _ in range(10):
+            run.crossing(run.traffic(busy=0.9))
+
+
+# sections added to the derivative's runs, most of them at the slots' limits; the four-slot runs keep their cases
+LIMIT_SECTIONS = {"mask_update": full_mask_writes, "overflow": full_overflow, "reset_main": full_main_resets,
+                  "reset_cmd": full_command_resets, "packets": queued_mask_writes}
 
 
 RUNS = [workload, clusters, muons, noise_delay, mask_update, packets, reset_main, reset_cmd, marker, mixed, ranks,
@@ -1092,6 +1230,9 @@ def main():
         try:
             if derivative:
                 run = build(arguments.slots)
+                if build.__name__ in LIMIT_SECTIONS:
+                    LIMIT_SECTIONS[build.__name__](run)
+                    run.fill(len(run.clk) + 40)
                 # every run of the derivative lies in its own folder, under one generator
                 run.subfolder = ""
                 run.generator = f"{GENERATOR} --slots {arguments.slots}"

@@ -72,6 +72,12 @@ class Run(Timeline):
         self.locked = False
         self.next_ident = 0
         self.mask_spacing = slots + MASK_EXTRA_CROSSINGS + 1
+        self.after_finalize = []
+
+    def finalize(self):
+        super().finalize()
+        for check in self.after_finalize:
+            check()
 
     @property
     def settings(self):
