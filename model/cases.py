@@ -1138,11 +1138,17 @@ def full_overflow(run):
                 run.crossing(run.traffic(busy=0.9))
 
 
+def follows_cmd_edge(run, edge, margin=1.0):
+    """True when a cmd_clk edge falls in the clk cycle that ends at the edge, at least margin ns into it."""
+    index = run.cmd_after(clk_time(edge - 1) + margin)
+    return run.cmd_time(index) <= clk_time(edge)
+
+
 def full_main_resets(run):
     """Main resets in mid-traffic, with a cluster in every slot and a mask write of an unchanged word running over the
     slots; beat 0 of a crossing comes at the first edge that can take it and a RUN write at the first command cycle
     that is sure to be accepted."""
-    for index in range(6):
+    for index in range(8):
         projection = index % 2
         palette = run.palette(projection)
         center = palette[index % len(palette)]
@@ -1150,8 +1156,18 @@ def full_main_resets(run):
         busy = lambda: full_frame(run, projection, center, palette.index(center), len(palette))
         packet = run.mask(projection, address, run.table[(projection, address)])
         run.fill(run.effective_edge(packet) + 6 + 4 * index, busy)
-        run.partial(busy(), index % 3)
-        run.reset(2 + index % 3)
+        # every other reset lasts one cycle and starts just after a cmd_clk edge, so that the command domain has
+        # no edge of its own until the main domain has left the reset
+        if index % 2:
+            run.partial(busy(), index // 2 % 3)
+            run.reset(2 + index // 2 % 3)
+        else:
+            fitting = [beats for beats in range(3) if follows_cmd_edge(run, len(run.clk) + beats)]
+            if not fitting:
+                raise ScenarioError(f"{run.name}: no beat of the crossing follows a cmd_clk edge")
+            beats = fitting[0]
+            run.partial(busy(), beats)
+            run.reset(1)
         release = len(run.clk)
         run.idle(1)
         run.crossing(busy())
