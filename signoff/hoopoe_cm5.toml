@@ -1,0 +1,166 @@
+include = "signoff/hoopoe_cm5.limits.toml"
+name = "hoopoe_cm5"
+design = "design_cm5.json"
+
+[files]
+synth = "build/cm5/synth/hoopoe_cm5.v"
+def = "build/cm5/layout/base/8_final.def"
+gds = "build/cm5/layout/base/hoopoe_cm5.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_config.u_fifo.u_write_pointer.gray_count", "u_core.u_config.u_fifo.u_read_pointer.gray_count"]
+reason = "Gray-coded FIFO pointers, one bit changes per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_config.u_drop_counter.u_count.gray_count"]
+reason = "Gray-coded dropped-packet count, one bit changes per drop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config.u_fifo.gen_entry*.entry_word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.rst_pin_q"]
+modes = ["func"]
+reason = "the main reset, registered at its pin, enters the command domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cmd_rst_n"]
+reason = "asynchronous command reset, through a two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=cm5/workload"
+
+# the extra rules take over an hour on a layout of this size, so whole runs leave them out as a release of over
+# 10,000 cells does
+[decks]
+extra_rules = false
+
+# the layout keeps the logic and ports of its scanned netlist; buffers, sizes and the clock tree are its own
+[frozen]
+start = "build/cm5/layout/base/2_scan.v"
+keep = ["ports", "logic"]
+except = ["spare_*"]
+reason = "the spare cells are added by the layout after the scanned netlist is written; their inputs are tied and their outputs open"
+
+# the margins of hoopoe_cm release 1.4: workload power, setup at the floor of a later metal-only change, hold met,
+# and the latency that the bench measures at five slots, where no register was added
+[[goal]]
+figure = "power_mw"
+max = 26.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.9
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 18
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 18
+
+# hand-made faults of the sorter's shared-road flags and of the TABLES register, which the mutant draw does not reach
+[[fault]]
+patch = "tests/faults/share_eta_zero.patch"
+fails = "bench:run/test=cm5/muons"
+
+[[fault]]
+patch = "tests/faults/share_eta_count.patch"
+fails = "bench:run/test=cm5/muons"
+
+[[fault]]
+patch = "tests/faults/share_phi_zero.patch"
+fails = "bench:run/test=cm5/muons"
+
+[[fault]]
+patch = "tests/faults/share_phi_count.patch"
+fails = "bench:run/test=cm5/muons"
+
+[[fault]]
+patch = "tests/faults/tables_reset_value.patch"
+fails = "bench:run/test=cm5/reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_data_bit.patch"
+fails = "bench:run/test=cm5/reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_write_never.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tables_write_always.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tables_address.patch"
+fails = "bench:run/test=cm5/packets"
+
+[[fault]]
+patch = "tests/faults/tables_no_reset.patch"
+fails = "bench:run/test=cm5/reset_main"
+
+[[fault]]
+patch = "tests/faults/tables_record.patch"
+fails = "bench:run/test=cm5/reset_main"
+
+# the overflow report's hand-made faults (ECO 1 of release 1.2, now in the RTL)
+[[fault]]
+patch = "tests/faults/report_data_bit.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_eta_only.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_late.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_parity.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_phi_only.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_record.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_ungated.patch"
+fails = "bench:run/test=cm5/overflow"
+
+[[fault]]
+patch = "tests/faults/report_write_never.patch"
+fails = "bench:run/test=cm5/overflow"
