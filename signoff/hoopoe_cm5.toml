@@ -90,27 +90,27 @@ max = 18
 # hand-made faults of the sorter's shared-road flags and of the TABLES register, which the mutant draw does not reach
 [[fault]]
 patch = "tests/faults/share_eta_zero.patch"
-fails = "bench:run/test=cm5/muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/share_eta_count.patch"
-fails = "bench:run/test=cm5/muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/share_phi_zero.patch"
-fails = "bench:run/test=cm5/muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/share_phi_count.patch"
-fails = "bench:run/test=cm5/muons"
+fails = "bench:run/test=muons"
 
 [[fault]]
 patch = "tests/faults/tables_reset_value.patch"
-fails = "bench:run/test=cm5/reset_main"
+fails = "bench:run/test=reset_main"
 
 [[fault]]
 patch = "tests/faults/tables_data_bit.patch"
-fails = "bench:run/test=cm5/reset_main"
+fails = "bench:run/test=reset_main"
 
 [[fault]]
 patch = "tests/faults/tables_write_never.patch"
@@ -122,45 +122,45 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/tables_address.patch"
-fails = "bench:run/test=cm5/packets"
+fails = "bench:run/test=packets"
 
 [[fault]]
 patch = "tests/faults/tables_no_reset.patch"
-fails = "bench:run/test=cm5/reset_main"
+fails = "bench:run/test=reset_main"
 
 [[fault]]
 patch = "tests/faults/tables_record.patch"
-fails = "bench:run/test=cm5/reset_main"
+fails = "bench:run/test=reset_main"
 
 # the overflow report's hand-made faults (ECO 1 of release 1.2, now in the RTL)
 [[fault]]
 patch = "tests/faults/report_data_bit.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_eta_only.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_late.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_parity.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_phi_only.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_record.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_ungated.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
 
 [[fault]]
 patch = "tests/faults/report_write_never.patch"
-fails = "bench:run/test=cm5/overflow"
+fails = "bench:run/test=overflow"
