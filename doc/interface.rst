@@ -31,7 +31,9 @@ port                      dir    clock        function
 ========================  =====  ===========  ==========================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are low. ``NUM_SLOTS`` is a parameter of ``hoopoe_cm``
-(3 to 5, default 4) and sets the number of slots of each projection.
+(3 to 5, default 4) and sets the number of slots of each projection. The derivative ``hoopoe_cm5`` has the same ports
+and holds ``hoopoe_cm`` at ``NUM_SLOTS`` = 5. Every rule of this page holds for it with ``N`` = 5, and `Five slots`_
+gives the values that change.
 
 Beats and strips
 ----------------
@@ -231,7 +233,8 @@ write sets bit 1 as well.
 
 For example, a crossing with six eta clusters, two more than the four eta slots, one phi cluster and no fired road
 has a count of 0, so its word is zero while ``overflow_report`` is 0. With ``overflow_report`` at 1 its word reads
-``0xC000_0000``, bit 30 for the overflow and bit 31 for the parity.
+``0xC000_0000``, bit 30 for the overflow and bit 31 for the parity. In ``hoopoe_cm5`` the same six eta clusters are
+one more than its five eta slots, and the word is the same.
 
 RUN bit 1 is part of the RTL from release 1.3. Release 1.2 added it as ECO 1, in metal alone, to the routed
 revisions of release 1.1 (``base-eco1`` and ``reduced-eco1``), and its behaviour is unchanged from release 1.2, at
@@ -290,3 +293,30 @@ clocks are asynchronous.
 
 In ``test_mode`` every reset is held released. Scan shift drives the SRAM controls from scan registers and may
 change SRAM contents, so the mask tables must be written again after a scan test.
+
+Five slots
+----------
+
+``hoopoe_cm5`` evaluates five clusters per projection and crossing, and a sixth cluster sets the overflow bit of its
+projection. The readout record then holds these fields.
+
+==========  ===============================================================
+bits        field
+==========  ===============================================================
+31:0        the crossing's trigger word
+41:32       eta road codes after declustering, slot ``s`` in bits ``33+2s:32+2s``
+51:42       phi road codes after declustering, slot ``s`` in bits ``43+2s:42+2s``
+52          eta overflow, more eta clusters than free eta slots
+53          phi overflow
+54          tables differ
+55          marker error
+59:56       dropped-packet count, modulo 16
+63:60       crossing number, modulo 16
+==========  ===============================================================
+
+The crossing field has 24 - 4 x 5 = 4 bits. Sixteen crossings span 48 cycles, twice the latency limit, so every
+record can still be matched to its crossing. A mask write withholds slots 0 to 4 of its projection in crossings ``j0``
+to ``j0+4``, and the tables-differ bit is set in those five crossings. While a slot is withheld, five clusters of that
+projection already overflow. A mask write occupies the executor for at most ten crossings, so a sender that leaves ten
+``cmd_clk`` cycles between the starts of its packets never fills the FIFO once the phase is locked. The latency ``L``
+is 18 cycles, as in ``hoopoe_cm``, and one trigger word leaves every three cycles.

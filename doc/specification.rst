@@ -84,6 +84,23 @@ bits at 0 no more than two of the four layers can agree, so it reads code 0 alth
 those of an older crossing. The declustering takes the codes without the valid flags, so the pivot bits must never be
 held with the window. ``make prove-idle-slot`` proves this (see :doc:`verification`).
 
+Five slots
+----------
+
+The derivative ``hoopoe_cm5`` is a level of its own. Its top module of that name has the ports of ``hoopoe_cm`` and
+holds one instance ``u_core`` of ``hoopoe_cm`` at ``NUM_SLOTS`` = 5, so that its netlist, views and GDS carry their
+own name, and instance paths gain the prefix ``u_core``. The RTL of ``hoopoe_cm`` is not changed, so the four-slot
+netlist stays that of release 1.4.
+
+Every unit of the table above keeps its cycles at five slots. The cluster finders encode the five lowest clusters,
+the allocators fill five slots, the declustering judges ten pairs of roads per projection instead of six, and the
+sorter pairs five eta roads with five phi roads. Their cones grow, but no register is added. The mask-write sequencer
+withholds slots 0 to 4 in turn, and a mask write holds the executor for ten crossings at most. The derivative's
+latency is therefore the design value of 18 cycles, which every one of its twelve bench runs measured at commit
+5b4ebf7, with 3.000 cycles per frame on its workload (``signoff run signoff/hoopoe_cm5.toml --only
+lock,design,bench,mutants,coverage``, see :doc:`verification`). The sign-off configuration holds both latency bounds
+at 18 cycles.
+
 Configuration path
 ------------------
 

@@ -340,15 +340,92 @@ with its own design description and sign-off configuration, so that release 1.1'
 its proofs are part of ``make prove-survivors``. The RTL at commit 8f982b6 gives the figures that the copy gave at
 commit b7bec27: 473 lines, 184 branches, 29 of 30 and 19 of 20 mutants, and survivors 12 and 102.
 
+The derivative hoopoe_cm5
+-------------------------
+
+The derivative is verified by the same model and bench at five slots. ``design_cm5.json`` names the bench top
+``tb/hoopoe_cm5_tb.sv``, which drives ``hoopoe_cm5`` from the shared bench module at ``NUM_SLOTS`` = 5, and its
+twelve runs ``cm5/NAME`` read the cases in ``tests/cases/cm5/``. ``make DESIGN=hoopoe_cm5 cases`` writes them
+(``model/cases.py --slots 5``), and the first line of each file names that generator. The runs are those of
+``hoopoe_cm`` at five slots, with these changes.
+
+===================  ============================================================================================
+run                  added at five slots
+===================  ============================================================================================
+``cm5/clusters``     a center for each slot of the dense frames, which start with one cluster every other strip
+``cm5/marker``       a fifth center in each projection, so that traffic can fill every slot
+``cm5/mask_update``  six mask writes in mid-traffic while all five slots of the projection hold a cluster, and in
+                     every fourth crossing a sixth cluster, the written center at each rank it can take
+``cm5/overflow``     eleven frame shapes, from five clusters in each projection with every road fired to six to
+                     eight clusters, each twice after each of four RUN writes in mid-traffic that turn the overflow
+                     report off and on in turn. The run lies in ``cm5/`` and is not locked.
+``cm5/packets``      a fifth center in each projection, and eight bursts of five mask writes six ``cmd_clk``
+                     cycles apart, so that commands wait in the FIFO with its read pointer at each of its eight
+                     values
+``cm5/reset_cmd``    a fifth center in each projection, and six ``cmd_rst_n`` pulses in mid-traffic that cut a RUN
+                     write of 0, each followed by a mask write whose header is sampled at E3 while every slot of the
+                     projection holds a cluster. The generator checks that this packet is accepted by every allowed
+                     timing and that one a cycle earlier might not be.
+``cm5/reset_main``   a fifth center in each projection, and eight main resets in mid-traffic, with a cluster in
+                     every slot and a mask write of an unchanged word running over the slots. Every other reset
+                     lasts one cycle and starts just after a ``cmd_clk`` edge. Beat 0 of a crossing comes at the
+                     first edge that can lock, and a RUN write at the first command cycle that every allowed timing
+                     accepts, checked in the same way.
+===================  ============================================================================================
+
+At commit 5b4ebf7 the sign-off command's function checks (``signoff run signoff/hoopoe_cm5.toml --only
+lock,design,bench,mutants,coverage``, folder ``build/signoff/cm5-function``) passed. Every run measured a latency of
+18 cycles, and the workload 3.000 cycles per frame. The runs reach 463 of 463 lines and 149 of 149 branches, and the
+draw caught 30 of 30 mutants over all modules and 20 of 20 in control logic, with one more proved equivalent
+(``u_executor.mask_address`` never reset) and one set aside (a write pin of ``phi_slot[3]``'s SRAM while idle). The
+derivative's draw therefore leaves no survivor to prove. ``make DESIGN=hoopoe_cm5 ci-function`` ran the same checks
+at commit bfc55a9 with the same results (folder ``build/cm5/signoff/ci-function``). The twelve runs take about 4 s
+together in Verilator, and
+``make DESIGN=hoopoe_cm5 bench-four-state`` passed all twelve in the four-state simulator in 23 s at commit 8f4b9b3,
+which has the same RTL and cases.
+
+The first draw, on the runs of ``hoopoe_cm`` at five slots alone (commit 8676cb9, folder ``build/signoff/cm5-mutants-0``),
+caught 28 of 30 and 20 of 20, and its lines and branches were already all covered. Two mutants survived, and each got
+a better case.
+
+======  ==============================================================  =============================================
+mutant  change                                                          case that now fails on it
+======  ==============================================================  =============================================
+20      bit 1 of the first stage of ``u_fifo.u_read_pointer_sync``      ``cm5/packets``: with the read pointer at 3,
+        stuck at 0                                                      one waiting command already reads as a full
+                                                                        FIFO, so the next packet is dropped and
+                                                                        counted (commit 86a230d, folder
+                                                                        ``build/signoff/cm5-mutants-1``)
+17      ``u_main_reset_sync.stage2`` without its reset                  ``cm5/reset_main``: the command domain's reset
+                                                                        then starts only at the next ``cmd_clk`` edge.
+                                                                        After a one-cycle reset that begins just after
+                                                                        such an edge, the main domain is already out
+                                                                        of reset and sees the old write pointer, so the
+                                                                        executor pops stale words and the RUN write
+                                                                        of 1 among them issues words too early (commit
+                                                                        8f4b9b3, caught in the run of 5b4ebf7 above)
+======  ==============================================================  =============================================
+
+Each mutant was also built by hand, and its run was seen to fail on the new case. For mutant 17 the first crossing
+after the reset was issued, which the model does not allow. The four-slot runs keep their cases, so neither case is
+part of ``hoopoe_cm``'s bench, whose draw holds neither mutant.
+
+The nineteen hand-made faults of ``hoopoe_cm`` are listed in ``signoff/hoopoe_cm5.toml`` against the derivative's
+runs of the same names, which the sign-off command names without the case folder (``test=muons``). Every patch applies
+to ``rtl/`` unchanged, since ``hoopoe_cm5.v`` only instantiates the core. At commit bfc55a9 the faults check
+(``--only faults``, folder ``build/signoff/cm5-faults``) caught all nineteen in 386 s on six cores, each in its named
+run. The two faults of the TABLES write enable, named for any run, failed ``cm5/workload``. With ``report_ungated`` planted by hand, ``cm5/overflow``
+failed in the four-state simulator as well.
+
 Not covered
 -----------
 
 - The own checks run without delays. Shift timing and hold are left to the sign-off timing of mode ``shift``.
 - ``test_mode`` and ``scan_en`` under functional traffic, and ``scan_out`` in ``func``, are not tested.
 - The SRAMs are not scanned and have no built-in self-test path here. Their BIST pins are tied inactive.
-- ``eco1/overflow`` runs at the default of four slots only, not at 3 and 5.
+- ``eco1/overflow`` runs at the default of four slots, and ``cm5/overflow`` at five. Neither runs at 3 slots.
 - The survivor proofs and the idle-slot proof cover the default of four slots, with the clock gate cell and the SRAM
-  taken from models written for them. The idle-slot proof covers one slot, ``phi_slot[1]``, since every slot is an
+  taken from models written for them. The derivative's draw leaves no survivor, and its idle slots are not proved. The idle-slot proof covers one slot, ``phi_slot[1]``, since every slot is an
   instance of the same modules.
 - The slots that a main reset leaves with the new word of a mask write are checked only against the range that the
   reset's timing allows, since the specification does not fix it for crossings in flight.
