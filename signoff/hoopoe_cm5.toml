@@ -53,8 +53,8 @@ reason = "scan chains are stitched after global placement"
 [power]
 workload = "test=cm5/workload"
 
-# the extra rules take over an hour on a layout of this size, so whole runs leave them out as a release of over
-# 10,000 cells does
+# the extra rules took over an hour on each revision of hoopoe_cm, so whole runs leave them out as a release of over
+# 10,000 cells does; they have not yet run on this layout
 [decks]
 extra_rules = false
 
