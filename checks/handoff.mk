@@ -46,13 +46,15 @@ check-handoff-%: $(HANDOFF_CHECKS) FORCE
 	test $$failed -eq 0 || { echo "HANDOFF CHECK FAIL: $*, $$failed checks failed"; exit 1; }
 	@echo "HANDOFF CHECK PASS: $*"
 
-# three faulty copies of the base hand-off, each of which must fail for its fault alone: the func constraints at
-# the slow corner without the write pointer's crossing bound, the abstract with hit_mark renamed, and the func view
-# at the slow corner without the setup arc of hit_mark. Each is timed at that mode and corner alone, which the
+# four faulty copies of the base hand-off, each of which must fail for its fault alone: the func constraints at
+# the slow corner without the write pointer's crossing bound, the abstract with hit_mark renamed, the func view at
+# the slow corner without the setup arc of hit_mark, and the same view with the setup constraint of one command
+# input 20 ps larger, which moves that port alone and not the worst slack of the inputs. Each is timed at that mode and corner alone, which the
 # copied sign-off report is cut down to. The netlist compare must fail on a copy with one cell changed and one pin
 # moved.
 NEGATIVE_HANDOFF := $(HANDOFF_CHECK_DIR)/negative
-NEGATIVE_FOLDERS := bound pin arc
+NEGATIVE_FOLDERS := bound pin arc port
+NEGATIVE_PORT := cmd_data[3]
 NEGATIVE_NETLIST := $(BUILD)/layout/base/8_final.v
 
 check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
@@ -76,6 +78,9 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	test $$(grep -c '^  \(PIN\|END\) hit_marker$$' $(NEGATIVE_HANDOFF)/pin/folder/$(TOP).lef) -eq 2
 	rm $(NEGATIVE_HANDOFF)/arc/folder/$(TOP)_func_slow.lib
 	tclsh checks/handoff_faults.tcl arc $(HANDOFF_DIR)/base/$(TOP)_func_slow.lib $(NEGATIVE_HANDOFF)/arc/folder/$(TOP)_func_slow.lib
+	rm $(NEGATIVE_HANDOFF)/port/folder/$(TOP)_func_slow.lib
+	tclsh checks/handoff_faults.tcl shift $(HANDOFF_DIR)/base/$(TOP)_func_slow.lib \
+	    $(NEGATIVE_HANDOFF)/port/folder/$(TOP)_func_slow.lib '$(NEGATIVE_PORT)'
 	mkdir -p $(NEGATIVE_HANDOFF)/netlist
 	tclsh checks/handoff_faults.tcl netlist $(HANDOFF_DIR)/base/$(TOP).v $(NEGATIVE_HANDOFF)/netlist/$(TOP).v
 	@$(call check_handoff_folder,$(NEGATIVE_HANDOFF)/bound/folder,$(NEGATIVE_HANDOFF)/bound,func:slow,$(NEGATIVE_NETLIST)); \
@@ -106,6 +111,16 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	    $(NEGATIVE_HANDOFF)/arc/check.log
 	grep -qE '^handoff views: func  slow_1p08V_125C .*: FAIL$$' $(NEGATIVE_HANDOFF)/arc/check.log
 	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/arc/check.log) -eq 2
+	@{ $(call check_handoff_folder,$(NEGATIVE_HANDOFF)/port/folder,$(NEGATIVE_HANDOFF)/port,func:slow,$(NEGATIVE_NETLIST)); } \
+	    > $(NEGATIVE_HANDOFF)/port/check.log 2>&1; \
+	cat $(NEGATIVE_HANDOFF)/port/check.log; \
+	test $$failed -eq 1 || { echo "FAIL: the shifted port gave $$failed failed checks, 1 expected"; exit 1; }
+	grep -qxF 'handoff views: FAIL func slow_1p08V_125C $(NEGATIVE_PORT) setup' \
+	    <(grep -oE '^handoff views: FAIL func slow_1p08V_125C \S+ setup' $(NEGATIVE_HANDOFF)/port/check.log)
+	grep -qE '^handoff views: FAIL func slow_1p08V_125C \S+ setup [0-9.]+ ns through the view, [0-9.]+ ns from the netlist, (1[0-9]|2[0-9])\.[0-9]+ ps apart$$' \
+	    $(NEGATIVE_HANDOFF)/port/check.log
+	grep -qE '^handoff views: func  slow_1p08V_125C .*: FAIL$$' $(NEGATIVE_HANDOFF)/port/check.log
+	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/port/check.log) -eq 2
 	if tclsh checks/handoff_netlist.tcl $(NEGATIVE_HANDOFF)/netlist/$(TOP).v $(NEGATIVE_NETLIST) $(HANDOFF_CELL_LEF) \
 	    > $(NEGATIVE_HANDOFF)/netlist/netlist.log 2>&1; then echo "FAIL: the changed netlist passed"; exit 1; fi
 	cat $(NEGATIVE_HANDOFF)/netlist/netlist.log
@@ -114,4 +129,4 @@ check-handoff-negative: $(HANDOFF_CHECKS) checks/handoff_faults.tcl
 	grep -qxE "handoff netlist: FAIL connection \S+ A is \S+ in the hand-off's netlist and \S+ in the layout's" \
 	    $(NEGATIVE_HANDOFF)/netlist/netlist.log
 	test $$(grep -c 'FAIL' $(NEGATIVE_HANDOFF)/netlist/netlist.log) -eq 2
-	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin, the view timing without an arc and the netlist compare on a changed cell and a moved pin"
+	@echo "HANDOFF NEGATIVE PASS: the timing check failed without the write pointer's bound, the abstract and link checks on a renamed pin, the view timing without an arc and with one port's constraint moved, and the netlist compare on a changed cell and a moved pin"

@@ -33,7 +33,7 @@ proc setup_arc {text pin file} {
 proc shift_numbers {values step} {
     set result ""
     set at 0
-    foreach range [regexp -all -inline -indices {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $values] {
+    foreach range [regexp -all -inline -indices -- {-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?} $values] {
         append result [string range $values $at [expr {[lindex $range 0] - 1}]]
         append result [format %.6g [expr {[string range $values {*}$range] + $step}]]
         set at [expr {[lindex $range 1] + 1}]
@@ -60,7 +60,7 @@ switch -- $fault {
         set arc [string range $text $open $end]
         set shifted 0
         set result ""
-        while {[regexp -indices {values \(([^()]*)\)} $arc match list]} {
+        while {[regexp -indices {values\s*\(([^()]*)\)} $arc match list]} {
             append result [string range $arc 0 [expr {[lindex $list 0] - 1}]]
             append result [shift_numbers [string range $arc {*}$list] $step]
             set arc [string range $arc [expr {[lindex $list 1] + 1}] end]
