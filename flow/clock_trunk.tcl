@@ -46,32 +46,67 @@ proc distribution_net {name} {
     return $net
 }
 
-# SRAM rows from the placed macros: row S along the south edge, the pair above the notch's south edge, row N
-# between them
+# SRAM groups from the placed macros: rows of SRAMs aligned in y, and above them stacked pairs, two SRAMs of one
+# column whose pin edges face the gap between them (the lower one mirrored)
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend srams $inst
     }
 }
-set south_edge [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] yMin}]]
-set pair {}
-set row_n {}
+set levels {}
 foreach inst $srams {
-    set box [$inst getBBox]
-    if {[lindex [center $inst] 1] > $notch_y * $dbu} {
-        lappend pair $inst
-    } elseif {[$box yMin] > $south_edge} {
-        lappend row_n $inst
+    dict lappend levels [[$inst getBBox] yMin] $inst
+}
+set rows {}
+set stacked {}
+foreach y [lsort -integer [dict keys $levels]] {
+    set members [dict get $levels $y]
+    if {[llength $members] > 1} {
+        lappend rows $members
+    } else {
+        lappend stacked {*}$members
     }
 }
-if {[llength $pair] != 2 || [llength $row_n] < 2} {
-    error "found [llength $pair] SRAMs in the pair and [llength $row_n] in row N"
+if {[llength $rows] < 2 || [llength $stacked] < 2 || [llength $stacked] % 2} {
+    error "found [llength $rows] rows of SRAMs and [llength $stacked] SRAMs above them, not rows S and N and\
+        stacked pairs"
 }
+
+# row N is the northern row, and the south channel lies between it and row S
+set row_n [lindex $rows end]
 set row_n_west [tcl::mathfunc::min {*}[lmap inst $row_n {[$inst getBBox] xMin}]]
 set row_n_south [tcl::mathfunc::min {*}[lmap inst $row_n {[$inst getBBox] yMin}]]
 set row_n_north [tcl::mathfunc::max {*}[lmap inst $row_n {[$inst getBBox] yMax}]]
-set pair_west [tcl::mathfunc::min {*}[lmap inst $pair {[$inst getBBox] xMin}]]
+
+set pairs {}
+foreach {lower upper} $stacked {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0" || [$lower_box xMin] != [$upper_box xMin]
+        || [$lower_box yMin] < $row_n_north} {
+        error "[$lower getName] and [$upper getName] above row N are no stacked pair facing a gap"
+    }
+    lappend pairs [list $lower $upper]
+}
+set pair_west [tcl::mathfunc::min {*}[lmap inst $stacked {[$inst getBBox] xMin}]]
+set passage [expr {[[[lindex $stacked 0] getBBox] yMin] - $row_n_north}]
+puts [format "clock: SRAM rows %d, stacked pairs %d, stack west edge at x = %.2f um, passage above row N %.2f um" \
+    [llength $rows] [llength $pairs] [expr {$pair_west / double($dbu)}] [expr {$passage / double($dbu)}]]
+
+# Each stacked pair's gap is a region of its own, a band above row N that reaches halfway to the next pair. A
+# single pair's region is the north-west gap.
+set pair_regions {}
+for {set i 0} {$i < [llength $pairs]} {incr i} {
+    lassign [lindex $pairs $i] lower upper
+    set name [expr {[llength $pairs] == 1 ? "north_west" : "north_west_[expr {$i + 1}]"}]
+    if {$i + 1 < [llength $pairs]} {
+        set north [expr {([[$upper getBBox] yMax] + [[lindex $pairs [expr {$i + 1}] 0] getBBox] yMin]) / 2}]
+    } else {
+        set north Inf
+    }
+    dict set pair_regions $name [list $north $lower]
+}
 
 # gaps of row N, west to east
 set row_n_boxes [lsort -integer -index 0 [lmap inst $row_n {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
@@ -80,17 +115,31 @@ for {set i 1} {$i < [llength $row_n_boxes]} {incr i} {
     lappend gaps [list [lindex $row_n_boxes [expr {$i - 1}] 1] [lindex $row_n_boxes $i 0]]
 }
 
-# Sink regions. The south channel lies south of row N's top and east of its west end, the north-west gap between
-# the pair east of its west edge, and the west region holds the rest, west of both.
+# Sink regions. The south channel lies south of row N's top and east of its west end, the gap of each stacked pair
+# above row N east of the stack's west edge, and the west region holds the rest, west of both.
 proc region_of {point} {
     lassign $point x y
     if {$x >= $::row_n_west && $y < $::row_n_north} {
         return [expr {$x < $::channel_split ? "channel_west" : "channel_east"}]
     }
     if {$x >= $::pair_west && $y >= $::row_n_north} {
-        return north_west
+        dict for {name entry} $::pair_regions {
+            if {$y < [lindex $entry 0]} {
+                return $name
+            }
+        }
     }
     return west
+}
+
+# The regions that the SRAMs enclose: the south channel and each pair's gap. A wire between two of them passes a
+# gap of row N, the passage above row N or the strip by the notch, or goes round the SRAMs.
+proc side_of {point} {
+    set region [region_of $point]
+    if {[string match channel_* $region]} {
+        return south
+    }
+    return [expr {[dict exists $::pair_regions $region] ? $region : ""}]
 }
 
 # a point outside every SRAM, with a margin of two rows: a clock gate whose registers lie on both sides of a
@@ -334,26 +383,26 @@ dict for {inst entry} $taps {
         error "SRAM [$inst getName] lies in region $region, which has no registers of $port"
     }
     set driver [dict get $drivers $key]
-    set net [distribution_net clknet_tap_[name_part [lindex [split [$inst getName] .] 0]]]
+    regsub {\.u_slot\..*$} [$inst getName] {} slot
+    set slot [name_part [lindex [split $slot .] end]]
+    set net [distribution_net clknet_tap_$slot]
     $iterm disconnect
     dict set tap_pins $iterm $net
-    set tap [distribution_cell $tap_master clkbuf_tap_[name_part [lindex [split [$inst getName] .] 0]] \
+    set tap [distribution_cell $tap_master clkbuf_tap_$slot \
         [center $driver] [[$driver findITerm A] getNet] $net]
     puts "clock: [$inst getName] tapped at [microns [center $driver]], [microns [pin_point $iterm]] away at its pin"
 }
 
-# A clock gate whose registers lie on both sides of the SRAM stack, north of it in the north-west gap and south
-# of it in the channel, reaches those across the stack by a leg of its own: a buffer at the channel's mouth of
-# the split's gap of row N and one at the gap's corner by the strip beside the notch, joined by a net of the
-# trunk's kind, which takes the gap and the strip straight. The tree builder plans a tree net across as a
-# straight wire, and the router takes it round the pair.
-set pair_lower [lindex [lsort -integer -index 1 [lmap inst $pair {list $inst [[$inst getBBox] yMin]}]] 0 0]
+# A clock gate whose registers lie in two of the regions that the SRAMs enclose, such as a pair's gap and the
+# channel, reaches those on the far side by a leg of its own: a buffer at the near side's corner and one at the far
+# side's, joined by a net of the trunk's kind. The channel's corner is its mouth below the split's gap of row N, and
+# a pair's corner lies in its gap by the strip beside the notch, so a leg takes the gaps, the passage and the strip
+# straight. The tree builder plans a tree net across as a straight wire, and the router takes it round the SRAMs.
 set channel_mouth [list $channel_split [expr {$row_n_south - 2 * $cell_height}]]
-set strip_corner [list [expr {round(($notch_x - $margin_x) * $dbu) - [$trunk_master getWidth]}] \
-    [expr {[[$pair_lower getBBox] yMax] + 2 * $cell_height}]]
-proc side_of {point} {
-    set region [region_of $point]
-    return [expr {$region eq "north_west" ? "north" : [string match channel_* $region] ? "south" : ""}]
+set corners [dict create south $channel_mouth]
+dict for {name entry} $pair_regions {
+    dict set corners $name [list [expr {round(($notch_x - $margin_x) * $dbu) - [$trunk_master getWidth]}] \
+        [expr {[[[lindex $entry 1] getBBox] yMax] + 2 * $cell_height}]]
 }
 set crossings 0
 foreach port $clock_ports {
@@ -364,30 +413,27 @@ foreach port $clock_ports {
         foreach iterm [$gated getITerms] {
             set other [side_of [pin_point $iterm]]
             if {[$iterm isInputSignal] && $side ne "" && $other ne "" && $other ne $side} {
-                lappend far $iterm
+                dict lappend far $other $iterm
             }
         }
-        if {[llength $far] == 0} {
-            continue
+        dict for {other iterms} $far {
+            set leg [distribution_net clknet_cross_$crossings]
+            set far_net [odb::dbNet_create $block clknet_far_$crossings]
+            $far_net setSigType CLOCK
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            distribution_cell $trunk_master clkbuf_cross_$crossings [dict get $corners $side] $gated $leg
+            distribution_cell $trunk_master clkbuf_far_$crossings [dict get $corners $other] $leg $far_net
+            puts "clock: [$gate getName] in the $side region reaches [llength $iterms] registers in the $other region"
+            incr crossings
         }
-        lassign [expr {$side eq "south" ? [list $channel_mouth $strip_corner] : [list $strip_corner $channel_mouth]}] \
-            near_point far_point
-        set leg [distribution_net clknet_cross_$crossings]
-        set far_net [odb::dbNet_create $block clknet_far_$crossings]
-        $far_net setSigType CLOCK
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $far_net
-        }
-        distribution_cell $trunk_master clkbuf_cross_$crossings $near_point $gated $leg
-        distribution_cell $trunk_master clkbuf_far_$crossings $far_point $leg $far_net
-        puts "clock: [$gate getName] on the $side side reaches [llength $far] registers across the SRAM stack"
-        incr crossings
     }
 }
 
 # The trunk. A region in the south channel is reached through the row N gap of the split, and a region west of
-# the pair through the west end of the north-west gap; the others are reached straight. Each way from the pin
+# the stack along the gap that the pins face, to its west end; the others are reached straight. Each way from the pin
 # buffer has a split beside it and a turn at its corner, so the same three buffers stand ahead of every region
 # driver.
 dict for {key driver} $drivers {

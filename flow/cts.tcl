@@ -16,9 +16,9 @@ dict for {iterm net} $tap_pins {
     $iterm connect $net
 }
 
-# A tree net that still joins pins north of row N to pins in the south channel must pass a gap of row N and the
-# strip by the notch at up to twice its span, which the tree builder took for a straight wire. Such a net takes
-# the trunk's rule and layers, and the largest buffer drives it.
+# A tree net that still joins pins in two of the regions that the SRAMs enclose, such as a pair's gap and the south
+# channel, must pass a gap of row N, the passage or the strip by the notch at up to twice its span, which the tree
+# builder took for a straight wire. Such a net takes the trunk's rule and layers, and the largest buffer drives it.
 set crossing_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net in $distribution_nets || [llength [$net getITerms]] < 2} {
@@ -26,10 +26,12 @@ foreach net [$block getNets] {
     }
     set sides {}
     foreach iterm [$net getITerms] {
-        set region [region_of [pin_point $iterm]]
-        dict set sides [expr {$region eq "north_west" ? "north" : [string match channel_* $region] ? "south" : "west"}] 1
+        set side [side_of [pin_point $iterm]]
+        if {$side ne ""} {
+            dict set sides $side 1
+        }
     }
-    if {[dict exists $sides north] && [dict exists $sides south]} {
+    if {[dict size $sides] > 1} {
         set driver [[$net getFirstOutput] getInst]
         if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
             $driver swapMaster $trunk_master
