@@ -3,9 +3,10 @@ TRUNK_SCRIPT := checks/trunk_rule.tcl
 TRUNK_RULE := clock_trunk
 TRUNK_PIN_ZONE := 4.0
 
-# $(1) revision, $(2) database, $(3) report; the log sits beside the report
-trunk_check = TRUNK_REVISION=$(strip $(1)) TRUNK_DB=$(strip $(2)) TRUNK_RULE=$(TRUNK_RULE) \
-    TRUNK_PIN_ZONE=$(TRUNK_PIN_ZONE) TRUNK_REPORT=$(strip $(3)) $(PNR_RUN) $(TRUNK_SCRIPT) \
+# $(1) revision, $(2) database, $(3) report, and for a negative run $(4) another top; the log sits beside the
+# report
+trunk_check = TRUNK_TOP=$(or $(strip $(4)),$(TOP)) TRUNK_REVISION=$(strip $(1)) TRUNK_DB=$(strip $(2)) \
+    TRUNK_RULE=$(TRUNK_RULE) TRUNK_PIN_ZONE=$(TRUNK_PIN_ZONE) TRUNK_REPORT=$(strip $(3)) $(PNR_RUN) $(TRUNK_SCRIPT) \
     > $(basename $(strip $(3))).log 2>&1
 
 $(TRUNK_DIR)/%.rpt: $(BUILD)/layout/%/8_final.odb $(TRUNK_SCRIPT)
@@ -24,7 +25,8 @@ check-trunk-rule: $(TRUNK_REPORTS)
 
 # Scratch copies of the base revision: the longest trunk wire narrowed to the layer's own width, a wire of a new
 # net 0.1 um inside the rule's spacing beside it, and the rule taken off every net. The check must fail on each,
-# with the line that the copy's script expects, and on a database that does not exist.
+# with the line that the copy's script expects, on a database that does not exist and on the intact layout taken
+# for another top.
 TRUNK_NEGATIVE := $(TRUNK_DIR)/negative
 
 check-trunk-rule-negative: $(BUILD)/layout/base/8_final.odb $(TRUNK_SCRIPT) checks/trunk_rule_negative.tcl
@@ -46,5 +48,9 @@ check-trunk-rule-negative: $(BUILD)/layout/base/8_final.odb $(TRUNK_SCRIPT) chec
 	    echo "FAIL: the trunk check passed without a database"; exit 1; \
 	fi
 	grep -qxF 'FAIL: no database $(TRUNK_NEGATIVE)/missing.odb' $(TRUNK_NEGATIVE)/missing.log
+	@if $(call trunk_check,negative-design,$<,$(TRUNK_NEGATIVE)/design.rpt,other_$(TOP)); then \
+	    echo "FAIL: the trunk check passed for another top"; exit 1; \
+	fi
+	grep -qxF "FAIL: the database holds $(TOP), not the design's top other_$(TOP)" $(TRUNK_NEGATIVE)/design.log
 	@echo "TRUNK RULE NEGATIVE PASS: the check failed on a narrowed trunk wire, a wire too close to it, a trunk" \
-	    "without its rule and a missing database"
+	    "without its rule, a missing database and another top"

@@ -14,6 +14,9 @@ if {![file isfile $::env(TRUNK_DB)]} {
 }
 read_db $::env(TRUNK_DB)
 set block [ord::get_db_block]
+if {[$block getName] ne $::env(TRUNK_TOP)} {
+    fail "the database holds [$block getName], not the design's top $::env(TRUNK_TOP)"
+}
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -483,7 +486,7 @@ section "shortfalls within [microns $zone] um of the net's pins" \
 set required [list "rule by layer" "trunk nets" "beyond [microns $zone] um of the net's pins" \
     "within [microns $zone] um of the net's pins" "shortfalls within [microns $zone] um of the net's pins"]
 set report [open $::env(TRUNK_REPORT) w]
-puts $report "Trunk rule $rule_name of revision $::env(TRUNK_REVISION) ($::env(TRUNK_DB))"
+puts $report "Trunk rule $rule_name of $::env(TRUNK_TOP), revision $::env(TRUNK_REVISION) ($::env(TRUNK_DB))"
 puts $report "Widths are the lesser side of each shape that no wider shape or pin of its net covers. Spacings\
     are the least distance, corners included, to a shape of another net or an obstruction on the same layer,\
     searched to three times the rule's spacing."
@@ -526,7 +529,7 @@ dict for {key count} $counts {
         incr pin_close $count
     }
 }
-puts "trunk: $::env(TRUNK_REVISION), [dict size $trunk_nets] nets of $rule_name, [llength $shapes] shapes;\
+puts "trunk: $::env(TRUNK_TOP) $::env(TRUNK_REVISION), [dict size $trunk_nets] nets of $rule_name, [llength $shapes] shapes;\
     beyond [microns $zone] um of their pins least wire width [least_over away width] um and least spacing\
     [least_over away spacing] um; within it $pin_narrow shapes under the width and $pin_close under the\
     spacing, least [least_over pins width] and [least_over pins spacing] um; [llength $faults] faults"
