@@ -23,6 +23,10 @@ foreach name [dict get $liberty_names $corner] {
     read_liberty $platform/lib/$name.lib
 }
 read_db $::env(CLOCK_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne $::env(CLOCK_TOP)} {
+    fail "the database holds [$block getName], not the design's top $::env(CLOCK_TOP)"
+}
 
 # functional mode with the built tree; arrivals are compared without the constraints' derates
 set ::clock_tree_built 1
@@ -33,7 +37,13 @@ read_spef $::env(CLOCK_SPEF)
 
 set clocks {clk cmd_clk}
 set register_arrivals {}
-set sram_count 8
+
+# two SRAMs for each slot of the design, one of each projection
+set sram_count $::env(CLOCK_SRAMS)
+if {![string is integer -strict $sram_count] || $sram_count <= 0} {
+    fail "no SRAM count for the design, only '$sram_count'"
+    set sram_count 0
+}
 set sections {}
 proc section {name lines} {
     dict set ::sections $name $lines
@@ -84,8 +94,8 @@ if {[llength $others] > 0} {
     fail "[llength $others] pins on the clock trees are neither register clocks nor tree cells, first [lindex $others 0]"
 }
 
-# insertion delay at the register clock pins, macros apart, and the bound on the spread of clk
-set spread_bounds {slow {clk 0.20}}
+# insertion delay at the register clock pins, macros apart, and the bounds on the spread of each clock
+set spread_bounds {slow {clk 0.20 cmd_clk 0.10}}
 set lines [list [format "%-8s  %9s  %7s  %7s  %7s  %9s" clock registers "min ns" "mean ns" "max ns" "spread ns"]]
 foreach clock $clocks {
     set values {}
@@ -126,7 +136,6 @@ if {[llength $lines] == 1 + [llength $clocks]} {
 
 # the latest leaf cells of each tree, with the gate above them and the net on their way from the port whose route
 # runs furthest over its span, which marks a detour round the SRAMs
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_pin_names {}
 foreach pin $tree_pins {
@@ -366,6 +375,11 @@ foreach {kind pins} [list all $tree_pins sinks $sink_pins] {
     }
 }
 set worst_slew [lindex [dict get $worst all] 0]
+set slew_bounds {slow 0.30}
+if {[dict exists $slew_bounds $corner] && $worst_slew > [dict get $slew_bounds $corner]} {
+    fail [format "clock slew %.3f ns at %s at the %s corner, over its bound of %.2f ns" $worst_slew \
+        [lindex [dict get $worst all] 1] $corner [dict get $slew_bounds $corner]]
+}
 if {[lindex [dict get $worst all] 1] ne "" && [lindex [dict get $worst sinks] 1] ne ""} {
     section "worst clock slew" [list \
         [format "%-26s  %.3f ns at %s" "any pin of the trees" {*}[dict get $worst all]] \
@@ -493,8 +507,8 @@ if {[llength [get_cells -quiet clkbuf_region_*]] == 0} {
 }
 
 # Clock nets routed round the SRAM stack. A net's span is the rectilinear spanning tree of its pins; its route
-# may pass a gap of row N, the strip by the notch or the west end of row N on its way, and a longer route, by
-# more than the bound, has gone round the stack.
+# may pass a gap of row N, the passage above it, the strip by the notch or the west end of row N on its way, and a
+# longer route, by more than the bound, has gone round the stack.
 set detour_bound 250.0
 proc spanning_tree {points} {
     set count [llength $points]
@@ -586,7 +600,7 @@ set required {
     "clock nets furthest over their span"
 }
 set report [open $::env(CLOCK_REPORT) w]
-puts $report "Clock tree of revision $::env(CLOCK_REVISION) ($::env(CLOCK_DB)), corner $corner"
+puts $report "Clock tree of $::env(CLOCK_TOP), revision $::env(CLOCK_REVISION) ($::env(CLOCK_DB)), corner $corner"
 puts $report "Parasitics $::env(CLOCK_SPEF), mode func, rising-edge arrivals without derates"
 foreach name $required {
     puts $report ""
@@ -613,9 +627,9 @@ if {[info exists insertion] && [dict exists $insertion cmd_clk]} {
 if {$least_margin eq ""} {
     set least_margin 0.0
 }
-puts [format "clock: %s %s, clk %.3f to %.3f ns (spread %.3f, mean %.3f), cmd_clk spread %.3f ns, %d of %d SRAM clocks at least %.2f ns before their earliest read register (least margin %.3f ns), worst tree slew %.3f ns, %d clock nets round the SRAM stack, %d faults" \
-    $::env(CLOCK_REVISION) $corner [lindex $clk 0] [lindex $clk 2] [expr {[lindex $clk 2] - [lindex $clk 0]}] \
-    [lindex $clk 1] [expr {[lindex $cmd_clk 2] - [lindex $cmd_clk 0]}] [expr {$sram_rows - $sram_later}] \
+puts [format "clock: %s %s %s, clk %.3f to %.3f ns (spread %.3f, mean %.3f), cmd_clk spread %.3f ns, %d of %d SRAM clocks at least %.2f ns before their earliest read register (least margin %.3f ns), worst tree slew %.3f ns, %d clock nets round the SRAM stack, %d faults" \
+    $::env(CLOCK_TOP) $::env(CLOCK_REVISION) $corner [lindex $clk 0] [lindex $clk 2] \
+    [expr {[lindex $clk 2] - [lindex $clk 0]}] [lindex $clk 1] [expr {[lindex $cmd_clk 2] - [lindex $cmd_clk 0]}] [expr {$sram_rows - $sram_later}] \
     $sram_count $sram_margin $least_margin $worst_slew $detoured_count [llength $faults]]
 if {[llength $faults] > 0} {
     exit 1

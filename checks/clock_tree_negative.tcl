@@ -21,8 +21,30 @@ set pin [get_pins [string map {[ \\[ ] \\]} [$macro getName]]/A_CLK]
 
 # open: the SRAM clock pin is taken off its net; late: a chain of delay cells is put ahead of it; close: the pin
 # moves to the clock net whose driver's arrival lies nearest 0.05 ns before the earliest read register, so the
-# SRAM clock comes early, but by less than the 0.10 ns bound; spread: the first register of clk by name is put
-# behind two delay cells, far behind every other register
+# SRAM clock comes early, but by less than the 0.10 ns bound; spread and command: the first register of clk or of
+# cmd_clk by name is put behind two delay cells, far behind every other register; slew: the trunk split buffer
+# with the longest leg becomes the smallest buffer
+proc delay_first_register {clock} {
+    read_sdc $::env(NEGATIVE_SDC)
+    set registers [lsort [lmap register [all_registers -clock $clock -clock_pins] {
+        expr {[get_property [get_property $register instance] is_memory] ? [continue] : [get_full_name $register]}
+    }]]
+    if {[llength $registers] == 0} {
+        error "no register on $clock"
+    }
+    set register [get_pins [lindex $registers 0]]
+    set inst [$::block findInst [get_full_name [get_property $register instance]]]
+    set location [lmap value [$inst getOrigin] {expr {$value / double([$::block getDbUnitsPerMicron])}}]
+    for {set i 0} {$i < 2} {incr i} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $register -location $location \
+            -buffer_name negative_delay -net_name negative_clock
+    }
+    set handle [open $::env(NEGATIVE_OUTPUT).register w]
+    puts $handle [get_full_name $register]
+    close $handle
+    puts "negative: [get_full_name $register] behind two delay cells"
+}
+
 switch $::env(NEGATIVE_FAULT) {
     open {
         $clock_pin disconnect
@@ -81,30 +103,37 @@ switch $::env(NEGATIVE_FAULT) {
             [$macro getName] [$net getName] $value $earliest]
     }
     spread {
-        read_sdc $::env(NEGATIVE_SDC)
-        set registers [lsort [lmap register [all_registers -clock clk -clock_pins] {
-            expr {[get_property [get_property $register instance] is_memory] ? [continue] : [get_full_name $register]}
-        }]]
-        if {[llength $registers] == 0} {
-            error "no register on clk"
+        delay_first_register clk
+    }
+    command {
+        delay_first_register cmd_clk
+    }
+    slew {
+        set longest ""
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_split_* [$inst getName]]} {
+                continue
+            }
+            set wire [[[$inst findITerm X] getNet] getWire]
+            set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+            if {$longest eq "" || $length > [lindex $longest 0]} {
+                set longest [list $length $inst]
+            }
         }
-        set register [get_pins [lindex $registers 0]]
-        set inst [$block findInst [get_full_name [get_property $register instance]]]
-        set location [lmap value [$inst getOrigin] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-        for {set i 0} {$i < 2} {incr i} {
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $register -location $location \
-                -buffer_name negative_delay -net_name negative_clock
+        if {$longest eq ""} {
+            error "no trunk split buffer (clkbuf_split_*)"
         }
-        set handle [open $::env(NEGATIVE_OUTPUT).register w]
-        puts $handle [get_full_name $register]
-        close $handle
-        puts "negative: [get_full_name $register] behind two delay cells"
+        set inst [lindex $longest 1]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+        puts [format "negative: %s, driving %.0f um of trunk, made a sg13g2_buf_1" [$inst getName] \
+            [expr {[lindex $longest 0] / double([$block getDbUnitsPerMicron])}]]
     }
     default {
         error "unknown fault $::env(NEGATIVE_FAULT)"
     }
 }
-if {$::env(NEGATIVE_FAULT) ne "spread"} {
+if {$::env(NEGATIVE_FAULT) in {open late close}} {
     set handle [open $::env(NEGATIVE_OUTPUT).sram w]
     puts $handle [get_full_name [get_property $pin instance]]
     close $handle
