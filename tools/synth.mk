@@ -13,7 +13,7 @@ synth: $(SYNTH_NETLIST)
 # synthesis into a folder, at the RTL's own NUM_SLOTS (default) or at another
 define run_synthesis
 	rm -rf $(1)/stages $(1)/$(TOP).v
-	$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(SYNTH_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(TOP) $(2) $(SYNTH_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	    || { tail -30 $(1)/synth.log; exit 1; }
 	! grep -E '^(ERROR|Warning: \[SDC-)' $(1)/synth.log
 	awk -f tools/synth_summary.awk $(1)/synth.log > $(1)/summary.txt
@@ -42,7 +42,7 @@ define run_equivalence
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	cp $(word 1,$(SLOW_LIBS)) $(1)/in/stdcell.lib
 	cp $(word 2,$(SLOW_LIBS)) $(1)/in/sram.lib
-	cp tools/eq/job.yaml $(1)/job.yaml
+	sed "s/^\(verilog_design[12]_top:\) .*/\1 '$(TOP)'/" tools/eq/job.yaml > $(1)/job.yaml
 	cd -P $(1) && $(EQ_TOOL) --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
 	tail -1 $(1)/check.log
 endef

@@ -1,5 +1,5 @@
-lassign $argv out_dir slots sdc
-set rtl_files [lrange $argv 3 end]
+lassign $argv out_dir top slots sdc
+set rtl_files [lrange $argv 4 end]
 
 # the layout flow's copy of the kit's views, which the layout, the sign-off and the hand-off read too
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,9 +23,9 @@ set_register_policy keep
 set_keep_registers
 
 if {$slots eq "default"} {
-    read_rtl -top hoopoe_cm {*}$rtl_files
+    read_rtl -top $top {*}$rtl_files
 } else {
-    read_rtl -top hoopoe_cm -parameter NUM_SLOTS=$slots {*}$rtl_files
+    read_rtl -top $top -parameter NUM_SLOTS=$slots {*}$rtl_files
 }
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -39,4 +39,4 @@ puts "== worst endpoints"
 report_checks -path_count 20 -digits 3
 puts "== sram reads"
 report_checks -from [get_cells *u_macro*] -path_count 8 -digits 3
-write_netlist $out_dir/hoopoe_cm.v
+write_netlist $out_dir/$top.v
