@@ -2,11 +2,11 @@
 # corner, its obstructions cut to the L with an OVERLAP outline, TopMetal2 is left to the chip, and a strip of
 # Metal3 between the notch pins and the notch edge is left free for their wires
 source $build_dir/settings.tcl
-set lef_file $views_dir/hoopoe_cm.lef
+set lef_file $views_dir/$top_module.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 set text [read [open $lef_file]]
 set start [string first "\n  OBS\n" $text]
-set end [string first "\nEND hoopoe_cm" $text]
+set end [string first "\nEND $top_module" $text]
 if {$start < 0 || $end < 0} {
     error "the abstract has no obstructions to cut"
 }
@@ -20,9 +20,9 @@ foreach line [split $text "\n"] {
         set line [format "%s%.3f %.3f %.3f %.3f%s" $head $x0 [expr {$y0 - $die_south}] $x1 [expr {$y1 - $die_south}] $tail]
     } elseif {[regexp {^(\s*)SIZE } $line -> indent]} {
         set line [format "%sSIZE %.3f BY %.3f ;" $indent $die_width $height]
-    } elseif {[regexp {^(\s*)FOREIGN hoopoe_cm } $line -> indent]} {
-        set line [format "%sFOREIGN hoopoe_cm 0 %.3f ;" $indent [expr {-$die_south}]]
-    } elseif {[string match "END hoopoe_cm" $line]} {
+    } elseif {[regexp "^(\\s*)FOREIGN $top_module " $line -> indent]} {
+        set line [format "%sFOREIGN %s 0 %.3f ;" $indent $top_module [expr {-$die_south}]]
+    } elseif {$line eq "END $top_module"} {
         lappend lines "  OBS" "    LAYER OVERLAP ;"
         lappend lines [format "     POLYGON 0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f ;" \
             $die_width $die_width $leg $notch_x $leg $notch_x $height $height]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_views
 read_verilog $netlist
-link_design hoopoe_cm
+link_design $top_module
 read_constraints
 
 set block [ord::get_db_block]

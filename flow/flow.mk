@@ -1,5 +1,8 @@
 # layout flow: one folder per revision, build/layout/base and build/layout/reduced
 LAYOUT_THREADS ?= 4
+
+# top module that the stage scripts link and name their views after
+export LAYOUT_TOP := $(or $(TOP),hoopoe_cm)
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_SHIFT_SDC := constraints/shift.sdc
 LAYOUT_COMMON := flow/setup.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl

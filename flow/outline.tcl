@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_views
 read_verilog $netlist
-link_design hoopoe_cm
+link_design $top_module
 
 # the base outline in the lower half of its band of 43.5 to 43.7%, which leaves the reduced one room under 48% for
 # its re-buffering

@@ -1,4 +1,5 @@
-# revision, folders and constraints from make
+# design, revision, folders and constraints from make
+set top_module $::env(LAYOUT_TOP)
 set revision $::env(LAYOUT_REVISION)
 set build_dir $::env(LAYOUT_BUILD)
 set netlist $::env(LAYOUT_NETLIST)

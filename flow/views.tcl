@@ -58,7 +58,8 @@ if {[info exists ::env(LAYOUT_VIEW_PATH_PORT)]} {
     write_port_path $::env(LAYOUT_VIEW_PATH_PORT) $views_dir/path_${mode}_$corner.txt
 }
 
-write_timing_model -library_name hoopoe_cm_${mode}_$corner -cell_name hoopoe_cm $views_dir/hoopoe_cm_${mode}_$corner.lib
+write_timing_model -library_name ${top_module}_${mode}_$corner -cell_name $top_module \
+    $views_dir/${top_module}_${mode}_$corner.lib
 if {$mode eq "func" && $corner eq "typ"} {
     source $flow_dir/abstract.tcl
 }
