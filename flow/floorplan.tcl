@@ -9,21 +9,29 @@ set block [ord::get_db_block]
 set site_width 0.48
 set row_height 3.78
 
-# outline derived by flow/outline.tcl from the synthesized netlist (make layout-outline): W x W/1.6 less the
-# north-east quarter, whole sites and rows, the notch corner on the grid
-set die_width 3026.88
-set die_height 1897.56
+# outline of each design, derived by flow/outline.tcl from its synthesized netlist (make layout-outline): W x W/1.6
+# less the north-east quarter, whole sites and rows, the notch corner on the grid
+lassign [dict get {hoopoe_cm {3026.88 1897.56} hoopoe_cm5 {3316.80 2079.00}} $top_module] die_width die_height
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - $notch_x * $notch_y}]
 
-# reduced outline: the south edge moves north by whole steps of eight rows, the fewest that take 8% of the core
-set south_step [expr {8 * $row_height}]
-set south_steps [expr {int(ceil(0.08 * $core_area / ($south_step * ($die_width - 2 * $margin_x))))}]
+# reduced outline of hoopoe_cm: the south edge moves north by whole steps of eight rows, the fewest that take 8% of
+# the core. The derivative has none, so its west pins may use the whole edge.
+if {$top_module eq "hoopoe_cm"} {
+    set south_step [expr {8 * $row_height}]
+    set south_steps [expr {int(ceil(0.08 * $core_area / ($south_step * ($die_width - 2 * $margin_x))))}]
+} else {
+    set south_step 0.0
+    set south_steps 0
+}
 set reduced_south [expr {$south_steps * $south_step}]
 if {$revision eq "reduced"} {
+    if {$south_steps == 0} {
+        error "$top_module has no reduced outline"
+    }
     set die_south $reduced_south
 } else {
     set die_south 0.0

@@ -3,9 +3,9 @@ read_views
 read_verilog $netlist
 link_design $top_module
 
-# the base outline in the lower half of its band of 43.5 to 43.7%, which leaves the reduced one room under 48% for
-# its re-buffering
-set utilization 0.4355
+# hoopoe_cm's base outline in the lower half of its band of 43.5 to 43.7%, which leaves the reduced one room under
+# 48% for its re-buffering; the derivative, which has no reduced outline, in the middle of 43.5 to 44.0%
+set utilization [dict get {hoopoe_cm 0.4355 hoopoe_cm5 0.4375} $top_module]
 set site_width 0.48
 set row_height 3.78
 lassign [planned_areas [ord::get_db_block]] cell_area scan_area macro_area final_cell_area
@@ -31,3 +31,5 @@ puts [format "outline: cells %.0f um2, scan %.0f um2, planned cells %.0f um2, ma
 puts [format "outline: W %.2f um (exact %.2f), H %.2f um (H/W %.4f), L core %.0f um2, planned utilization %.2f%%" \
     $die_width $width $die_height [expr {$die_height / $die_width}] $core_area \
     [expr {100.0 * ($final_cell_area + $macro_area) / $core_area}]]
+puts [format "outline: die %.0f um2, die over cells and macros %.4f" [expr {$die_width * $die_height}] \
+    [expr {$die_width * $die_height / ($final_cell_area + $macro_area)}]]

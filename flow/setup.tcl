@@ -243,8 +243,10 @@ proc check_design {report} {
 
 # areas of the netlist's cells, of their scan twins over them, and of the macros; the final cell area adds the
 # growth from the scanned netlist to the routed layout (tree, placement buffers, timing and hold repair, the
-# delay cells at the SRAM inputs included), as measured on the routed layouts
-set layout_growth 0.120
+# delay cells at the SRAM inputs included), as measured on the routed layouts. hoopoe_cm keeps release 1.1's 12%.
+# The derivative takes release 1.4's base revision, 632,030 um2 routed from 555,054 um2 of scanned netlist, with
+# the spare cells, which came after release 1.1.
+set layout_growth [dict get {hoopoe_cm 0.120 hoopoe_cm5 0.139} $top_module]
 
 proc planned_areas {block} {
     set dbu [$block getDbUnitsPerMicron]
