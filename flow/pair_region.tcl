@@ -1,10 +1,10 @@
-# The slots of the north-west pair are held in the gap between the pair during global placement. Placed by wire
-# length alone, their coincidence logic straddles row N: a window register in the channel feeds an AND gate at the
-# SRAM pins, whose result returns to the channel, through the 9.6 um gaps of row N and the strip by the notch.
-# Those nets detour by up to 2 mm at global routing. The crossbars stay free, since held beside the pair they draw
-# the 192 confirm bits of each projection through the same passages.
+# The slots of each stacked pair of the north-west leg are held in the gap of their pair during global placement.
+# Placed by wire length alone, their coincidence logic straddles row N: a window register in the channel feeds an
+# AND gate at the SRAM pins, whose result returns to the channel, through the 9.6 um gaps of row N and the strip by
+# the notch. Those nets detour by up to 2 mm at global routing. The crossbars stay free, since held beside the pair
+# they draw the 192 confirm bits of each projection through the same passages.
 
-# the pair: the two SRAMs above the notch's south edge
+# the stacked pairs: the SRAMs above the notch's south edge, taken two by two from the south, MX below R0
 set dbu [$block getDbUnitsPerMicron]
 set pair_srams {}
 foreach inst [$block getInsts] {
@@ -16,17 +16,16 @@ foreach inst [$block getInsts] {
         lappend pair_srams $inst
     }
 }
-if {[llength $pair_srams] != 2} {
-    error "found [llength $pair_srams] SRAMs above the notch, not the pair"
+if {[llength $pair_srams] == 0 || [llength $pair_srams] % 2} {
+    error "found [llength $pair_srams] SRAMs above the notch, not whole pairs"
 }
-
-# slot units of the pair, such as eta_slot[3].u_slot, from the SRAM names
-set pair_units {}
-foreach inst $pair_srams {
-    if {![regexp {^((eta|phi)_slot\[[0-9]+\]\.u_slot)\.} [string map {\\ ""} [$inst getName]] -> unit]} {
-        error "no slot found in the SRAM name [$inst getName]"
+set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair_srams]
+set pairs {}
+foreach {lower upper} $stack {
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+        error "SRAMs [$lower getName] and [$upper getName] are no pair facing its gap"
     }
-    lappend pair_units $unit
+    lappend pairs [list $lower $upper]
 }
 
 proc in_pair_unit {inst} {
@@ -62,7 +61,7 @@ proc pair_fanout {inst} {
             }
             set next [$other getInst]
             if {[[$next getMaster] isBlock]} {
-                set member [expr {$next in $::pair_srams}]
+                set member [expr {$next in $::pair_members}]
             } elseif {[regexp {^_[0-9]+_$} [$next getName]]} {
                 set member [pair_fanout $next]
             } else {
@@ -78,44 +77,63 @@ proc pair_fanout {inst} {
     return $reached
 }
 
-set pair_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    if {[in_pair_unit $inst] || ([regexp {^_[0-9]+_$} [$inst getName]] && [pair_fanout $inst])} {
-        lappend pair_cells $inst
-    }
-}
-
-# the gap between the pair, a row clear of each SRAM
-lassign $pair_srams lower upper
-if {[[$lower getBBox] yMin] > [[$upper getBBox] yMin]} {
-    lassign $pair_srams upper lower
-}
+# one region for each pair: its gap, a row clear of each SRAM
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
-set gap [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $row_step}] \
-    [[$lower getBBox] xMax] [expr {[[$upper getBBox] yMin] - $row_step}]]
+set pair_regions {}
+set pair_groups {}
+foreach pair_members $pairs {
+    lassign $pair_members lower upper
 
-set pair_region [odb::dbRegion_create $block pair_slots]
-$pair_region setRegionType INCLUSIVE
-odb::dbBox_create $pair_region {*}$gap
-set pair_group [odb::dbGroup_create $pair_region pair_slots]
-set area 0.0
-foreach inst $pair_cells {
-    $pair_group addInst $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    # slot units of the pair, such as eta_slot[3].u_slot, from the SRAM names
+    set pair_units {}
+    foreach inst $pair_members {
+        if {![regexp {^(.*(eta|phi)_slot\[[0-9]+\]\.u_slot)\.} [string map {\\ ""} [$inst getName]] -> unit]} {
+            error "no slot found in the SRAM name [$inst getName]"
+        }
+        lappend pair_units $unit
+    }
+
+    array unset pair_reach
+    set pair_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[in_pair_unit $inst] || ([regexp {^_[0-9]+_$} [$inst getName]] && [pair_fanout $inst])} {
+            lappend pair_cells $inst
+        }
+    }
+
+    set gap [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $row_step}] \
+        [[$lower getBBox] xMax] [expr {[[$upper getBBox] yMin] - $row_step}]]
+    set name [expr {[llength $pair_regions] ? "pair_slots_[llength $pair_regions]" : "pair_slots"}]
+    set pair_region [odb::dbRegion_create $block $name]
+    $pair_region setRegionType INCLUSIVE
+    odb::dbBox_create $pair_region {*}$gap
+    set pair_group [odb::dbGroup_create $pair_region $name]
+    set area 0.0
+    foreach inst $pair_cells {
+        $pair_group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    lappend pair_regions $pair_region
+    lappend pair_groups $pair_group
+    puts [format "region: %s, %d cells, %.0f um2, in (%s) um" [join $pair_units " and "] [llength $pair_cells] \
+        $area [lmap value $gap {format %.2f [expr {$value / double($dbu)}]}]]
 }
-puts [format "region: %s, %d cells, %.0f um2, in (%s) um" [join $pair_units " and "] [llength $pair_cells] $area \
-    [lmap value $gap {format %.2f [expr {$value / double($dbu)}]}]]
 
-# The group is a fence while it stands, which would keep repair buffers out of the gap, so it is removed once
+# the lowest pair, which the corridor at the west end of row N reaches
+lassign [lindex $pairs 0] lower upper
+
+# The groups are fences while they stand, which would keep repair buffers out of the gaps, so they are removed once
 # global placement is done.
 proc remove_pair_region {} {
-    foreach inst [$::pair_group getInsts] {
-        $::pair_group removeInst $inst
+    foreach pair_group $::pair_groups pair_region $::pair_regions {
+        foreach inst [$pair_group getInsts] {
+            $pair_group removeInst $inst
+        }
+        odb::dbGroup_destroy $pair_group
+        odb::dbRegion_destroy $pair_region
     }
-    odb::dbGroup_destroy $::pair_group
-    odb::dbRegion_destroy $::pair_region
 }

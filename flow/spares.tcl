@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 
 # output formatter and configuration path; the configuration path holds most of the cmd_clk registers
 foreach {group prefix clocks} {output u_output. {} config u_config. {cmd_clk cmd_clk clk}} {
-    set cells [lsearch -all -inline -glob -index 0 $placed $prefix*]
+    set cells [lsearch -all -inline -glob -index 0 $placed *$prefix*]
     if {[llength $cells] == 0} {
         error "no cells of $prefix found for the spare group $group"
     }
