@@ -44,11 +44,13 @@ proc place_pin_row {edge layer from to widest ports} {
 set corner_keep 40.0
 set macro_keep 20.0
 
-# hit bus and marker along the west edge, between the reduced south edge and the north edge
+# hit bus and marker along the west edge, between the reduced south edge (the south edge, where the design has no
+# reduced outline) and the north edge
 set ports [concat [bus hit_data 0 107] hit_mark [bus hit_data 108 215]]
 place_pin_row west Metal3 [expr {$reduced_south + $corner_keep}] [expr {$die_height - $corner_keep}] 19 $ports
 
-# clocks, reset, command stream and trigger word on the notch's west edge, level with the north-west gap
+# clocks, reset, command stream and trigger word on the notch's west edge, level with the gap of the lowest stacked
+# pair, the nearest to the south channel
 set ports [concat [bus trig_data 0 31] trig_valid - rst_n - - clk - - cmd_clk - - cmd_rst_n cmd_valid \
     [bus cmd_data 0 15]]
 place_pin_row notch Metal3 [expr {$pair_lower_y + $sram_height + $macro_keep}] [expr {$pair_upper_y - $macro_keep}] \
@@ -59,7 +61,7 @@ set ports [concat rdo_valid [bus rdo_data 0 63]]
 set row_s_west [expr {$core_east - 3 * $sram_width - 2 * $macro_gap}]
 place_pin_row south Metal2 $corner_keep [expr {$row_s_west - $macro_keep}] 22 $ports
 
-# scan and test on the north edge, west of the north-west pair
+# scan and test on the north edge, west of the stacked pairs
 set ports [list test_mode scan_en]
 for {set i 0} {$i < 8} {incr i} {
     lappend ports "scan_in\[$i\]" "scan_out\[$i\]"
