@@ -56,7 +56,7 @@ report_stage 4_cts_tree
 
 # setup first, then hold at both corners; the SRAM inputs take a margin for their large hold requirement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+repair_hold {estimate_parasitics -placement} -hold_margin 0.1
 detailed_placement
 check_placement
 estimate_parasitics -placement

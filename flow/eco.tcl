@@ -46,6 +46,13 @@ set balance_lift_buffers 1
 source $flow_dir/clock_balance.tcl
 read_spef $build_dir/7_eco_routed.spef
 
+# the derivative's repairs read the slow corner with the sign-off's capacitance
+if {$slow_capacitance != 1.0} {
+    foreach scene {func_slow shift_slow} {
+        read_spef -corner $scene $build_dir/7_eco_balance.spef
+    }
+}
+
 repair_design_free
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.02

@@ -19,7 +19,7 @@ report_stage 5_global_route_first
 global_route -start_incremental
 repair_design_free
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+repair_hold {estimate_parasitics -global_routing} -hold_margin 0.05
 repair_design_free
 detailed_placement
 global_route -end_incremental

@@ -79,6 +79,28 @@ proc repair_design_free {} {
     set_mode func
 }
 
+# The sign-off extracts the slow corner with 1.12 times the capacitance of the kit's rules, which the flow's
+# estimates and extraction take at their nominal values. The derivative's repairs and stage reports take that factor
+# for the slow corner, and its hold repairs, which the fast corner binds, the nominal values. hoopoe_cm keeps the
+# repairs of its release 1.4 layouts on the nominal values.
+set slow_capacitance [dict get {hoopoe_cm 1.0 hoopoe_cm5 1.12} $top_module]
+set estimate_capacitance $slow_capacitance
+
+# hold repair; estimates without the slow corner's factor, made by the given command, stand for the repair
+proc repair_hold {estimate args} {
+    if {$::slow_capacitance != 1.0} {
+        set ::estimate_capacitance 1.0
+        hook estimate_rules
+        {*}$estimate
+    }
+    repair_timing -hold {*}$args
+    if {$::slow_capacitance != 1.0} {
+        set ::estimate_capacitance $::slow_capacitance
+        hook estimate_rules
+        {*}$estimate
+    }
+}
+
 # database of an earlier stage, with its constraints and layers
 proc load_stage {name} {
     read_views
