@@ -1,5 +1,5 @@
 CHECK_DIR := $(BUILD)/checks
-CHECK_REVISIONS := base reduced
+CHECK_REVISIONS := $(or $(LAYOUT_REVISIONS),base reduced)
 CHECK_SECONDS := 120
 
 PDK_ROOT ?= /opt/pdk

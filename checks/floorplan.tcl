@@ -16,6 +16,12 @@ source $::env(CHECK_SETTINGS)
 set base_core_area $core_area
 set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
 
+# hoopoe_cm has eight SRAMs and a reduced outline; the derivative hoopoe_cm5 has ten SRAMs, with a second stacked
+# pair, and one outline
+set design $::env(LAYOUT_TOP)
+set sram_count [dict get {hoopoe_cm 8 hoopoe_cm5 10} $design]
+set has_reduced [expr {$design eq "hoopoe_cm"}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -111,9 +117,9 @@ set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set planned [expr {100.0 * ($final_cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.2f%% of the L core (%.0f um2), %.0f um2 of cells, %.0f um2 of macros; planned %.2f%%" \
     $used $core_area $cell_area $macro_area $planned]
-# the base revision may not pass the requirement's 44%, and its aim starts at 43.50%, which keeps the reduced
-# revision near its 48% limit; a figure below the aim is reported, since area that the design frees is never padded
-# back (the reduced revision's 48% is judged on that revision and predicted from the base below)
+# hoopoe_cm's base revision may not pass the requirement's 44%, and its aim starts at 43.50%, which keeps the
+# reduced revision near its 48% limit; a figure below the aim is reported, since area that the design frees is
+# never padded back (the reduced revision's 48% is judged on that revision and predicted from the base below)
 if {$revision eq "base"} {
     set aim 43.5
     set high 44.0
@@ -127,15 +133,28 @@ if {$planned > $high} {
 if {$used > $high} {
     fail [format "utilization %.2f%% is above %s%%" $used $high]
 }
-foreach {label figure} [list planned $planned [expr {$final ? "routed" : "placed"}] $used] {
+if {$has_reduced} {
+    foreach {label figure} [list planned $planned [expr {$final ? "routed" : "placed"}] $used] {
+        if {$figure < $aim} {
+            puts [format "note: %s utilization %.2f%% is below the aim of %s%%, against the requirement's %s%%" \
+                $label $figure $aim $high]
+        }
+    }
+}
+
+# The derivative's band of 43.5 to 44.0% binds at both ends: on the routed layout, and on the planned figure of a
+# placed one, whose cells have not grown yet.
+if {!$has_reduced} {
+    lassign [expr {$final ? [list routed $used] : [list planned $planned]}] label figure
     if {$figure < $aim} {
-        puts [format "note: %s utilization %.2f%% is below the aim of %s%%, against the requirement's %s%%" \
-            $label $figure $aim $high]
+        fail [format "%s utilization %.2f%% is below %s%%" $label $figure $aim]
     }
 }
 source [file join [file dirname [info script]] outline_rule.tcl]
 set core_width [expr {$core_east - $core_west}]
-if {$revision eq "reduced"} {
+if {!$has_reduced} {
+    puts "reduced outline: none for $design"
+} elseif {$revision eq "reduced"} {
     set removed [expr {1.0 - $core_area / $base_core_area}]
     set steps [expr {round(($die_south - $base_south) / $outline_step)}]
     if {$removed < $outline_removed || abs(fmod($die_south + 1e-6, $outline_step)) > 1e-3} {
@@ -154,9 +173,10 @@ if {$revision eq "reduced"} {
     }
 }
 
-# macros: eight SRAMs, R0 or MX, pin edge toward their logic
-if {[llength $srams] != 8} {
-    fail "found [llength $srams] SRAMs, not 8"
+# macros: rows S and N of three SRAMs, the rest stacked in pairs against the notch's west edge, R0 or MX, pin edge
+# toward their logic
+if {[llength $srams] != $sram_count} {
+    fail "found [llength $srams] SRAMs, not $sram_count"
 }
 set row_s {}
 set row_n {}
@@ -184,8 +204,8 @@ foreach inst $srams {
         fail "SRAM $name at ([um [$box xMin]], [um [$box yMin]]) is in none of the rows"
     }
 }
-if {[llength $row_s] != 3 || [llength $row_n] != 3 || [llength $pair] != 2} {
-    fail "rows hold [llength $row_s], [llength $row_n] and [llength $pair] SRAMs, not 3, 3 and 2"
+if {[llength $row_s] != 3 || [llength $row_n] != 3 || [llength $pair] != $sram_count - 6} {
+    fail "rows hold [llength $row_s], [llength $row_n] and [llength $pair] SRAMs, not 3, 3 and [expr {$sram_count - 6}]"
 }
 foreach row [list $row_s $row_n] {
     set east 0
@@ -196,15 +216,22 @@ foreach row [list $row_s $row_n] {
         fail "a row of SRAMs ends [expr {$core_east - $east}] um short of the east edge"
     }
 }
+# each stacked pair faces its own gap, MX below R0; the notch pins stand level with the lowest gap
 set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair]
-if {[llength $pair] == 2} {
-    lassign $pair lower upper
-    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
-        fail "the north-west pair is [$upper getOrient] over [$lower getOrient], not R0 over MX"
+set gaps {}
+foreach {lower upper} $pair {
+    if {$upper eq ""} {
+        break
     }
-    set gap_south [um [[$lower getBBox] yMax]]
-    set gap_north [um [[$upper getBBox] yMin]]
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+        fail "a stacked pair is [$upper getOrient] over [$lower getOrient], not R0 over MX"
+    }
+    lappend gaps [list [um [[$lower getBBox] yMax]] [um [[$upper getBBox] yMin]]]
     set pair_west [um [[$lower getBBox] xMin]]
+}
+if {[llength $gaps] > 0} {
+    lassign [lindex $gaps 0] gap_south gap_north
+    puts "stacked pairs: [llength $gaps], gaps [join [lmap gap $gaps {format {%.2f to %.2f} {*}$gap}] {, }] um"
 }
 set row_s_west $core_east
 foreach inst $row_s {

@@ -37,7 +37,8 @@ $(BUILD)/layout/$(4)/$(1).odb: $(BUILD)/layout/$(4)/$(1).sha256 $(if $(3),| $(BU
 	$$(call layout_run,$(4),$(firstword $(2)))
 endef
 
-LAYOUT_REVISIONS := base reduced
+# revisions: hoopoe_cm has a reduced outline, the derivative one outline
+LAYOUT_REVISIONS := $(if $(filter hoopoe_cm,$(LAYOUT_TOP)),base reduced,base)
 define layout_revision
 $(call layout_stage,1_floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl,,$(1))
 $(call layout_stage,2_global_place,flow/place.tcl flow/pair_region.tcl flow/scan_stitch.tcl flow/spares.tcl,1_floorplan,$(1))
@@ -111,7 +112,7 @@ doc/images/clock_tree.png: $(BUILD)/layout/base/8_final.def flow/clock_image.tcl
 
 clock-picture: doc/images/clock_tree.png
 
-.PHONY: clock-picture layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
+.PHONY: check-floorplan-negative clock-picture layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
     layout-final layout-gds layout-views layout-pictures place-ci check-floorplan check-outline-negative check-kept-pins \
     layout-outline
 
@@ -135,7 +136,7 @@ layout-pictures: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/congestion.png $(LAYOUT_
 place-ci: $(BUILD)/layout/base/2_global_place.def $(BUILD)/layout/base/2_global_place.v
 
 # floorplan and scan targets, on the placed base layout and on both routed ones
-floorplan_check = CHECK_DEF=$(1) CHECK_SETTINGS=$(dir $(1))settings.tcl CHECK_FINAL=$(2) \
+floorplan_check = CHECK_DEF=$(1) CHECK_SETTINGS=$(or $(3),$(dir $(1))settings.tcl) CHECK_FINAL=$(2) \
     openroad -no_splash -exit checks/floorplan.tcl
 
 check-floorplan: $(BUILD)/layout/base/2_global_place.def
@@ -143,6 +144,21 @@ check-floorplan: $(BUILD)/layout/base/2_global_place.def
 
 check-layout-%: $(BUILD)/layout/%/8_final.def
 	$(call floorplan_check,$<,1)
+
+# The derivative's band of 43.5 to 44.0% must fail its placed layout in an outline 172 sites (82.56 um) wider, which
+# holds the same cells at about 43.0%; the wider outline also breaks its aspect, notch and east-aligned rows.
+FLOORPLAN_NEGATIVE_DIR := $(BUILD)/checks/floorplan_negative
+
+check-floorplan-negative: $(BUILD)/layout/base/2_global_place.def checks/floorplan.tcl checks/floorplan_band_negative.tcl
+	@test "$(TOP)" = hoopoe_cm5 || { echo "the band binds at both ends on the derivative alone: make DESIGN=hoopoe_cm5 $@"; exit 1; }
+	@mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	tclsh checks/floorplan_band_negative.tcl $< $(FLOORPLAN_NEGATIVE_DIR)/widened.def 172
+	@if $(call floorplan_check,$(FLOORPLAN_NEGATIVE_DIR)/widened.def,0,$(<D)/settings.tcl) \
+	    > $(FLOORPLAN_NEGATIVE_DIR)/check.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed the widened outline"; exit 1; \
+	fi
+	grep -E '^FAIL: planned utilization [0-9.]+% is below 43.5%$$' $(FLOORPLAN_NEGATIVE_DIR)/check.log
+	@echo "FLOORPLAN NEGATIVE PASS: the check failed the utilization of the widened outline"
 
 # the reduced-outline rule must fail a base outline too tall for four steps
 check-outline-negative: checks/outline_rule.tcl checks/outline_rule_negative.tcl
@@ -163,6 +179,7 @@ PLACE_TARGET := place-ci
 PLACED_DEF := $(BUILD)/layout/base/2_global_place.def
 PLACED_NETLIST := $(BUILD)/layout/base/2_global_place.v
 FLOORPLAN_CHECK := check-floorplan
-FINAL_TARGETS := $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/8_final.def \
+FINAL_TARGETS := $(foreach revision,$(LAYOUT_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def \
     $(BUILD)/layout/$(revision)/$(TOP).gds)
-OWN_CHECKS += check-layout-base check-layout-reduced check-kept-pins
+OWN_CHECKS += $(foreach revision,$(LAYOUT_REVISIONS),check-layout-$(revision)) \
+    $(if $(filter reduced,$(LAYOUT_REVISIONS)),check-kept-pins)
