@@ -1,5 +1,6 @@
 CHECK_DIR := $(BUILD)/checks
-CHECK_REVISIONS := $(or $(LAYOUT_REVISIONS),base reduced)
+# hoopoe_cm has a base and a reduced outline, the derivative one outline
+CHECK_REVISIONS := $(if $(filter hoopoe_cm,$(TOP)),base reduced,base)
 CHECK_SECONDS := 120
 
 PDK_ROOT ?= /opt/pdk

@@ -39,30 +39,31 @@ foreach inst [$block getInsts] {
         lappend row_n $box
     }
 }
-if {[llength $pair] != 2 || [llength $row_n] != 3} {
-    error "found [llength $pair] SRAMs in the pair and [llength $row_n] in row N"
+if {[llength $pair] ni {2 4} || [llength $row_n] != 3} {
+    error "found [llength $pair] SRAMs in the stacked pairs and [llength $row_n] in row N"
 }
-set lower [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $pair] 0]
+set stack [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $pair]
+set lower [lindex $stack 0]
 set pair_east [um [$lower xMax]]
 set lower_south [um [$lower yMin]]
 set lower_north [um [$lower yMax]]
 set row_n_north [tcl::mathfunc::max {*}[lmap box $row_n {um [$box yMax]}]]
 set row_n_south [tcl::mathfunc::min {*}[lmap box $row_n {um [$box yMin]}]]
+# the gap of row N nearest the strip: west of the notch in hoopoe_cm, under it in the derivative, whose row N
+# starts further east
 set gap_west 0.0
 set gap_east 0.0
-foreach box $row_n {
-    set east [um [$box xMax]]
-    if {$east < $core_notch_x && $east > $gap_west} {
-        set gap_west $east
-    }
-}
-foreach box $row_n {
-    if {abs([um [$box xMin]] - $gap_west) < 50} {
-        set gap_east [um [$box xMin]]
+set row_n_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $row_n]
+foreach box [lrange $row_n_boxes 0 end-1] next [lrange $row_n_boxes 1 end] {
+    set west [um [$box xMax]]
+    set east [um [$next xMin]]
+    if {$gap_east <= $gap_west || abs(($west + $east) / 2 - $core_notch_x) < abs(($gap_west + $gap_east) / 2 - $core_notch_x)} {
+        set gap_west $west
+        set gap_east $east
     }
 }
 if {$gap_east <= $gap_west} {
-    error "no gap of row N found west of the notch"
+    error "no gap of row N found"
 }
 puts [format "strip: %s, pair's lower SRAM from x %.2f to %.2f, y %.2f to %.2f; core notch x %.2f, die notch x %.2f;\
     strip %.2f um wide to the core, %.2f to the die; row N top %.2f, passage %.2f um high; row N gap %.2f to %.2f" \
@@ -154,12 +155,21 @@ set row_n_west [tcl::mathfunc::min {*}[lmap box $row_n {um [$box xMin]}]]
 # the strip across the lower SRAM's middle, to the die's edge, since global routing uses the margin too
 set strip_y [expr {($lower_south + $lower_north) / 2}]
 set rows [cut strip x $strip_y $pair_east $notch_x]
-set passage_x [expr {($gap_east + $core_notch_x) / 2}]
+set passage_x [expr {$gap_east < $core_notch_x ? ($gap_east + $core_notch_x) / 2 : ($notch_x + $gap_west) / 2}]
 lappend rows {*}[cut passage y $passage_x $row_n_north $lower_south]
 set gap_y [expr {($row_n_south + $row_n_north) / 2}]
 lappend rows {*}[cut gap x $gap_y $gap_west $gap_east]
 lappend rows {*}[cut flank x $gap_y [expr {$row_n_west - 150}] $row_n_west]
 lappend rows {*}[cut mouth x [expr {$row_n_south - 25}] [expr {$row_n_west - 150}] $row_n_west]
+
+# With a second stacked pair, the nets to its gap pass the first pair's upper SRAM and the second pair's lower one,
+# back to back, either by the strip beside the notch or west of the stack: both across the middle of that block.
+if {[llength $stack] == 4} {
+    set block_y [expr {([um [[lindex $stack 1] yMin]] + [um [[lindex $stack 2] yMax]]) / 2}]
+    set stack_west [um [$lower xMin]]
+    lappend rows {*}[cut strip_2 x $block_y $pair_east $notch_x]
+    lappend rows {*}[cut stack_w x $block_y [expr {$stack_west - 150}] $stack_west]
+}
 
 # placed cells beside the mouths: the pair's gap by the strip, and the channel below the row N gap
 proc density {name x0 y0 x1 y1} {
