@@ -101,7 +101,7 @@ for {set i 0} {$i < [llength $pairs]} {incr i} {
     lassign [lindex $pairs $i] lower upper
     set name [expr {[llength $pairs] == 1 ? "north_west" : "north_west_[expr {$i + 1}]"}]
     if {$i + 1 < [llength $pairs]} {
-        set north [expr {([[$upper getBBox] yMax] + [[lindex $pairs [expr {$i + 1}] 0] getBBox] yMin]) / 2}]
+        set north [expr {([[$upper getBBox] yMax] + [[[lindex $pairs [expr {$i + 1}] 0] getBBox] yMin]) / 2}]
     } else {
         set north Inf
     }
