@@ -6,7 +6,8 @@ CLOCK_SPEF_slow := slow_1p08V_125C.spef
 CLOCK_SPEF_fast := fast_1p32V_m40C.spef
 
 # the sign-off's own extraction, at maximum RC for the slow corner and minimum for the fast one, is taken, because
-# the flow's nominal 8_final.spef gives 7 to 13% less insertion delay at either corner
+# the flow's nominal 8_final.spef gives 7 to 13% less insertion delay at either corner; a design of one outline has
+# no revision in its sign-off configuration
 clock_parasitics = $(BUILD)/signoff/parasitics-$(1)/parasitics
 
 # the design's SRAMs, two for each slot, from its top's NUM_SLOTS (a parameter, or one given to the core it holds)
@@ -22,7 +23,8 @@ clock_check = CLOCK_TOP=$(or $(strip $(6)),$(TOP)) CLOCK_SRAMS=$(or $(strip $(7)
 define clock_revision
 $(call clock_parasitics,$(1))/$(CLOCK_SPEF_slow) $(call clock_parasitics,$(1))/$(CLOCK_SPEF_fast) &: \
     $(BUILD)/layout/$(1)/8_final.def
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(1) --only parasitics --out $(BUILD)/signoff/parasitics-$(1)
+	signoff run $(SIGNOFF_CONFIG) $(if $(filter reduced,$(CHECK_REVISIONS)),-D revision=$(1)) --only parasitics \
+	    --out $(BUILD)/signoff/parasitics-$(1)
 endef
 
 define clock_corner
