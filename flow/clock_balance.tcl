@@ -110,6 +110,29 @@ proc latest_of {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
 
+proc earliest_of {pins} {
+    return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# register clock pins of a clock, SRAMs apart
+proc register_clocks {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc report_arrivals {when} {
+    foreach clock {clk cmd_clk} {
+        set pins [register_clocks $clock]
+        puts [format "clock: %s the balance, %s from %.3f to %.3f ns (spread %.3f)" $when $clock [earliest_of $pins] \
+            [latest_of $pins] [expr {[latest_of $pins] - [earliest_of $pins]}]]
+    }
+}
+
 # Below every net of the trees, from the leaves up, the branches that end early against their latest sibling
 # take the slowest size that keeps them no later than it, since the builder's sibling branches end up to 0.2 ns
 # apart; a smaller buffer also draws less power. Where the slew bound stops that short, a balancing buffer goes
@@ -183,6 +206,8 @@ proc even_branches {net} {
 }
 
 {*}$balance_estimate
+report_arrivals before
+
 set evened 0
 foreach net [$block getNets] {
     if {[string match clknet_region_* [$net getName]]} {
@@ -300,10 +325,6 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 set balance_window 0.15
 set balance_lift_rounds 3
 
-proc earliest_of {pins} {
-    return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-}
-
 proc lift_branch {iterm floor latest} {
     set inst [$iterm getInst]
     set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
@@ -347,12 +368,7 @@ for {set round 0} {$round < $balance_lift_rounds} {incr round} {
     foreach clock {clk cmd_clk} {
         set lift_added 0
         set lift_resized 0
-        set pins {}
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-                lappend pins $pin
-            }
-        }
+        set pins [register_clocks $clock]
         set latest [latest_of $pins]
         set floor [expr {$latest - $balance_window}]
         set earliest [earliest_of $pins]
@@ -369,3 +385,6 @@ for {set round 0} {$round < $balance_lift_rounds} {incr round} {
         break
     }
 }
+
+{*}$balance_estimate
+report_arrivals after
