@@ -104,13 +104,16 @@ $(BUILD)/layout/%/congestion.png: $(BUILD)/layout/%/4_cts.odb flow/congestion_im
 	magick $(@D)/congestion_full.png -resize 800x $@
 
 # the clock distribution over the routed base revision, for the specification: the trunk's nets, and rings that
-# make draws over the pin buffers, trunk cells, region drivers, SRAM taps and clock gates
-doc/images/clock_tree.png: $(BUILD)/layout/base/8_final.def flow/clock_image.tcl
+# make draws over the pin buffers, trunk cells, region drivers, SRAM taps and clock gates; the derivative's picture
+# has a name of its own
+CLOCK_PICTURE := doc/images/clock_tree$(if $(filter-out hoopoe_cm,$(LAYOUT_TOP)),_$(LAYOUT_TOP)).png
+
+$(CLOCK_PICTURE): $(BUILD)/layout/base/8_final.def flow/clock_image.tcl
 	$(call layout_picture,$<,$(BUILD)/layout/base/clock_full.png,2400,,flow/clock_image.tcl)
 	magick $(BUILD)/layout/base/clock_full.png -fill none -strokewidth 5 \
 	    -draw "$$(cat $(BUILD)/layout/base/clock_full.png.draw)" -resize 1000x $@
 
-clock-picture: doc/images/clock_tree.png
+clock-picture: $(CLOCK_PICTURE)
 
 .PHONY: check-floorplan-negative clock-picture layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
     layout-final layout-gds layout-views layout-pictures place-ci check-floorplan check-outline-negative check-kept-pins \
