@@ -1,4 +1,5 @@
-# revision, folders and constraints from make
+# design, revision, folders and constraints from make
+set top_module $::env(LAYOUT_TOP)
 set revision $::env(LAYOUT_REVISION)
 set build_dir $::env(LAYOUT_BUILD)
 set netlist $::env(LAYOUT_NETLIST)
@@ -76,6 +77,28 @@ proc repair_design_free {} {
         set_case_analysis $value [get_ports {scan_en test_mode}]
     }
     set_mode func
+}
+
+# The sign-off extracts the slow corner with 1.12 times the capacitance of the kit's rules, which the flow's
+# estimates and extraction take at their nominal values. The derivative's repairs and stage reports take that factor
+# for the slow corner, and its hold repairs, which the fast corner binds, the nominal values. hoopoe_cm keeps the
+# repairs of its release 1.4 layouts on the nominal values.
+set slow_capacitance [dict get {hoopoe_cm 1.0 hoopoe_cm5 1.12} $top_module]
+set estimate_capacitance $slow_capacitance
+
+# hold repair; estimates without the slow corner's factor, made by the given command, stand for the repair
+proc repair_hold {estimate args} {
+    if {$::slow_capacitance != 1.0} {
+        set ::estimate_capacitance 1.0
+        hook estimate_rules
+        {*}$estimate
+    }
+    repair_timing -hold {*}$args
+    if {$::slow_capacitance != 1.0} {
+        set ::estimate_capacitance $::slow_capacitance
+        hook estimate_rules
+        {*}$estimate
+    }
 }
 
 # database of an earlier stage, with its constraints and layers
@@ -242,8 +265,10 @@ proc check_design {report} {
 
 # areas of the netlist's cells, of their scan twins over them, and of the macros; the final cell area adds the
 # growth from the scanned netlist to the routed layout (tree, placement buffers, timing and hold repair, the
-# delay cells at the SRAM inputs included), as measured on the routed layouts
-set layout_growth 0.120
+# delay cells at the SRAM inputs included), as measured on the routed layouts. hoopoe_cm keeps release 1.1's 12%.
+# The derivative takes release 1.4's base revision, 632,030 um2 routed from 555,054 um2 of scanned netlist, with
+# the spare cells, which came after release 1.1.
+set layout_growth [dict get {hoopoe_cm 0.120 hoopoe_cm5 0.139} $top_module]
 
 proc planned_areas {block} {
     set dbu [$block getDbUnitsPerMicron]
