@@ -260,8 +260,9 @@ target                     what it checks
                            revision at the slow and fast corners with the sign-off's parasitics, the five latest leaf
                            cells of each tree with the most detoured net on their way, the three earliest and latest
                            registers of each clock with their region driver and gate, every SRAM clock at least
-                           0.10 ns before the earliest of its 64 read registers, and the ``clk`` spread at the slow
-                           corner within 0.20 ns
+                           0.10 ns before the earliest of its 64 read registers, the ``clk`` spread at the slow
+                           corner within 0.20 ns, the ``cmd_clk`` spread within 0.10 ns and the slew in the trees
+                           within 0.30 ns there, on the design's own top with two SRAMs for each slot
 ``check-overflow``         the first global route's overflow of each revision, from the congestion report that the
                            global route stage keeps of it, against 8 tracks (base) and 11 (reduced), with the 50 um
                            squares that hold most of it
@@ -307,14 +308,16 @@ reduced-outline rule a base outline of H = 2.05 mm, where five steps are needed 
 prove-survivors-negative`` puts visible changes in place of the survivors and of the overflow report, and ``make
 prove-idle-slot-negative`` holds an idle slot's pivot bits with its window. ``make
 clock-report-negative`` takes one SRAM clock pin off its net, puts it behind four delay cells in a second copy and
-moves it to a tree net within 0.10 ns of its read registers in a third, and puts the first ``clk`` register behind
-two delay cells in a fourth, where the spread bound fails. ``make check-overflow-negative`` raises one edge of the
-base revision's report past the limit and cuts a block short, ``make check-trunk-rule-negative`` narrows the longest
-trunk wire to 0.20 um and puts a wire of another net 0.32 um beside it, and ``make grid-current-negative`` raises the
-Metal1 segment with the most current tenfold, moves it onto the other rail, cuts its line short and narrows the rail
-under it to 0.04 um. ``make strip-table-negative`` runs the strip table on the placed base revision, which holds no
-global routes, and ``make ir-worst-negative`` cuts one line of the instance powers in a copy of the base revision's
-sign-off files.
+moves it to a tree net within 0.10 ns of its read registers in a third, puts the first ``clk`` and the first
+``cmd_clk`` register behind two delay cells in a fourth and a fifth, where the spread bounds fail, and makes the
+trunk split buffer with the longest leg a ``sg13g2_buf_1`` in a sixth, where the slew bound fails. It also runs the
+check on the intact layout for another top and two SRAMs more. ``make check-overflow-negative`` raises one edge of
+the base revision's report past the limit and cuts a block short, ``make check-trunk-rule-negative`` narrows the
+longest trunk wire to 0.20 um, puts a wire of another net 0.32 um beside it and names another top, and ``make
+grid-current-negative`` raises the Metal1 segment with the most current tenfold, moves it onto the other rail, cuts
+its line short and narrows the rail under it to 0.04 um. ``make strip-table-negative`` runs the strip table on the
+placed base revision, which holds no global routes, and ``make ir-worst-negative`` cuts one line of the instance
+powers in a copy of the base revision's sign-off files.
 ``make check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract,
 removes the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
 netlist. ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves
