@@ -75,3 +75,4 @@ strip-1-kept-base,global route,1.642,0.00,0.096,6,,630918,43.35
 strip-1-kept-reduced,global route,1.725,0.00,0.093,4,,636121,47.56
 signoff-9-base,signed off,1.586,0.00,0.087,6,0,632030,43.37
 signoff-9-reduced,signed off,1.269,0.00,0.049,4,0,639623,47.65
+clock-tree-5-cm5,routed,1.602,0.00,0.060,124,0,719317,43.69
