@@ -5,14 +5,24 @@ SHELL := bash
 
 # the design that a call builds: hoopoe_cm, at NUM_SLOTS = 4 in the revisions base and reduced, by default, or the
 # derivative hoopoe_cm5, at NUM_SLOTS = 5 in one outline, as in make DESIGN=hoopoe_cm5 TARGET; each has its own
-# design description, build folder and sign-off configuration
+# design description, build folder, sign-off configuration and list of revisions. CORE is the instance of
+# hoopoe_cm inside the top, which prefixes the names of the derivative's netlist and layout. The tables that the
+# documents include take a revision's file name and subject from table_name and table_subject.
 DESIGN ?= hoopoe_cm
 ifeq ($(DESIGN),hoopoe_cm)
 DESIGN_FILE := design.json
 BUILD := build
+REVISIONS := base reduced
+CORE :=
+table_name = $(1)
+table_subject = the $(1) revision
 else ifeq ($(DESIGN),hoopoe_cm5)
 DESIGN_FILE := design_cm5.json
 BUILD := build/cm5
+REVISIONS := base
+CORE := u_core
+table_name = cm5
+table_subject = hoopoe_cm5
 else
 $(error DESIGN is hoopoe_cm or hoopoe_cm5, not $(DESIGN))
 endif
@@ -102,7 +112,7 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # one whole run at a time, since each takes most of the machine
-SIGNOFF_REVISIONS ?= base reduced
+SIGNOFF_REVISIONS ?= $(REVISIONS)
 SIGNOFF_FLAGS ?=
 
 signoff-run:
@@ -115,7 +125,7 @@ signoff-run:
 # hand-off of each revision: GDS, routed DEF with the pin placement, netlist, the parasitics that its sign-off run
 # timed, Liberty views written from them, the abstract, a stand-alone SDC for each mode and corner, and the report
 # of that run (timing, IR drop, measured latency)
-HANDOFF_REVISIONS ?= base reduced
+HANDOFF_REVISIONS ?= $(REVISIONS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -224,10 +234,8 @@ handoff-port-path-%: flow/views.tcl handoff/port_path.tcl handoff/compare_paths.
 # make handoff-pin-tables RUN=10 for base-10 and reduced-10
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl
 	test -n "$(RUN)" || { echo "name the layout run: make handoff-pin-tables RUN=N"; exit 1; }
-	for revision in $(HANDOFF_REVISIONS); do \
-	    tclsh handoff/pin_table.tcl $(BUILD)/layout/$$revision/8_final.def doc/pins_$$revision.rst $$revision \
-	        $$revision-$(RUN) || exit 1; \
-	done
+	$(foreach revision,$(HANDOFF_REVISIONS),tclsh handoff/pin_table.tcl $(BUILD)/layout/$(revision)/8_final.def \
+	    doc/pins_$(call table_name,$(revision)).rst '$(call table_subject,$(revision))' $(revision)-$(RUN) &&) true
 
 # build/ may be a link to a cache folder, which is emptied but kept
 clean:
