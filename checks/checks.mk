@@ -1,5 +1,5 @@
 CHECK_DIR := $(BUILD)/checks
-CHECK_REVISIONS := base reduced
+CHECK_REVISIONS := $(REVISIONS)
 CHECK_SECONDS := 120
 
 PDK_ROOT ?= /opt/pdk
@@ -11,6 +11,10 @@ CHECK_MODELS := $(CHECK_CELLS) $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v 
 
 SCAN_BENCH := checks/scan_shift/scan_shift_tb.v
 RESET_BENCH := checks/reset_x/reset_x_tb.v
+CHECK_TOP_DEFINE := +define+CHECK_TOP=$(TOP)
+
+# a pattern of instance names in the netlists, which the derivative's core instance prefixes
+CORE_PATTERN := $(if $(CORE),$(CORE)\.)
 
 # the routed netlist of a revision, named after the layout's last stage
 ROUTED_STAGE = $(basename $(notdir $(firstword $(filter %.def,$(FINAL_TARGETS)))))
@@ -53,7 +57,7 @@ $(foreach revision,$(CHECK_REVISIONS),check-scan-$(revision)): check-scan-%: $(c
     checks/scan_shift/chains.py $(SCAN_BENCH)
 	@mkdir -p $(CHECK_DIR)/scan/$*
 	$(call trace_chains,$<,$(CHECK_DIR)/scan/$*)
-	@$(call simulate,scan_shift_tb,$(SCAN_BENCH) $< $(CHECK_MODELS),$(CHECK_DIR)/scan/$*,\
+	@$(call simulate,scan_shift_tb,$(CHECK_TOP_DEFINE) $(SCAN_BENCH) $< $(CHECK_MODELS),$(CHECK_DIR)/scan/$*,\
 	    $$(cat $(CHECK_DIR)/scan/$*/plusargs.txt),$(CHECK_DIR)/scan/$*/shift.log); \
 	test $$passed -eq 1
 
@@ -63,13 +67,13 @@ check-reset: check-reset-rtl $(foreach revision,$(CHECK_REVISIONS),check-reset-$
 
 check-reset-rtl: $(RTL_FILES) $(RESET_BENCH)
 	@test -n "$(RTL_FILES)" || { echo "FAIL: no RTL files are listed"; exit 1; }
-	@$(call simulate,reset_x_tb,$(RESET_BENCH) $(RTL_FILES) $(CHECK_MODELS),$(CHECK_DIR)/reset/rtl,,\
+	@$(call simulate,reset_x_tb,$(CHECK_TOP_DEFINE) $(RESET_BENCH) $(RTL_FILES) $(CHECK_MODELS),$(CHECK_DIR)/reset/rtl,,\
 	    $(CHECK_DIR)/reset/rtl/reset.log); \
 	test $$passed -eq 1
 
 $(foreach revision,$(CHECK_REVISIONS),check-reset-$(revision)): check-reset-%: $(call checked_netlist,%) \
     $(RESET_BENCH)
-	@$(call simulate,reset_x_tb,$(RESET_BENCH) $< $(CHECK_MODELS),$(CHECK_DIR)/reset/$*,,\
+	@$(call simulate,reset_x_tb,$(CHECK_TOP_DEFINE) $(RESET_BENCH) $< $(CHECK_MODELS),$(CHECK_DIR)/reset/$*,,\
 	    $(CHECK_DIR)/reset/$*/reset.log); \
 	test $$passed -eq 1
 
@@ -94,7 +98,8 @@ check-scan-negative: $(NEGATIVE_NETLIST) checks/scan_shift/chains.py checks/scan
 	fi
 	grep -E '^scan trace: chain $(NEGATIVE_CHAIN): 0 scan loads after .* \($(NEGATIVE_POSITION) flops\)$$' \
 	    $(NEGATIVE_SCAN)/cut/trace.log
-	@$(call simulate,scan_shift_tb,$(SCAN_BENCH) $(NEGATIVE_SCAN)/cut.v $(CHECK_MODELS),$(NEGATIVE_SCAN)/cut,\
+	@$(call simulate,scan_shift_tb,$(CHECK_TOP_DEFINE) $(SCAN_BENCH) $(NEGATIVE_SCAN)/cut.v $(CHECK_MODELS),\
+	    $(NEGATIVE_SCAN)/cut,\
 	    $$(cat $(NEGATIVE_SCAN)/intact/plusargs.txt),$(NEGATIVE_SCAN)/cut/shift.log); \
 	test $$passed -eq 0 || { echo "FAIL: the shift passed a cut chain"; exit 1; }
 	grep -qE '^scan: chain $(NEGATIVE_CHAIN) length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches$$' \
@@ -111,11 +116,11 @@ check-reset-negative: $(RTL_FILES) $(RESET_BENCH) $(NEGATIVE_NETLIST) checks/sca
 	sed '/^ *trig_data <= 32.d0;$$/d' rtl/output_formatter.v > $(NEGATIVE_RESET)/output_formatter.v
 	! cmp -s rtl/output_formatter.v $(NEGATIVE_RESET)/output_formatter.v
 	python3 checks/scan_shift/rewire.py $(NEGATIVE_NETLIST) $(NEGATIVE_RESET)/netlist.v \
-	    --instance-like 'u_output\.trig_data\[0\]\S*' --pin RESET_B --net "1'b1"
-	@$(call simulate,reset_x_tb,$(RESET_BENCH) $(filter-out rtl/output_formatter.v,$(RTL_FILES)) \
+	    --instance-like '$(CORE_PATTERN)u_output\.trig_data\[0\]\S*' --pin RESET_B --net "1'b1"
+	@$(call simulate,reset_x_tb,$(CHECK_TOP_DEFINE) $(RESET_BENCH) $(filter-out rtl/output_formatter.v,$(RTL_FILES)) \
 	    $(NEGATIVE_RESET)/output_formatter.v $(CHECK_MODELS),$(NEGATIVE_RESET)/rtl,,$(NEGATIVE_RESET)/rtl/reset.log); \
 	test $$passed -eq 0 || { echo "FAIL: the reset check passed the RTL without the reset of trig_data"; exit 1; }
-	@$(call simulate,reset_x_tb,$(RESET_BENCH) $(NEGATIVE_RESET)/netlist.v $(CHECK_MODELS),\
+	@$(call simulate,reset_x_tb,$(CHECK_TOP_DEFINE) $(RESET_BENCH) $(NEGATIVE_RESET)/netlist.v $(CHECK_MODELS),\
 	    $(NEGATIVE_RESET)/netlist,,$(NEGATIVE_RESET)/netlist/reset.log); \
 	test $$passed -eq 0 || { echo "FAIL: the reset check passed the netlist without the reset of trig_data"; exit 1; }
 	grep -qE '^reset: [0-9]+ cycles checked after reset acted, [1-9][0-9]* with unknown outputs' \

@@ -22,7 +22,8 @@ module reset_x_tb;
     wire [63:0]  rdo_data;
     wire [7:0]   scan_out;
 
-    hoopoe_cm u_dut (
+    // the top of the design under test, hoopoe_cm or its derivative
+    `CHECK_TOP u_dut (
         .clk(clk),
         .rst_n(rst_n),
         .hit_data(hit_data),

@@ -15,7 +15,8 @@ module scan_shift_tb;
     wire        rdo_valid;
     wire [63:0] rdo_data;
 
-    hoopoe_cm u_dut (
+    // the top of the design under test, hoopoe_cm or its derivative
+    `CHECK_TOP u_dut (
         .clk(clk),
         .rst_n(1'b1),
         .hit_data(216'd0),
