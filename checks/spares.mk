@@ -44,9 +44,8 @@ spares-report-negative: $(BUILD)/layout/base/8_final.def $(SPARES_SCRIPT) checks
 	    "and on $(SPARES_NEGATIVE_untied) untied"
 
 # group tables of the integration notes, from the spare list of each routed revision; RUN names the layout run, as
-# in make spares-tables RUN=spares-1
+# in make spares-tables RUN=spares-1 (doc/spares_base.rst and doc/spares_reduced.rst, or doc/spares_cm5.rst)
 spares-tables: $(foreach revision,$(CHECK_REVISIONS),$(SPARES_DIR)/$(revision).txt) checks/spares_table.tcl
 	test -n "$(RUN)" || { echo "name the layout run: make spares-tables RUN=N"; exit 1; }
-	for revision in $(CHECK_REVISIONS); do \
-	    tclsh checks/spares_table.tcl $(SPARES_DIR)/$$revision.txt doc/spares_$$revision.rst $$revision $(RUN) || exit 1; \
-	done
+	$(foreach revision,$(CHECK_REVISIONS),tclsh checks/spares_table.tcl $(SPARES_DIR)/$(revision).txt \
+	    doc/spares_$(call table_name,$(revision)).rst '$(call table_subject,$(revision))' $(RUN) &&) true
