@@ -29,6 +29,10 @@ endif
 export DESIGN
 TOP := $(DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the folder of a whole sign-off run, with % for the revision: build/signoff/NAME whatever the build folder, with
+# NAME as the configuration gives it, or else its file name
+SIGNOFF_NAME := $(or $(shell sed -n '/^\[/q; s/^name *= *"\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG) 2>/dev/null),$(TOP))
+SIGNOFF_RUN := build/signoff/$(subst $$revision,%,$(SIGNOFF_NAME))
 
 # design sources, listed once in the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -132,7 +136,7 @@ HANDOFF_CORNERS := slow typ fast
 handoff_corner_name = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
 
 # the sign-off run of a revision, from signoff-run by default
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-%
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
 handoff_signoff = $(subst %,$(1),$(HANDOFF_SIGNOFF))
 
 $(call handoff_signoff,%)/report.json:
@@ -222,8 +226,8 @@ handoff-port-path-%: flow/views.tcl handoff/port_path.tcl handoff/compare_paths.
 	LAYOUT_VIEW_PATH_PORT='$(PORT)' \
 	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_CHECK_DIR)/$*/path/writer.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*/path/writer.log; exit 1; }
-	PORT_PATH_FOLDER=$(HANDOFF_DIR)/$* PORT_PATH_MODE=$(PORT_PATH_MODE) PORT_PATH_CORNER=$(PORT_PATH_CORNER) \
-	PORT_PATH_PORT='$(PORT)' PORT_PATH_OUT=$(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
+	PORT_PATH_TOP=$(TOP) PORT_PATH_FOLDER=$(HANDOFF_DIR)/$* PORT_PATH_MODE=$(PORT_PATH_MODE) \
+	PORT_PATH_CORNER=$(PORT_PATH_CORNER) PORT_PATH_PORT='$(PORT)' PORT_PATH_OUT=$(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
 	    sta -no_splash -exit handoff/port_path.tcl > $(HANDOFF_CHECK_DIR)/$*/path/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*/path/netlist.log; exit 1; }
 	tclsh handoff/compare_paths.tcl $(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \

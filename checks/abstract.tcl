@@ -10,6 +10,9 @@ set text [read [open $def_file]]
 if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> dbu]} {
     error "$def_file has no units"
 }
+if {![regexp {\nDESIGN (\S+) ;} $text -> top]} {
+    error "$def_file names no design"
+}
 if {![regexp {\nDIEAREA([^;]*);} $text -> corners]} {
     error "$def_file has no die area"
 }
@@ -67,19 +70,19 @@ set macro 0
 set group ""
 foreach line [split [read [open $lef_file]] "\n"] {
     set line [string trim $line]
-    if {$line eq "MACRO hoopoe_cm"} {
+    if {$line eq "MACRO $top"} {
         set macro 1
         continue
     }
     if {!$macro} {
         continue
     }
-    if {$line eq "END hoopoe_cm"} {
+    if {$line eq "END $top"} {
         set macro 2
         break
     }
     if {[regexp {^SIZE (\S+) BY (\S+) ;} $line -> width height]} {
-    } elseif {[regexp {^FOREIGN hoopoe_cm (\S+) (\S+) ;} $line -> foreign_x foreign_y]} {
+    } elseif {[regexp "^FOREIGN $top (\\S+) (\\S+) ;" $line -> foreign_x foreign_y]} {
     } elseif {[regexp {^PIN (\S+)$} $line -> group]} {
         dict set lef_pins $group {"" SIGNAL {}}
     } elseif {$line eq "OBS"} {
@@ -114,10 +117,10 @@ foreach line [split [read [open $lef_file]] "\n"] {
     }
 }
 if {$macro != 2} {
-    error "$lef_file has no whole macro hoopoe_cm"
+    error "$lef_file has no whole macro $top"
 }
 if {![info exists width] || ![info exists foreign_x]} {
-    error "$lef_file gives hoopoe_cm no size or origin"
+    error "$lef_file gives $top no size or origin"
 }
 dict for {name values} $lef_pins {
     dict set lef_pins $name [lreplace $values 2 2 [lsort [lindex $values 2]]]

@@ -15,12 +15,12 @@ grep '^abstract:' $(2)/abstract.log || tail -5 $(2)/abstract.log; \
 tclsh checks/handoff_netlist.tcl $(1)/$(TOP).v $(4) $(HANDOFF_CELL_LEF) > $(2)/netlist.log 2>&1 || failed=$$((failed + 1)); \
 grep '^handoff netlist:' $(2)/netlist.log || tail -5 $(2)/netlist.log; \
 for view in $(3); do \
-    HANDOFF_DIR=$(1) HANDOFF_MODE=$${view%%:*} HANDOFF_CORNER=$${view##*:} HANDOFF_WORK=$(2) \
+    HANDOFF_TOP=$(TOP) HANDOFF_DIR=$(1) HANDOFF_MODE=$${view%%:*} HANDOFF_CORNER=$${view##*:} HANDOFF_WORK=$(2) \
         openroad -no_splash -exit checks/handoff_link.tcl > $(2)/link_$${view%%:*}_$${view##*:}.log 2>&1 \
         || failed=$$((failed + 1)); \
     grep '^handoff link:' $(2)/link_$${view%%:*}_$${view##*:}.log || tail -5 $(2)/link_$${view%%:*}_$${view##*:}.log; \
 done; \
-tclsh checks/handoff_slack.tcl $(1) $(2) $(HANDOFF_TOLERANCE) || failed=$$((failed + 1))
+HANDOFF_TOP=$(TOP) tclsh checks/handoff_slack.tcl $(1) $(2) $(HANDOFF_TOLERANCE) || failed=$$((failed + 1))
 endef
 
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))

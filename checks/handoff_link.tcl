@@ -2,20 +2,21 @@ set folder $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set work $::env(HANDOFF_WORK)
+set top $::env(HANDOFF_TOP)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set view hoopoe_cm_${mode}_$corner
+set view ${top}_${mode}_$corner
 
 # the kit's cells are read for the drivers that the constraints name
 read_lef $platform/lef/sg13g2_tech.lef
-read_lef $folder/hoopoe_cm.lef
+read_lef $folder/$top.lef
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 read_liberty $folder/$view.lib
 
 # a top with one port for each signal pin of the abstract, wired straight to the block
-set master [[ord::get_db] findMaster hoopoe_cm]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-    error "the abstract has no macro hoopoe_cm"
+    error "the abstract has no macro $top"
 }
 set buses {}
 set pins {}
@@ -35,23 +36,23 @@ foreach mterm [$master getMTerms] {
     }
 }
 file mkdir $work
-set top_file $work/hoopoe_cm_top_${mode}_$corner.v
+set top_file $work/${top}_top_${mode}_$corner.v
 set out [open $top_file w]
-puts $out "module hoopoe_cm_top ([join [dict keys $buses] {, }]);"
+puts $out "module ${top}_top ([join [dict keys $buses] {, }]);"
 dict for {name bits} $buses {
     set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
     puts $out "  [dict get $directions $name] $range$name;"
 }
-puts $out "  hoopoe_cm u_block ([join [lmap name [dict keys $buses] {format ".%s(%s)" $name $name}] {, }]);"
+puts $out "  $top u_block ([join [lmap name [dict keys $buses] {format ".%s(%s)" $name $name}] {, }]);"
 puts $out "endmodule"
 close $out
 read_verilog $top_file
-link_design hoopoe_cm_top
+link_design ${top}_top
 
 set faults {}
 
 # the abstract's pins and the view's, by name and direction
-set cell [get_lib_cells $view/hoopoe_cm]
+set cell [get_lib_cells $view/$top]
 set view_pins {}
 foreach port [get_lib_pins -of_objects $cell] {
     if {[$port is_bus] || [$port is_bundle]} {
@@ -104,7 +105,7 @@ if {[llength $faults]} {
 # so they stay inside the block
 set kept {}
 set left_out 0
-foreach line [split [read [open $folder/hoopoe_cm_${mode}_$corner.sdc]] "\n"] {
+foreach line [split [read [open $folder/${top}_${mode}_$corner.sdc]] "\n"] {
     if {[string match "*get_cells*" $line]} {
         incr left_out
         continue

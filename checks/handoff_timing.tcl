@@ -1,6 +1,7 @@
 set folder $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set top $::env(HANDOFF_TOP)
 set role [lindex [split $corner _] 0]
 
 # the kit's cell and SRAM views that the sign-off timed with, and the block's own files
@@ -8,10 +9,10 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $sram_corners $role].lib
-read_verilog $folder/hoopoe_cm.v
-link_design hoopoe_cm
-read_spef $folder/hoopoe_cm_$role.spef
-read_sdc $folder/hoopoe_cm_${mode}_$role.sdc
+read_verilog $folder/$top.v
+link_design $top
+read_spef $folder/${top}_$role.spef
+read_sdc $folder/${top}_${mode}_$role.sdc
 
 # checks that the sign-off also times: recovery, removal and clock gating
 sta::set_recovery_removal_checks_enabled 1
@@ -84,7 +85,7 @@ set rows [port_slacks $signal_ports]
 if {$mode eq "shift"} {
     set free_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $free_ports
-    foreach line [split [read [open $folder/hoopoe_cm_${mode}_$role.sdc]] "\n"] {
+    foreach line [split [read [open $folder/${top}_${mode}_$role.sdc]] "\n"] {
         if {[string match "*get_cells*" $line]} {
             if {![regexp {^set_(max_delay|false_path) .*-from (\[[^]]*\]) -to (\[[^]]*\])$} $line -> kind from to]} {
                 error "cannot take back the exception '$line'"

@@ -8,8 +8,8 @@ PIN_ACCESS_SECONDS := 600
 define pin_access_run
 rm -rf $(2); mkdir -p $(2); \
 routed=1; passed=1; \
-PIN_ACCESS_LEF=$(1) PIN_ACCESS_WORK=$(2) PIN_ACCESS_THREADS=$(PIN_ACCESS_THREADS) timeout $(PIN_ACCESS_SECONDS) \
-    openroad -no_splash -exit checks/pin_access.tcl > $(2)/route.log 2>&1 || routed=0; \
+PIN_ACCESS_TOP=$(TOP) PIN_ACCESS_LEF=$(1) PIN_ACCESS_WORK=$(2) PIN_ACCESS_THREADS=$(PIN_ACCESS_THREADS) \
+    timeout $(PIN_ACCESS_SECONDS) openroad -no_splash -exit checks/pin_access.tcl > $(2)/route.log 2>&1 || routed=0; \
 grep -E '^pin access: die|^\[ERROR|^Error' $(2)/route.log; \
 python3 checks/pin_access.py --tech $(PIN_ACCESS_TECH) --abstract $(1) --def $(2)/routed.def \
     --drc $(2)/route_drc.rpt --log $(2)/route.log > $(2)/verdict.log 2>&1 || passed=0; \

@@ -1,14 +1,15 @@
 set lef_file $::env(PIN_ACCESS_LEF)
 set work $::env(PIN_ACCESS_WORK)
+set top $::env(PIN_ACCESS_TOP)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(PIN_ACCESS_THREADS)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $lef_file
 
-set master [[ord::get_db] findMaster hoopoe_cm]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-    error "$lef_file has no macro hoopoe_cm"
+    error "$lef_file has no macro $top"
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set width [$master getWidth]
@@ -109,9 +110,9 @@ foreach {name pin} $pins {
 # the top as DEF: the block fixed at the margin, and a net from each of its signal pins to the top pin beside it
 set top_def $work/top.def
 set out [open $top_def w]
-puts $out "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN hoopoe_cm_chip ;"
+puts $out "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN ${top}_chip ;"
 puts $out "UNITS DISTANCE MICRONS $dbu ;\nDIEAREA ( 0 0 ) ( $die_width $die_height ) ;"
-puts $out "COMPONENTS 1 ;\n- u_block hoopoe_cm + FIXED ( $margin $margin ) N ;\nEND COMPONENTS"
+puts $out "COMPONENTS 1 ;\n- u_block $top + FIXED ( $margin $margin ) N ;\nEND COMPONENTS"
 puts $out "PINS [dict size $top_pins] ;"
 dict for {name shape} $top_pins {
     lassign $shape layer x0 y0 x1 y1

@@ -4,7 +4,7 @@ GRID_SCRIPT := checks/grid_current.py
 GRID_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 
 # the sign-off run and the routed DEF of each revision, with % for the revision
-GRID_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-%
+GRID_SIGNOFF ?= $(SIGNOFF_RUN)
 GRID_DEF ?= $(BUILD)/layout/%/8_final.def
 grid_signoff = $(subst %,$(1),$(GRID_SIGNOFF))
 grid_def = $(subst %,$(1),$(GRID_DEF))

@@ -25,7 +25,7 @@ $(foreach revision,$(CHECK_REVISIONS),timing-paths-$(revision)): timing-paths-%:
 # make timing-record TIMING_RUN=8 TIMING_LAYOUTS="base=base-8 reduced=reduced-8"
 TIMING_RUN ?=
 TIMING_LAYOUTS ?=
-TIMING_SIGNOFF_DIRS ?= $(foreach revision,$(CHECK_REVISIONS),$(revision)=$(BUILD)/signoff/$(TOP)-$(revision))
+TIMING_SIGNOFF_DIRS ?= $(foreach revision,$(CHECK_REVISIONS),$(revision)=$(subst %,$(revision),$(SIGNOFF_RUN)))
 
 timing-record: checks/timing_record.py checks/timing_paths.py
 	@test -n "$(TIMING_RUN)" -a -n "$(TIMING_LAYOUTS)" || { echo "FAIL: set TIMING_RUN and TIMING_LAYOUTS"; exit 1; }

@@ -27,15 +27,16 @@ if {[info exists ::env(PORT_PATH_FOLDER)]} {
     set folder $::env(PORT_PATH_FOLDER)
     set mode $::env(PORT_PATH_MODE)
     set corner $::env(PORT_PATH_CORNER)
+    set top $::env(PORT_PATH_TOP)
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
     set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
     set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
     read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
     read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $sram_corners $corner].lib
-    read_verilog $folder/hoopoe_cm.v
-    link_design hoopoe_cm
-    read_spef $folder/hoopoe_cm_$corner.spef
-    read_sdc $folder/hoopoe_cm_${mode}_$corner.sdc
+    read_verilog $folder/$top.v
+    link_design $top
+    read_spef $folder/${top}_$corner.spef
+    read_sdc $folder/${top}_${mode}_$corner.sdc
     sta::set_recovery_removal_checks_enabled 1
     sta::set_gated_clk_checks_enabled 1
     write_port_path $::env(PORT_PATH_PORT) $::env(PORT_PATH_OUT)
