@@ -3,10 +3,13 @@ POWER_SCRIPT := checks/power_breakdown.py
 
 .PHONY: power-report power-report-negative power-probe power-probe-negative
 
+# names in the netlists of a top that wraps hoopoe_cm, which the tables give from inside the core
+POWER_CORE := $(if $(CORE),--core $(CORE))
+
 # tables of one sign-off run's workload power, as in make power-report POWER_RUN=build/signoff/hoopoe_cm-base
 power-report: $(POWER_SCRIPT)
 	@test -n "$(POWER_RUN)" || { echo "name the sign-off run: make power-report POWER_RUN=FOLDER"; exit 1; }
-	python3 $(POWER_SCRIPT) $(POWER_RUN) --out $(POWER_DIR)
+	python3 $(POWER_SCRIPT) $(POWER_RUN) --out $(POWER_DIR) $(POWER_CORE)
 
 # scratch copies of a run, one with instances.tsv cut off inside a line and one whose report.json lacks the clock
 # figure; the script must fail on each with its own message
@@ -27,7 +30,7 @@ power-report-negative: $(POWER_SCRIPT)
 	head -n $(POWER_NEGATIVE_KEPT) $(POWER_RUN)/power/instances.tsv > $(POWER_NEGATIVE)/truncated/power/instances.tsv
 	sed -n '$(POWER_NEGATIVE_CUT)p' $(POWER_RUN)/power/instances.tsv | cut -f 1-3 \
 	    | tr -d '\n' >> $(POWER_NEGATIVE)/truncated/power/instances.tsv
-	@if python3 $(POWER_SCRIPT) $(POWER_NEGATIVE)/truncated --out $(POWER_NEGATIVE)/truncated.out \
+	@if python3 $(POWER_SCRIPT) $(POWER_NEGATIVE)/truncated --out $(POWER_NEGATIVE)/truncated.out $(POWER_CORE) \
 	        > $(POWER_NEGATIVE)/truncated.log 2>&1; then \
 	    echo "FAIL: the breakdown passed a truncated instances.tsv"; exit 1; \
 	fi
@@ -38,7 +41,7 @@ power-report-negative: $(POWER_SCRIPT)
 	rm $(POWER_NEGATIVE)/no_key/report.json
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["clock_power_mw"]; \
 	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(POWER_NEGATIVE)/no_key/report.json
-	@if python3 $(POWER_SCRIPT) $(POWER_NEGATIVE)/no_key --out $(POWER_NEGATIVE)/no_key.out \
+	@if python3 $(POWER_SCRIPT) $(POWER_NEGATIVE)/no_key --out $(POWER_NEGATIVE)/no_key.out $(POWER_CORE) \
 	        > $(POWER_NEGATIVE)/no_key.log 2>&1; then \
 	    echo "FAIL: the breakdown passed a report without clock_power_mw"; exit 1; \
 	fi
@@ -63,7 +66,7 @@ power-probe: $(PROBE_DIR)/obj/V$(BENCH_TOP) checks/power_probe.py $(POWER_SCRIPT
 	$(call bench_run,$<,+test=$(PROBE_TEST) +power_probe=$(PROBE_DIR)/$(PROBE_TEST).counts,$(PROBE_DIR)/$(PROBE_TEST).log); \
 	test $$failed -eq 0
 	python3 checks/power_probe.py $(PROBE_DIR)/$(PROBE_TEST).counts --liberty $(PROBE_SRAM_LIBERTY) \
-	    --period-ns $(BENCH_PERIOD_NS) --out $(PROBE_DIR)/$(PROBE_TEST).rst
+	    --period-ns $(BENCH_PERIOD_NS) --out $(PROBE_DIR)/$(PROBE_TEST).rst $(POWER_CORE)
 
 # the tabulation must fail on counts that hold no crossing and no read, and on a file without the probe's lines
 power-probe-negative: checks/power_probe.py

@@ -570,10 +570,18 @@ def enable_signature(netlist, functions, net, active, sources):
 
 # names
 
+# the instance of hoopoe_cm inside a top that wraps it, with its dot, which prefixes the names of that top's netlist
+CORE_PREFIX = ""
+
+
+def local(name):
+    return name[len(CORE_PREFIX):] if CORE_PREFIX and name.startswith(CORE_PREFIX) else name
+
+
 def unit_of_name(name):
     if name.startswith("spare_"):
         return "spares"
-    parts = name.split(".")
+    parts = local(name).split(".")
     if len(parts) < 2:
         return None
     if re.fullmatch(r"(eta|phi)_slot\[\d+\]", parts[0]):
@@ -582,7 +590,7 @@ def unit_of_name(name):
 
 
 def register_group(name):
-    base = name.split("$")[0]
+    base = local(name).split("$")[0]
     base = re.sub(r"\[\d+\]$", "", base)
     return re.sub(r"_slot\[\d+\]", "_slot[*]", base)
 
@@ -695,7 +703,10 @@ def main():
     parser.add_argument("run", help="sign-off run folder")
     parser.add_argument("--out", required=True, help="folder for the tables")
     parser.add_argument("--group-size", type=int, default=8, help="smallest enable group that gets a gate")
+    parser.add_argument("--core", default="", help="instance of hoopoe_cm in a top that wraps it, such as u_core")
     arguments = parser.parse_args()
+    global CORE_PREFIX
+    CORE_PREFIX = f"{arguments.core}." if arguments.core else ""
     run = arguments.run.rstrip("/")
     name = os.path.basename(run)
 
@@ -1076,7 +1087,7 @@ def main():
         below = [buffer for buffer, value in buffers.items() if value[1] == gate]
         enable = netlist.instances[gate][1].get("GATE", "")
         probability = net_activity(netlist, activity, enable)[1]
-        rows.append([f"``{gate.replace('.u_cell', '')}``", root, len(members), len(below), f"{probability:.3f}",
+        rows.append([f"``{local(gate).replace('.u_cell', '')}``", root, len(members), len(below), f"{probability:.3f}",
                      milliwatts(instances[gate][4]), milliwatts(sum(instances[buffer][4] for buffer in below)),
                      milliwatts(sum(instances[member][4] for member in members))])
     lines.append("Clock gates, with their enable's static probability, their registers and subtree.\n")
@@ -1125,10 +1136,10 @@ def main():
     saving = 0.0
     count = 0
     for gate in gates:
-        match = re.fullmatch(r"(eta|phi)_slot\[(\d+)\]\.(u_crossbar|u_slot)\.u_window_gate\.u_cell", gate)
+        match = re.fullmatch(r"(eta|phi)_slot\[(\d+)\]\.(u_crossbar|u_slot)\.u_window_gate\.u_cell", local(gate))
         if not match:
             continue
-        prefix = f"u_{match.group(1)}_allocator.valid[{match.group(2)}]$"
+        prefix = f"{CORE_PREFIX}u_{match.group(1)}_allocator.valid[{match.group(2)}]$"
         valid = [register for register in registers if register.startswith(prefix)]
         if len(valid) != 1:
             fail(f"no single valid register {prefix}")
@@ -1163,7 +1174,7 @@ def main():
             values[pin] = activity[f"{macro}.{pin}"]
         reads = values["A_REN"][1]
         energy = cell.read_energy_pj or 0.0
-        rows.append([f"``{macro.replace('.u_sram.u_macro', '')}``", f"{values['A_MEN'][1]:.3f}",
+        rows.append([f"``{local(macro).replace('.u_sram.u_macro', '')}``", f"{values['A_MEN'][1]:.3f}",
                      f"{values['A_REN'][1]:.3f}", f"{values['A_WEN'][1]:.4f}", milliwatts(instances[macro][4]),
                      f"{reads * energy * 1e-12 * frequency * 1e3:.3f}",
                      f"{values['A_MEN'][1] * reads * (1 - values['A_WEN'][1]) * energy * 1e-12 * frequency * 1e3:.3f}"])
@@ -1181,7 +1192,7 @@ def main():
     rows = []
     for label, pattern in BUSES:
         expression = re.compile(pattern)
-        found = [value for key, value in activity.items() if expression.match(key)]
+        found = [value for key, value in activity.items() if expression.match(local(key))]
         if not found:
             fail(f"no activity for {label}")
         toggles = sum(value[0] for value in found) / len(found) * period

@@ -61,7 +61,9 @@ def main():
     parser.add_argument("--liberty", required=True, help="Liberty of the SRAM, for the energy of a read")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
+    parser.add_argument("--core", default="", help="instance of hoopoe_cm in a top that wraps it, such as u_core")
     arguments = parser.parse_args()
+    core = re.escape(f"{arguments.core}.") if arguments.core else ""
 
     slots = read_log(arguments.log)
     cells, _ = read_liberties([arguments.liberty])
@@ -79,7 +81,7 @@ def main():
         counts = slots[slot]
         for key, value in counts.items():
             totals[key] += value
-        label = re.sub(r"^.*\.dut\.|\.u_power_probe$", "", slot)
+        label = re.sub(r"^.*\.dut\." + core + r"|\.u_power_probe$", "", slot)
         reads = sum(counts[f"reads{threshold}"] for threshold in range(3))
         late = counts["reads1"] + counts["reads2"]
         skipped = counts["empty1"] + counts["empty2"]
