@@ -19,7 +19,7 @@ $(foreach revision,$(CHECK_REVISIONS),timing-paths-$(revision)): timing-paths-%:
 	        || { tail -20 $$folder/session.log; echo "FAIL: timing session $* $$corner"; exit 1; }; \
 	    grep '^timing:' $$folder/session.log || { echo "FAIL: no timing in session $* $$corner"; exit 1; }; \
 	done
-	python3 checks/timing_paths.py $(TIMING_PATHS_DIR)/$* --revision $*
+	python3 checks/timing_paths.py $(TIMING_PATHS_DIR)/$* --revision $* --top $(TOP)
 
 # record of a run from the sign-off's path reports and the sessions above, such as
 # make timing-record TIMING_RUN=8 TIMING_LAYOUTS="base=base-8 reduced=reduced-8"

@@ -7,6 +7,7 @@ import sys
 
 PATH_COUNT = 5
 SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# the cell that the timer gives a port, the design's top, which main() takes from --top
 TOP = "hoopoe_cm"
 REPORTS = {
     "slow": [("func", "setup"), ("func", "hold"), ("shift", "hold"), ("shift", "scan")],
@@ -222,7 +223,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path, help="reports of one revision, one folder per corner")
     parser.add_argument("--revision", required=True)
+    parser.add_argument("--top", required=True, help="top module, the cell of the ports in the timer's reports")
     args = parser.parse_args()
+    global TOP
+    TOP = args.top
     try:
         result, lines = excerpt(args.folder, args.revision)
     except ReportError as error:
