@@ -1,10 +1,13 @@
 STAGE ?= 3_place
 UNITS_DIR := $(CHECK_DIR)/floorplan_units
-UNITS_SLOTS := $(shell sed -n 's/^ *parameter NUM_SLOTS *= *\([0-9][0-9]*\).*/\1/p' rtl/hoopoe_cm.v)
+# the slot count that the top gives hoopoe_cm: its default in hoopoe_cm.v, or the value that a wrapping top sets
+UNITS_SLOTS := $(shell sed -n 's/^.*NUM_SLOTS *[=()] *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).v | head -n 1)
 UNITS_TABLE = $(UNITS_DIR)/$(REVISION)_$(STAGE).txt
+UNITS_PREFIX := $(if $(CORE),$(CORE).)
 
 # one run of the measurement: $(1) database, $(2) slot count, $(3) table, $(4) log
-units_run = UNITS_DB=$(1) UNITS_SLOTS=$(2) UNITS_TABLE=$(3) $(PNR_RUN) checks/floorplan_units.tcl > $(4) 2>&1
+units_run = UNITS_DB=$(1) UNITS_SLOTS=$(2) UNITS_CORE=$(CORE) UNITS_TABLE=$(3) $(PNR_RUN) checks/floorplan_units.tcl \
+    > $(4) 2>&1
 
 .PHONY: floorplan-units floorplan-units-negative
 
@@ -23,8 +26,8 @@ UNITS_NEGATIVE := $(UNITS_DIR)/negative
 floorplan-units-negative: $(BUILD)/layout/$(REVISION)/$(STAGE).odb checks/floorplan_units.tcl
 	@mkdir -p $(UNITS_NEGATIVE)
 	printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
-	    'odb::dbInst_destroy [$$block findInst {phi_slot\[1\].u_slot.u_sram.u_macro}]' \
-	    'set flop [$$block findInst {u_framer.hit_q\[5\]$$_DFF_P_}]' \
+	    'odb::dbInst_destroy [$$block findInst {$(UNITS_PREFIX)phi_slot\[1\].u_slot.u_sram.u_macro}]' \
+	    'set flop [$$block findInst {$(UNITS_PREFIX)u_framer.hit_q\[5\]$$_DFF_P_}]' \
 	    '$$flop rename stray_register' 'write_db $(UNITS_NEGATIVE)/broken.odb' > $(UNITS_NEGATIVE)/break.tcl
 	$(PNR_RUN) $(UNITS_NEGATIVE)/break.tcl > $(UNITS_NEGATIVE)/break.log 2>&1
 	@if $(call units_run,$(UNITS_NEGATIVE)/broken.odb,$(UNITS_SLOTS),$(UNITS_NEGATIVE)/broken.txt,\

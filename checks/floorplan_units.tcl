@@ -9,8 +9,14 @@ proc fault {message} {
     puts "FAIL: $message"
 }
 
+# names as inside hoopoe_cm, without the core instance of a top that wraps it
+set core_prefix [expr {$::env(UNITS_CORE) eq "" ? "" : "$::env(UNITS_CORE)."}]
 proc plain {name} {
-    return [string map {\\ ""} $name]
+    set name [string map {\\ ""} $name]
+    if {$::core_prefix ne "" && [string first $::core_prefix $name] == 0} {
+        set name [string range $name [string length $::core_prefix] end]
+    }
+    return $name
 }
 
 # units by instance name, as in the top level's RTL, and the top level's own reset register
@@ -213,7 +219,8 @@ if {[llength $faults] > 0} {
     error "[llength $faults] faults in the units and SRAMs"
 }
 
-# regions from the placed SRAMs: the lowest row is row S, the next row N, and the two left over are the pair
+# regions from the placed SRAMs: the lowest row is row S, the next row N, and those left over stand in pairs, one
+# above the other, from south to north (one pair in hoopoe_cm, two stacked pairs in its derivative)
 proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
@@ -225,11 +232,18 @@ dict for {name inst} $srams {
 set row_ys [lsort -integer [dict keys $by_row]]
 set row_s [dict get $by_row [lindex $row_ys 0]]
 set row_n [dict get $by_row [lindex $row_ys 1]]
-set pair [concat {*}[lmap y [lrange $row_ys 2 end] {dict get $by_row $y}]]
-if {[llength $row_s] != [llength $row_n] || [llength $row_s] < 2 || [llength $pair] != 2
-    || [[[lindex $pair 0] getBBox] xMin] != [[[lindex $pair 1] getBBox] xMin]} {
-    error "the SRAMs do not stand in rows S and N of equal length and a pair: [llength $row_s] in the lowest\
-        row, [llength $row_n] in the next, [llength $pair] above"
+set above [concat {*}[lmap y [lrange $row_ys 2 end] {dict get $by_row $y}]]
+set pairs {}
+set aligned [expr {[llength $above] > 0 && [llength $above] % 2 == 0}]
+foreach {lower upper} [expr {$aligned ? $above : {}}] {
+    lappend pairs [list $lower $upper]
+    if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]} {
+        set aligned 0
+    }
+}
+if {[llength $row_s] != [llength $row_n] || [llength $row_s] < 2 || !$aligned} {
+    error "the SRAMs do not stand in rows S and N of equal length and pairs: [llength $row_s] in the lowest\
+        row, [llength $row_n] in the next, [llength $above] above"
 }
 
 proc span {insts} {
@@ -249,23 +263,32 @@ lassign [span $row_s] row_s_west row_s_south row_s_east row_s_north
 lassign [span $row_n] row_n_west row_n_south row_n_east row_n_north
 set row_west [expr {min($row_s_west, $row_n_west)}]
 set channel_middle [expr {($row_n_west + $row_n_east) / 2}]
-lassign [span $pair] pair_west pair_south pair_east pair_north
-set pair_lower [tcl::mathfunc::min {*}[lmap inst $pair {[$inst getBBox] yMax}]]
-set pair_upper [tcl::mathfunc::max {*}[lmap inst $pair {[$inst getBBox] yMin}]]
-set gap_south [um $pair_lower]
-set gap_north [um $pair_upper]
-set gap_middle [expr {($pair_west + $pair_east) / 2}]
-
-# the notch pins face the east end of the north-west gap, so the notch side is taken as the gap's east half
 set regions [list \
     west [list $core_west $core_south $row_west $core_north] \
     channel_west [list $row_west $row_s_north $channel_middle $row_n_south] \
-    channel_east [list $channel_middle $row_s_north $core_east $row_n_south] \
-    gap [list $pair_west $gap_south $gap_middle $gap_north] \
-    notch_side [list $gap_middle $gap_south $pair_east $gap_north]]
+    channel_east [list $channel_middle $row_s_north $core_east $row_n_south]]
+set region_titles {west {west} channel_west {channel W} channel_east {channel E} rest {rest}}
+
+# the notch pins face the east end of each north-west gap, so the notch side is taken as the gap's east half
+set index 0
+foreach pair $pairs {
+    incr index
+    set suffix ""
+    set number ""
+    if {[llength $pairs] > 1} {
+        set suffix _$index
+        set number " $index"
+    }
+    lassign [span $pair] pair_west pair_south pair_east pair_north
+    set gap_south [um [[[lindex $pair 0] getBBox] yMax]]
+    set gap_north [um [[[lindex $pair 1] getBBox] yMin]]
+    set gap_middle [expr {($pair_west + $pair_east) / 2}]
+    dict set regions gap$suffix [list $pair_west $gap_south $gap_middle $gap_north]
+    dict set regions notch_side$suffix [list $gap_middle $gap_south $pair_east $gap_north]
+    dict set region_titles gap$suffix "NW gap$number"
+    dict set region_titles notch_side$suffix "notch side$number"
+}
 set region_names [concat [dict keys $regions] rest]
-set region_titles {west {west} channel_west {channel W} channel_east {channel E} gap {NW gap} notch_side {notch side}
-    rest {rest}}
 
 proc region_of {x y} {
     dict for {region box} $::regions {
@@ -392,7 +415,8 @@ foreach region $region_names {
 lappend text [rule $widths]
 lappend text ""
 
-set widths [list 24 6 8 {*}[lrepeat [llength $region_names] 10] 7 7]
+set widths [list 24 6 8 {*}[lmap region $region_names {expr {max(10, [string length [dict get $region_titles $region]])}}] \
+    7 7]
 set titles [concat unit cells area [lmap region $region_names {dict get $region_titles $region}] {{x} {y}}]
 lappend text [rule $widths]
 lappend text [line $widths $titles]
