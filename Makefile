@@ -74,7 +74,7 @@ PLACED_DEF ?= $(BUILD)/layout/base/2_global_place.def
 PLACED_NETLIST ?= $(BUILD)/layout/base/2_global_place.v
 PLACE_TARGET ?= $(PLACED_DEF)
 FLOORPLAN_CHECK ?= check-floorplan
-FINAL_TARGETS ?= $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
+FINAL_TARGETS ?= $(foreach revision,$(REVISIONS),$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
 OWN_CHECKS ?=
 # checks that read the sign-off's own files, after its run
 SIGNOFF_CHECKS ?=
@@ -82,7 +82,10 @@ SIGNOFF_CHECKS ?=
 # the equivalence check takes the placed netlist, which the layout flow builds
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
-CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
+# the reduced-outline rule means nothing to a design without a reduced revision, such as the derivative
+OUTLINE_CHECKS := $(if $(filter reduced,$(REVISIONS)),check-outline-negative)
+
+CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) $(OUTLINE_CHECKS)
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run $(SIGNOFF_CHECKS) check-handoff
 
 .PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean

@@ -5,7 +5,11 @@ RELEASE_PINS_LABEL := release-1.3
 RELEASE_PINS_REVISIONS := base reduced
 
 .PHONY: check-release-pins check-release-pins-negative
+
+# release 1.3 was hoopoe_cm's alone, so the derivative has no pins to hold to it
+ifeq ($(TOP),hoopoe_cm)
 OWN_CHECKS += check-release-pins
+endif
 
 check-release-pins: $(foreach revision,$(RELEASE_PINS_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def)
 	for revision in $(RELEASE_PINS_REVISIONS); do \

@@ -163,6 +163,7 @@ PLACE_TARGET := place-ci
 PLACED_DEF := $(BUILD)/layout/base/2_global_place.def
 PLACED_NETLIST := $(BUILD)/layout/base/2_global_place.v
 FLOORPLAN_CHECK := check-floorplan
-FINAL_TARGETS := $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/8_final.def \
+FINAL_TARGETS := $(foreach revision,$(REVISIONS),$(BUILD)/layout/$(revision)/8_final.def \
     $(BUILD)/layout/$(revision)/$(TOP).gds)
-OWN_CHECKS += check-layout-base check-layout-reduced check-kept-pins
+# kept pins compare the base and reduced revisions, so a design without a reduced revision has none
+OWN_CHECKS += $(foreach revision,$(REVISIONS),check-layout-$(revision)) $(if $(filter reduced,$(REVISIONS)),check-kept-pins)
