@@ -16,6 +16,17 @@ CHECK_TOP_DEFINE := +define+CHECK_TOP=$(TOP)
 # a pattern of instance names in the netlists, which the derivative's core instance prefixes
 CORE_PATTERN := $(if $(CORE),$(CORE)\.)
 
+# slots per projection: hoopoe_cm's default, or the value that a wrapping top sets
+CHECK_SLOTS := $(shell sed -n 's/^.*NUM_SLOTS *[=()] *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).v | head -n 1)
+
+# a proof script of checks/ for this design: hoopoe_cm at the design's slot count, with the design's build folder
+define formal_script
+@mkdir -p $(@D)
+@test -n '$(CHECK_SLOTS)' || { echo "FAIL: rtl/$(TOP).v gives no slot count"; exit 1; }
+sed -e 's/read_slang /read_slang -D CHECK_SLOTS=$(CHECK_SLOTS) /' -e 's| build/checks/| $(CHECK_DIR)/|' $< > $@
+test $$(grep -c 'read_slang -D CHECK_SLOTS=$(CHECK_SLOTS) ' $@) -eq $$(grep -c 'read_slang ' $<)
+endef
+
 # the routed netlist of a revision, named after the layout's last stage
 ROUTED_STAGE = $(basename $(notdir $(firstword $(filter %.def,$(FINAL_TARGETS)))))
 checked_netlist = $(BUILD)/layout/$(1)/$(ROUTED_STAGE).v

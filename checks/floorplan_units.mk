@@ -1,7 +1,6 @@
 STAGE ?= 3_place
 UNITS_DIR := $(CHECK_DIR)/floorplan_units
-# the slot count that the top gives hoopoe_cm: its default in hoopoe_cm.v, or the value that a wrapping top sets
-UNITS_SLOTS := $(shell sed -n 's/^.*NUM_SLOTS *[=()] *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).v | head -n 1)
+UNITS_SLOTS := $(CHECK_SLOTS)
 UNITS_TABLE = $(UNITS_DIR)/$(REVISION)_$(STAGE).txt
 UNITS_PREFIX := $(if $(CORE),$(CORE).)
 

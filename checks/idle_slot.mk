@@ -1,8 +1,12 @@
 IDLE_SLOT_DIR := $(CHECK_DIR)/idle_slot
-IDLE_SLOT_SBY := checks/idle_slot/idle_slot.sby
+IDLE_SLOT_SBY := $(IDLE_SLOT_DIR)/idle_slot.sby
 IDLE_SLOT_SECONDS := 1800
 IDLE_SLOT_SOURCES := $(IDLE_SLOT_SBY) checks/idle_slot/idle_slot_code.sv checks/survivors/cells.v \
                      checks/survivors/formal_steps.v $(RTL_FILES)
+
+# the derivative's top only wraps hoopoe_cm, so its proof takes hoopoe_cm at the derivative's slot count
+$(IDLE_SLOT_SBY): checks/idle_slot/idle_slot.sby
+	$(formal_script)
 
 .PHONY: prove-idle-slot prove-idle-slot-negative
 

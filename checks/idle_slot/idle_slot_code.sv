@@ -15,7 +15,10 @@ module idle_slot_code (
     wire [63:0] rdo_data;
     wire [7:0]  scan_out;
 
-    hoopoe_cm dut (
+    // at the slot count of the design under proof, which the script defines
+    hoopoe_cm #(
+        .NUM_SLOTS(`CHECK_SLOTS)
+    ) dut (
         .clk(clk),
         .rst_n(rst_n),
         .hit_data(hit_data),
