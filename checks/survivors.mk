@@ -1,11 +1,15 @@
 SURVIVOR_DIR := $(CHECK_DIR)/survivors
-SURVIVOR_SBY := checks/survivors/survivors.sby
-REPORT_SBY := checks/survivors/overflow_report.sby
+SURVIVOR_SBY := $(SURVIVOR_DIR)/survivors.sby
+REPORT_SBY := $(SURVIVOR_DIR)/overflow_report.sby
 SURVIVOR_SECONDS := 1800
 SURVIVOR_SOURCES := $(SURVIVOR_SBY) $(REPORT_SBY) checks/survivors/cells.v checks/survivors/formal_steps.v \
                     checks/survivors/window_loads_apart.sv checks/survivors/window_gate_pair.sv \
                     checks/survivors/ready_reset_pair.sv checks/survivors/finder_ready_pair.sv \
                     checks/survivors/overflow_report_pair.sv checks/survivors/window_enable_pair.sv $(RTL_FILES)
+
+# the proofs take hoopoe_cm at the design's slot count, as the derivative's top only wraps it
+$(SURVIVOR_DIR)/%.sby: checks/survivors/%.sby
+	$(formal_script)
 
 .PHONY: prove-survivors prove-survivors-negative
 

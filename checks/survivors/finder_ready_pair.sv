@@ -9,13 +9,18 @@ module finder_ready_pair (
     input  wire [15:0]  cmd_data
 );
 
+    localparam SLOTS = `CHECK_SLOTS;
+
     wire        trig_valid;
     wire [31:0] trig_data;
     wire        rdo_valid;
     wire [63:0] rdo_data;
     wire [7:0]  scan_out;
 
-    hoopoe_cm dut (
+    // at the slot count of the design under proof, which the script defines
+    hoopoe_cm #(
+        .NUM_SLOTS(SLOTS)
+    ) dut (
         .clk(clk),
         .rst_n(rst_n),
         .hit_data(hit_data),
@@ -36,14 +41,14 @@ module finder_ready_pair (
 
     // mutant eta finder, with stage1_ready without its reset or, for the negative run, held through a main reset,
     // on the original's inputs
-    wire        mutant_ready;
-    wire [27:0] mutant_center;
-    wire [3:0]  mutant_pivot0;
-    wire [3:0]  mutant_pivot1;
-    wire [4:0]  mutant_count;
+    wire               mutant_ready;
+    wire [SLOTS*7-1:0] mutant_center;
+    wire [SLOTS-1:0]   mutant_pivot0;
+    wire [SLOTS-1:0]   mutant_pivot1;
+    wire [SLOTS:0]     mutant_count;
 
     cluster_finder_mutant #(
-        .NUM_SLOTS(4)
+        .NUM_SLOTS(SLOTS)
     ) u_finder (
         .clk(dut.u_eta_finder.clk),
         .rst_n(dut.u_eta_finder.rst_n),

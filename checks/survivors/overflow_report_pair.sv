@@ -1,19 +1,21 @@
-module overflow_report_pair (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire [9:0]  noise_write,
-    input  wire        delay_write,
-    input  wire        run_write,
-    input  wire        decluster_write,
-    input  wire        overlap_write,
-    input  wire        tables_write,
-    input  wire [63:0] write_data,
-    input  wire        start,
-    input  wire [31:0] trigger_word,
-    input  wire [7:0]  eta_code,
-    input  wire [7:0]  phi_code,
-    input  wire [3:0]  crossing_flags,
-    input  wire [3:0]  dropped_count
+module overflow_report_pair #(
+    parameter SLOTS = `CHECK_SLOTS
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire [9:0]         noise_write,
+    input  wire               delay_write,
+    input  wire               run_write,
+    input  wire               decluster_write,
+    input  wire               overlap_write,
+    input  wire               tables_write,
+    input  wire [63:0]        write_data,
+    input  wire               start,
+    input  wire [31:0]        trigger_word,
+    input  wire [SLOTS*2-1:0] eta_code,
+    input  wire [SLOTS*2-1:0] phi_code,
+    input  wire [3:0]         crossing_flags,
+    input  wire [3:0]         dropped_count
 );
 
     // the register and the only reader of the report, with every input left free
@@ -51,7 +53,7 @@ module overflow_report_pair (
     wire [63:0] rdo_data;
 
     output_formatter #(
-        .NUM_SLOTS(4)
+        .NUM_SLOTS(SLOTS)
     ) u_output (
         .clk(clk),
         .rst_n(rst_n),
@@ -104,7 +106,7 @@ module overflow_report_pair (
     wire [63:0] mutant_rdo_data;
 
     output_formatter #(
-        .NUM_SLOTS(4)
+        .NUM_SLOTS(SLOTS)
     ) u_mutant_output (
         .clk(u_output.clk),
         .rst_n(u_output.rst_n),

@@ -9,13 +9,18 @@ module ready_reset_pair (
     input  wire [15:0]  cmd_data
 );
 
+    localparam SLOTS = `CHECK_SLOTS;
+
     wire        trig_valid;
     wire [31:0] trig_data;
     wire        rdo_valid;
     wire [63:0] rdo_data;
     wire [7:0]  scan_out;
 
-    hoopoe_cm dut (
+    // at the slot count of the design under proof, which the script defines
+    hoopoe_cm #(
+        .NUM_SLOTS(SLOTS)
+    ) dut (
         .clk(clk),
         .rst_n(rst_n),
         .hit_data(hit_data),
@@ -50,12 +55,12 @@ module ready_reset_pair (
 `endif
 
     // every reader of the eta slots' start, on the original's other inputs
-    wire [7:0] mutant_road;
+    wire [SLOTS*2-1:0] mutant_road;
 
     genvar s;
 
     generate
-        for (s = 0; s < 4; s = s + 1) begin : eta_slot
+        for (s = 0; s < SLOTS; s = s + 1) begin : eta_slot
             wire [63:0] window;
 
             window_crossbar u_crossbar (
@@ -88,15 +93,15 @@ module ready_reset_pair (
         end
     endgenerate
 
-    wire        mutant_ready_out;
-    wire [27:0] mutant_eta_center;
-    wire [27:0] mutant_phi_center;
-    wire [3:0]  mutant_flags;
-    wire [7:0]  mutant_eta_code;
-    wire [7:0]  mutant_phi_code;
+    wire               mutant_ready_out;
+    wire [SLOTS*7-1:0] mutant_eta_center;
+    wire [SLOTS*7-1:0] mutant_phi_center;
+    wire [3:0]         mutant_flags;
+    wire [SLOTS*2-1:0] mutant_eta_code;
+    wire [SLOTS*2-1:0] mutant_phi_code;
 
     declustering #(
-        .NUM_SLOTS(4)
+        .NUM_SLOTS(SLOTS)
     ) u_declustering (
         .clk(dut.u_declustering.clk),
         .rst_n(dut.u_declustering.rst_n),
@@ -160,7 +165,7 @@ module ready_reset_pair (
     end
 
     generate
-        for (s = 0; s < 4; s = s + 1) begin : slot_start
+        for (s = 0; s < SLOTS; s = s + 1) begin : slot_start
             always @* begin
                 if (first) begin
                     assume (eta_slot[s].u_crossbar.offset0 == dut.eta_slot[s].u_crossbar.offset0);
@@ -227,7 +232,7 @@ module ready_reset_pair (
     end
 
     generate
-        for (s = 0; s < 4; s = s + 1) begin : slot_state
+        for (s = 0; s < SLOTS; s = s + 1) begin : slot_state
             always @* begin
                 assert (eta_slot[s].u_crossbar.offset_ready == dut.eta_slot[s].u_crossbar.offset_ready);
                 if (dut.eta_slot[s].u_crossbar.offset_ready && dut.eta_slot[s].u_crossbar.valid) begin

@@ -9,13 +9,18 @@ module window_enable_pair (
     input  wire [15:0]  cmd_data
 );
 
+    localparam SLOTS = `CHECK_SLOTS;
+
     wire        trig_valid;
     wire [31:0] trig_data;
     wire        rdo_valid;
     wire [63:0] rdo_data;
     wire [7:0]  scan_out;
 
-    hoopoe_cm dut (
+    // at the slot count of the design under proof, which the script defines
+    hoopoe_cm #(
+        .NUM_SLOTS(SLOTS)
+    ) dut (
         .clk(clk),
         .rst_n(rst_n),
         .hit_data(hit_data),
