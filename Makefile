@@ -5,20 +5,34 @@ SHELL := bash
 
 # the design that a call builds: hoopoe_cm, at NUM_SLOTS = 4 in the revisions base and reduced, by default, or the
 # derivative hoopoe_cm5, at NUM_SLOTS = 5 in one outline, as in make DESIGN=hoopoe_cm5 TARGET; each has its own
-# design description, build folder and sign-off configuration
+# design description, build folder, sign-off configuration and list of revisions. CORE is the instance of
+# hoopoe_cm inside the top, which prefixes the names of the derivative's netlist and layout. The tables that the
+# documents include take a revision's file name and subject from table_name and table_subject.
 DESIGN ?= hoopoe_cm
 ifeq ($(DESIGN),hoopoe_cm)
 DESIGN_FILE := design.json
 BUILD := build
+REVISIONS := base reduced
+CORE :=
+table_name = $(1)
+table_subject = the $(1) revision
 else ifeq ($(DESIGN),hoopoe_cm5)
 DESIGN_FILE := design_cm5.json
 BUILD := build/cm5
+REVISIONS := base
+CORE := u_core
+table_name = cm5
+table_subject = hoopoe_cm5
 else
 $(error DESIGN is hoopoe_cm or hoopoe_cm5, not $(DESIGN))
 endif
 export DESIGN
 TOP := $(DESIGN)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the folder of a whole sign-off run, with % for the revision: build/signoff/NAME whatever the build folder, with
+# NAME as the configuration gives it, or else its file name
+SIGNOFF_NAME := $(or $(shell sed -n '/^\[/q; s/^name *= *"\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG) 2>/dev/null),$(TOP))
+SIGNOFF_RUN := build/signoff/$(subst $$revision,%,$(SIGNOFF_NAME))
 
 # design sources, listed once in the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -60,7 +74,7 @@ PLACED_DEF ?= $(BUILD)/layout/base/2_global_place.def
 PLACED_NETLIST ?= $(BUILD)/layout/base/2_global_place.v
 PLACE_TARGET ?= $(PLACED_DEF)
 FLOORPLAN_CHECK ?= check-floorplan
-FINAL_TARGETS ?= $(foreach revision,base reduced,$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
+FINAL_TARGETS ?= $(foreach revision,$(REVISIONS),$(BUILD)/layout/$(revision)/7_final.def $(BUILD)/layout/$(revision)/$(TOP).gds)
 OWN_CHECKS ?=
 # checks that read the sign-off's own files, after its run
 SIGNOFF_CHECKS ?=
@@ -68,7 +82,10 @@ SIGNOFF_CHECKS ?=
 # the equivalence check takes the placed netlist, which the layout flow builds
 $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 
-CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) check-outline-negative
+# the reduced-outline rule means nothing to a design without a reduced revision, such as the derivative
+OUTLINE_CHECKS := $(if $(filter reduced,$(REVISIONS)),check-outline-negative)
+
+CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) $(OUTLINE_CHECKS)
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run $(SIGNOFF_CHECKS) check-handoff
 
 .PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean
@@ -102,7 +119,7 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # one whole run at a time, since each takes most of the machine
-SIGNOFF_REVISIONS ?= base reduced
+SIGNOFF_REVISIONS ?= $(REVISIONS)
 SIGNOFF_FLAGS ?=
 
 signoff-run:
@@ -115,14 +132,14 @@ signoff-run:
 # hand-off of each revision: GDS, routed DEF with the pin placement, netlist, the parasitics that its sign-off run
 # timed, Liberty views written from them, the abstract, a stand-alone SDC for each mode and corner, and the report
 # of that run (timing, IR drop, measured latency)
-HANDOFF_REVISIONS ?= base reduced
+HANDOFF_REVISIONS ?= $(REVISIONS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
 handoff_corner_name = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
 
 # the sign-off run of a revision, from signoff-run by default
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)-%
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
 handoff_signoff = $(subst %,$(1),$(HANDOFF_SIGNOFF))
 
 $(call handoff_signoff,%)/report.json:
@@ -212,8 +229,8 @@ handoff-port-path-%: flow/views.tcl handoff/port_path.tcl handoff/compare_paths.
 	LAYOUT_VIEW_PATH_PORT='$(PORT)' \
 	    $(PNR_RUN) flow/views.tcl > $(HANDOFF_CHECK_DIR)/$*/path/writer.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*/path/writer.log; exit 1; }
-	PORT_PATH_FOLDER=$(HANDOFF_DIR)/$* PORT_PATH_MODE=$(PORT_PATH_MODE) PORT_PATH_CORNER=$(PORT_PATH_CORNER) \
-	PORT_PATH_PORT='$(PORT)' PORT_PATH_OUT=$(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
+	PORT_PATH_TOP=$(TOP) PORT_PATH_FOLDER=$(HANDOFF_DIR)/$* PORT_PATH_MODE=$(PORT_PATH_MODE) \
+	PORT_PATH_CORNER=$(PORT_PATH_CORNER) PORT_PATH_PORT='$(PORT)' PORT_PATH_OUT=$(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
 	    sta -no_splash -exit handoff/port_path.tcl > $(HANDOFF_CHECK_DIR)/$*/path/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECK_DIR)/$*/path/netlist.log; exit 1; }
 	tclsh handoff/compare_paths.tcl $(HANDOFF_CHECK_DIR)/$*/path/netlist_$(PORT_PATH_MODE)_$(PORT_PATH_CORNER).txt \
@@ -251,10 +268,8 @@ handoff-input-drive-%: handoff/input_drive.tcl FORCE
 # make handoff-pin-tables RUN=10 for base-10 and reduced-10
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl
 	test -n "$(RUN)" || { echo "name the layout run: make handoff-pin-tables RUN=N"; exit 1; }
-	for revision in $(HANDOFF_REVISIONS); do \
-	    tclsh handoff/pin_table.tcl $(BUILD)/layout/$$revision/8_final.def doc/pins_$$revision.rst $$revision \
-	        $$revision-$(RUN) || exit 1; \
-	done
+	$(foreach revision,$(HANDOFF_REVISIONS),tclsh handoff/pin_table.tcl $(BUILD)/layout/$(revision)/8_final.def \
+	    doc/pins_$(call table_name,$(revision)).rst '$(call table_subject,$(revision))' $(revision)-$(RUN) &&) true
 
 # build/ may be a link to a cache folder, which is emptied but kept
 clean:

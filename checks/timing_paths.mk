@@ -19,13 +19,13 @@ $(foreach revision,$(CHECK_REVISIONS),timing-paths-$(revision)): timing-paths-%:
 	        || { tail -20 $$folder/session.log; echo "FAIL: timing session $* $$corner"; exit 1; }; \
 	    grep '^timing:' $$folder/session.log || { echo "FAIL: no timing in session $* $$corner"; exit 1; }; \
 	done
-	python3 checks/timing_paths.py $(TIMING_PATHS_DIR)/$* --revision $*
+	python3 checks/timing_paths.py $(TIMING_PATHS_DIR)/$* --revision $* --top $(TOP)
 
 # record of a run from the sign-off's path reports and the sessions above, such as
 # make timing-record TIMING_RUN=8 TIMING_LAYOUTS="base=base-8 reduced=reduced-8"
 TIMING_RUN ?=
 TIMING_LAYOUTS ?=
-TIMING_SIGNOFF_DIRS ?= $(foreach revision,$(CHECK_REVISIONS),$(revision)=$(BUILD)/signoff/$(TOP)-$(revision))
+TIMING_SIGNOFF_DIRS ?= $(foreach revision,$(CHECK_REVISIONS),$(revision)=$(subst %,$(revision),$(SIGNOFF_RUN)))
 
 timing-record: checks/timing_record.py checks/timing_paths.py
 	@test -n "$(TIMING_RUN)" -a -n "$(TIMING_LAYOUTS)" || { echo "FAIL: set TIMING_RUN and TIMING_LAYOUTS"; exit 1; }
