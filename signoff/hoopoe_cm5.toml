@@ -50,8 +50,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# the sign-off names a bench run without its case folder, so +test=cm5/workload is test=workload
 [power]
-workload = "test=cm5/workload"
+workload = "test=workload"
 
 # the extra rules took over an hour on each revision of hoopoe_cm, so whole runs leave them out as a release of over
 # 10,000 cells does; they have not yet run on this layout
