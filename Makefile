@@ -85,10 +85,19 @@ $(BUILD)/eq/inputs.sha256: $(PLACED_NETLIST)
 # the reduced-outline rule means nothing to a design without a reduced revision, such as the derivative
 OUTLINE_CHECKS := $(if $(filter reduced,$(REVISIONS)),check-outline-negative)
 
-CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) $(OUTLINE_CHECKS)
+# the derivative's floorplan band binds at both ends, and its negative run needs the placed layout
+FLOORPLAN_NEGATIVE := $(if $(filter hoopoe_cm5,$(DESIGN)),check-floorplan-negative)
+
+CI_STEPS = ci-function synth $(PLACE_TARGET) eq ci-early $(FLOORPLAN_CHECK) $(OUTLINE_CHECKS) $(FLOORPLAN_NEGATIVE)
 SIGNOFF_STEPS = synth $(FINAL_TARGETS) eq $(OWN_CHECKS) signoff-run $(SIGNOFF_CHECKS) check-handoff
 
-.PHONY: ci ci-function ci-early signoff signoff-run handoff handoff-pin-tables clean
+# a call for hoopoe_cm runs the derivative's steps after its own, in a make call of their own
+ifeq ($(DESIGN),hoopoe_cm)
+CI_STEPS += ci-derivative
+SIGNOFF_STEPS += signoff-derivative
+endif
+
+.PHONY: ci ci-function ci-early ci-derivative signoff signoff-derivative signoff-run handoff handoff-pin-tables clean
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
@@ -114,6 +123,12 @@ endef
 
 ci:
 	$(call run_steps,$(CI_STEPS))
+
+ci-derivative:
+	$(MAKE) --no-print-directory DESIGN=hoopoe_cm5 ci
+
+signoff-derivative:
+	$(MAKE) --no-print-directory DESIGN=hoopoe_cm5 signoff
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
