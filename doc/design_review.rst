@@ -9,7 +9,8 @@ A second review of the plan, after the first sign-off, gave R12 to R15. R12 and 
 built and were fixed in the specification, the model and the RTL. R14 and R15 were already handled by the sizing and
 by the interface specification, and each now has a check or directed test of its own. The review of the plan's
 release 1.2, ECO 1 (the overflow report), gave E1 to E3, which concern the ECO revisions of that release. The review
-of release 1.3's plan, power recovery and a planned clock distribution, gave P1 to P5.
+of release 1.3's plan, power recovery and a planned clock distribution, gave P1 to P5. The review of release 1.5's
+plan, the derivative ``hoopoe_cm5`` at five slots, gave D1 and D2 and four notes for the floorplan (D-N1 to D-N4).
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,42 @@ of release 1.3's plan, power recovery and a planned clock distribution, gave P1 
        whose floor is +0.9 ns, would fail before it started.
      - The floor is +0.9 ns.
      - The goal ``setup_slack_ns`` of at least 0.9 in ``signoff/hoopoe_cm.toml``, met in signoff-8 (+1.595 ns on the base revision and +1.695 ns on the reduced one)
+   * - D1
+     - minor
+     - The derivative's first outline goal, die area over standard-cell and SRAM area between 3.06 and 3.15, admits
+       43.1% to 44.3% over the L at its die-to-core ratio of 1.357, so a die 0.9% larger than 43.5% allows, or one
+       above 44%, passes, and the routed utilization had dropped out of the derivative's targets.
+     - The locked band is 3.08 to 3.125 (44.1% to 43.4%), and the routed utilization over the L, 43.5 to 44.0%, is a
+       target of the derivative's own floorplan check.
+     - The goal ``die_per_placed_area`` of ``signoff/hoopoe_cm5.limits.toml`` in the derivative's whole sign-off,
+       ``make DESIGN=hoopoe_cm5 check-layout-base`` on its routed layout, and ``make DESIGN=hoopoe_cm5
+       check-floorplan-negative``, which fails the placed derivative in an outline 82.56 um wider (43.03%)
+   * - D2
+     - minor
+     - The lock gains the derivative's limits file after release 1.4, so the sign-off of release 1.2, 1.3 or 1.4
+       from its own commit fails the lock check, while the README says those releases are rebuilt and signed off from
+       their commits.
+     - An earlier release is judged with the lock of its own release, and its layouts are unaffected.
+     - The README's Building and testing section and the release notes (doc/release.rst) say so
+   * - D-N1
+     - note
+     - A row of four SRAMs in the derivative's south leg would leave a west strip of about 136 um.
+     - It is not the fallback. An alternative floorplan is derived from the strip table.
+     - ``flow/macros.tcl`` (rows of three and two stacked pairs) and ``make DESIGN=hoopoe_cm5 check-floorplan``
+       on the macro arrangement
+   * - D-N2
+     - note
+     - The stack's west edge lies about 70 um west of row N's west end, so routes between the channel and the stack's
+       gaps pass west of the stack.
+     - The derivative's corridor starts at the west end of row N, west of the stacked pairs.
+     - ``make DESIGN=hoopoe_cm5 strip-table`` and the derivative's first global route (runs/floorplan-5.rst)
+   * - D-N3
+     - note
+     - Row N's gap at the clock split lies under the notch.
+     - The trunk's channel leg takes the passage above row N and drops down the split's gap.
+     - ``make DESIGN=hoopoe_cm5 clock-report`` and its picture (runs/clock-tree-5.rst)
+   * - D-N4
+     - note
+     - The specification said that ten SRAMs need a row of four in the south leg.
+     - The sentence is corrected: ten SRAMs fit in rows of three and two stacked pairs.
+     - doc/specification.rst, Sizing

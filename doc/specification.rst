@@ -144,8 +144,10 @@ scan, the clock tree and repair, and the SRAM hold cells add about 5,000 um2 per
 come to about 2.27 mm2 and the core at 43.6% to 5.21 mm2, with W = 3.33 mm. A strip of four times 30.24 um then
 removes only 7.7% of the core, so the reduced outline needs five (151.2 um, 9.7%), and its utilization becomes
 43.6% / 0.903 = 48.3% before any re-buffering. The four-step strip removes 8% only while W is at most 3.23 mm, which
-bounds the standard cells at 0.93 mm2 with eight SRAMs and at 0.63 mm2 with ten. Ten SRAMs would also need a row of
-four in the south leg. ``NUM_SLOTS`` is therefore 4, the nearest value whose outline meets both utilization limits.
+bounds the standard cells at 0.93 mm2 with eight SRAMs and at 0.63 mm2 with ten. ``NUM_SLOTS`` is therefore 4, the
+nearest value whose outline meets both utilization limits. Ten SRAMs fit in rows of three with two stacked pairs in
+the north-west leg, which the derivative ``hoopoe_cm5`` uses in an outline of its own without a reduced revision
+(`Five slots`_); a row of four in the south leg would leave a west strip of about 136 um.
 
 Floorplan
 ---------
