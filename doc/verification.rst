@@ -330,6 +330,28 @@ chain, since their scan inputs are tied, and the chain checks leave them out by 
 in the RTL, the placed design of commit 8f982b6 in CI has 6,193 flops on chains, 823 of them on chain 6. Its routed
 revisions have not been built yet.
 
+Checks of the derivative
+------------------------
+
+The own checks take the design from the make call, so ``make DESIGN=hoopoe_cm5 TARGET`` runs each of them on the
+derivative in ``build/cm5``, and ``make TARGET`` on ``hoopoe_cm`` as before. The Makefile lists each design's
+revisions (``base`` and ``reduced`` for ``hoopoe_cm``, ``base`` alone for ``hoopoe_cm5``) and the instance of
+``hoopoe_cm`` inside its top (none, or ``u_core``). Names in the derivative's netlists and layouts carry that prefix,
+and the checks that look for a unit, register or SRAM by name read it. The benches of the scan and reset checks
+instantiate the top that ``CHECK_TOP`` names. The survivor and idle-slot proofs take ``hoopoe_cm`` at the slot count
+that the top's RTL gives it (``CHECK_SLOTS``, 4 or 5), since ``hoopoe_cm5`` only wraps it. The derivative's first
+global-route overflow is held to 8 tracks, its spare table goes to ``doc/spares_cm5.rst`` and its pin table to
+``doc/pins_cm5.rst``, and a sign-off run is found by the name that the design's configuration gives it.
+
+Three checks have no meaning for the derivative and stay out of its lists. ``check-kept-pins`` compares the base
+and reduced revisions and ``check-outline-negative`` tests the rule that sizes the reduced outline, which five slots
+cannot have, and ``check-release-pins`` holds ``hoopoe_cm``'s pins to release 1.3.
+
+The checks that read a whole sign-off run (grid current, power tables, hand-off and its pin-access test) have not
+run on the derivative yet, since it has no such run. Its negative runs that look for names inside the core, such as
+``make DESIGN=hoopoe_cm5 check-reset-negative`` on ``u_core.u_output.trig_data[0]`` and ``make DESIGN=hoopoe_cm5
+floorplan-units-negative`` on ``u_core.phi_slot[1]``'s SRAM, fail as they must.
+
 Overflow report in release 1.2
 ------------------------------
 
