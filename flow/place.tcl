@@ -6,7 +6,9 @@ source $flow_dir/pair_region.tcl
 # the cells out of a corridor along that end, from below row N up to the pair, and leaves its tracks to the routes.
 # The reduced revision's channel is 121 um lower for the same logic, and nearly all of its first global route's
 # overflow lay within 130 um west of that end and 100 um below row N, so its corridor is that wide and reaches that
-# far down (runs/strip-1.rst).
+# far down (runs/strip-1.rst). The derivative's stacked pairs reach 70 um further west than row N, and its nets to
+# their gaps run on along the stack's west edge, where a third of its first global route's overflow lay, so its
+# corridor of the same size starts west of the stack (runs/floorplan-5.rst).
 set row_n {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master && $inst ni $pair_srams
@@ -16,9 +18,11 @@ foreach inst [$block getInsts] {
 }
 set row_n_west [tcl::mathfunc::min {*}[lmap box $row_n {$box xMin}]]
 set row_n_south [tcl::mathfunc::min {*}[lmap box $row_n {$box yMin}]]
-set corridor_width [expr {$revision eq "reduced" ? 130 : 85}]
-set corridor_below [expr {$revision eq "reduced" ? 100 : 50}]
-set corridor [odb::dbBlockage_create $block [expr {$row_n_west - round($corridor_width * $dbu)}] \
+set stack_west [tcl::mathfunc::min {*}[lmap inst $pair_srams {[$inst getBBox] xMin}]]
+set wide_corridor [expr {$revision eq "reduced" || $top_module eq "hoopoe_cm5"}]
+set corridor_width [expr {$wide_corridor ? 130 : 85}]
+set corridor_below [expr {$wide_corridor ? 100 : 50}]
+set corridor [odb::dbBlockage_create $block [expr {min($row_n_west, $stack_west) - round($corridor_width * $dbu)}] \
     [expr {$row_n_south - round($corridor_below * $dbu)}] $row_n_west [[$lower getBBox] yMax]]
 $corridor setSoft
 
