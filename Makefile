@@ -133,14 +133,15 @@ signoff-derivative:
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# one whole run at a time, since each takes most of the machine
+# one whole run at a time, since each takes most of the machine; a design of one outline has no revision in its
+# configuration
 SIGNOFF_REVISIONS ?= $(REVISIONS)
 SIGNOFF_FLAGS ?=
 
 signoff-run:
 	status=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	    signoff run $(SIGNOFF_CONFIG) -D revision=$$revision $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) $(if $(filter reduced,$(REVISIONS)),-D revision=$$revision) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
