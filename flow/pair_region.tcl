@@ -77,10 +77,33 @@ proc pair_fanout {inst} {
     return $reached
 }
 
+# The derivative's window registers of a pair's two slots are held in the west end of their gap, 150 um long. Their
+# nets from the crossbars in the south channel otherwise end along the whole gap, and those for its east end took
+# the strip by the notch, which they overflowed (runs/floorplan-5.rst). Inside the gap the windows spread on the
+# horizontal layers, which the gap has to spare.
+set window_hold [dict get {hoopoe_cm 0 hoopoe_cm5 150} $top_module]
+
+proc group_cells {name box cells} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach inst $cells {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+    }
+    lappend ::pair_regions $region
+    lappend ::pair_groups $group
+    return $area
+}
+
 # one region for each pair: its gap, a row clear of each SRAM
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set pair_regions {}
 set pair_groups {}
+set pairs_done {}
 foreach pair_members $pairs {
     lassign $pair_members lower upper
 
@@ -104,23 +127,33 @@ foreach pair_members $pairs {
         }
     }
 
+    set window_cells {}
+    if {$window_hold > 0} {
+        set slot_cells {}
+        foreach inst $pair_cells {
+            set name [string map {\\ ""} [$inst getName]]
+            if {[lsearch -exact [lmap unit $pair_units {string first "$unit.window_q\[" $name}] 0] >= 0} {
+                lappend window_cells $inst
+            } else {
+                lappend slot_cells $inst
+            }
+        }
+        set pair_cells $slot_cells
+    }
+
     set gap [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $row_step}] \
         [[$lower getBBox] xMax] [expr {[[$upper getBBox] yMin] - $row_step}]]
-    set name [expr {[llength $pair_regions] ? "pair_slots_[llength $pair_regions]" : "pair_slots"}]
-    set pair_region [odb::dbRegion_create $block $name]
-    $pair_region setRegionType INCLUSIVE
-    odb::dbBox_create $pair_region {*}$gap
-    set pair_group [odb::dbGroup_create $pair_region $name]
-    set area 0.0
-    foreach inst $pair_cells {
-        $pair_group addInst $inst
-        set master [$inst getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-    lappend pair_regions $pair_region
-    lappend pair_groups $pair_group
+    set index [llength $pairs_done]
+    set area [group_cells [expr {$index ? "pair_slots_$index" : "pair_slots"}] $gap $pair_cells]
     puts [format "region: %s, %d cells, %.0f um2, in (%s) um" [join $pair_units " and "] [llength $pair_cells] \
         $area [lmap value $gap {format %.2f [expr {$value / double($dbu)}]}]]
+    if {[llength $window_cells] > 0} {
+        set window_box [lreplace $gap 2 2 [expr {[lindex $gap 0] + round($window_hold * $dbu)}]]
+        set area [group_cells pair_windows_$index $window_box $window_cells]
+        puts [format "region: windows of %s, %d registers, %.0f um2, in (%s) um" [join $pair_units " and "] \
+            [llength $window_cells] $area [lmap value $window_box {format %.2f [expr {$value / double($dbu)}]}]]
+    }
+    lappend pairs_done $pair_members
 }
 
 # the lowest pair, which the corridor at the west end of row N reaches
