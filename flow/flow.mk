@@ -115,7 +115,7 @@ $(CLOCK_PICTURE): $(BUILD)/layout/base/8_final.def flow/clock_image.tcl
 
 clock-picture: $(CLOCK_PICTURE)
 
-.PHONY: check-floorplan-negative clock-picture layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
+.PHONY: check-floorplan-negative check-layout-negative clock-picture layout-floorplan layout-global-place layout-place layout-cts layout-global-route layout-route layout-eco \
     layout-final layout-gds layout-views layout-pictures place-ci check-floorplan check-outline-negative check-kept-pins \
     layout-outline
 
@@ -162,6 +162,18 @@ check-floorplan-negative: $(BUILD)/layout/base/2_global_place.def checks/floorpl
 	fi
 	grep -E '^FAIL: planned utilization [0-9.]+% is below 43.5%$$' $(FLOORPLAN_NEGATIVE_DIR)/check.log
 	@echo "FLOORPLAN NEGATIVE PASS: the check failed the utilization of the widened outline"
+
+# the same on the routed layout, whose measured utilization the band holds
+check-layout-negative: $(BUILD)/layout/base/8_final.def checks/floorplan.tcl checks/floorplan_band_negative.tcl
+	@test "$(TOP)" = hoopoe_cm5 || { echo "the band binds at both ends on the derivative alone: make DESIGN=hoopoe_cm5 $@"; exit 1; }
+	@mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	tclsh checks/floorplan_band_negative.tcl $< $(FLOORPLAN_NEGATIVE_DIR)/widened_routed.def 172
+	@if $(call floorplan_check,$(FLOORPLAN_NEGATIVE_DIR)/widened_routed.def,1,$(<D)/settings.tcl) \
+	    > $(FLOORPLAN_NEGATIVE_DIR)/check_routed.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed the widened routed outline"; exit 1; \
+	fi
+	grep -E '^FAIL: routed utilization [0-9.]+% is below 43.5%$$' $(FLOORPLAN_NEGATIVE_DIR)/check_routed.log
+	@echo "LAYOUT NEGATIVE PASS: the check failed the routed utilization of the widened outline"
 
 # the reduced-outline rule must fail a base outline too tall for four steps
 check-outline-negative: checks/outline_rule.tcl checks/outline_rule_negative.tcl
