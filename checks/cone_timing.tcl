@@ -22,7 +22,7 @@ set units {
 
 # a register group is the register name without its bit index and the synthesis suffix, such as group_base
 proc register_group {name} {
-    regsub {^.*\.(u_(eta|phi)_(finder|allocator)|u_declustering|u_sorter)\.} $name {} stem
+    regsub {^(.*\.)?(u_(eta|phi)_(finder|allocator)|u_declustering|u_sorter)\.} $name {} stem
     regsub {\$_.*$} $stem {} stem
     regsub -all {\[[0-9]+\]} $stem {} stem
     return $stem
