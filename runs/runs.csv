@@ -75,3 +75,7 @@ strip-1-kept-base,global route,1.642,0.00,0.096,6,,630918,43.35
 strip-1-kept-reduced,global route,1.725,0.00,0.093,4,,636121,47.56
 signoff-9-base,signed off,1.586,0.00,0.087,6,0,632030,43.37
 signoff-9-reduced,signed off,1.269,0.00,0.049,4,0,639623,47.65
+floorplan-5-f1-cm5,global route,1.611,0.00,0.084,124,,719065,43.69
+floorplan-5-f2-cm5,routed,1.849,0.00,0.076,47,0,738446,44.07
+floorplan-5-f3-cm5,routed,1.704,0.00,0.072,92,0,725170,43.81
+floorplan-5-f4-cm5,routed,1.656,0.00,0.086,13,0,724613,43.80
