@@ -36,6 +36,53 @@ if {[info exists ::env(LAYOUT_SEED)] && $::env(LAYOUT_SEED) ne ""} {
     set seed $::env(LAYOUT_SEED)
 }
 
+# The derivative's cluster finders rank the strips of each group in a cone of simple gates, which the placer packed
+# into a few gcells that its first global route overflowed by one or two horizontal tracks (runs/floorplan-5.rst).
+# The gates that feed the finders' registers alone take a site of padding on either side.
+if {$top_module eq "hoopoe_cm5"} {
+    proc finder_fanout {inst} {
+        if {[info exists ::finder_reach($inst)]} {
+            return $::finder_reach($inst)
+        }
+        set ::finder_reach($inst) 0
+        set reached 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                return 0
+            }
+            foreach other [$net getITerms] {
+                if {![$other isInputSignal]} {
+                    continue
+                }
+                set next [$other getInst]
+                if {[regexp {^_[0-9]+_$} [$next getName]]} {
+                    set member [finder_fanout $next]
+                } else {
+                    set member [regexp {u_(eta|phi)_finder\.} [$next getName]]
+                }
+                if {!$member} {
+                    return 0
+                }
+                set reached 1
+            }
+        }
+        set ::finder_reach($inst) $reached
+        return $reached
+    }
+    set finder_gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^_[0-9]+_$} [$inst getName]] && [finder_fanout $inst]} {
+            lappend finder_gates [$inst getName]
+        }
+    }
+    set_placement_padding -instances [get_cells $finder_gates] -left 1 -right 1
+    puts "place: [llength $finder_gates] gates of the cluster finders padded"
+}
+
 # a first placement by wire length alone gives the flops the places by which the chains are stitched
 global_placement -density $density -skip_io -random_seed $seed
 source $flow_dir/scan_stitch.tcl
