@@ -3,7 +3,7 @@ floorplan-5: the derivative's outline, ten SRAMs and first routes
 
 The derivative ``hoopoe_cm5`` holds ``hoopoe_cm`` at ``NUM_SLOTS`` = 5 under a top of its own, with ten SRAMs and
 one outline. This record gives its outline, the floorplan of the ten SRAMs, the pins and placement, the placed
-timing of the cones that grow with the slots, and four floorplans compared at the first global route. Every run
+timing of the cones that grow with the slots, and five floorplans compared at the first global route. Every run
 used 4 threads and the flow's own seed. Stages 4 and later use the clock distribution of the clock branch, merged
 at commit 8c4dc58.
 
@@ -52,7 +52,7 @@ The pins keep hoopoe_cm's edges and order: the hit bus on the west edge from y 1
 edge to stay above), the notch pins on the notch's west edge from y 1,257.90 to 1,333.50, level with the lower gap,
 the readout record on the south edge west of row S, and scan and test on the north edge west of the stack. Each
 stacked pair's two slots are a placement region of their own during global placement (475 and 476 cells). The
-spare cells are 311 in 20 groups (4,393 um2), 1.06% of the 29,443 placed cells. The floorplan kept (F4, below)
+spare cells are 311 in 20 groups (4,393 um2), 1.06% of the 29,443 placed cells. The floorplan kept (F5, below)
 holds each pair's 128 window registers in a region of their own at the west end of its gap, and the other 347 and
 348 cells in the gap.
 
@@ -67,29 +67,28 @@ Placed timing of the cones
 declustering and sorter after placement repair (stage 3), at the slow corner in mode ``func``, with the scan
 muxes, clock gates, 5% derates and 0.25 ns of uncertainty of the constraints, ideal clocks and estimates at the
 sign-off's slow-corner capacitance. Four slots is release 1.4's base placement (``3_place.def`` 1aabddc9), five
-slots the first floorplan (commit 2748194) and the one kept (commit 6a9c70f). Slacks are in ns, data paths only;
-the paths from the pin register of ``rst_n`` to the reset pins are recovery checks with 1.6 ns or more.
+slots the first floorplan F1 (commit 2748194) and the one kept, F5 (commit e1e13a1). Slacks are in ns, data paths
+only; the paths from the pin register of ``rst_n`` to the reset pins are recovery checks with 1.6 ns or more.
 
-==============  =======================  ============  ===============  ===============  =========
-cone            worst register group     four slots    five, first      five, kept       cells
-==============  =======================  ============  ===============  ===============  =========
-eta finder      ``group_base``           1.294         1.640            1.356            19 to 20
-phi finder      ``last_strip``,          1.673         1.125            1.258            17 to 19
-                ``group_base``,
+==============  ==========================  ============  ===============  ===============  =========
+cone            worst register group        four slots    five, F1         five, F5         cells
+==============  ==========================  ============  ===============  ===============  =========
+eta finder      ``group_base``,             1.294         1.640            1.159            16 to 20
                 ``first_strip``
-eta allocator   ``pivot0/1``, ``center``  2.707         2.985            3.797            10 to 12
-phi allocator   ``pivot0/1``             2.241         2.729            2.210            6 to 13
-declustering    ``eta_near``,            2.786         2.978            2.399            23 to 26
-                ``phi_near``
-sorter          ``second_eta/phi``       3.880         2.958            3.001            21 to 25
-==============  =======================  ============  ===============  ===============  =========
+phi finder      ``last_strip``,             1.673         1.125            1.247            17 to 20
+                ``group_base``
+eta allocator   ``pivot0/1``, ``center``    2.707         2.985            3.343            12 to 13
+phi allocator   ``pivot0/1``                2.241         2.729            3.353            6 to 13
+declustering    ``eta_near``, ``phi_near``  2.786         2.978            2.626            24 to 26
+sorter          ``second_eta/phi``          3.880         2.958            3.012            21 to 25
+==============  ==========================  ============  ===============  ===============  =========
 
 Every stage fits the 8.3167 ns period with more than 1.1 ns to spare before the clock tree, so no register is
 needed inside the latency limit. The cluster finders' first two stages, the counts of clusters below each group
 and the first and last strip of each cluster, keep the least margin at both sizes. The sorter's second candidate
 lost 0.9 ns and grew from 21 to 24 or 25 cells, and declustering's distance compare changed little (24 cells
-against 23 and 26). Synthesis alone had estimated the eta finder's ``group_base`` at -0.124 ns before repair.
-The whole design's worst placed path is an SRAM read (+0.70 ns in F4, +0.86 ns in F1), as in hoopoe_cm.
+against 26 and 24). Synthesis alone had estimated the eta finder's ``group_base`` at -0.124 ns before repair.
+The whole design's worst placed path is an SRAM read (+0.68 ns in F5, +0.86 ns in F1), as in hoopoe_cm.
 
 First global routes
 -------------------
@@ -107,6 +106,7 @@ F1     124       26      15        29          12        42     +0.923        +1
 F2     47        10      9         0           1         27     +1.008        +1.833          44.04%
 F3     92        45      1         4           2         40     +1.093        +1.700          43.79%
 F4     13        0       0         0           3         10     +1.144        +1.404          43.75%
+F5     8         1       3         1           3         0      +1.314        +1.527          43.67%
 =====  ========  ======  ========  ==========  ========  =====  ============  ==============  ===========
 
 F1, the first floorplan (commit 8c4dc58, ``make DESIGN=hoopoe_cm5 layout-global-route``), overflows by 124 tracks.
@@ -119,19 +119,19 @@ window bit ends at the AND of its read data bit, along the whole 784 um of its g
 take the strip, and the rest turn round row N's west end and run on along the stack's west edge, 70 um further west.
 The corridor of hoopoe_cm is anchored on row N's west end and lies almost wholly under the stack there.
 
-===============  ======  ================  ================  ================
-cut              layer   F1                F3                F4
-===============  ======  ================  ================  ================
-strip            Metal2  11 of 12          22 of 24          11 of 12
-strip            Metal4  15 of 17          28 of 34          14 of 17
-passage          Metal3  9 of 14           16 of 14          9 of 14
-passage          Metal5  11 of 17          19 of 17          10 of 17
-gap              Metal2  10 of 11          49 of 111         10 of 11
-gap              Metal4  12 of 16          72 of 158         11 of 16
-flank            Metal4  199 of 265        205 of 265        159 of 265
-upper strip      Metal4  14 of 17          24 of 34          15 of 17
-west of stack    Metal4  121 of 265        113 of 265        117 of 265
-===============  ======  ================  ================  ================
+===============  ======  ================  ================  ================  ================
+cut              layer   F1                F3                F4                F5
+===============  ======  ================  ================  ================  ================
+strip            Metal2  11 of 12          22 of 24          11 of 12          9 of 12
+strip            Metal4  15 of 17          28 of 34          14 of 17          10 of 17
+passage          Metal3  9 of 14           16 of 14          9 of 14           7 of 14
+passage          Metal5  11 of 17          19 of 17          10 of 17          9 of 17
+gap              Metal2  10 of 11          49 of 111         10 of 11          8 of 11
+gap              Metal4  12 of 16          72 of 158         11 of 16          7 of 16
+flank            Metal4  199 of 265        205 of 265        159 of 265        159 of 265
+upper strip      Metal4  14 of 17          24 of 34          15 of 17          13 of 17
+west of stack    Metal4  121 of 265        113 of 265        117 of 265        109 of 265
+===============  ======  ================  ================  ================  ================
 
 The tables are of the database after stage 5's repairs, as in runs/strip-1.rst; "gap" is row N's gap nearest the
 strip, which in F3 is 89.6 um wide.
@@ -154,12 +154,22 @@ The strip and the passage keep the trunk, the notch pins' buffers and no overflo
       300), 3 H at (1550, 350), 3 H at (900, 800), 1 H at (1500, 300), 1 H at (1550, 400)
     slack: 5_global_route_first setup 1.144 ns (tns 0.00 ns), hold 0.057 ns, cells 718873 um2, utilization 43.68%
 
+F5 (commit e1e13a1) pads by a site on either side the 6,757 gates that feed the cluster finders' registers alone,
+found by query from their loads, during placement. The finders' ranking cone had packed into a few gcells that F4's
+first route overflowed by one or two horizontal tracks each (a22oi and nand gates at x 1,540 to 1,600 um, y 300 to
+410 um). The first route meets the target, with no margin::
+
+    overflow: base, first global route 8 tracks on 7 gcell edges, limit 8; most in 50 um squares: 3 H at (900, 800),
+      3 V at (1700, 800), 1 V at (1600, 1200), 1 V at (850, 1200)
+    OVERFLOW PASS: base
+    slack: 5_global_route_first setup 1.314 ns (tns 0.00 ns), hold -0.053 ns, cells 715035 um2, utilization 43.61%
+
 What-if routes, each one global route of a stage 4 database with the change and no other stage rerun, tested the
 route settings first and were not kept. On F1, keeping global routing off Metal5 over row N and the pairs (the
 reduced revision's rule) gave 85 tracks, with the passage doubling to 18, and keeping the strip, the passage and
 row N's gap there to the trunk's tracks gave 92, the window nets overflowing west instead. On F2, closing the strip's
 Metal2 gave 59, 11 of them in the lower gap. Global routing without timing gave 58 on F1 and 17 on F4, so the
-router's timing-driven mode is not the cause of F4's remainder.
+router's timing-driven mode was not the cause of F4's remainder.
 
 Routed layouts
 --------------
@@ -172,23 +182,25 @@ run    setup, hold     cells   utilization  die over cells and macros     router
 F2     +1.849, +0.076  738446  44.07%       3.079                         0, 0
 F3     +1.704, +0.072  725170  43.81%       3.098                         0, 0
 F4     +1.656, +0.086  724613  43.80%       3.098                         0, 0
+F5     +1.624, +0.081  719506  43.69%       3.105                         0, 0
 =====  ==============  ======  ===========  ============================  ===================
 
 F2's routed layout fails the band (``FAIL: utilization 44.07% is above 44.0%``) and the locked outline goal
 (3.079 against at least 3.08). By the end of stage 5 it had grown 17,900 um2 more than F1 through placement, tree
-and repair, which F3 and F4, with the same corridor, did not, so the corridor is not the cause. F4 passes the floorplan check at 43.80%. ``make DESIGN=hoopoe_cm5 check-floorplan-negative`` and
-``check-layout-negative`` see the band fail the placed and routed F4 layouts in an outline 82.56 um wider (43.03%
-and 43.08%).
+and repair, which F3 to F5, with the same corridor, did not, so the corridor is not the cause. F5 passes the
+floorplan check at 43.69%, near the middle of the band. ``make DESIGN=hoopoe_cm5 check-floorplan-negative`` and
+``check-layout-negative`` see the band fail the placed and routed F5 layouts in an outline 82.56 um wider (43.03%
+and 42.98%). The same layout passes ``make DESIGN=hoopoe_cm5 check-floorplan``, ``eq`` (the placed netlist equal to
+the RTL) and ``ci-early``.
 
 Not done, and left
 ------------------
 
-- F4 misses the first global route's target with 13 tracks against 8. Ten of them lie on a dense cone of the phi
-  cluster finder's ranks (a22oi and nand gates at x 1,540 to 1,600 um, y 300 to 410 um), one to two tracks over on
-  each of eight horizontal gcell edges, and three at the south-west corner of row N's west SRAM, where the windows
-  turn. The placer's ``-routability_driven`` option gave the same placement and was dropped. Spreading that cone is
-  the next attempt.
-- Each floorplan was placed once, with the flow's seed. F2's extra growth was not traced to a cause.
+- F5 meets the first global route's target exactly, with 8 tracks and no margin: 3 at the south-west corner of row
+  N's west SRAM, where the windows turn, 3 in row N's gap under the notch, and one each in the strip and west of
+  the stack. Another placement draw may land above 8.
+- Each floorplan was placed once, with the flow's seed. F2's extra growth was not traced to a cause. The placer's
+  ``-routability_driven`` option gave F4's placement unchanged and was dropped.
 - F1 was not taken past stage 5 in this record.
 - The clock report, the sign-off and the hand-off were not run on the derivative here. The figures after stage 4
   use the flow's estimates and extraction, not the sign-off's parasitics.
@@ -196,8 +208,8 @@ Not done, and left
 Picture
 -------
 
-The congestion of a global route of F4 after the clock tree (``make DESIGN=hoopoe_cm5 layout-pictures``, commit
-f4b4c00). The windows enter both gaps from the west side of the stack, and the two dark spots in the south leg are
-the cluster finders.
+The congestion of a global route of F5 after the clock tree (``make DESIGN=hoopoe_cm5 layout-pictures``, commit
+e1e13a1). The windows enter both gaps from the west side of the stack, and the two dark spots in the west region are
+the cluster finders, padded.
 
 .. image:: ../doc/images/layout_congestion_hoopoe_cm5.png
