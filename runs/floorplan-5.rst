@@ -70,9 +70,9 @@ sign-off's slow-corner capacitance. Four slots is release 1.4's base placement (
 slots the first floorplan F1 (commit 2748194) and the one kept, F5 (commit e1e13a1). Slacks are in ns, data paths
 only; the paths from the pin register of ``rst_n`` to the reset pins are recovery checks with 1.6 ns or more.
 
-==============  ==========================  ============  ===============  ===============  =========
-cone            worst register group        four slots    five, F1         five, F5         cells
-==============  ==========================  ============  ===============  ===============  =========
+==============  ==========================  ============  ===============  ===============  ==========
+cone            worst register group        four slots    five, F1         five, F5         path cells
+==============  ==========================  ============  ===============  ===============  ==========
 eta finder      ``group_base``,             1.294         1.640            1.159            16 to 20
                 ``first_strip``
 phi finder      ``last_strip``,             1.673         1.125            1.247            17 to 20
@@ -81,7 +81,7 @@ eta allocator   ``pivot0/1``, ``center``    2.707         2.985            3.343
 phi allocator   ``pivot0/1``                2.241         2.729            3.353            6 to 13
 declustering    ``eta_near``, ``phi_near``  2.786         2.978            2.626            24 to 26
 sorter          ``second_eta/phi``          3.880         2.958            3.012            21 to 25
-==============  ==========================  ============  ===============  ===============  =========
+==============  ==========================  ============  ===============  ===============  ==========
 
 Every stage fits the 8.3167 ns period with more than 1.1 ns to spare before the clock tree, so no register is
 needed inside the latency limit. The cluster finders' first two stages, the counts of clusters below each group
@@ -119,29 +119,32 @@ window bit ends at the AND of its read data bit, along the whole 784 um of its g
 take the strip, and the rest turn round row N's west end and run on along the stack's west edge, 70 um further west.
 The corridor of hoopoe_cm is anchored on row N's west end and lies almost wholly under the stack there.
 
-===============  ======  ================  ================  ================  ================
-cut              layer   F1                F3                F4                F5
-===============  ======  ================  ================  ================  ================
-strip            Metal2  11 of 12          22 of 24          11 of 12          9 of 12
-strip            Metal4  15 of 17          28 of 34          14 of 17          10 of 17
-passage          Metal3  9 of 14           16 of 14          9 of 14           7 of 14
-passage          Metal5  11 of 17          19 of 17          10 of 17          9 of 17
-gap              Metal2  10 of 11          49 of 111         10 of 11          8 of 11
-gap              Metal4  12 of 16          72 of 158         11 of 16          7 of 16
-flank            Metal4  199 of 265        205 of 265        159 of 265        159 of 265
-upper strip      Metal4  14 of 17          24 of 34          15 of 17          13 of 17
-west of stack    Metal4  121 of 265        113 of 265        117 of 265        109 of 265
-===============  ======  ================  ================  ================  ================
+===============  ======  ===========  ===========  ===========  ===========  ===========
+cut              layer   hoopoe_cm    F1           F3           F4           F5
+                         base 1.4
+===============  ======  ===========  ===========  ===========  ===========  ===========
+strip            Metal2  10 of 12     11 of 12     22 of 24     11 of 12     9 of 12
+strip            Metal4  12 of 17     15 of 17     28 of 34     14 of 17     10 of 17
+passage          Metal3  2 of 14      9 of 14      16 of 14     9 of 14      7 of 14
+passage          Metal5  10 of 17     11 of 17     19 of 17     10 of 17     9 of 17
+gap              Metal2  7 of 11      10 of 11     49 of 111    10 of 11     8 of 11
+gap              Metal4  9 of 16      12 of 16     72 of 158    11 of 16     7 of 16
+flank            Metal4  222 of 265   199 of 265   205 of 265   159 of 265   159 of 265
+upper strip      Metal4  none         14 of 17     24 of 34     15 of 17     13 of 17
+west of stack    Metal4  none         121 of 265   113 of 265   117 of 265   109 of 265
+===============  ======  ===========  ===========  ===========  ===========  ===========
 
-The tables are of the database after stage 5's repairs, as in runs/strip-1.rst; "gap" is row N's gap nearest the
-strip, which in F3 is 89.6 um wide.
+The tables are of the database after stage 5's repairs, as in runs/strip-1.rst, and hoopoe_cm's column is release
+1.4's, remeasured with the same script. "gap" is row N's gap nearest the strip, west of the notch in hoopoe_cm,
+under it in F1, F4 and F5, and 89.6 um wide under the strip in F3. The passage's cut lies between the strip and
+that gap.
 
 F2 (commit f58cd72) starts the derivative's corridor west of the stack, 130 um wide and 100 um below row N as in
 hoopoe_cm's reduced revision. The overflow west of the stack and at row N's end goes (41 to 1), and the strip and
 passage keep one net too many each along their length.
 
 F3 widens the strip by moving the stack 20 sites west, and moves row N's west SRAM west to the stack's west edge,
-so that row N's first gap (89.6 um) opens under the strip instead of under the notch; the strip has no rows, and
+so that row N's first gap (89.6 um) opens under the strip instead of under the notch. The strip has no rows, and
 the wide gap is kept free of cells. It was laid out from commit f58cd72 with those changes and not kept. The wider
 strip drew twice the nets (22 and 28) and overflowed again, by 45 tracks.
 
