@@ -67,8 +67,8 @@ Placed timing of the cones
 declustering and sorter after placement repair (stage 3), at the slow corner in mode ``func``, with the scan
 muxes, clock gates, 5% derates and 0.25 ns of uncertainty of the constraints, ideal clocks and estimates at the
 sign-off's slow-corner capacitance. Four slots is release 1.4's base placement (``3_place.def`` 1aabddc9), five
-slots the first floorplan F1 (commit 2748194) and the one kept, F5 (commit e1e13a1). Slacks are in ns, data paths
-only; the paths from the pin register of ``rst_n`` to the reset pins are recovery checks with 1.6 ns or more.
+slots the first floorplan F1 (commit 2748194) and the one kept, F5 (commit e1e13a1). Slacks are in ns, of data paths.
+The paths from the pin register of ``rst_n`` to the reset pins are recovery checks with 1.6 ns or more.
 
 ==============  ==========================  ============  ===============  ===============  ==========
 cone            worst register group        four slots    five, F1         five, F5         path cells
