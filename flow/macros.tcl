@@ -65,14 +65,19 @@ set pair_x [snap_down [expr {$core_notch_x - $sram_width}] $core_west $site_widt
 set pair_lower_y [expr {$row_n_y + $sram_height + 2 * $row_height}]
 set pair_lower_y [expr {[snap_down $pair_lower_y $core_south $row_height] + $row_height}]
 set top_upper_y [snap_down [expr {$core_north - $sram_height}] $core_south $row_height]
-set pair_gap [expr {($top_upper_y - $pair_lower_y - (2 * $pair_count - 1) * $sram_height) / $pair_count}]
+
+# Two pairs meet back to back with the well of each SRAM at its edge, and the kit wants 1.8 um of p-well between
+# n-wells of different nets (NW.b1), which the next row above 1.44 um did not give.
+set pair_spacing 1.8
+set pair_gap [expr {($top_upper_y - $pair_lower_y - (2 * $pair_count - 1) * $sram_height
+    - ($pair_count - 1) * $pair_spacing) / $pair_count}]
 set pair_y {}
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     if {$pair == 0} {
         set lower_y $pair_lower_y
     } else {
         set lower_y [expr {$core_south
-            + $row_height * ceil(($upper_y + $sram_height - $core_south) / $row_height - 1e-6)}]
+            + $row_height * ceil(($upper_y + $sram_height + $pair_spacing - $core_south) / $row_height - 1e-6)}]
     }
     if {$pair == $pair_count - 1} {
         set upper_y $top_upper_y
