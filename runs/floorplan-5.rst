@@ -196,6 +196,13 @@ floorplan check at 43.69%, near the middle of the band. ``make DESIGN=hoopoe_cm5
 and 42.98%). The same layout passes ``make DESIGN=hoopoe_cm5 check-floorplan``, ``eq`` (the placed netlist equal to
 the RTL) and ``ci-early``.
 
+hoopoe_cm unchanged
+-------------------
+
+Both revisions of hoopoe_cm were laid out again from stage 1 with the flow of commit e1e13a1 (``make
+layout-final``, ``make REVISION=reduced layout-final``). Its synthesized netlist (sha256 245788e8) and both routed
+DEFs (3780c071, 420ac24d) are release 1.4's.
+
 Not done, and left
 ------------------
 
