@@ -215,6 +215,33 @@ Not done, and left
 - The clock report, the sign-off and the hand-off were not run on the derivative here. The figures after stage 4
   use the flow's estimates and extraction, not the sign-off's parasitics.
 
+F6: the pairs apart for the well rule
+--------------------------------------
+
+The first whole sign-off of F5 (signoff-cm5-1, DEF ``690d84ea``) passed every check but ``drc`` and ``record``. DRC
+found 260 markers of rule NW.b1 (1.8 um of p-well between n-wells of different nets) along the line where the two
+stacked pairs meet, at y = 1,552.86 um::
+
+    fail rule/NW.b1: 260 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+      at (1648.09, 1552.86) in hoopoe_cm5, (1637.03, 1552.86) in hoopoe_cm5, ...
+
+The upper pair's lower SRAM stood on the next row above the lower pair's top edge, 1.44 um away, and each SRAM's
+n-well reaches its edge. ``flow/macros.tcl`` now keeps 1.8 um between the pairs before snapping to the rows (commit
+eb32c87), which puts the upper pair's lower SRAM at y = 1,557.36 um, 5.22 um above the lower pair, and leaves both
+gaps at 129.96 um. hoopoe_cm has one pair and is placed as before. The record check failed because runs/signoff.csv
+had no row for the derivative yet.
+
+=====  ========  ==============  ==============  ===========  ============  ========
+run    overflow  setup at        setup routed    utilization  router DRC    DEF
+                 first route     (flow)          routed
+=====  ========  ==============  ==============  ===========  ============  ========
+F5     8         +1.314          +1.624          43.69%       0             690d84ea
+F6     6         +1.004          +1.653          43.79%       0             35907b1c
+=====  ========  ==============  ==============  ===========  ============  ========
+
+F6 is the derivative's layout from here on. Its first global route overflows by 6 tracks (``python3
+checks/overflow.py``: 3 vertical at (1700, 800) um, 2 at (1600, 1200) and 1 horizontal at (900, 800)).
+
 Picture
 -------
 

@@ -81,3 +81,4 @@ floorplan-5-f2-cm5,routed,1.849,0.00,0.076,47,0,738446,44.07
 floorplan-5-f3-cm5,routed,1.704,0.00,0.072,92,0,725170,43.81
 floorplan-5-f4-cm5,routed,1.656,0.00,0.086,13,0,724613,43.80
 floorplan-5-f5-cm5,routed,1.624,0.00,0.081,8,0,719506,43.69
+floorplan-5-f6-cm5,routed,1.653,0.00,0.068,6,0,724174,43.79
