@@ -280,12 +280,16 @@ handoff-input-drive-%: handoff/input_drive.tcl FORCE
 	    done; \
 	done
 
-# pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs, as in
-# make handoff-pin-tables RUN=10 for base-10 and reduced-10
+# pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs of a
+# design with two outlines, as in make handoff-pin-tables RUN=10 for base-10 and reduced-10, and names the one run
+# of a design with one outline, as in make DESIGN=hoopoe_cm5 handoff-pin-tables RUN=signoff-cm5-2
+pin_table_run = $(if $(filter reduced,$(HANDOFF_REVISIONS)),$(1)-$(RUN),$(RUN))
+
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl
 	test -n "$(RUN)" || { echo "name the layout run: make handoff-pin-tables RUN=N"; exit 1; }
 	$(foreach revision,$(HANDOFF_REVISIONS),tclsh handoff/pin_table.tcl $(BUILD)/layout/$(revision)/8_final.def \
-	    doc/pins_$(call table_name,$(revision)).rst '$(call table_subject,$(revision))' $(revision)-$(RUN) &&) true
+	    doc/pins_$(call table_name,$(revision)).rst '$(call table_subject,$(revision))' \
+	    $(call pin_table_run,$(revision)) $(words $(HANDOFF_REVISIONS)) &&) true
 
 # build/ may be a link to a cache folder, which is emptied but kept
 clean:
