@@ -6,7 +6,8 @@ front-end deserializer, finds clusters in the pivot station, opens one road per 
 tests each road against three momentum thresholds with a 3-of-4 majority. Roads of the eta and phi projections are
 paired into regions of interest, and the two best candidates leave as one 32-bit trigger word per crossing, with a
 64-bit readout record beside it. The block is one flat level, ``hoopoe_cm``, in IHP SG13G2, with one 512x64
-single-port SRAM per slot.
+single-port SRAM per slot. The derivative ``hoopoe_cm5`` holds it at five slots, with ten SRAMs, in an outline of
+its own (`Five slots`_, `Layout of the derivative`_).
 
 What is seen at the ports and registers is given in :doc:`interface`. This page gives the structure behind it, the
 clocking, the floorplan and the budgets from which the constraints and the layout scripts are written.
@@ -99,7 +100,29 @@ withholds slots 0 to 4 in turn, and a mask write holds the executor for ten cros
 latency is therefore the design value of 18 cycles, which every one of its twelve bench runs measured at commit
 5b4ebf7, with 3.000 cycles per frame on its workload (``signoff run signoff/hoopoe_cm5.toml --only
 lock,design,bench,mutants,coverage``, see :doc:`verification`). The sign-off configuration holds both latency bounds
-at 18 cycles.
+at 18 cycles. Its layout is described in `Layout of the derivative`_.
+
+The cones that grow with the slots were timed after placement repair by ``make cone-timing``, at the slow corner in
+mode ``func`` with the scan multiplexers, clock gates, 5% derates and 250 ps of uncertainty of the constraints, ideal
+clocks and the sign-off's slow-corner capacitance. The table gives the worst setup slack into each cone's registers,
+at four slots on release 1.4's base placement and at five on the derivative's floorplan F5 (commit e1e13a1), which
+differs from the final one only in the upper stacked pair, placed one row lower (runs/floorplan-5.rst).
+
+=============  ===============================  ==========  ==========  =============
+cone           worst register group             four slots  five slots  cells on path
+=============  ===============================  ==========  ==========  =============
+eta finder     ``group_base``, ``first_strip``  1.294 ns    1.159 ns    16 to 20
+phi finder     ``last_strip``, ``group_base``   1.673 ns    1.247 ns    17 to 20
+eta allocator  ``pivot0/1``, ``center``         2.707 ns    3.343 ns    12 to 13
+phi allocator  ``pivot0/1``                     2.241 ns    3.353 ns    6 to 13
+declustering   ``eta_near``, ``phi_near``       2.786 ns    2.626 ns    24 to 26
+sorter         ``second_eta/phi``               3.880 ns    3.012 ns    21 to 25
+=============  ===============================  ==========  ==========  =============
+
+Every stage keeps more than 1.1 ns of the 8.3167 ns period before the clock tree, so no register is needed inside
+the latency limit. The cluster finders' first two stages, which count the clusters below each group and find the
+first and last strip of each cluster, keep the least margin at both sizes. The sorter's second candidate loses
+0.9 ns. The worst placed path of the whole design is an SRAM read, as at four slots.
 
 Configuration path
 ------------------
@@ -147,7 +170,7 @@ removes only 7.7% of the core, so the reduced outline needs five (151.2 um, 9.7%
 bounds the standard cells at 0.93 mm2 with eight SRAMs and at 0.63 mm2 with ten. ``NUM_SLOTS`` is therefore 4, the
 nearest value whose outline meets both utilization limits. Ten SRAMs fit in rows of three with two stacked pairs in
 the north-west leg, which the derivative ``hoopoe_cm5`` uses in an outline of its own without a reduced revision
-(`Five slots`_); a row of four in the south leg would leave a west strip of about 136 um.
+(`Layout of the derivative`_). A row of four in the south leg would leave a west strip of about 136 um.
 
 Floorplan
 ---------
@@ -569,16 +592,6 @@ particular. A gated register can also keep its free clock and hold its value thr
 its own output back while the enable is low. A spare flop is on no scan chain, so a register made from one is not scanned unless the change also
 stitches its ``SCD`` and ``SCE`` into a chain.
 
-Release 1.2's ECO 1
--------------------
-
-This note applies to release 1.2 only. Release 1.2 made the overflow report as ECO 1, in metal alone on the routed
-revisions of release 1.1 (``base-eco1`` and ``reduced-eco1``), with eight of their spare cells: a scan flop and a
-``mux2`` for the register, and an ``o21ai``, an ``inv1``, a ``nand2``, a ``nor2``, a ``mux2`` and an ``inv4`` for
-bits 30 and 31. The flop was stitched into scan chain 1 behind the run register. Its patches, ECO stage and
-sign-off configuration are kept at commit 9fa8440 (runs/eco1-1.rst). Release 1.3 synthesizes the report with the
-rest of the RTL and uses no spare cell for it.
-
 Timing budgets
 --------------
 
@@ -606,3 +619,224 @@ readout record          4.5 ns output     3.57 ns from the clock edge to the pin
 
 Every input is driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and the readout record 20 fF. In ``shift`` every port
 has 16 ns outside the block.
+
+Layout of the derivative
+------------------------
+
+``hoopoe_cm5`` is laid out by the flow and scripts of ``hoopoe_cm`` in one outline of its own, with ten SRAMs and
+without a reduced revision. Every make target takes it with ``DESIGN=hoopoe_cm5`` and builds it in ``build/cm5``.
+Its constraints and budgets are those of ``hoopoe_cm`` (`Timing budgets`_), with the instance names under
+``u_core``. The runs behind this section are recorded in runs/floorplan-5.rst and runs/clock-tree-5.rst.
+
+Outline
+~~~~~~~
+
+The outline follows the rules of `Floorplan`_: an L of aspect 1.6:1 without its north-east quarter, the core 9.60 um
+inside the die in x and 7.56 um in y, H a whole number of two rows and W a whole number of two sites. ``make
+DESIGN=hoopoe_cm5 layout-outline`` sizes it from the synthesized netlist of commit 6e43aa6, which has 29,051 cells,
+6,807 of them registers and 91 clock gates, with 535,195 um2 of standard cells, and scan adds 98,805 um2. The growth
+from the scanned netlist to the routed layout is the 13.9% that release 1.4's base revision measured with its spare
+cells, so 722,126 um2 of cells are planned beside 1,501,024 um2 of SRAM. ``hoopoe_cm`` keeps release 1.1's growth of
+12% and its own outline. The derivative aims at 43.75%, the middle of its band, since it has no reduced outline
+that needs room below 48%.
+
+==================================  ===========================================================
+item                                value
+==================================  ===========================================================
+die                                 3,316.80 by 2,079.00 um (H/W 0.6268)
+notch                               1,658.40 by 1,039.50 um, its corner at (1,658.40, 1,039.50)
+L-shaped core                       5,081,944 um2
+utilization over the L, planned     43.75%
+die over cells and macros, planned  3.102
+==================================  ===========================================================
+
+The locked outline goal holds the die's bounding rectangle at 3.08 to 3.125 times the area of the standard cells and
+SRAMs. The die is 1.357 times the L core, so the goal admits 44.1% to 43.4% over the L. The floorplan check holds the
+utilization over the L to 43.5 to 44.0% at both ends, on the placed layout (``make DESIGN=hoopoe_cm5
+check-floorplan``) and on the routed one (``check-layout-base``). Its negative runs, ``check-floorplan-negative`` and
+``check-layout-negative``, must fail the band on the same layouts in an outline 82.56 um wider, which holds them at
+about 43.0%.
+
+There is no reduced revision. Its south edge would move by whole steps of 30.24 um across a core 3,297.60 um wide.
+Four steps (120.96 um) remove 0.399 mm2, 7.85% of the L core, which is short of 8%, and five (151.20 um) remove
+0.499 mm2, or 9.8%. A layout at 43.6% over the L would then fill 48.3% of the reduced core before any re-buffering,
+and at the planned 43.75% it would fill 48.5%, above the 48% that a reduced outline is held to.
+
+SRAMs and placement
+~~~~~~~~~~~~~~~~~~~
+
+Rows S and N hold three SRAMs each, aligned to the east edge at the x positions and orientations of ``hoopoe_cm``,
+with the 9.44 um gaps that the row cut leaves. The other four stand in the north-west leg as two stacked pairs
+against the notch's west edge, each with an MX SRAM below an R0 one, so that both pin edges face the gap between
+them. A gap holds the eta and the phi slot of one number. Slots 3 take the lower pair, nearer the south channel, and
+slots 4, which fill only in crossings of five clusters, the upper one. ``flow/macros.tcl`` takes each site from its
+table by the slot in the instance name. It keeps 1.8 um of p-well between the two pairs, which the kit's rule NW.b1
+asks for between n-wells of different nets, because each SRAM's n-well reaches its edge. On adjacent rows the pairs
+stood 1.44 um apart and broke the rule.
+
+==============================  =================================================================
+item                            place, um
+==============================  =================================================================
+row S (``phi_slot[0..2]``, MX)  y 7.56, x 934.56, 1,728.48 and 2,522.40
+row N (``eta_slot[0..2]``, R0)  y 839.16 to 1,030.50, the same x
+row N's gap nearest the notch   x 1,719.04 to 1,728.48, under the notch
+passage above row N             y 1,030.50 to 1,039.50 (9.00)
+stack of both pairs             x 864.00 to 1,648.48, 70.56 west of row N's west end
+lower pair                      ``phi_slot[3]`` MX at y 1,039.50, ``eta_slot[3]`` R0 at 1,360.80,
+                                gap 1,230.84 to 1,360.80 (129.96)
+upper pair                      ``phi_slot[4]`` MX at y 1,557.36, ``eta_slot[4]`` R0 at 1,878.66,
+                                gap 1,748.70 to 1,878.66 (129.96)
+between the pairs               y 1,552.14 to 1,557.36 (5.22)
+strip beside the notch          x 1,648.48 to 1,658.40 (9.92), without rows
+==============================  =================================================================
+
+The SRAMs block Metal1 to Metal4. A net between the south channel and a pair's gap crosses row N at one of its gaps
+or west of it, and reaches the gap either by the passage above row N and the strip beside the notch or along the
+stack's west side. Row N's gap nearest the notch lies under the notch, 60.64 um east of its west edge, and the stack's
+west edge lies 70.56 um west of row N's west end. The logic is placed by timing at a density of 0.4, as in
+``hoopoe_cm``, with three measures that were added after the first global routes (runs/floorplan-5.rst):
+
+- Each pair's two slots form a placement region of their own during global placement, and the 128 window registers
+  of those slots are held in the west 150 um of the pair's gap. The windows come from the crossbars in the south
+  channel, and the stack's west side has the tracks to reach a gap's west end, which the strip beside the notch has
+  not.
+- A soft blockage keeps cells out of a corridor from 130 um west of the stack to row N's west end, and from 100 um
+  below row N up to the lower pair's gap. Routes between the channel and the gaps turn round row N's west end there.
+- The 6,757 gates that feed only the cluster finders' registers, found by query from their loads, are padded by a
+  site on either side, since the finders' ranking cone had packed into a few gcells, which the first global route
+  overflowed by one or two horizontal tracks.
+
+Global routing may use Metal5 over the SRAMs, as in the base revision of ``hoopoe_cm``. The table gives the tracks
+that global routing takes across each passage after the repairs of the global-route stage, against the tracks it
+may use there (``make DESIGN=hoopoe_cm5 strip-table``), for release 1.4's base revision, the first floorplan F1 and
+F5, which differs from the final floorplan in the upper pair alone. The strip, passage and gap are the cuts of
+`Floorplan`_. The flank cuts row N's middle over the 150 um west of its west end, and the upper strip and the cut
+west of the stack cross the middle of the two SRAMs that stand back to back, beside the notch and over the 150 um
+west of the stack.
+
+=================  ======  =================  ==========  ==========
+cut                layer   ``hoopoe_cm`` 1.4  F1          F5
+=================  ======  =================  ==========  ==========
+strip              Metal2  10 of 12           11 of 12    9 of 12
+strip              Metal4  12 of 17           15 of 17    10 of 17
+passage            Metal3  2 of 14            9 of 14     7 of 14
+passage            Metal5  10 of 17           11 of 17    9 of 17
+gap                Metal2  7 of 11            10 of 11    8 of 11
+gap                Metal4  9 of 16            12 of 16    7 of 16
+flank              Metal4  222 of 265         199 of 265  159 of 265
+upper strip        Metal4  none               14 of 17    13 of 17
+west of the stack  Metal4  none               121 of 265  109 of 265
+=================  ======  =================  ==========  ==========
+
+Pins
+~~~~
+
+The pins keep the edges and the order of ``hoopoe_cm``, at positions of the derivative's own outline. The notch
+pins stand level with the lower pair's gap, and the hit bus has no reduced edge to stay above. The positions of
+every pin are given in :doc:`integration`.
+
+===========================================  ===============================================================
+ports                                        edge, um
+===========================================  ===============================================================
+``hit_data``, ``hit_mark``                   west, y 177.66 to 1,901.34
+``clk``, ``cmd_clk``, ``rst_n``, ``cmd_*``,  notch's west edge, y 1,257.90 to 1,333.50, level with the lower
+``trig_*``                                   pair's gap
+``rdo_*``                                    south, x 139.20 to 815.04, west of row S
+``scan_*``, ``test_mode``                    north, x 278.88 to 605.28, west of the stack
+===========================================  ===============================================================
+
+Clock regions
+~~~~~~~~~~~~~
+
+The clock distribution is that of `Clock tree`_: a buffer at each clock pin, a trunk on Metal4 and Metal5 with the
+rule ``clock_trunk``, one driver for each sink region, SRAM clocks tapped beside their region's driver, and the
+balance of release 1.4, which reads the sign-off's slow-corner capacitance in the ECO stage. ``flow/clock_trunk.tcl``
+finds the SRAM groups by query: rows as SRAMs that share their south edge, stacked pairs as the SRAMs above row N
+taken two by two from the south, and then the gaps of row N, the south channel and the passage above row N. Each
+pair's gap is a region of its own with its own driver.
+
+===================  ==============================  ==========  ==============================================
+region               sinks                           SRAM taps   reached from the pin buffer
+===================  ==============================  ==========  ==============================================
+west                 west of row N and of the stack  none        along the lower pair's gap to its west end
+south channel, west  the channel west of the split   slot 0      down the strip, along the passage above row N,
+                                                                 through the split's gap
+south channel, east  the channel east of the split   slots 1, 2  the same leg
+``north_west_1``     the lower pair's gap            slot 3      straight, in the lower pair's gap
+``north_west_2``     the upper pair's gap            slot 4      up the strip into the upper pair's gap
+configuration path   every ``cmd_clk`` sink          none        the west leg of ``cmd_clk``
+===================  ==============================  ==========  ==============================================
+
+The channel is split at the gap of row N from 1,719.04 to 1,728.48 um, which parts its ``clk`` sinks most evenly.
+That gap lies under the notch, so the trunk's channel leg runs from its split buffer down the strip between the
+lower pair and the notch, east along the passage above row N and down the split's gap to the turn buffers two rows
+below it. The notch pins stand level with the lower pair's gap, so the pin buffers, the split buffers and that
+gap's driver stand in the gap. A clock gate whose registers lie in two of the regions that the SRAMs enclose (the
+channel and the pairs' gaps) reaches the far ones by a leg of the trunk's kind between the two regions' corners.
+
+Repair at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off extracts the slow corner with 1.12 times the capacitance of the kit's rules, while the flow's estimates
+and extraction take the nominal values. The derivative's repair stages (placement, clock tree, global route and
+ECO) and its stage reports take the factor of 1.12 at the slow corner, so that its setup repair sees the loads that
+the sign-off times. Its hold repairs, which the fast corner binds, take the nominal values. In release 1.4 the
+reduced revision of ``hoopoe_cm`` ended at +1.269 ns of setup on single-strength gates that drive 250 um nets, which
+its repairs on nominal capacitance had left in place.
+
+``hoopoe_cm`` keeps its repairs of release 1.4 on the nominal values, so that both of its revisions are laid out
+exactly as in release 1.4 (DEFs ``3780c071`` and ``420ac24d``) and every figure of their sign-off stands. The
+factor would change both layouts and call for a new sign-off of each, while the +1.269 ns of the reduced revision
+already meets the floor of +0.9 ns.
+
+Power grid
+~~~~~~~~~~
+
+The grid is drawn by ``flow/pdn.tcl``, as for ``hoopoe_cm`` (`Power`_). Its vertical TopMetal1 straps, 32 of VDD and
+33 of VSS at a pitch of 100.8 um for each net, are the supply pins, and the notch has no grid. The static IR drop is
+held to 2% of the supply on each rail, the whole allowance of a block of one level.
+
+Results
+~~~~~~~
+
+The figures of ``hoopoe_cm5`` come from run {{CM5_RUN}}, ``make signoff`` with ``--record`` from a clean checkout
+with an empty build folder, on the routed layout whose DEF has the sha256 ``{{CM5_DEF_SHA}}``, and from the project's
+own checks of that layout (runs/release-1.5.rst). The sign-off run gave {{CM5_VERDICT}}. The synthesized count is
+that of the outline's sizing, and the latency is measured by the bench and held at 18 cycles by the configuration's
+goals. ``hoopoe_cm``'s figures are those of release 1.4 (signoff-9). Clock figures are taken with the sign-off's
+parasitics by ``make DESIGN=hoopoe_cm5 clock-report``, and the timing views are compared by ``make DESIGN=hoopoe_cm5
+check-handoff``, the worst slack of each port group first and the worst single port second.
+
+=======================================  ============================  ==================================================  ======================
+figure                                   target                        ``hoopoe_cm5``                                      ``hoopoe_cm`` base 1.4
+=======================================  ============================  ==================================================  ======================
+setup, slow corner                       at least +0.9 ns              {{CM5_SETUP}}                                       +1.586 ns
+hold, slow and fast corners              met                           {{CM5_HOLD}}                                        +0.087 ns
+latency, first beat to trigger word      at most 24 cycles             18 cycles                                           18 cycles
+workload power                           at most 26.6 mW               {{CM5_POWER}}                                       20.20 mW
+clock power                              no target                     {{CM5_CLOCK_POWER}}                                 5.78 mW
+standard cells, synthesized              at most 64,000                29,051                                              23,788
+placed cells                             no target                     {{CM5_PLACED_CELLS}}                                31,826
+spare cells                              about 1% of the placed cells  {{CM5_SPARES}} ({{CM5_SPARE_SHARE}})                297 (0.93%)
+utilization over the L, routed           43.5 to 44.0%                 {{CM5_UTILIZATION}}                                 43.37%
+die over cells and macros                3.08 to 3.125                 {{CM5_DIE_RATIO}}                                   3.134 (no target)
+first global-route overflow              at most 8 tracks              {{CM5_OVERFLOW}}                                    6 tracks
+``clk`` spread, slow corner              at most 0.20 ns               {{CM5_CLK_SPREAD}}                                  0.155 ns
+``cmd_clk`` spread, slow corner          at most 0.10 ns               {{CM5_CMD_CLK_SPREAD}}                              0.079 ns
+slew inside the trees, slow corner       at most 0.30 ns               {{CM5_TREE_SLEW}}                                   0.181 ns
+SRAM clock early margin, slow, fast      at least 0.10 ns              {{CM5_SRAM_MARGIN_SLOW}}, {{CM5_SRAM_MARGIN_FAST}}  0.916, 0.379 ns
+clock nets round the SRAM stack          none                          {{CM5_CLOCK_DETOURS}}                               none
+static IR drop, worst rail               at most 2%                    {{CM5_IR_DROP}}                                     0.120%
+grid current against the LEF's DC limit  within                        {{CM5_GRID_CURRENT}}                                0.178 of the limit
+timing views against the netlist         within 10 ps                  {{CM5_VIEWS_OFFSET}}, {{CM5_VIEWS_SINGLE}}          4.83, 6.32 ps
+=======================================  ============================  ==================================================  ======================
+
+Release 1.2's ECO 1
+-------------------
+
+This note applies to release 1.2 only. Release 1.2 made the overflow report as ECO 1, in metal alone on the routed
+revisions of release 1.1 (``base-eco1`` and ``reduced-eco1``), with eight of their spare cells: a scan flop and a
+``mux2`` for the register, and an ``o21ai``, an ``inv1``, a ``nand2``, a ``nor2``, a ``mux2`` and an ``inv4`` for
+bits 30 and 31. The flop was stitched into scan chain 1 behind the run register. Its patches, ECO stage and
+sign-off configuration are kept at commit 9fa8440 (runs/eco1-1.rst). Release 1.3 synthesizes the report with the
+rest of the RTL and uses no spare cell for it.
