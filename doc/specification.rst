@@ -342,7 +342,20 @@ Clock tree
 lumped pin load of the timing views stands for. From the pin buffer a trunk runs to one driver per sink region, and
 the tree builder balances each region's sinks below its driver. The builder never sees the pin nets or the trunk.
 ``flow/clock_trunk.tcl`` finds every macro, gate, sink and SRAM clock pin by query, so the same script serves both
-revisions and a netlist with more clock gates.
+revisions, a netlist with more clock gates and the ten SRAMs of the derivative (`Layout of the derivative`_).
+
+The pictures show the distribution over the routed base revision of release 1.4 (signoff-9) and over the routed
+layout of ``hoopoe_cm5`` of run signoff-cm5-2 (DEF ``35907b1c``), as ``make clock-picture`` and ``make
+DESIGN=hoopoe_cm5 clock-picture`` draw them. Only the trunk's nets and the nets that cross the SRAM stack are drawn.
+Rings mark the pin buffers and trunk cells (yellow), the region drivers (red), the SRAM taps (magenta) and the clock
+gates (cyan).
+
+.. image:: images/clock_tree.png
+   :alt: clock distribution of release 1.4 over the routed base revision: trunk, region drivers, SRAM taps and gates
+
+.. image:: images/clock_tree_hoopoe_cm5.png
+   :alt: clock distribution of hoopoe_cm5 over its routed layout: trunk, region drivers of both stacked pairs' gaps,
+         SRAM taps and gates
 
 Regions
 ~~~~~~~
