@@ -3,7 +3,9 @@ Integration notes
 
 hoopoe-cm is delivered as a hard block in two revisions, base and reduced. ``make handoff`` collects the files of
 each revision in ``build/handoff/REVISION/``, and ``make check-handoff`` checks them from that folder and the kit
-alone. This page lists what the files hold and what the chip level must provide and respect.
+alone. This page lists what the files hold and what the chip level must provide and respect. The derivative
+``hoopoe_cm5``, at five slots in an outline of its own, is delivered as a separate block, and `Derivative
+hoopoe_cm5`_ gives what differs for it.
 
 Hand-off files
 --------------
@@ -366,13 +368,142 @@ The top holds nothing but these nets, so the check shows that every pin can be r
 clean wires, not that it can still be reached beside the chip's own wiring. A cell or wire of the chip against the
 notch's west side would block the notch pins, as said above.
 
+Derivative hoopoe_cm5
+---------------------
+
+``hoopoe_cm5`` is delivered as a hard block of its own, in one outline and without a reduced revision. It holds
+``hoopoe_cm`` at five slots per projection, with ten SRAMs, and keeps its ports, clocks, modes, constraints and port
+budgets, so this page holds for it except where this section says otherwise. Its netlist, GDS top cell, abstract and
+timing views carry the name ``hoopoe_cm5``, and the instances of its netlist lie under ``u_core``. Its layout is
+described in :doc:`specification`. The figures below come from run {{CM5_RUN}}, on the routed layout whose DEF has
+the sha256 ``{{CM5_DEF_SHA}}``.
+
+Hand-off files and views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=hoopoe_cm5 handoff`` writes the derivative's files to ``build/cm5/handoff/base/``, and ``make
+DESIGN=hoopoe_cm5 check-handoff`` runs the checks and the pin-access test of this page on that folder. ``make
+signoff`` writes and checks them after those of ``hoopoe_cm``. The files are those of `Hand-off files`_, named after
+the derivative:
+
+==============================  ===================================================================================
+file                            contents
+==============================  ===================================================================================
+``hoopoe_cm5.gds``              layout, with the kit's cells and SRAMs merged in
+``hoopoe_cm5.def``              routed layout, with the pin placement
+``hoopoe_cm5.v``                netlist that the sign-off run timed and compared by LVS, without supply pins
+``hoopoe_cm5.lef``              abstract: the L outline, pins with their antenna figures, obstructions
+``hoopoe_cm5_CORNER.spef``      parasitics that the sign-off run timed, at ``slow``, ``typ`` and ``fast``
+``hoopoe_cm5_MODE_CORNER.lib``  timing view of mode ``func`` or ``shift`` at one corner
+``hoopoe_cm5_MODE_CORNER.sdc``  constraints of mode ``func`` or ``shift`` at one corner, standing alone
+``signoff_report.json``         report of the run of ``signoff/hoopoe_cm5.toml``: verdict, figures and input hashes
+==============================  ===================================================================================
+
+The timing views have the arcs of `Timing views and constraints`_ in both modes. The crossing bounds of the
+stand-alone constraints name the block's registers under ``u_core``. The hand-off check holds the worst slack of each
+port group, and of every single port, through the views within 10 ps of the netlist's timing with the same
+parasitics. In {{CM5_RUN}} the port groups came within {{CM5_VIEWS_OFFSET}} and the single ports within
+{{CM5_VIEWS_SINGLE}}.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The 354 signal pins have the names, directions and layers of ``hoopoe_cm`` and stand on the same edges in the same
+order: the hit bus and crossing marker on the west edge, the trigger word, command stream, resets and clocks on the
+notch's west edge, the readout record on the south edge, and scan and test on the north edge. Their positions follow
+the derivative's own outline and are given in the table at the end of this page, so a chip cannot take one block
+in place of the other without routing to new pin positions. The 54 notch pins stand between
+y = 1,257.90 and 1,333.50 um, level with the lower stacked pair's gap, and the link transmitter and clock generator
+must leave the notch's west side free of their own Metal3 there.
+
+Supplies and power
+~~~~~~~~~~~~~~~~~~
+
+The grid is drawn by the same script as that of ``hoopoe_cm``. The supply pins are vertical TopMetal1 straps, 32 of
+VDD from x = 84.0 to 3,208.8 um and 33 of VSS from x = 33.6 to 3,259.2 um, 4 um wide at a pitch of 100.8 um for each
+net, and the pin table gives them too. Straps east of the notch's west edge end at the notch, those west of it run
+to the north edge, and the notch carries no grid. The chip's TopMetal2 grid must cross every strap of both nets, as
+for ``hoopoe_cm``.
+
+The block draws {{CM5_POWER}} on the workload at 8.3167 ns, typical corner (the sign-off's ``power_mw``), of which the
+clock tree takes {{CM5_CLOCK_POWER}}. The static drop of its own grid is at most {{CM5_IR_DROP}} of the supply at that
+power, against 2%, and ``make DESIGN=hoopoe_cm5 grid-current`` compares every segment and via of the grid with the
+technology LEF's DC current density.
+
+==============  ======================  ======================  ==============================================
+design          VDD drop                VSS drop                largest current against DC limit
+==============  ======================  ======================  ==============================================
+``hoopoe_cm5``  {{CM5_IR_VDD}}          {{CM5_IR_VSS}}          {{CM5_GRID_CURRENT}} ({{CM5_GRID_CURRENT_AT}})
+==============  ======================  ======================  ==============================================
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Both clocks enter on the notch's west edge, and each pin drives one ``sg13g2_buf_16`` placed against it, as in
+``hoopoe_cm``. The chip must allow for the block's insertion delay and spread below when it balances its own
+registers against the block's. The figures come from ``make DESIGN=hoopoe_cm5 clock-report`` with the sign-off's
+parasitics for each corner and without derates, at the register clock pins, the SRAMs apart.
+
+======  ======================  =======================  ======================  ===========================
+corner  ``clk`` min, mean,      ``clk``                  ``cmd_clk`` min,        ``cmd_clk``
+        max (ns)                spread (ns)              mean, max (ns)          spread (ns)
+======  ======================  =======================  ======================  ===========================
+slow    {{CM5_CLK_SLOW}}        {{CM5_CLK_SPREAD}}       {{CM5_CMD_CLK_SLOW}}    {{CM5_CMD_CLK_SPREAD}}
+fast    {{CM5_CLK_FAST}}        {{CM5_CLK_SPREAD_FAST}}  {{CM5_CMD_CLK_FAST}}    {{CM5_CMD_CLK_SPREAD_FAST}}
+======  ======================  =======================  ======================  ===========================
+
+Spare groups
+~~~~~~~~~~~~
+
+The derivative carries the spare groups of ``hoopoe_cm``, placed by the same rule from its own placement:
+{{CM5_SPARES}} spares, {{CM5_SPARE_FLOPS}} of them flops, in {{CM5_SPARE_GROUPS}} groups, with {{CM5_SPARE_TIES}} tie
+cells, which is {{CM5_SPARE_SHARE}} of the placed cells. ``make DESIGN=hoopoe_cm5 spares-report`` lists them in
+``build/cm5/checks/spares/base.txt`` and checks them as above. The table below is generated from the spare list of
+the run that it names (``make DESIGN=hoopoe_cm5 spares-tables RUN=NAME``).
+
+.. include:: spares_cm5.rst
+
+What differs from hoopoe_cm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ================================  ============================
+item                                  ``hoopoe_cm``                     ``hoopoe_cm5``
+====================================  ================================  ============================
+slots per projection, SRAMs           4, 8                              5, 10
+revisions                             base and reduced                  one
+die, um                               3,026.88 by 1,897.56              3,316.80 by 2,079.00
+notch, um                             1,513.44 by 948.78                1,658.40 by 1,039.50
+notch pins, y in um                   1,292.76 to 1,544.76              1,257.90 to 1,333.50
+supply straps, VDD and VSS            30 and 30                         32 and 33
+instance names                        at the top                        under ``u_core``
+crossing field of the readout record  8 bits                            4 bits
+executor crossings of a mask write    at most 9                         at most 10
+hand-off folder                       ``build/handoff/REVISION/``       ``build/cm5/handoff/base/``
+sign-off configuration                ``signoff/hoopoe_cm.toml``        ``signoff/hoopoe_cm5.toml``
+workload power                        20.20 and 20.58 mW (release 1.4)  {{CM5_POWER}}
+====================================  ================================  ============================
+
+The readout record's fields at five slots are given in :doc:`interface`. A chip that has used ``hoopoe_cm`` must
+take the derivative's own abstract, views, parasitics, pin positions and clock figures. None of them is derived from
+those of ``hoopoe_cm``.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+The lock gained the derivative's limits after release 1.4. The sign-off of an earlier release from its own commit is
+therefore judged with the locked files of its own release, and not with the present ones, which hold a level that
+the release does not have. The layouts of those releases are unaffected.
+
 Pins
 ----
 
 Signals enter and leave on Metal2 (north and south edges) and Metal3 (west edge and the notch's west side), 0.72 um
-deep from the die edge, except the notch pins, which stand 0.21 um inside the notch's west edge. The tables below are
-generated from the routed DEF by ``handoff/pin_table.tcl`` (``make handoff-pin-tables RUN=N``).
+deep from the die edge, except the notch pins, which stand 0.21 um inside the notch's west edge. This holds for
+``hoopoe_cm5`` too. The tables below are generated from the routed DEF by ``handoff/pin_table.tcl`` (``make
+handoff-pin-tables RUN=N``, and ``make DESIGN=hoopoe_cm5 handoff-pin-tables RUN=NAME`` for the derivative).
 
 .. include:: pins_base.rst
 
 .. include:: pins_reduced.rst
+
+.. include:: pins_cm5.rst
