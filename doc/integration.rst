@@ -274,6 +274,10 @@ clock-gating checks included. The check then requires the following:
 - The worst setup and the worst hold slack of the inputs, and of the outputs, are within 10 ps of the netlist's.
 - The worst output setup and hold slack are within 10 ps of the report's own ``output_setup`` and ``output_hold``
   items. The report gives no input slack of its own, so inputs are compared with the netlist alone.
+- The worst setup and hold slack of every single port through the view is within 10 ps of the netlist's. The setup
+  of ``scan_in[4]`` of release 1.4's reduced revision reads 10.88 ps apart at the slow corner, on the safe side,
+  because the view gives the chip's driver the port's 576 um input net as a lumped load. That row stands in
+  signoff/pending, and the layout is kept as it is (runs/views-2.rst).
 
 In mode ``shift``, ``scan_en`` and ``test_mode`` are timed free and without the crossing bounds on both sides, as their
 views are written.
