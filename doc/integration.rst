@@ -406,8 +406,8 @@ file                            contents
 The timing views have the arcs of `Timing views and constraints`_ in both modes. The crossing bounds of the
 stand-alone constraints name the block's registers under ``u_core``. The hand-off check holds the worst slack of each
 port group, and of every single port, through the views within 10 ps of the netlist's timing with the same
-parasitics. In {{CM5_RUN}} the port groups came within {{CM5_VIEWS_OFFSET}} and the single ports within
-{{CM5_VIEWS_SINGLE}}.
+parasitics. In {{CM5_RUN}} the port groups came within {{CM5_VIEWS_OFFSET}} ps and the single ports within
+{{CM5_VIEWS_SINGLE}} ps.
 
 Pin positions
 ~~~~~~~~~~~~~
@@ -429,15 +429,15 @@ net, and the pin table gives them too. Straps east of the notch's west edge end 
 to the north edge, and the notch carries no grid. The chip's TopMetal2 grid must cross every strap of both nets, as
 for ``hoopoe_cm``.
 
-The block draws {{CM5_POWER}} on the workload at 8.3167 ns, typical corner (the sign-off's ``power_mw``), of which the
-clock tree takes {{CM5_CLOCK_POWER}}. The static drop of its own grid is at most {{CM5_IR_DROP}} of the supply at that
-power, against 2%, and ``make DESIGN=hoopoe_cm5 grid-current`` compares every segment and via of the grid with the
-technology LEF's DC current density.
+The block draws {{CM5_POWER}} mW on the workload at 8.3167 ns, typical corner (the sign-off's ``power_mw``), of
+which the clock tree takes {{CM5_CLOCK_POWER}} mW. The static drop of its own grid is at most {{CM5_IR_DROP}}% of
+the supply at that power, against 2%, and ``make DESIGN=hoopoe_cm5 grid-current`` compares every segment and via of
+the grid with the technology LEF's DC current density.
 
 ==============  ======================  ======================  ==============================================
 design          VDD drop                VSS drop                largest current against DC limit
 ==============  ======================  ======================  ==============================================
-``hoopoe_cm5``  {{CM5_IR_VDD}}          {{CM5_IR_VSS}}          {{CM5_GRID_CURRENT}} ({{CM5_GRID_CURRENT_AT}})
+``hoopoe_cm5``  {{CM5_IR_VDD}} mV       {{CM5_IR_VSS}} mV       {{CM5_GRID_CURRENT}} ({{CM5_GRID_CURRENT_AT}})
 ==============  ======================  ======================  ==============================================
 
 Insertion delay
@@ -461,7 +461,7 @@ Spare groups
 
 The derivative carries the spare groups of ``hoopoe_cm``, placed by the same rule from its own placement:
 {{CM5_SPARES}} spares, {{CM5_SPARE_FLOPS}} of them flops, in {{CM5_SPARE_GROUPS}} groups, with {{CM5_SPARE_TIES}} tie
-cells, which is {{CM5_SPARE_SHARE}} of the placed cells. ``make DESIGN=hoopoe_cm5 spares-report`` lists them in
+cells, which is {{CM5_SPARE_SHARE}}% of the placed cells. ``make DESIGN=hoopoe_cm5 spares-report`` lists them in
 ``build/cm5/checks/spares/base.txt`` and checks them as above. The table below is generated from the spare list of
 the run that it names (``make DESIGN=hoopoe_cm5 spares-tables RUN=NAME``).
 
@@ -484,7 +484,7 @@ crossing field of the readout record  8 bits                            4 bits
 executor crossings of a mask write    at most 9                         at most 10
 hand-off folder                       ``build/handoff/REVISION/``       ``build/cm5/handoff/base/``
 sign-off configuration                ``signoff/hoopoe_cm.toml``        ``signoff/hoopoe_cm5.toml``
-workload power                        20.20 and 20.58 mW (release 1.4)  {{CM5_POWER}}
+workload power                        20.20 and 20.58 mW (release 1.4)  {{CM5_POWER}} mW
 ====================================  ================================  ============================
 
 The readout record's fields at five slots are given in :doc:`interface`. A chip that has used ``hoopoe_cm`` must

@@ -820,29 +820,31 @@ goals. ``hoopoe_cm``'s figures are those of release 1.4 (signoff-9). Clock figur
 parasitics by ``make DESIGN=hoopoe_cm5 clock-report``, and the timing views are compared by ``make DESIGN=hoopoe_cm5
 check-handoff``, the worst slack of each port group first and the worst single port second.
 
-=======================================  ============================  ==================================================  ======================
-figure                                   target                        ``hoopoe_cm5``                                      ``hoopoe_cm`` base 1.4
-=======================================  ============================  ==================================================  ======================
-setup, slow corner                       at least +0.9 ns              {{CM5_SETUP}}                                       +1.586 ns
-hold, slow and fast corners              met                           {{CM5_HOLD}}                                        +0.087 ns
-latency, first beat to trigger word      at most 24 cycles             18 cycles                                           18 cycles
-workload power                           at most 26.6 mW               {{CM5_POWER}}                                       20.20 mW
-clock power                              no target                     {{CM5_CLOCK_POWER}}                                 5.78 mW
-standard cells, synthesized              at most 64,000                29,051                                              23,788
-placed cells                             no target                     {{CM5_PLACED_CELLS}}                                31,826
-spare cells                              about 1% of the placed cells  {{CM5_SPARES}} ({{CM5_SPARE_SHARE}})                297 (0.93%)
-utilization over the L, routed           43.5 to 44.0%                 {{CM5_UTILIZATION}}                                 43.37%
-die over cells and macros                3.08 to 3.125                 {{CM5_DIE_RATIO}}                                   3.134 (no target)
-first global-route overflow              at most 8 tracks              {{CM5_OVERFLOW}}                                    6 tracks
-``clk`` spread, slow corner              at most 0.20 ns               {{CM5_CLK_SPREAD}}                                  0.155 ns
-``cmd_clk`` spread, slow corner          at most 0.10 ns               {{CM5_CMD_CLK_SPREAD}}                              0.079 ns
-slew inside the trees, slow corner       at most 0.30 ns               {{CM5_TREE_SLEW}}                                   0.181 ns
-SRAM clock early margin, slow, fast      at least 0.10 ns              {{CM5_SRAM_MARGIN_SLOW}}, {{CM5_SRAM_MARGIN_FAST}}  0.916, 0.379 ns
-clock nets round the SRAM stack          none                          {{CM5_CLOCK_DETOURS}}                               none
-static IR drop, worst rail               at most 2%                    {{CM5_IR_DROP}}                                     0.120%
-grid current against the LEF's DC limit  within                        {{CM5_GRID_CURRENT}}                                0.178 of the limit
-timing views against the netlist         within 10 ps                  {{CM5_VIEWS_OFFSET}}, {{CM5_VIEWS_SINGLE}}          4.83, 6.32 ps
-=======================================  ============================  ==================================================  ======================
+=================================  =================  ======================================  ======================
+figure                             target             ``hoopoe_cm5``                          ``hoopoe_cm`` base 1.4
+=================================  =================  ======================================  ======================
+setup, slow corner                 at least +0.9 ns   {{CM5_SETUP}} ns                        +1.586 ns
+hold, slow and fast corners        met                {{CM5_HOLD}} ns                         +0.087 ns
+latency, beat 0 to trigger word    at most 24 cycles  18 cycles                               18 cycles
+workload power                     at most 26.6 mW    {{CM5_POWER}} mW                        20.20 mW
+clock power                        no target          {{CM5_CLOCK_POWER}} mW                  5.78 mW
+standard cells, synthesized        at most 64,000     29,051                                  23,788
+placed cells                       no target          {{CM5_PLACED_CELLS}}                    31,826
+spare cells                        about 1%           {{CM5_SPARES}} ({{CM5_SPARE_SHARE}}%)   297 (0.93%)
+utilization over the L, routed     43.5 to 44.0%      {{CM5_UTILIZATION}}%                    43.37%
+die over cells and macros          3.08 to 3.125      {{CM5_DIE_RATIO}}                       3.134 (no target)
+first global-route overflow        at most 8 tracks   {{CM5_OVERFLOW}} tracks                 6 tracks
+``clk`` spread, slow corner        at most 0.20 ns    {{CM5_CLK_SPREAD}} ns                   0.155 ns
+``cmd_clk`` spread, slow corner    at most 0.10 ns    {{CM5_CMD_CLK_SPREAD}} ns               0.079 ns
+slew inside the trees, slow        at most 0.30 ns    {{CM5_TREE_SLEW}} ns                    0.181 ns
+SRAM clock margin, slow, fast      at least 0.10 ns   {{CM5_SRAM_MARGIN_SLOW}},               0.916, 0.379 ns
+                                                      {{CM5_SRAM_MARGIN_FAST}} ns
+clock nets round the SRAM stack    none               {{CM5_CLOCK_DETOURS}}                   none
+static IR drop, worst rail         at most 2%         {{CM5_IR_DROP}}%                        0.120%
+grid current against the DC limit  within             {{CM5_GRID_CURRENT}} of the limit       0.178 of the limit
+timing views against the netlist   within 10 ps       {{CM5_VIEWS_OFFSET}},                   4.83, 6.32 ps
+                                                      {{CM5_VIEWS_SINGLE}} ps
+=================================  =================  ======================================  ======================
 
 Release 1.2's ECO 1
 -------------------
