@@ -97,7 +97,7 @@ CI_STEPS += ci-derivative
 SIGNOFF_STEPS += signoff-derivative
 endif
 
-.PHONY: ci ci-function ci-early ci-derivative signoff signoff-derivative signoff-run handoff handoff-pin-tables clean
+.PHONY: ci ci-function ci-early ci-derivative signoff signoff-derivative signoff-run handoff handoff-derivative handoff-pin-tables clean
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
@@ -226,7 +226,11 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(TOP),.gds .def .v .lef \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).lib _$(mode)_$(corner).sdc))) \
     $(HANDOFF_DIR)/$(1)/signoff_report.json
 
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_files,$(revision)))
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_files,$(revision))) $(if $(filter hoopoe_cm,$(DESIGN)),handoff-derivative)
+
+# the derivative's views beside hoopoe_cm's, from its own build folder
+handoff-derivative:
+	$(MAKE) --no-print-directory DESIGN=hoopoe_cm5 handoff
 
 # the late path to one port in the view writer's session and from the hand-off's netlist, pin by pin, as in
 # make handoff-port-path-reduced PORT='trig_data[28]'; the mode and corner are PORT_PATH_MODE and PORT_PATH_CORNER
