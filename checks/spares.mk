@@ -16,15 +16,15 @@ OWN_CHECKS += spares-report
 spares-report: $(foreach revision,$(CHECK_REVISIONS),$(SPARES_DIR)/$(revision).txt)
 	@echo "SPARES REPORT PASS: $(CHECK_REVISIONS)"
 
-# in scratch copies of the routed base revision, one spare drives an input of the logic, and another has an input
-# left open; the check must fail on each, naming that spare
+# in scratch copies of the routed base revision, one spare drives an input of the logic, another has an input
+# left open, and the SRAM groups are taken out; the check must fail on each, naming that spare or the share
 SPARES_NEGATIVE := $(SPARES_DIR)/negative
 SPARES_NEGATIVE_connected := spare_output_nand2_0
 SPARES_NEGATIVE_untied := spare_output_inv1_0
 
 spares-report-negative: $(BUILD)/layout/base/8_final.def $(SPARES_SCRIPT) checks/spares_negative.tcl
 	@mkdir -p $(SPARES_NEGATIVE)
-	@for fault in connected untied; do \
+	@for fault in connected untied removed; do \
 	    spare=$(SPARES_NEGATIVE_untied); \
 	    if [ $$fault = connected ]; then spare=$(SPARES_NEGATIVE_connected); fi; \
 	    NEGATIVE_DEF=$< NEGATIVE_SPARE=$$spare NEGATIVE_FAULT=$$fault NEGATIVE_OUTPUT=$(SPARES_NEGATIVE)/$$fault.def \
@@ -40,8 +40,10 @@ spares-report-negative: $(BUILD)/layout/base/8_final.def $(SPARES_SCRIPT) checks
 	grep -qxF 'FAIL: $(SPARES_NEGATIVE_untied)/A is not tied low' $(SPARES_NEGATIVE)/untied.log
 	grep -qx 'SPARES FAIL: 1 faults' $(SPARES_NEGATIVE)/connected.log
 	grep -qx 'SPARES FAIL: 1 faults' $(SPARES_NEGATIVE)/untied.log
-	@echo "SPARES NEGATIVE PASS: the check failed on $(SPARES_NEGATIVE_connected) connected" \
-	    "and on $(SPARES_NEGATIVE_untied) untied"
+	grep -qE '^FAIL: spares are 0\.[0-8][0-9]% of [0-9]+ placed cells, outside 0\.90 to 1\.10%$$' $(SPARES_NEGATIVE)/removed.log
+	grep -qx 'SPARES FAIL: 1 faults' $(SPARES_NEGATIVE)/removed.log
+	@echo "SPARES NEGATIVE PASS: the check failed on $(SPARES_NEGATIVE_connected) connected," \
+	    "on $(SPARES_NEGATIVE_untied) untied and without the SRAM groups' spares"
 
 # group tables of the integration notes, from the spare list of each routed revision; RUN names the layout run, as
 # in make spares-tables RUN=spares-1 (doc/spares_base.rst and doc/spares_reduced.rst, or doc/spares_cm5.rst)

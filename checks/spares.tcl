@@ -120,6 +120,20 @@ foreach kind [lsort [dict keys $kinds]] {
 }
 puts [format "spares: %d cells in %d groups, %d tie cells" [llength $spares] [dict size $groups] $ties]
 
+# about 1% of the placed cells, fill and macros aside, as the sign-off counts them
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+        incr placed
+    }
+}
+set share [expr {100.0 * [llength $spares] / $placed}]
+puts [format "spares: %.2f%% of %d placed cells" $share $placed]
+if {$share < 0.9 || $share > 1.1} {
+    fail [format "spares are %.2f%% of %d placed cells, outside 0.90 to 1.10%%" $share $placed]
+}
+
 if {[llength $failures] > 0} {
     puts "SPARES FAIL: [llength $failures] faults"
     exit 1

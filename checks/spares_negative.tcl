@@ -10,7 +10,8 @@ if {$spare eq "NULL"} {
     error "no spare $::env(NEGATIVE_SPARE) in $::env(NEGATIVE_DEF)"
 }
 
-# connected: the spare takes over the input of a gate of the logic; untied: one input of the spare is left open
+# connected: the spare takes over the input of a gate of the logic; untied: one input of the spare is left open;
+# removed: the SRAM groups are taken out, which leaves too few spares
 switch $::env(NEGATIVE_FAULT) {
     connected {
         set load ""
@@ -27,6 +28,13 @@ switch $::env(NEGATIVE_FAULT) {
     }
     untied {
         [$spare findITerm A] disconnect
+    }
+    removed {
+        foreach inst [$block getInsts] {
+            if {[string match spare_sram_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
     }
     default {
         error "no fault $::env(NEGATIVE_FAULT)"
