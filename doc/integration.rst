@@ -223,10 +223,11 @@ tie cells and their outputs open, so a chip-level check of unloaded outputs will
 
 ``make spares-report`` lists the spares of each routed revision with their cell, group, clock and position in
 ``build/checks/spares/REVISION.txt``, and fails if any spare has a connected output, an input that is not tied, or a
-flop whose clock reaches neither clock port. A spare that a change in metal takes into use must keep its name, so
+flop whose clock reaches neither clock port, or if the spares are not 0.90 to 1.10% of the placed cells. A spare that a change in metal takes into use must keep its name, so
 that a frozen check counts no cell added or removed, and the report must then leave out the spares that the change
-lists as used, as release 1.2's did. ``make spares-report-negative`` shows the check failing on two copies of
-the routed base revision, one with a spare driving an input of the logic and one with a spare input left open.
+lists as used, as release 1.2's did. ``make spares-report-negative`` shows the check failing on three copies of
+the routed base revision, one with a spare driving an input of the logic, one with a spare input left open and one
+without the SRAM groups' spares.
 
 Each group holds 15 gates (an ``a22oi``, two ``o21ai``, two ``nand2``, two ``nor2``, an ``a21oi``, two ``mux2``, two
 ``inv_1``, an ``inv_4``, a ``buf_2`` and a ``buf_4``) and, in the logic and configuration groups, a flop. The logic

@@ -345,7 +345,7 @@ the tree builder balances each region's sinks below its driver. The builder neve
 revisions, a netlist with more clock gates and the ten SRAMs of the derivative (`Layout of the derivative`_).
 
 The pictures show the distribution over the routed base revision of release 1.4 (signoff-9) and over the routed
-layout of ``hoopoe_cm5`` of run signoff-cm5-2 (DEF ``35907b1c``), as ``make clock-picture`` and ``make
+layout of ``hoopoe_cm5`` of run {{CM5_RUN}} (DEF ``{{CM5_DEF_SHA}}``), as ``make clock-picture`` and ``make
 DESIGN=hoopoe_cm5 clock-picture`` draw them. Only the trunk's nets and the nets that cross the SRAM stack are drawn.
 Rings mark the pin buffers and trunk cells (yellow), the region drivers (red), the SRAM taps (magenta) and the clock
 gates (cyan).
@@ -574,7 +574,9 @@ kind          cell                   in each group
 The groups are placed from the global placement:
 
 - one in each 500 um square of the core, counted from the die's origin, that holds at least 5% of the placed cell
-  area, at the cell nearest the area-weighted centre of the square's cells;
+  area, at the cell nearest the area-weighted centre of the square's cells (for ``hoopoe_cm5``, squares of 450 um
+  that hold at least 4%, since its cells spread over a larger core and the rule of ``hoopoe_cm`` left it 0.81% of
+  its routed cells as spares, runs/spares-2.rst);
 - one beside each SRAM's read side, two rows out from its pin edge at the middle of its ``A_DOUT`` pins;
 - one at the cell nearest the centre of the output formatter (``u_output``), and one at that of the configuration
   path (``u_config``), which holds most of the ``cmd_clk`` registers.
@@ -815,7 +817,7 @@ Results
 The figures of ``hoopoe_cm5`` come from run {{CM5_RUN}}, ``make signoff`` with ``--record`` from a clean checkout
 with an empty build folder, on the routed layout whose DEF has the sha256 ``{{CM5_DEF_SHA}}``, and from the project's
 own checks of that layout (runs/release-1.5.rst). The sign-off run gave {{CM5_VERDICT}}. The synthesized count is
-that of the outline's sizing, and the latency is measured by the bench and held at 18 cycles by the configuration's
+the sign-off's, and the latency is measured by the bench and held at 18 cycles by the configuration's
 goals. ``hoopoe_cm``'s figures are those of release 1.4 (signoff-9). Clock figures are taken with the sign-off's
 parasitics by ``make DESIGN=hoopoe_cm5 clock-report``, and the timing views are compared by ``make DESIGN=hoopoe_cm5
 check-handoff``, the worst slack of each port group first and the worst single port second.
@@ -828,7 +830,7 @@ hold, slow and fast corners        met                {{CM5_HOLD}} ns           
 latency, beat 0 to trigger word    at most 24 cycles  18 cycles                               18 cycles
 workload power                     at most 26.6 mW    {{CM5_POWER}} mW                        20.20 mW
 clock power                        no target          {{CM5_CLOCK_POWER}} mW                  5.78 mW
-standard cells, synthesized        at most 64,000     29,051                                  23,788
+standard cells, synthesized        at most 64,000     {{CM5_SYNTH_CELLS}}                                  23,788
 placed cells                       no target          {{CM5_PLACED_CELLS}}                    31,826
 spare cells                        about 1%           {{CM5_SPARES}} ({{CM5_SPARE_SHARE}}%)   297 (0.93%)
 utilization over the L, routed     43.5 to 44.0%      {{CM5_UTILIZATION}}%                    43.37%

@@ -276,7 +276,7 @@ target                     what it checks
                            test below (doc/integration.rst)
 ``spares-report``          lists the spare cells of each routed revision with cell, group, clock and position, and
                            fails on a spare whose output is connected, whose input is not tied, or a spare flop on
-                           neither clock tree
+                           neither clock tree, and when the spares are not 0.90 to 1.10% of the placed cells
 ``check-pin-access``       each revision's abstract placed in a small top, with a net from every signal pin to a pin
                            beside it on the top's edge, routed by the open router: every pin reached, no wire inside
                            the obstructions and no router marker. Its negative run covers ``clk`` with an obstruction
@@ -320,8 +320,8 @@ placed base revision, which holds no global routes, and ``make ir-worst-negative
 powers in a copy of the base revision's sign-off files.
 ``make check-handoff-negative`` leaves one crossing bound out of a stand-alone SDC, renames a pin of the abstract,
 removes the setup arc of ``hit_mark`` from the slow ``func`` view, and changes a cell and moves a pin in a copy of the
-netlist. ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic and leaves
-another's input open. ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and
+netlist. ``make spares-report-negative`` lets one spare of a copy of the base layout drive the logic, leaves
+another's input open and takes the SRAM groups' spares out of a third (0.56%). ``make floorplan-units-negative`` deletes an SRAM and renames a register out of its unit, and
 ``make timing-paths-negative`` gives a session half of its parasitics and the record an altered report line. ``make
 power-report-negative`` cuts instances.tsv inside a line and takes ``clock_power_mw`` out of report.json, and ``make
 power-probe-negative`` gives the probe's table counts of zero and a file without counts. ``make

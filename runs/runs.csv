@@ -82,3 +82,10 @@ floorplan-5-f3-cm5,routed,1.704,0.00,0.072,92,0,725170,43.81
 floorplan-5-f4-cm5,routed,1.656,0.00,0.086,13,0,724613,43.80
 floorplan-5-f5-cm5,routed,1.624,0.00,0.081,8,0,719506,43.69
 floorplan-5-f6-cm5,routed,1.653,0.00,0.068,6,0,724174,43.79
+signoff-cm5-1,drc failed,1.551,0.00,0.068,8,260,719506,43.69
+signoff-10-base,signed off,1.586,0.00,0.087,6,0,632030,43.37
+signoff-10-reduced,signed off,1.269,0.00,0.049,4,0,639623,47.65
+signoff-10-cm5,signed off,1.457,0.00,0.068,6,0,724174,43.79
+spares-2-a-cm5,routed,1.553,0.00,0.036,14,0,728592,43.87
+spares-2-b-cm5,routed,1.462,0.00,0.064,8,0,727856,43.86
+spares-2-c-cm5,routed,1.593,0.00,0.090,14,0,728948,43.88
