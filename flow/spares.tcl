@@ -67,10 +67,9 @@ proc centroid {cells} {
 # utilization of both revisions has little room left.
 set groups {}
 
-# logic: one group in each tile that holds at least a share of the cell area. The derivative spreads its cells
-# over a larger core, where tiles of 500 um holding 5% gave 8 logic groups against hoopoe_cm's 9 for 22% more
-# cells, or 0.81% of its routed cells as spares; tiles of 450 um holding 4% give it 11 and 0.93%.
-lassign [dict get {hoopoe_cm {500.0 0.05} hoopoe_cm5 {450.0 0.04}} $top_module] tile_size tile_share
+# logic: one group in each 500 um tile that holds at least 5% of the cell area
+set tile_size 500.0
+set tile_share 0.05
 set tiles {}
 set total_area 0.0
 foreach cell $placed {
