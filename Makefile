@@ -286,7 +286,7 @@ handoff-input-drive-%: handoff/input_drive.tcl FORCE
 
 # pin tables of the integration notes, from the routed DEF of each revision; RUN numbers the layout runs of a
 # design with two outlines, as in make handoff-pin-tables RUN=10 for base-10 and reduced-10, and names the one run
-# of a design with one outline, as in make DESIGN=hoopoe_cm5 handoff-pin-tables RUN=signoff-cm5-2
+# of a design with one outline, as in make DESIGN=hoopoe_cm5 handoff-pin-tables RUN=signoff-10
 pin_table_run = $(if $(filter reduced,$(HANDOFF_REVISIONS)),$(1)-$(RUN),$(RUN))
 
 handoff-pin-tables: $(foreach revision,$(HANDOFF_REVISIONS),$(BUILD)/layout/$(revision)/8_final.def) handoff/pin_table.tcl

@@ -380,8 +380,8 @@ Derivative hoopoe_cm5
 ``hoopoe_cm`` at five slots per projection, with ten SRAMs, and keeps its ports, clocks, modes, constraints and port
 budgets, so this page holds for it except where this section says otherwise. Its netlist, GDS top cell, abstract and
 timing views carry the name ``hoopoe_cm5``, and the instances of its netlist lie under ``u_core``. Its layout is
-described in :doc:`specification`. The figures below come from run {{CM5_RUN}}, on the routed layout whose DEF has
-the sha256 ``{{CM5_DEF_SHA}}``.
+described in :doc:`specification`. The figures below come from run signoff-10, on the routed layout whose DEF has
+the sha256 ``35907b1c``.
 
 Hand-off files and views
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,8 +407,8 @@ file                            contents
 The timing views have the arcs of `Timing views and constraints`_ in both modes. The crossing bounds of the
 stand-alone constraints name the block's registers under ``u_core``. The hand-off check holds the worst slack of each
 port group, and of every single port, through the views within 10 ps of the netlist's timing with the same
-parasitics. In {{CM5_RUN}} the port groups came within {{CM5_VIEWS_OFFSET}} ps and the single ports within
-{{CM5_VIEWS_SINGLE}} ps.
+parasitics. In signoff-10 the port groups came within 4.17 ps and the single ports within
+9.03 ps.
 
 Pin positions
 ~~~~~~~~~~~~~
@@ -430,15 +430,15 @@ net, and the pin table gives them too. Straps east of the notch's west edge end 
 to the north edge, and the notch carries no grid. The chip's TopMetal2 grid must cross every strap of both nets, as
 for ``hoopoe_cm``.
 
-The block draws {{CM5_POWER}} mW on the workload at 8.3167 ns, typical corner (the sign-off's ``power_mw``), of
-which the clock tree takes {{CM5_CLOCK_POWER}} mW. The static drop of its own grid is at most {{CM5_IR_DROP}}% of
+The block draws 21.90 mW on the workload at 8.3167 ns, typical corner (the sign-off's ``power_mw``), of
+which the clock tree takes 6.78 mW. The static drop of its own grid is at most 0.101% of
 the supply at that power, against 2%, and ``make DESIGN=hoopoe_cm5 grid-current`` compares every segment and via of
 the grid with the technology LEF's DC current density.
 
 ==============  ======================  ======================  ==============================================
 design          VDD drop                VSS drop                largest current against DC limit
 ==============  ======================  ======================  ==============================================
-``hoopoe_cm5``  {{CM5_IR_VDD}} mV       {{CM5_IR_VSS}} mV       {{CM5_GRID_CURRENT}} ({{CM5_GRID_CURRENT_AT}})
+``hoopoe_cm5``  1.22 mV                 0.647 mV                0.222 (Metal1 (cell pins), VSS)
 ==============  ======================  ======================  ==============================================
 
 Insertion delay
@@ -453,16 +453,16 @@ parasitics for each corner and without derates, at the register clock pins, the 
 corner  ``clk`` min, mean,      ``clk``                  ``cmd_clk`` min,        ``cmd_clk``
         max (ns)                spread (ns)              mean, max (ns)          spread (ns)
 ======  ======================  =======================  ======================  ===========================
-slow    {{CM5_CLK_SLOW}}        {{CM5_CLK_SPREAD}}       {{CM5_CMD_CLK_SLOW}}    {{CM5_CMD_CLK_SPREAD}}
-fast    {{CM5_CLK_FAST}}        {{CM5_CLK_SPREAD_FAST}}  {{CM5_CMD_CLK_FAST}}    {{CM5_CMD_CLK_SPREAD_FAST}}
+slow    1.747, 1.827, 1.924     0.177                    1.184, 1.196, 1.236     0.052
+fast    0.739, 0.804, 0.855     0.116                    0.541, 0.548, 0.575     0.034
 ======  ======================  =======================  ======================  ===========================
 
 Spare groups
 ~~~~~~~~~~~~
 
 The derivative carries the spare groups of ``hoopoe_cm``, placed by the same rule from its own placement:
-{{CM5_SPARES}} spares, {{CM5_SPARE_FLOPS}} of them flops, in {{CM5_SPARE_GROUPS}} groups, with {{CM5_SPARE_TIES}} tie
-cells, which is {{CM5_SPARE_SHARE}}% of the placed cells. ``make DESIGN=hoopoe_cm5 spares-report`` lists them in
+311 spares, 11 of them flops, in 20 groups, with 99 tie
+cells, which is 0.81% of the placed cells. ``make DESIGN=hoopoe_cm5 spares-report`` lists them in
 ``build/cm5/checks/spares/base.txt`` and checks them as above. The table below is generated from the spare list of
 the run that it names (``make DESIGN=hoopoe_cm5 spares-tables RUN=NAME``).
 
@@ -485,7 +485,7 @@ crossing field of the readout record  8 bits                            4 bits
 executor crossings of a mask write    at most 9                         at most 10
 hand-off folder                       ``build/handoff/REVISION/``       ``build/cm5/handoff/base/``
 sign-off configuration                ``signoff/hoopoe_cm.toml``        ``signoff/hoopoe_cm5.toml``
-workload power                        20.20 and 20.58 mW (release 1.4)  {{CM5_POWER}} mW
+workload power                        20.20 and 20.58 mW (release 1.4)  21.90 mW
 ====================================  ================================  ============================
 
 The readout record's fields at five slots are given in :doc:`interface`. A chip that has used ``hoopoe_cm`` must

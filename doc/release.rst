@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of hoopoe-cm is the commit at which the release bars ran (runs/release-1.5.rst). It adds the derivative ``hoopoe_cm5``, which holds
+``hoopoe_cm`` at ``NUM_SLOTS`` = 5 with ten SRAMs under a top of its own, in an L-shaped outline of its own with one
+revision and its own sign-off configuration, ``signoff/hoopoe_cm5.toml``, which includes the locked limits of the
+level. ``hoopoe_cm`` keeps release 1.4's RTL, constraints, pins, locked bench and layouts. Its synthesized netlist
+has release 1.4's sha256 (``245788e8``), and its routed DEFs are signoff-9's (``3780c071`` and ``420ac24d``).
+All three layouts were built from a clean checkout of commit 00a938d with an empty build folder and signed off by
+``make signoff`` with ``--record`` (signoff-10), and again with the release bars (runs/release-1.5.rst). The
+derivative's spare cells are 0.81% of its placed cells against about 1%, and stand in signoff/pending with the
+reduced revision's single-port hand-off offset.
+
+What changed from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- Function. ``rtl/hoopoe_cm5.v`` holds ``u_core``, ``hoopoe_cm`` at five slots, and changes no RTL of
+  ``hoopoe_cm``. The reference model writes the derivative's cases to ``tests/cases/cm5/``, and its bench top,
+  ``tb/hoopoe_cm5_tb.sv``, instantiates ``hoopoe_cm5`` and the shared bench module at five slots. Its twelve runs
+  are those of ``hoopoe_cm`` with cases at five slots, and add five clusters in each projection, six and more with
+  the overflow bits and the report, a mask write over all five slots in mid-traffic and each reset alone in
+  mid-traffic with an access in the first cycle after it. The specification and doc/interface.rst give every rule
+  that depends on ``NUM_SLOTS`` at five slots.
+- Timing at five slots. The cones that grow with the slots (cluster finder, allocator, declustering, sorter) keep
+  more than 1.1 ns at placement at the slow corner (runs/floorplan-5.rst), so no register was added and the
+  latency stays 18 cycles.
+- Layout of the derivative (runs/floorplan-5.rst, runs/clock-tree-5.rst). The outline is sized by the same scripts
+  from its netlist and release 1.4's measured growth: 3316.80 by 2079.00 um, the L core 5.082 mm2. Rows S and N of
+  three and two stacked pairs in the north-west leg. ``flow/macros.tcl`` and ``flow/clock_trunk.tcl`` find the SRAMs,
+  their groups and regions by query for both levels. The derivative's repair stages take the sign-off's slow-corner
+  capacitance factor of 1.12 (review F3), and ``hoopoe_cm`` keeps its repair as in release 1.4, so that its layouts
+  stay identical.
+- Spare cells (runs/spares-2.rst). The spare check bounds the spares at 0.90 to 1.10% of the placed cells, with a
+  negative run. The derivative's 311 spares are 0.81% of its routed cells, and three finer rules for its logic
+  groups each failed another target, so the share stands in signoff/pending.
+- Checks. Every own check takes the level, its revisions and its core instance, and runs on the derivative. The
+  hand-off check bounds every single port's slack through the views at 10 ps of the netlist's (review F2), with a
+  negative run, and ``make handoff-input-drive-REVISION`` measures a port's input net against its view.
+- Build and CI. ``make signoff`` and ``make ci`` run the derivative's steps after those of ``hoopoe_cm``, in
+  ``build/cm5``. ``make handoff`` writes the derivative's views under ``build/cm5/handoff``.
+- Documents. The README keeps one small layout picture and a short status, with the derivative's own column, and the
+  clock pictures move to the specification's Clock tree section (review F1).
+
+What ships
+~~~~~~~~~~
+
+Release 1.4's hand-off of ``hoopoe_cm``, whose layouts are unchanged, and the same set of files for ``hoopoe_cm5``
+(:doc:`integration`): GDS, DEF, abstract LEF, netlist, the sign-off's parasitics, Liberty views of both modes and
+stand-alone constraints at three corners, and the sign-off report, all named ``hoopoe_cm5``. Its pins keep
+``hoopoe_cm``'s edges and order (doc/pins_cm5.rst).
+
+The locked limits gained the derivative's file after release 1.4. A sign-off of an earlier release from its own
+commit is judged with the locked files of that release, and its layouts are unaffected.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures of ``hoopoe_cm5`` from signoff-10 and the project's own checks of the same layout. Those of ``hoopoe_cm``
+are release 1.4's, which signoff-10 reproduced on the same layouts (README.rst gives them side by side).
+
+==========================================  ==========================  ==========================
+target                                      requirement                 ``hoopoe_cm5``
+==========================================  ==========================  ==========================
+setup, slow corner                          at least +0.9 ns            +1.457 ns
+hold, slow and fast corners                 met                         +0.068 ns
+port budgets, both modes                    met                         met
+latency, throughput                         at most 24 cycles, 3.000    18 cycles, 3.000
+workload power (sign-off)                   at most 26.6 mW             21.90 mW
+clock power (sign-off)                      no target                   6.78 mW
+``clk`` spread, slow corner                 at most 0.20 ns             0.177 ns
+``cmd_clk`` spread, slow corner             at most 0.10 ns             0.052 ns
+slew inside the trees, slow corner          at most 0.30 ns             0.181 ns
+SRAM clock early margin, slow               at least 0.10 ns            1.044 ns
+SRAM clock early margin, fast               at least 0.10 ns            0.430 ns
+clock nets round the SRAM stack             none                        none
+static IR drop per rail                     at most 2%                  0.101%
+grid current against the LEF's DC limits    within                      0.222 of the limit
+first global-route overflow                 at most 8 tracks            6 tracks
+spare cells                                 about 1%                    311 (0.81%, missed)
+utilization over the L core, routed         43.5 to 44.0%               43.79%
+die over cells and macros                   3.08 to 3.125               3.099
+cells, synthesized                          at most 64,000              29,041
+hand-off check                              passes                      passes (9.03 ps)
+Metal1 to Metal5 for signals                met                         met
+DRC, LVS, antennas, router markers          none                        none
+==========================================  ==========================  ==========================
+
+The function checks of the derivative covered 100% of its lines and branches and caught every mutant, 20 of 20 in
+control logic, and all nineteen faults.
+
+Open items
+~~~~~~~~~~
+
+1. The hand-off check of ``hoopoe_cm``'s reduced revision fails the single-port bound that this release adds: the
+   setup of ``scan_in[4]`` at the slow corner reads 10.88 ps pessimistic through the view, with 3.0 ns of slack. The
+   view gives the chip's driver the port's 576 um input net as a lumped pin load (runs/views-2.rst). The layout is
+   release 1.4's and is kept, so the row stands in signoff/pending, and that revision is not signed off in full.
+2. The derivative's 311 spare cells are 0.81% of its placed cells, against about 1% and the spare check's 0.90%.
+   Three finer rules for its logic groups gave 0.93 to 1.00%, but two overflowed the first global route by 14 tracks
+   and the third failed the clock report, with two clock nets routed round the SRAM stack (runs/spares-2.rst). The
+   share stands in signoff/pending, and the derivative is not signed off in full.
+3. The derivative's first global route overflows by 6 tracks against the limit of 8, on the strip beside the
+   notch at the lower pair, row N's gap under the notch and row N's west end. Two of the three layouts of
+   runs/spares-2.rst overflowed by 14 there, so the margin is one draw's. Detailed routing ends with no marker.
+4. ``hoopoe_cm`` keeps its repairs on the flow's nominal capacitance, so its reduced revision's setup stays +1.269 ns
+   where the flow reads +1.671 ns. Only the derivative's repairs take the sign-off's factor of 1.12.
+5. Base utilization of ``hoopoe_cm`` stays 43.37%, below the aim of 43.50%, and its control mutants 17 of 20, each
+   survivor proved invisible at the ports. The derivative's survivor and idle-slot proofs run at five slots.
+6. The sign-off holds nets with a non-default rule to the LEF's spacing. ``make check-trunk-rule`` measures the rule
+   on the routed wires of all three layouts.
+7. Metal density is not checked, the IR figures are the block's own drop, and the fast corner's clock spread is not
+   balanced on its own.
+8. The decks' extra rules are outside the whole runs and ran apart (runs/release-1.5.rst).
+9. Each layout is one draw.
+
 Release 1.4
 -----------
 

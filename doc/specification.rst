@@ -345,7 +345,7 @@ the tree builder balances each region's sinks below its driver. The builder neve
 revisions, a netlist with more clock gates and the ten SRAMs of the derivative (`Layout of the derivative`_).
 
 The pictures show the distribution over the routed base revision of release 1.4 (signoff-9) and over the routed
-layout of ``hoopoe_cm5`` of run {{CM5_RUN}} (DEF ``{{CM5_DEF_SHA}}``), as ``make clock-picture`` and ``make
+layout of ``hoopoe_cm5`` of run signoff-10 (DEF ``35907b1c``), as ``make clock-picture`` and ``make
 DESIGN=hoopoe_cm5 clock-picture`` draw them. Only the trunk's nets and the nets that cross the SRAM stack are drawn.
 Rings mark the pin buffers and trunk cells (yellow), the region drivers (red), the SRAM taps (magenta) and the clock
 gates (cyan).
@@ -574,9 +574,7 @@ kind          cell                   in each group
 The groups are placed from the global placement:
 
 - one in each 500 um square of the core, counted from the die's origin, that holds at least 5% of the placed cell
-  area, at the cell nearest the area-weighted centre of the square's cells (for ``hoopoe_cm5``, squares of 450 um
-  that hold at least 4%, since its cells spread over a larger core and the rule of ``hoopoe_cm`` left it 0.81% of
-  its routed cells as spares, runs/spares-2.rst);
+  area, at the cell nearest the area-weighted centre of the square's cells;
 - one beside each SRAM's read side, two rows out from its pin edge at the middle of its ``A_DOUT`` pins;
 - one at the cell nearest the centre of the output formatter (``u_output``), and one at that of the configuration
   path (``u_config``), which holds most of the ``cmd_clk`` registers.
@@ -679,6 +677,10 @@ and at the planned 43.75% it would fill 48.5%, above the 48% that a reduced outl
 
 SRAMs and placement
 ~~~~~~~~~~~~~~~~~~~
+
+.. image:: images/layout_routed_hoopoe_cm5.png
+   :alt: routed layout of hoopoe_cm5 (signoff-10, DEF 35907b1c): rows S and N of three SRAMs, and two stacked pairs
+         in the north-west leg against the notch
 
 Rows S and N hold three SRAMs each, aligned to the east edge at the x positions and orientations of ``hoopoe_cm``,
 with the 9.44 um gaps that the row cut leaves. The other four stand in the north-west leg as two stacked pairs
@@ -814,9 +816,9 @@ held to 2% of the supply on each rail, the whole allowance of a block of one lev
 Results
 ~~~~~~~
 
-The figures of ``hoopoe_cm5`` come from run {{CM5_RUN}}, ``make signoff`` with ``--record`` from a clean checkout
-with an empty build folder, on the routed layout whose DEF has the sha256 ``{{CM5_DEF_SHA}}``, and from the project's
-own checks of that layout (runs/release-1.5.rst). The sign-off run gave {{CM5_VERDICT}}. The synthesized count is
+The figures of ``hoopoe_cm5`` come from run signoff-10, ``make signoff`` with ``--record`` from a clean checkout
+with an empty build folder, on the routed layout whose DEF has the sha256 ``35907b1c``, and from the project's
+own checks of that layout (runs/release-1.5.rst). The sign-off run gave SIGNOFF PASS. The synthesized count is
 the sign-off's, and the latency is measured by the bench and held at 18 cycles by the configuration's
 goals. ``hoopoe_cm``'s figures are those of release 1.4 (signoff-9). Clock figures are taken with the sign-off's
 parasitics by ``make DESIGN=hoopoe_cm5 clock-report``, and the timing views are compared by ``make DESIGN=hoopoe_cm5
@@ -825,27 +827,27 @@ check-handoff``, the worst slack of each port group first and the worst single p
 =================================  =================  ======================================  ======================
 figure                             target             ``hoopoe_cm5``                          ``hoopoe_cm`` base 1.4
 =================================  =================  ======================================  ======================
-setup, slow corner                 at least +0.9 ns   {{CM5_SETUP}} ns                        +1.586 ns
-hold, slow and fast corners        met                {{CM5_HOLD}} ns                         +0.087 ns
+setup, slow corner                 at least +0.9 ns   +1.457 ns                               +1.586 ns
+hold, slow and fast corners        met                +0.068 ns                               +0.087 ns
 latency, beat 0 to trigger word    at most 24 cycles  18 cycles                               18 cycles
-workload power                     at most 26.6 mW    {{CM5_POWER}} mW                        20.20 mW
-clock power                        no target          {{CM5_CLOCK_POWER}} mW                  5.78 mW
-standard cells, synthesized        at most 64,000     {{CM5_SYNTH_CELLS}}                                  23,788
-placed cells                       no target          {{CM5_PLACED_CELLS}}                    31,826
-spare cells                        about 1%           {{CM5_SPARES}} ({{CM5_SPARE_SHARE}}%)   297 (0.93%)
-utilization over the L, routed     43.5 to 44.0%      {{CM5_UTILIZATION}}%                    43.37%
-die over cells and macros          3.08 to 3.125      {{CM5_DIE_RATIO}}                       3.134 (no target)
-first global-route overflow        at most 8 tracks   {{CM5_OVERFLOW}} tracks                 6 tracks
-``clk`` spread, slow corner        at most 0.20 ns    {{CM5_CLK_SPREAD}} ns                   0.155 ns
-``cmd_clk`` spread, slow corner    at most 0.10 ns    {{CM5_CMD_CLK_SPREAD}} ns               0.079 ns
-slew inside the trees, slow        at most 0.30 ns    {{CM5_TREE_SLEW}} ns                    0.181 ns
-SRAM clock margin, slow, fast      at least 0.10 ns   {{CM5_SRAM_MARGIN_SLOW}},               0.916, 0.379 ns
-                                                      {{CM5_SRAM_MARGIN_FAST}} ns
-clock nets round the SRAM stack    none               {{CM5_CLOCK_DETOURS}}                   none
-static IR drop, worst rail         at most 2%         {{CM5_IR_DROP}}%                        0.120%
-grid current against the DC limit  within             {{CM5_GRID_CURRENT}} of the limit       0.178 of the limit
-timing views against the netlist   within 10 ps       {{CM5_VIEWS_OFFSET}},                   4.83, 6.32 ps
-                                                      {{CM5_VIEWS_SINGLE}} ps
+workload power                     at most 26.6 mW    21.90 mW                                20.20 mW
+clock power                        no target          6.78 mW                                 5.78 mW
+standard cells, synthesized        at most 64,000     29,041                                               23,788
+placed cells                       no target          38,498                                  31,826
+spare cells                        about 1%           311 (0.81%, missed)                     297 (0.93%)
+utilization over the L, routed     43.5 to 44.0%      43.79%                                  43.37%
+die over cells and macros          3.08 to 3.125      3.099                                   3.134 (no target)
+first global-route overflow        at most 8 tracks   6 tracks                                6 tracks
+``clk`` spread, slow corner        at most 0.20 ns    0.177 ns                                0.155 ns
+``cmd_clk`` spread, slow corner    at most 0.10 ns    0.052 ns                                0.079 ns
+slew inside the trees, slow        at most 0.30 ns    0.181 ns                                0.181 ns
+SRAM clock margin, slow, fast      at least 0.10 ns   1.044,                                  0.916, 0.379 ns
+                                                      0.430 ns
+clock nets round the SRAM stack    none               none                                    none
+static IR drop, worst rail         at most 2%         0.101%                                  0.120%
+grid current against the DC limit  within             0.222 of the limit                      0.178 of the limit
+timing views against the netlist   within 10 ps       4.17,                                   4.83, 6.32 ps
+                                                      9.03 ps
 =================================  =================  ======================================  ======================
 
 Release 1.2's ECO 1

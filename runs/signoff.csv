@@ -59,3 +59,19 @@ hoopoe_cm-reduced-eco1,setup_slack_ns,1.1397
 hoopoe_cm-reduced-eco1,synth_cells,25703
 hoopoe_cm-reduced-eco1,timed_endpoints,27356
 hoopoe_cm-reduced-eco1,wire_length_um,3.77447e+06
+hoopoe_cm5,bench_cycles_per_frame,3
+hoopoe_cm5,bench_latency_cycles,18
+hoopoe_cm5,cell_area_um2,724174
+hoopoe_cm5,core_area_um2,6.80585e+06
+hoopoe_cm5,die_area_um2,6.89563e+06
+hoopoe_cm5,die_per_placed_area,3.09888
+hoopoe_cm5,excepted_endpoints,356
+hoopoe_cm5,exceptions,16
+hoopoe_cm5,hold_slack_ns,0.067911
+hoopoe_cm5,max_delays_ns,8
+hoopoe_cm5,period_ns,8.3167
+hoopoe_cm5,power_mw,21.9004
+hoopoe_cm5,setup_slack_ns,1.4567
+hoopoe_cm5,synth_cells,29041
+hoopoe_cm5,timed_endpoints,30236
+hoopoe_cm5,wire_length_um,4.23879e+06
