@@ -438,7 +438,7 @@ the grid with the technology LEF's DC current density.
 ==============  ======================  ======================  ==============================================
 design          VDD drop                VSS drop                largest current against DC limit
 ==============  ======================  ======================  ==============================================
-``hoopoe_cm5``  1.22 mV                 0.647 mV                0.222 (Metal1 (cell pins), VSS)
+``hoopoe_cm5``  1.22 mV                 0.647 mV                0.222 on VSS, Metal1 cell pins
 ==============  ======================  ======================  ==============================================
 
 Insertion delay

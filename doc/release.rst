@@ -4,13 +4,14 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 of hoopoe-cm is the commit at which the release bars ran (runs/release-1.5.rst). It adds the derivative ``hoopoe_cm5``, which holds
+Release 1.5 of hoopoe-cm is commit f6e3dfd, at which the release bars ran (runs/release-1.5.rst). It adds the derivative ``hoopoe_cm5``, which holds
 ``hoopoe_cm`` at ``NUM_SLOTS`` = 5 with ten SRAMs under a top of its own, in an L-shaped outline of its own with one
 revision and its own sign-off configuration, ``signoff/hoopoe_cm5.toml``, which includes the locked limits of the
 level. ``hoopoe_cm`` keeps release 1.4's RTL, constraints, pins, locked bench and layouts. Its synthesized netlist
 has release 1.4's sha256 (``245788e8``), and its routed DEFs are signoff-9's (``3780c071`` and ``420ac24d``).
 All three layouts were built from a clean checkout of commit 00a938d with an empty build folder and signed off by
-``make signoff`` with ``--record`` (signoff-10), and again with the release bars (runs/release-1.5.rst). The
+``make signoff`` with ``--record`` (signoff-10), and again with the release bars at commit f6e3dfd, where all three
+got SIGNOFF PASS with 32 checks, the lock and record checks included (runs/release-1.5.rst). The
 derivative's spare cells are 0.81% of its placed cells against about 1%, and stand in signoff/pending with the
 reduced revision's single-port hand-off offset.
 

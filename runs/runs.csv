@@ -89,3 +89,9 @@ signoff-10-cm5,signed off,1.457,0.00,0.068,6,0,724174,43.79
 spares-2-a-cm5,routed,1.553,0.00,0.036,14,0,728592,43.87
 spares-2-b-cm5,routed,1.462,0.00,0.064,8,0,727856,43.86
 spares-2-c-cm5,routed,1.593,0.00,0.090,14,0,728948,43.88
+signoff-11-base,signed off,1.586,0.00,0.087,6,0,632030,43.37
+signoff-11-reduced,signed off,1.269,0.00,0.049,4,0,639623,47.65
+signoff-11-cm5,clock report failed,1.471,0.00,0.068,8,0,727856,43.86
+release-1.5-base,signed off,1.586,0.00,0.087,6,0,632030,43.37
+release-1.5-reduced,signed off,1.269,0.00,0.049,4,0,639623,47.65
+release-1.5-cm5,signed off,1.457,0.00,0.068,6,0,724174,43.79
