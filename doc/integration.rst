@@ -139,12 +139,12 @@ main reset.
 Resets
 ------
 
-``rst_n`` is sampled on ``clk`` at the pin and must meet its 3.3 ns input budget. ``cmd_rst_n`` may change at any time.
-After a main reset the run-enable register is clear, and the configuration must be written again before triggers are
-issued. SRAM contents survive both resets, but a main reset can stop a mask write after some of the slots, so it
+``rst_n`` is sampled on ``clk`` at the pin and must meet its 3.3 ns input budget. ``cmd_rst_n`` may change at any
+time. After a main reset the run-enable register is clear, and the configuration must be written again before triggers
+are issued. SRAM contents survive both resets, but a main reset can stop a mask write after some of the slots, so it
 sets the TABLES register, which marks every readout record until it is written with 0. The configuration software
-writes again every mask word that was being written when the reset came, then writes TABLES with 0, then RUN. After
-power-up it writes the whole tables first.
+writes again every mask word whose write may not have completed when the reset came, whether it was being written or
+still waited in the FIFO, then writes TABLES with 0, then RUN. After power-up it writes the whole tables first.
 
 Configuration
 -------------

@@ -184,21 +184,21 @@ opcode    command        address
 ========  =============  ===========================================================
 
 A run whose opcode is not 1 or 2, or whose length is not five words, is dropped and counted. A packet completes at the
-``cmd_clk`` edge that samples the idle word after it, and then becomes one command in a four-entry FIFO. A packet that
-completes while the FIFO holds four commands is dropped and counted. The command domain sees a pop two ``cmd_clk``
-edges late, so a packet that completes at the first or second edge after a pop from a full FIFO may be dropped too.
-Commands execute in order, one at a time, only while the phase is locked. Address bits 11:10 of a mask write are
-ignored. A register write occupies the executor for at most two crossings and a mask write for at most
-``NUM_SLOTS + 5`` crossings, so a sender that leaves that many ``cmd_clk`` cycles between the starts of its packets
-never fills the FIFO once the phase is locked.
+``cmd_clk`` edge that samples the idle word after it, and then becomes one command in a four-entry FIFO. A command
+leaves the FIFO when it starts to execute. A packet that completes while the FIFO holds four commands is dropped and
+counted. The command domain sees a pop two ``cmd_clk`` edges late, so a packet that completes at the first or second
+edge after a pop from a full FIFO may be dropped too. Commands execute in order, one at a time, only while the phase
+is locked. Address bits 11:10 of a mask write are ignored. A register write occupies the executor for at most two
+crossings and a mask write for at most ``NUM_SLOTS + 5`` crossings, so a sender that leaves that many ``cmd_clk``
+cycles between the starts of its packets never fills the FIFO once the phase is locked.
 
 Registers
 ---------
 
 Every register is 64 bits wide as written. A register write takes effect at a crossing boundary after the command
 executes. Crossings in the pipeline at that moment may see either setting, so a setting is defined for every crossing
-whose beat 0 arrives at least 60 ``clk`` cycles after the packet's last word, provided that no earlier command was
-still waiting in the FIFO. A write to an unlisted address does
+whose beat 0 arrives at least 60 ``clk`` cycles after the packet's last word, or after the lock for a command that
+waited for it, provided that no earlier command was still waiting in the FIFO. A write to an unlisted address does
 nothing.
 
 ============  ==========  =================  ====================================================
@@ -256,23 +256,24 @@ crossing ``j0+s`` slot ``s`` of that projection is withheld: it evaluates no clu
 writes the word instead of reading. Clusters go to the other free slots as in step 4. So in crossing ``j0+s`` the
 slots below ``s`` use the new word and the slots above it the old one. The tables-differ bit of the readout record is
 set in these ``N`` crossings. The next command takes effect no earlier than five crossings after ``j0+N-1``. With no
-earlier command waiting, ``j0`` follows the packet's last word within 60 ``clk`` cycles.
+earlier command waiting, ``j0`` follows the packet's last word, or the lock for a command that waited for it, within
+60 ``clk`` cycles.
 
 A main reset during the sequence stops it, so the slots of the projection may then hold different words. Each slot
 holds either the old or the new word, and which slots were written depends on where the reset falls in the pipeline,
 which is not specified. Every main reset therefore sets TABLES, and the tables-differ bit stays set in every record
 until TABLES is written with 0. TABLES is also 1 after power-up, when the SRAM contents are undefined. Before it
-writes TABLES with 0 and sets RUN, software must write again every mask word whose sequence a reset may have stopped,
-or the whole tables after power-up. Writing TABLES with 1 sets the bit again, and the block never clears it by
-itself.
+writes TABLES with 0 and sets RUN, software must write again every mask word whose write may not have completed when
+the reset came, whether it was being written or still waited in the FIFO, or the whole tables after power-up. Writing
+TABLES with 1 sets the bit again, and the block never clears it by itself.
 
 Resets
 ------
 
-``rst_n`` is sampled by ``clk`` at the pin. While it is low every main-domain register clears and the crossing phase is
-lost. Through a synchronizer in the command domain it also clears the packet assembler and the FIFO, which is then
-empty. It returns every register of `Registers`_ to its reset value, so no word is issued until RUN is written again,
-and TABLES is 1. SRAM contents are kept.
+``rst_n`` is sampled by ``clk`` at the pin. While it is low every main-domain register clears and the crossing phase
+is lost. Through a synchronizer in the command domain it also clears the packet assembler and the FIFO, which is then
+empty, so the commands waiting in it are lost and not counted. It returns every register of `Registers`_ to its reset
+value, so no word is issued until RUN is written again, and TABLES is 1. SRAM contents are kept.
 
 ``cmd_rst_n`` is asynchronous. Through a two-stage synchronizer it clears the packet assembler, which drops a partial
 packet. The FIFO keeps its complete commands, which still execute, and the main domain is not disturbed.
@@ -282,8 +283,9 @@ words until it has seen an idle cycle, so a packet cut by a reset is neither exe
 is the first valid word after that idle cycle is accepted. A packet that completes while a reset holds the assembler is
 lost.
 
-The assembler is held from the second ``cmd_clk`` edge that samples ``cmd_rst_n`` low, and from the first ``clk``
-edge that samples ``rst_n`` low. Outputs are zero from that ``clk`` edge on.
+The assembler is held at every ``cmd_clk`` edge that follows one sampling ``cmd_rst_n`` low, and from the first
+``clk`` edge that samples ``rst_n`` low. Outputs are zero from that ``clk`` edge on. A ``cmd_rst_n`` pulse that no
+``cmd_clk`` edge samples low has no effect.
 
 Let E1 be the first ``cmd_clk`` edge that samples ``cmd_rst_n`` high after a ``cmd_rst_n`` pulse. A word sampled at E1
 is ignored, the word sampled at E2 is the first that the assembler sees, and a header sampled at E3 after an idle word

@@ -618,8 +618,7 @@ In the built layouts most of the delay comes from the wire itself, since the add
 from their SRAM and the mask-data bus runs 100 to 330 um to the western SRAMs. The delay cells are placed by repair
 rather than next to the macro: on the worst mask-data paths one or two hold buffers stand within 20 um of the SRAM
 pin and others near the launching register, and the worst address paths have only a repair buffer 16 to 58 um from
-the pin. The worst hold slack of both revisions lies on these inputs at the fast corner, +0.068 ns (base) and
-+0.051 ns (reduced), as runs/timing-signoff-4.rst lists.
+the pin.
 
 ======================  ================  ==============================================
 interface               budget outside    inside the block, slow corner
@@ -832,7 +831,7 @@ hold, slow and fast corners        met                +0.068 ns                 
 latency, beat 0 to trigger word    at most 24 cycles  18 cycles                               18 cycles
 workload power                     at most 26.6 mW    21.90 mW                                20.20 mW
 clock power                        no target          6.78 mW                                 5.78 mW
-standard cells, synthesized        at most 64,000     29,041                                               23,788
+standard cells, synthesized        at most 64,000     29,041                                  23,788
 placed cells                       no target          38,498                                  31,826
 spare cells                        about 1%           311 (0.81%, missed)                     297 (0.93%)
 utilization over the L, routed     43.5 to 44.0%      43.79%                                  43.37%

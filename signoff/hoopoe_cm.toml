@@ -58,7 +58,7 @@ reason = "scan chains are stitched after global placement"
 workload = "test=workload"
 
 # the extra rules take over an hour for each revision, so whole runs leave them out as a release of over 10,000
-# cells does; they ran clean on their own on both revisions of runs/signoff-3.rst
+# cells does
 [decks]
 extra_rules = false
 

@@ -55,7 +55,7 @@ reason = "scan chains are stitched after global placement"
 workload = "test=workload"
 
 # the extra rules took over an hour on each revision of hoopoe_cm, so whole runs leave them out as a release of over
-# 10,000 cells does; they have not yet run on this layout
+# 10,000 cells does
 [decks]
 extra_rules = false
 
