@@ -117,14 +117,13 @@ set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set planned [expr {100.0 * ($final_cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.2f%% of the L core (%.0f um2), %.0f um2 of cells, %.0f um2 of macros; planned %.2f%%" \
     $used $core_area $cell_area $macro_area $planned]
-# hoopoe_cm's base revision may not pass the requirement's 44%, and its aim starts at 43.50%, which keeps the
-# reduced revision near its 48% limit; a figure below the aim is reported, since area that the design frees is
-# never padded back (the reduced revision's 48% is judged on that revision and predicted from the base below)
+# the base band is 43.5 to 44.0%: 44% is the requirement's, and 43.5% the low end of the outline's aim, which keeps
+# hoopoe_cm's reduced revision near its 48% limit (that 48% is judged on the reduced revision itself)
 if {$revision eq "base"} {
-    set aim 43.5
+    set low 43.5
     set high 44.0
 } else {
-    set aim 0
+    set low 0
     set high 48.0
 }
 if {$planned > $high} {
@@ -133,21 +132,18 @@ if {$planned > $high} {
 if {$used > $high} {
     fail [format "utilization %.2f%% is above %s%%" $used $high]
 }
-if {$has_reduced} {
-    foreach {label figure} [list planned $planned [expr {$final ? "routed" : "placed"}] $used] {
-        if {$figure < $aim} {
-            puts [format "note: %s utilization %.2f%% is below the aim of %s%%, against the requirement's %s%%" \
-                $label $figure $aim $high]
-        }
-    }
-}
 
-# The derivative's band of 43.5 to 44.0% binds at both ends: on the routed layout, and on the planned figure of a
-# placed one, whose cells have not grown yet.
-if {!$has_reduced} {
-    lassign [expr {$final ? [list routed $used] : [list planned $planned]}] label figure
-    if {$figure < $aim} {
-        fail [format "%s utilization %.2f%% is below %s%%" $label $figure $aim]
+# The low end binds on every routed base revision. On a placed layout it binds on the derivative's planned figure,
+# while hoopoe_cm's is only reported, because its routed miss stands in signoff/pending and every landing is placed.
+if {$final} {
+    if {$used < $low} {
+        fail [format "routed utilization %.2f%% is below %s%%" $used $low]
+    }
+} elseif {$planned < $low} {
+    if {$has_reduced} {
+        puts [format "note: planned utilization %.2f%% is below %s%%; the routed figure binds" $planned $low]
+    } else {
+        fail [format "planned utilization %.2f%% is below %s%%" $planned $low]
     }
 }
 source [file join [file dirname [info script]] outline_rule.tcl]

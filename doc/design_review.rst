@@ -141,10 +141,9 @@ plan, the derivative ``hoopoe_cm5`` at five slots, gave D1 and D2 and four notes
        core, and the power changes can free more area than separates release 1.1 from 43.50%, which a frozen outline
        cannot take back.
      - The base band is 43.50% to about 43.77%. Every power change states its area, freed area goes first to spare
-       cells up to 1% of the cells, and a base figure below 43.50% is reported against 44% with its cause.
+       cells up to 1% of the cells, and a routed base figure below 43.50% fails the floorplan check and stands in signoff/pending with its cause.
      - The area columns of runs/power-2.rst, the spare count of ``flow/spares.tcl`` (16 gates a group), and ``make
-       check-floorplan`` and ``make check-layout-base check-layout-reduced`` in signoff-8 (base 43.43%, planned 43.13%, below the
-       aim and reported against 44%; reduced 47.75%)
+       check-layout-base`` on release 1.4's base revision (43.37%, failed, runs/utilization-1.rst)
    * - P2
      - serious
      - Holding an idle slot's pivot bits with its window lets a slot that fired in one crossing fire again in the next,

@@ -13,7 +13,8 @@ All three layouts were built from a clean checkout of commit 00a938d with an emp
 ``make signoff`` with ``--record`` (signoff-10), and again with the release bars at commit f6e3dfd, where all three
 got SIGNOFF PASS with 32 checks, the lock and record checks included (runs/release-1.5.rst). The
 derivative's spare cells are 0.81% of its placed cells against about 1%, and stand in signoff/pending with the
-reduced revision's single-port hand-off offset.
+reduced revision's single-port hand-off offset and the base revision's utilization of 43.37%, so none of the three
+layouts is signed off in full.
 
 What changed from 1.4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -108,14 +109,18 @@ Open items
    runs/spares-2.rst overflowed by 14 there, so the margin is one draw's. Detailed routing ends with no marker.
 4. ``hoopoe_cm`` keeps its repairs on the flow's nominal capacitance, so its reduced revision's setup stays +1.269 ns
    where the flow reads +1.671 ns. Only the derivative's repairs take the sign-off's factor of 1.12.
-5. Base utilization of ``hoopoe_cm`` stays 43.37%, below the aim of 43.50%, and its control mutants 17 of 20, each
-   survivor proved invisible at the ports. The derivative's survivor and idle-slot proofs run at five slots.
-6. The sign-off holds nets with a non-default rule to the LEF's spacing. ``make check-trunk-rule`` measures the rule
+5. The base revision of ``hoopoe_cm`` fills 43.37% of the L core, and the floorplan check fails a routed base
+   revision below 43.5%. The power changes of release 1.3 freed cell area inside the frozen outline, which is not
+   padded back (runs/utilization-1.rst). The miss stands in signoff/pending, and that revision is not signed off in
+   full.
+6. The control mutants of ``hoopoe_cm`` are 17 of 20, each survivor proved invisible at the ports. The derivative's
+   survivor and idle-slot proofs run at five slots.
+7. The sign-off holds nets with a non-default rule to the LEF's spacing. ``make check-trunk-rule`` measures the rule
    on the routed wires of all three layouts.
-7. Metal density is not checked, the IR figures are the block's own drop, and the fast corner's clock spread is not
+8. Metal density is not checked, the IR figures are the block's own drop, and the fast corner's clock spread is not
    balanced on its own.
-8. The decks' extra rules are outside the whole runs and ran apart (runs/release-1.5.rst).
-9. Each layout is one draw.
+9. The decks' extra rules are outside the whole runs and ran apart (runs/release-1.5.rst).
+10. Each layout is one draw.
 
 Release 1.4
 -----------

@@ -178,7 +178,7 @@ Floorplan
 The outline is a rectangle of width W and height H = W/1.6 with its north-east quarter (W/2 by H/2) removed for the
 link transmitter and the clock generator. Utilization counts standard cells (fill and decap excluded) and macros over
 the L-shaped core. The base outline is aimed at 43.5 to 43.7% so that the reduced outline stays under 48%. The
-floorplan check accepts 43.5 to 44.0% on the base revision, since the spare cells (see `Spare cells`_) came after
+floorplan check holds a routed base revision to 43.5 to 44.0%, since the spare cells (see `Spare cells`_) came after
 the outline and the reduced revision's 48% is judged on its own and predicted from the base.
 
 With about 0.85 mm2 of standard cells after the clock tree and repair (the SRAM hold delay cells included) and
@@ -331,8 +331,8 @@ layouts, and was not made. The framer's delay lines (640 registers, about 1.2 mW
 the workload sets no layer delay. Holding them while their delay is off would change their contents when a delay is
 switched on, so they stay as they are.
 
-The power changes freed area, which went first to spare cells (`Spare cells`_). The base revision's utilization then
-stands a little below the aim of 43.50 to 43.77% (see `Floorplan`_), with the cause given in the release notes.
+The power changes freed area, which went first to spare cells (`Spare cells`_). The routed base revision then
+fills 43.37%, below the floorplan check's 43.5% (see `Floorplan`_), and the miss stands in signoff/pending.
 
 Clock tree
 ----------
@@ -592,8 +592,8 @@ because at about 1% (354 spares with 24 flops, 5,802 um2, run spares-1) the redu
 48.03%. The power changes of release 1.3 freed more area than the larger groups take, which is where freed area goes
 first (review P1). Each flop adds to the clock tree and its hold repair besides its own area, so flops stand only
 in the logic groups and the configuration path's group. Utilization counts the spares in both revisions. The floorplan
-check fails a base revision above the requirement's 44% and reports one below the aim of 43.50%, while the reduced
-revision's 48% is judged on its own layout and predicted from the base (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
+check fails a routed base revision outside 43.5 to 44.0%, while the reduced revision's 48% is judged on its own
+layout and predicted from the base (``checks/floorplan.tcl``). The counts and positions of each revision are given in :doc:`integration`.
 
 A spare flop's ``CLK`` is already a sink of the ``clk`` or ``cmd_clk`` tree, on the leaf net that the tree builder
 chose for it, so a change that needs a register of that clock only rewires ``D`` and ``Q`` and keeps the clock.
@@ -834,7 +834,7 @@ clock power                        no target          6.78 mW                   
 standard cells, synthesized        at most 64,000     29,041                                  23,788
 placed cells                       no target          38,498                                  31,826
 spare cells                        about 1%           311 (0.81%, missed)                     297 (0.93%)
-utilization over the L, routed     43.5 to 44.0%      43.79%                                  43.37%
+utilization over the L, routed     43.5 to 44.0%      43.79%                                  43.37% (missed)
 die over cells and macros          3.08 to 3.125      3.099                                   3.134 (no target)
 first global-route overflow        at most 8 tracks   6 tracks                                6 tracks
 ``clk`` spread, slow corner        at most 0.20 ns    0.177 ns                                0.155 ns

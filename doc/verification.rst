@@ -250,7 +250,7 @@ target                     what it checks
 ``check-floorplan``        utilization over the L, keep-outs, pin sides, macro orientation, chains and routing layers
                            on the placed design and the flow's settings, and the reduced outline's step count and
                            utilization as the placed base revision predicts them
-``check-layout-*``         the same on each routed revision
+``check-layout-*``         the same on each routed revision, with a routed base revision held to 43.5 to 44.0%
 ``check-kept-pins``        every pin on the west, north and notch edges identical in position and layer in both
                            revisions, and the south pins in the same order and x positions
 ``prove-survivors``        the proofs that the surviving mutants and the overflow report's reset value cannot be

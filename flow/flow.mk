@@ -163,9 +163,10 @@ check-floorplan-negative: $(BUILD)/layout/base/2_global_place.def checks/floorpl
 	grep -E '^FAIL: planned utilization [0-9.]+% is below 43.5%$$' $(FLOORPLAN_NEGATIVE_DIR)/check.log
 	@echo "FLOORPLAN NEGATIVE PASS: the check failed the utilization of the widened outline"
 
-# the same on the routed layout, whose measured utilization the band holds
+# the same on the routed layout, whose measured utilization the band holds; hoopoe_cm's routed base revision already
+# fails the band, so the widened copy shows nothing there
 check-layout-negative: $(BUILD)/layout/base/8_final.def checks/floorplan.tcl checks/floorplan_band_negative.tcl
-	@test "$(TOP)" = hoopoe_cm5 || { echo "the band binds at both ends on the derivative alone: make DESIGN=hoopoe_cm5 $@"; exit 1; }
+	@test "$(TOP)" = hoopoe_cm5 || { echo "the negative run needs a routed layout inside the band: make DESIGN=hoopoe_cm5 $@"; exit 1; }
 	@mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
 	tclsh checks/floorplan_band_negative.tcl $< $(FLOORPLAN_NEGATIVE_DIR)/widened_routed.def 172
 	@if $(call floorplan_check,$(FLOORPLAN_NEGATIVE_DIR)/widened_routed.def,1,$(<D)/settings.tcl) \
