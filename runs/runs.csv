@@ -95,3 +95,4 @@ signoff-11-cm5,clock report failed,1.471,0.00,0.068,8,0,727856,43.86
 release-1.5-base,signed off,1.586,0.00,0.087,6,0,632030,43.37
 release-1.5-reduced,signed off,1.269,0.00,0.049,4,0,639623,47.65
 release-1.5-cm5,signed off,1.457,0.00,0.068,6,0,724174,43.79
+utilization-1-base,routed,1.660,0.00,0.088,6,0,632030,43.37
